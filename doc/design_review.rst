@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each
+finding below is a concrete case that breaks the plan, with the fix that the
+specification now carries and the test or run that must show the fix holds.
+Severity S means the block would miss a requirement or compute a wrong
+result. Minor means a corner case or an unspecified outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 6 30 21
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R1
+     - The banks hold exactly the 128x128 window. A refill written in the read
+       gaps of superblock n overwrites the oldest stripe while block 12 still
+       reads it (a predictor with x = -8 reads columns X-9 to X+8). Holding
+       the refill back instead stalls the first blocks of the next superblock
+       by up to about 480 cycles, which the first cycle budget left out.
+     - S
+     - The window is columns X-32 to X+95. The oldest slot is freed only
+       after the superblock's last read, and ``ref_ready`` stays low until
+       then. A new stripe arrives top row first, rows are counted at the bank
+       write, and a read waits only on rows not yet written. The stall is in
+       the cycle budget.
+     - Bench run ``stall`` (late reads of the oldest stripe with a refill
+       offered), run ``workload`` (cycles per block with stalls)
+   * - R2
+     - At the first superblock of a row both stripes are stale, because the
+       window moved down 64 rows, but only one is reloaded. Block 0 with a
+       global vector of (-30, 0) reads the previous row's pixels.
+     - S
+     - A header with ``row_start`` frees both slots and takes two stripes
+       (1,024 words). The sender edge-extends pixels outside the frame.
+     - Bench run ``rowstart``
+   * - R3
+     - With one block row a cycle, predictors take 153 cycles and a step 27,
+       so a typical three-step block needs 234 cycles before any stall.
+     - S
+     - Two rows a cycle is required for the 240-cycle average. One row a
+       cycle would be a change of architecture with its own review.
+     - Cell count at trial synthesis at both settings, ``cycles_per_block``
+       of run ``workload``
+   * - R4
+     - ``rst_n`` falls before an edge while ``cmd_valid`` and ``cmd_ready``
+       are high. A ready flop clears only at that edge, so the sender retires
+       the word and the skid buffer loses it.
+     - S
+     - Each input ready is ANDed with the synchronized reset, which asserts
+       asynchronously.
+     - Bench run ``reset``, which checks every ready while ``rst_n`` is low
+   * - R5
+     - A reset at refill word 300 restarts the word counter, so every later
+       word lands 300 places off and nothing realigns it. A reset between the
+       two words of a command packet makes the second word read as a header.
+     - S
+     - ``ref_first`` and ``cur_first`` mark stripes and superblocks, and every
+       command word has a type. After reset each port drops words until its
+       marker, and the search resumes at a header with ``row_start``.
+     - Bench run ``reset``, with an access in the first cycle after reset
+   * - R6
+     - ``result_ready`` captured in a flop sends a word twice when ready stays
+       high for two cycles, and advancing on the delayed ready loses one when
+       ready falls.
+     - S
+     - ``result_ready`` is not registered. It enables the output register
+       directly, which leaves 570 ps for about 65 loads.
+     - Bench run ``backpressure``, each result exactly once and in order
+   * - R7
+     - One stage per function gives estimated stage slacks from about 400 ps
+       to 750 ps, a spread near 300 ps against the 150 ps limit.
+     - S
+     - Shift levels move into the read stage, the adder tree is split over
+       stages 4 to 7, and compare and select are split. Stage registers carry
+       the stage name, and stages are rebalanced from placed timing, never by
+       a tenth stage.
+     - Per-stage slack report after placement and route, loop-length
+       assertion in the RTL
+   * - R8
+     - The word-order select drives 256 muxes in each aligner, the row-parity
+       pairing select up to 288, and the aligned first row 13 to 25 pins a
+       bit. Each passes 24 sinks.
+     - S
+     - These selects, the shift select and the current-row registers are
+       replicated by hand.
+     - Fan-out report after placement and route
+   * - R9
+     - Early termination computed as (zero SAD x scale) >> 4 rounds down.
+       With zero SAD 100, scale 9 and best 56 the requirement stops
+       (56 < 56.25) but the rounded test runs another step.
+     - minor
+     - The test is 16 x best < zero SAD x scale at 24 bits.
+     - Bench run ``threshold``, both sides of equality
+   * - R10
+     - A configuration packet between blocks 6 and 7 changes the scale at a
+       point that depends on how far the decoder has run ahead.
+     - minor
+     - Configuration goes to shadow registers and applies at the next
+       superblock header.
+     - Bench run ``config``
+   * - R11
+     - With ``scan_en`` held at 1 in the flow, the timer passes no edge
+       through the clock gates, so shift-mode hold behind them is never
+       repaired.
+     - minor
+     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
+       the sign-off modes hold them.
+     - Sign-off hold in mode ``shift`` at the fast corner
+   * - R12
+     - The last word of a stripe counted as loaded at the port, while its
+       write waits for a read gap, lets reads in the next nine cycles return
+       old pixels.
+     - minor
+     - Rows are counted at the bank write enable.
+     - Bench run ``stall``
+   * - R13
+     - A 2160-line frame ends with a superblock row of three block rows, and
+       the header had no height, so the engine would search below the frame.
+     - minor
+     - The header carries the valid block rows and columns. Blocks outside
+       the frame are not searched and give no result.
+     - Bench run ``partial``
+   * - R14
+     - The left predictors of block column 0 come from the previous
+       superblock's column 3, which the line buffer does not hold.
+     - minor
+     - Four registers keep them.
+     - Scoreboard on every block of column 0, in every run
+
+One reported fault was not taken. It read the bench notes as recording only a
+figure named ``cycles``, so that ``cycles_per_block`` would be ignored. The
+sign-off command records every figure that the bench prints under its own
+name, and the specification bounds ``bench_cycles_per_block`` at 240, so no
+change was made.
