@@ -1,0 +1,135 @@
+// Input stream port
+module ime_stream_in #(
+    parameter int WIDTH = 128
+) (
+    input  logic             clk,
+    input  logic             reset_n,
+    input  logic             scan_en,
+    input  logic             in_valid,
+    input  logic [WIDTH-1:0] in_data,
+    output logic             in_ready,
+    output logic             port_valid,
+    output logic [WIDTH-1:0] port_data,
+    input  logic [WIDTH-1:0] port_word,
+    input  logic             port_keep,
+    input  logic             allow,
+    output logic             out_valid,
+    output logic [WIDTH-1:0] out_data,
+    input  logic             out_pop
+);
+
+    // Each read pointer copy selects at most this many bits
+    localparam int GROUP  = 8;
+    localparam int COPIES = (WIDTH + GROUP - 1) / GROUP;
+
+    logic             ready_q;
+    logic             port_clk;
+    logic [WIDTH-1:0] port_q;
+    logic             port_valid_q;
+    logic [1:0]       count;
+    logic [1:0]       count_next;
+    logic             write_pointer;
+    logic [COPIES-1:0] read_pointer;
+    logic [WIDTH-1:0] entry0;
+    logic [WIDTH-1:0] entry1;
+    logic             entry0_clk;
+    logic             entry1_clk;
+    logic             push;
+    logic             bypass;
+    logic             store;
+    logic             take;
+
+    // Gate the ready with the reset, which asserts at once
+    assign in_ready = ready_q & reset_n;
+
+    // Port flop
+    ime_clock_gate u_port_gate (
+        .clk      (clk),
+        .enable   (ready_q),
+        .scan_en  (scan_en),
+        .gated_clk(port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+        port_q <= in_data;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            port_valid_q <= 1'b0;
+        end else begin
+            port_valid_q <= in_valid & in_ready;
+        end
+    end
+
+    assign port_valid = port_valid_q;
+    assign port_data  = port_q;
+
+    // Skid buffer, passed through when empty
+    assign push   = port_valid_q & port_keep;
+    assign bypass = push & (count == 2'd0) & out_pop;
+    assign store  = push & ~bypass;
+    assign take   = (count != 2'd0) & out_pop;
+
+    assign out_valid = (count != 2'd0) | push;
+    for (genvar i = 0; i < WIDTH; i++) begin : g_out
+        assign out_data[i] = (count == 2'd0) ? port_word[i] : (read_pointer[i / GROUP] ? entry1[i] : entry0[i]);
+    end
+
+    ime_clock_gate u_entry0_gate (
+        .clk      (clk),
+        .enable   (store & ~write_pointer),
+        .scan_en  (scan_en),
+        .gated_clk(entry0_clk)
+    );
+
+    always_ff @(posedge entry0_clk) begin
+        entry0 <= port_word;
+    end
+
+    ime_clock_gate u_entry1_gate (
+        .clk      (clk),
+        .enable   (store & write_pointer),
+        .scan_en  (scan_en),
+        .gated_clk(entry1_clk)
+    );
+
+    always_ff @(posedge entry1_clk) begin
+        entry1 <= port_word;
+    end
+
+    // Count entries and move the pointers
+    assign count_next = count + {1'b0, store} - {1'b0, take};
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            count         <= 2'd0;
+            write_pointer <= 1'b0;
+        end else begin
+            count <= count_next;
+            if (store) begin
+                write_pointer <= ~write_pointer;
+            end
+        end
+    end
+
+    for (genvar i = 0; i < COPIES; i++) begin : g_read_pointer
+        (* keep *) always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                read_pointer[i] <= 1'b0;
+            end else if (take) begin
+                read_pointer[i] <= ~read_pointer[i];
+            end
+        end
+    end
+
+    // Raise ready only with room for this word and the one in the port flop
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            ready_q <= 1'b1;
+        end else begin
+            ready_q <= allow & ({1'b0, count_next} + {2'b0, ready_q} <= 3'd1);
+        end
+    end
+
+endmodule
