@@ -1,0 +1,69 @@
+# Interface constraints
+
+# Drive every input and load every output
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Derate the SRAMs by 10%, because their Liberty is a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+
+# Count port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Reference refill port, north
+set ref_inputs [get_ports {ref_valid ref_first ref_data[*]}]
+set_input_delay {*}$outside -max 650 $ref_inputs
+set_input_delay {*}$outside -min 0 $ref_inputs
+set_output_delay {*}$outside -max 650 [get_ports ref_ready]
+set_output_delay {*}$outside -min 0 [get_ports ref_ready]
+
+# Current pixels, west
+set cur_inputs [get_ports {cur_valid cur_first cur_data[*]}]
+set_input_delay {*}$outside -max 450 $cur_inputs
+set_input_delay {*}$outside -min 0 $cur_inputs
+set_output_delay {*}$outside -max 450 [get_ports cur_ready]
+set_output_delay {*}$outside -min 0 [get_ports cur_ready]
+
+# Command stream, west
+set cmd_inputs [get_ports {cmd_valid cmd_data[*]}]
+set_input_delay {*}$outside -max 450 $cmd_inputs
+set_input_delay {*}$outside -min 0 $cmd_inputs
+set_output_delay {*}$outside -max 450 [get_ports cmd_ready]
+set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
+
+# Results to mode decision, east
+set result_outputs [get_ports {result_valid result_data[*]}]
+set_input_delay {*}$outside -max 400 [get_ports result_ready]
+set_input_delay {*}$outside -min 0 [get_ports result_ready]
+set_output_delay {*}$outside -max 400 $result_outputs
+set_output_delay {*}$outside -min 0 $result_outputs
+
+# Scan ports, south
+# The tester drives and samples them within 40% of the period, which leaves 60% to the first and last flop of a chain.
+set scan_budget [expr {0.4 * $period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# Test controls, south
+# The tester sets scan_en and test_mode at the clock edge between shift and capture, so they take no budget of their own.
+set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]
+
+# Asynchronous reset, south
+# rst_n is asynchronous, so the clock and zero delay below only make its paths timed. Its paths to the synchronizer's
+# clears, to the ready gates and, in test mode, to the register resets must settle within one period of its edge.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
+
+# Cut the hold check of the asynchronous reset
+# In function its release reaches the registers only through the synchronizer, and in test mode the tester moves it with the clock stopped.
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,425 @@
+Rankweil-IME physical design
+============================
+
+Rankweil-IME is one flat ASAP7 block with seven SRAM macros. The four
+reference banks stand along the north edge as two facing pairs, the current
+buffer stands at the west end, and the line buffer at the east end. The
+standard cells fill the channels between the macros and the band south of
+them. This page gives the floorplan, the clocking, the power grid, scan and the
+constraints, and derives their sizes. The flow that builds them is in
+``flow/``, one script a stage, run by ``make``.
+
+.. figure:: placement.png
+   :width: 100%
+
+   The placed block. Macros are blue, standard cells grey and pins red.
+
+The figures below come from the netlist synthesized from the current RTL.
+Until RTL freeze the core is sized again from each synthesis, so you should
+read them from the latest run.
+
+Flow
+----
+
+Each stage reads the checkpoint of the one before it and writes its own under
+``build/ime/``. A stage reruns when the content of one of its inputs changes,
+and not when only a file date does, so a fresh checkout reuses the kept build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Script
+     - Writes
+   * - ``make synth``
+     - ``flow/synth.tcl``
+     - ``1_synth.v``, ``synth_stat.txt``
+   * - ``make synth_rows1``
+     - ``flow/synth.tcl``
+     - ``synth_rows1/1_synth.v`` (cell count at ROWS_PER_CYCLE = 1 only)
+   * - ``make floorplan``
+     - ``flow/floorplan.tcl``
+     - ``2_floorplan.odb``
+   * - ``make pdn``
+     - ``flow/pdn.tcl``
+     - ``3_pdn.odb``
+   * - ``make scan``
+     - ``flow/scan.tcl``
+     - ``4_scan.odb``
+   * - ``make place``
+     - ``flow/place.tcl``, ``flow/stitch.tcl``, ``flow/report_timing.tcl``
+     - ``5_place.odb``, ``reports/5_place_*``
+   * - ``make ir``
+     - ``flow/report_ir.tcl``
+     - ``reports/5_place_power.rpt``, static drop in the log
+   * - ``make check_floorplan``
+     - ``scripts/check_floorplan.tcl``
+     - pass or fail on the placed database
+   * - ``make layout_image``
+     - ``flow/image.tcl``, ``flow/image.py``
+     - ``images/5_place.png``
+
+All settings are in ``flow/settings.tcl``, by stage. Every OpenROAD stage runs
+on 8 threads (``NUM_THREADS``).
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang`` and maps it at the slow corner (SS,
+0.63 V, 100 C). The SRAMs are black boxes from their Liberty views. Flops are
+mapped before ABC, so that each keeps the name of the register it holds, which
+carries the stage name (``s4_diff`` and so on). DFFHQx4 and DFFLQx4 are not
+used, because they have no scan twin. ABC maps for delay with a target of
+1000 ps.
+
+Synthesis uses LVT cells only. SLVT cells have the same footprint and are
+faster, so ABC would choose them nearly everywhere and pass the 28% limit.
+SLVT is therefore left to timing repair after the clock tree, where each swap
+has a measured reason, and the share stays below 28%. At present no SLVT cell
+is used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ROWS_PER_CYCLE
+     - Cells
+     - Standard-cell area
+   * - 2 (planned)
+     - 30,159
+     - 4,114 um2
+   * - 1
+     - 23,353
+     - 3,128 um2
+
+Floorplan
+---------
+
+Core size
+~~~~~~~~~
+
+The core holds the standard cells of the synthesized netlist and the macros
+at 54% utilization, 1.5 wide to 1 high. The six 256x128 SRAMs are 16.72 um by
+84 um and the 256x64 SRAM is 16.72 um by 42 um, 9,129 um2 together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells of the synthesized netlist
+     - 4,114 um2
+   * - Core area, (4,114 + 9,129) / 0.54
+     - 24,524 um2
+   * - Core, width by height
+     - 191.97 um by 127.98 um
+   * - Die, with 2.16 um on each side for pins
+     - 196.29 um by 132.30 um
+   * - Utilization after scan, port buffers, taps and repair
+     - 56.3%
+
+The height is rounded to whole rows (0.27 um) and the width to whole sites
+(0.054 um), which leaves the core at 53.9%.
+
+Macros
+~~~~~~
+
+The macros are never rotated, only mirrored, so that their pins stay on M4.
+Every signal pin of an SRAM lies on one vertical edge, which is the west edge
+in R0 and the east edge in MY. Each macro is flush with the top of the core
+and on the 0.048 um M4 track grid. The script finds each macro as the only
+block inside its wrapper and stops on a macro that has no place in the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper, west to east
+     - Orientation
+     - Pins face
+     - Gap to its west
+   * - ``u_cur_even``
+     - MY
+     - east
+     - 0 (west edge of the core)
+   * - ``u_cur_odd``
+     - R0
+     - west
+     - current channel, 3 shares
+   * - ``u_ref_ee``
+     - MY
+     - east
+     - two halos (backs face)
+   * - ``u_ref_eo``
+     - R0
+     - west
+     - even reference channel, 4 shares
+   * - ``u_ref_oe``
+     - MY
+     - east
+     - middle, 4 shares
+   * - ``u_ref_oo``
+     - R0
+     - west
+     - odd reference channel, 4 shares
+   * - ``u_line``
+     - R0
+     - west
+     - line channel, 3 shares
+
+The two current SRAMs face each other across one channel, which holds their
+write and read flops. Each pair of reference banks faces a channel that holds
+the refill flops, the read flops and that parity's aligner. Step control sits
+south of the middle, between the two reference channels, so that its address
+wires and the lanes' SADs stay short. The line buffer at the east end faces
+west into a channel next to the result port.
+
+The width left after the macros and the back-to-back gap is divided among the
+channels in the ratio 3, 4, 4, 4, 3. With the current netlist one share is
+3.94 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - Rows inside the halos
+   * - Current
+     - 11.82 um
+     - 7.82 um
+   * - Even reference, middle, odd reference
+     - 15.76 um
+     - 11.76 um
+   * - Line
+     - 11.82 um
+     - 7.82 um
+
+A 256x128 SRAM has 139 inputs. With room for five hold buffers on each, as
+the fakeram models need about 50 ps of hold at every corner, a macro needs
+about 700 BUFx2 cells (61 um2). The 2 um rows next to one pin edge hold
+168 um2, so the hold buffers fit beside the pins and the rest of the channel
+is left to logic. The floorplan refuses a channel below 10 um.
+
+Each macro has a 2 um halo on all sides, in which the rows are cut, so no
+cell is placed there. The band south of the macros is 42.0 um high and holds
+the SAD lanes and the port logic.
+
+Pins
+~~~~
+
+Pins are placed by script in bus order, each on a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span
+   * - North
+     - M5
+     - ``ref_valid``, ``ref_first``, ``ref_ready``, ``ref_data`` (131)
+     - over the four reference banks
+   * - West
+     - M4
+     - ``cur_*``, ``cmd_*`` (197)
+     - below the current buffer
+   * - East
+     - M4
+     - ``result_*`` (66)
+     - below the line buffer
+   * - South
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out`` (36)
+     - a scan pair under each chain's stripe, the clock in the middle
+
+Taps
+~~~~
+
+``TAPCELL_ASAP7_75t_L`` is placed every 25 um in a checkerboard and at both
+ends of every row, including the short rows beside the macros, so no cell lies
+more than 30 um from a tap.
+
+Clocking
+--------
+
+The clock enters at the middle of the south edge. There is one clock, and
+the 44 clock gates (``ime_clock_gate`` around ``ICGx1_ASAP7_75t_L``) take
+``scan_en`` as their test enable, so every register is clocked in shift. The
+SRAM clock pins hang on the register tree, not on a macro tree of their own.
+Up to placement the clock is ideal. The clock tree is built in a later stage,
+after which the constraints are read again with ``::clock_tree_built`` set, so
+that the port budgets count from the measured mean clock arrival.
+
+Power grid
+----------
+
+The standard cells have rails on M1 and M2 (0.018 um). Power and ground
+straps on M9 (0.4 um wide) alternate every 2.7 um, so that the narrowest row
+region between two macros (7.82 um) meets both nets. They reach the rails
+through via stacks of two cuts at every crossing, which keeps each stack
+narrow and leaves M3 to M7 to signals. The M9 straps are the block's supply
+pins.
+
+Over each SRAM, the same M9 straps reach the macro's M4 supply pins through
+via stacks of two cuts, and M8 straps (0.5 um wide, power and ground
+alternating every 5.4 um) join them. M8 runs only over the SRAMs. Over the
+rows an M8 strap would lie parallel to the rails and hide the ones below it
+from the M9 vias, and pdngen then finds those rails unconnected.
+
+The cut pitch of the via arrays above M6 is 0.114 um, which keeps them within
+the kit's spacing rules. ``check_power_grid`` finds both nets fully connected.
+
+The static drop target is 2% on each rail, with 4 mW for each 256x128 SRAM
+and 2 mW for the 256x64 SRAM. ``make ir`` estimates it on the placed block at
+the slow corner, fed over the whole of the M9 pins. The cells' power there
+rests on the default switching activity, since the bench's workload is not
+yet used.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Estimated static drop
+   * - VDD
+     - 0.52%
+   * - VSS
+     - 0.88%
+
+Scan
+----
+
+Every flop with a scan twin is rebuilt by odb as the matching SDFH flop under
+its own name (OpenROAD's ``scan_replace`` crashes on this kit). Its SE pin is
+tied to ``scan_en``. The two stages of the reset synchronizer are
+asynchronous flops without a twin, so they stay out of the chains.
+
+After global placement the scan flops are cut into 16 vertical stripes of
+equal count. Each chain climbs the west half of its stripe and comes down the
+east half, so it starts and ends near its pins on the south edge. SDFH has
+only an inverted output, so the data inverts at every flop of a chain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Scan flops
+     - 5,719 (SDFHx1)
+   * - Flops without scan
+     - 2 (reset synchronizer)
+   * - Chains
+     - 16, of 357 or 358 flops
+
+Constraints
+-----------
+
+The constraints are in ps and fF. ``constraints/ime_func.sdc`` and
+``constraints/ime_shift.sdc`` are the sign-off modes, and
+``constraints/ime_flow.sdc`` drives the flow. All three read
+``constraints/ime_interfaces.sdc`` for the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Period
+     - ``scan_en``, ``test_mode``
+   * - ``ime_func.sdc``
+     - 1000 ps
+     - held at 0
+   * - ``ime_shift.sdc``
+     - 10000 ps
+     - held at 1
+   * - ``ime_flow.sdc``
+     - 1000 ps
+     - free
+
+The flow leaves ``scan_en`` and ``test_mode`` free, so that the shift paths
+behind the clock gates are timed and repaired for hold. It also sets a fanout
+limit of 24, so that repair builds trees for wide nets such as ``scan_en``.
+
+Every mode has an uncertainty of 30 ps for setup and 10 ps for hold, a
+BUFx2_ASAP7_75t_L driver on every input and 5 fF on every output. Cells and
+nets are derated by 5% early and late, and the SRAMs by 10%, because their
+Liberty is a typical view only. Port budgets count from the mean clock
+arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay
+     - Output delay
+   * - ``ref_*``
+     - 650 ps
+     - 650 ps
+   * - ``cur_*``, ``cmd_*``
+     - 450 ps
+     - 450 ps
+   * - ``result_*``
+     - 400 ps
+     - 400 ps
+   * - ``scan_in``, ``scan_out``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_en``, ``test_mode``
+     - 0 ps
+     -
+   * - ``rst_n``
+     - bounded to one period
+     -
+
+The functional budgets are the specification's. The tester drives and samples
+the scan ports within 40% of the period, which leaves 60% to the first and
+last flop of a chain. ``scan_en`` and ``test_mode`` change only between shift
+and capture, so they take no budget of their own.
+Minimum delays are 0 ps. In shift mode the functional ports keep their budgets
+in ps. They are met with ease at 10 ns, but no endpoint is left unconstrained.
+
+``rst_n`` has two exceptions. A maximum delay of one period, which ignores
+clock latency, bounds its paths to the synchronizer's clears, to the ready
+gates and, in test mode, to the register resets. Its hold check is cut,
+because in function its release reaches the registers only through the
+synchronizer, and in test mode the tester moves it with the clock stopped.
+
+Placed timing
+-------------
+
+Placement is timing driven at a target density of 0.66. The ports are then
+buffered, slew, capacitance and fanout are repaired, and the cells are
+legalized. Timing uses the flow constraints with ideal clocks and wire
+parasitics estimated from the placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, check
+     - Worst slack
+     - Total negative slack
+   * - Slow, setup
+     - 16.5 ps
+     - 0
+   * - Fast, hold
+     - -11.8 ps
+     - -1,734 ps
+   * - Slow, hold
+     - 10.4 ps
+     - 0
+   * - Fast, setup
+     - 150.4 ps
+     - 0
+
+The paths with least setup slack are the ``scan_en`` tree into the SE pins of
+the scan flops and the synchronized reset into the ready outputs, whose
+650 ps budget on ``ref_ready`` leaves 320 ps. Repair builds the ``scan_en``
+tree as a chain of small buffers, which timing repair after the clock tree
+must correct. Of the 470 hold misses, 416 are SRAM inputs,
+whose hold time is 50 ps, and 54 are input port flops that miss by about
+1 ps with an ideal clock. Both are repaired after the clock tree. Global placement on 8
+threads does not repeat exactly, and two runs of one netlist differed by up to
+43 ps on these paths.
+
+``reports/5_place_stages.txt`` gives the worst setup slack of each step-loop
+stage. They range from 193 ps (``s1_addr``) to 415 ps (``s9_center``), a
+spread of 222 ps against the 150 ps allowed, so the loop stages still need
+rebalancing in the RTL. These figures rest on the typical-only SRAM view and are estimates.

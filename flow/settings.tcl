@@ -1,0 +1,118 @@
+# Flow settings
+
+# Design
+set design_top ime_top
+set clock_port clk
+set thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
+
+# Kit views
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set macro_lefs [lmap master $macro_masters {string cat $platform_dir/lef/$master.lef}]
+set macro_libs [lmap master $macro_masters {string cat $lib_dir/$master.lib}]
+
+# Liberty by corner
+# The SRAMs have only a typical view, so it stands in at every corner with a derate in the SDC.
+# SIMPLE comes first because ABC drops a first library of fewer than three cell classes.
+set corner_libs(slow) [list \
+  $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+set corner_libs(fast) [list \
+  $lib_dir/asap7sc7p5t_SIMPLE_LVT_FF_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+  $lib_dir/asap7sc7p5t_AO_LVT_FF_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_OA_LVT_FF_nldm_211120.lib.gz \
+  $lib_dir/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib]
+set corners {slow fast}
+
+# Cells the tools must not pick
+# DFFHQx4 and DFFLQx4 have no scan twin. The others are the kit's own exclusions.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+# Synthesis
+set abc_delay_ps 1000
+set abc_driver_cell BUFx2_ASAP7_75t_L
+set abc_load_ff 3.898
+set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
+set tie_low_cell {TIELOx1_ASAP7_75t_L L}
+set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+
+# Floorplan
+set core_utilization 0.54
+set core_aspect_ratio 1.5
+set core_margin 2.16
+set site_name asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Macro plan, west to east
+# Each entry is the wrapper instance, its orientation, and the share of the free width in the gap to its west.
+# MY faces the pins east and R0 faces them west, so every pin edge looks into a channel.
+set macro_plan {
+  {u_cur_even  MY 0}
+  {u_cur_odd   R0 3}
+  {u_ref_ee    MY back}
+  {u_ref_eo    R0 4}
+  {u_ref_oe    MY 4}
+  {u_ref_oo    R0 4}
+  {u_line      R0 3}
+}
+set channel_min_width 10.0
+
+# Pins by edge
+set pin_sides {
+  north {ref_valid ref_first ref_ready ref_data*}
+  west  {cur_valid cur_first cur_ready cur_data* cmd_valid cmd_ready cmd_data*}
+  east  {result_valid result_ready result_data*}
+  south {clk rst_n scan_en test_mode scan_in* scan_out*}
+}
+set pin_layer(north) M5
+set pin_layer(south) M5
+set pin_layer(west) M4
+set pin_layer(east) M4
+
+# Routing layers
+set signal_layers {M1 M2 M3 M4 M5 M6 M7}
+set max_routing_layer M7
+set supply_layers {M8 M9}
+set supply_pin_layer M9
+
+# Power grid
+# Power and ground M9 straps alternate every 2.7 um, so the narrowest row between two macros meets both.
+set supply_net VDD
+set ground_net VSS
+set rail_width 0.018
+set strap_width(M9) 0.4
+set strap_pitch(M9) 5.4
+set strap_offset(M9) 1.2
+set strap_width(M8) 0.5
+set strap_pitch(M8) 10.8
+set strap_offset(M8) 2.5
+set via_stack_columns 2
+set slow_voltage 0.63
+set macro_power_mw {fakeram_256x128 4.0 fakeram_256x64 2.0}
+
+# Scan
+set scan_chain_count 16
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}
+
+# Placement
+set flow_sdc constraints/ime_flow.sdc
+set place_density 0.66
+set place_padding 1

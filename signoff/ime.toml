@@ -1,0 +1,86 @@
+include = "signoff/ime.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ime/1_synth.v"
+odb = "build/ime/final.odb"
+gds = "build/ime/final.gds"
+
+# functional mode, scan held off
+[[mode]]
+name = "func"
+sdc = ["constraints/ime_func.sdc"]
+
+# scan shift at 100 MHz
+[[mode]]
+name = "shift"
+sdc = ["constraints/ime_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n is an outside pin, asserted asynchronously and released through the two-stage reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis; functional mode holds scan_en and test_mode low"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# Scan ports have no budget in the specification.
+# In functional mode they are held quiet, so they get the tightest of the functional budgets.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4]
+
+# Shift budgets leave the tester 40% of the 10 ns cycle
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their budgets in shift mode
+[[timing.port]]
+name = "ref_*"
+modes = ["shift"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = "cur_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "result_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
