@@ -5,7 +5,7 @@ module ime_cur_buffer #(
     input  logic                              clk,
     input  logic                              reset_n,
     input  logic                              scan_en,
-    input  logic                              in_ready,
+    input  logic                              port_ready,
     input  logic                              port_valid,
     input  logic                              port_first,
     output logic                              port_keep,
@@ -19,10 +19,10 @@ module ime_cur_buffer #(
     input  logic [1:0]                        read,
     input  logic [1:0][7:0]                   read_address,
     input  logic                              stage_valid,
+    input  logic                              pair_select,
     input  logic [1:0]                        release_slot,
     output logic [1:0][6:0]                   rows_written,
-    output logic [ROWS_PER_CYCLE-1:0][127:0]  row_now,
-    output logic [1:0][127:0]                 row_previous,
+    output logic [2:0][ROWS_PER_CYCLE-1:0][127:0] row_paired,
     output logic [1:0]                        bank_chip_enable,
     output logic [1:0]                        bank_write_enable,
     output logic [1:0][7:0]                   bank_address,
@@ -52,6 +52,9 @@ module ime_cur_buffer #(
     logic [7:0] load_word;
     logic       data_clk;
     logic [8:0] written [2];
+    logic [1:0] release_owed;
+    logic [1:0] slot_full;
+    logic [1:0] slot_free;
 
     logic [1:0]                       s1_addr_read;
     logic                             previous_clk;
@@ -66,7 +69,7 @@ module ime_cur_buffer #(
         port_open_next    = port_open;
         port_count_next   = port_count;
         port_pointer_next = port_pointer;
-        busy_next         = busy & ~release_slot;
+        busy_next         = busy & ~slot_free;
         if (port_valid & port_open) begin
             port_count_next = port_count + 8'd1;
             if (port_count == 8'd255) begin
@@ -96,7 +99,7 @@ module ime_cur_buffer #(
 
     // Allow the next word unless it may start a superblock without a free slot
     assign slot_free_next = ~busy_next[port_pointer_next];
-    assign allow = (port_open_next & ~((port_count_next == 8'd255) & in_ready)) | slot_free_next;
+    assign allow = (port_open_next & ~((port_count_next == 8'd255) & port_ready)) | slot_free_next;
 
     // Write register in front of the banks
     assign write_now = write_valid & ~search_read;
@@ -149,19 +152,36 @@ module ime_cur_buffer #(
         assign bank_address[b]      = read[b] ? read_address[b] : write_address;
     end
 
-    // Count words written to each slot, cleared at release
+    // Free a slot once it is released and holds its whole superblock
+    // A partial superblock can end before its last rows arrive. Its release then waits
+    // for the last word, so that the rest of its pixels still land in its own slot.
     for (genvar s = 0; s < 2; s++) begin : g_slot
+        assign slot_full[s] = written[s][8];
+        assign slot_free[s] = (release_slot[s] | release_owed[s]) & slot_full[s];
+
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                release_owed[s] <= 1'b0;
+            end else if (slot_free[s]) begin
+                release_owed[s] <= 1'b0;
+            end else if (release_slot[s]) begin
+                release_owed[s] <= 1'b1;
+            end
+        end
+
+        // Count words written to the slot
         always_ff @(posedge clk) begin
             if (!reset_n) begin
                 written[s] <= 9'd0;
-            end else if (release_slot[s]) begin
+            end else if (slot_free[s]) begin
                 written[s] <= 9'd0;
             end else if (write_now & (write_slot == 1'(s))) begin
                 written[s] <= written[s] + 9'd1;
             end
         end
 
-        assign rows_written[s] = written[s][8:2];
+        // Report no rows of the next superblock while the old one is still loading
+        assign rows_written[s] = release_owed[s] ? 7'd0 : written[s][8:2];
     end
 
     // Remember which bank each read used
@@ -217,6 +237,62 @@ module ime_cur_buffer #(
             s3_align_row <= s2_read_row;
         end
 
+        // Each copy of the pairing select drives this many muxes or copies
+        localparam int GROUP       = 8;
+        localparam int PAIR_COPIES = 3 * 256 / GROUP;
+        localparam int SPLIT       = 12;
+
+        logic                   s1_addr_issue;
+        logic [PAIR_COPIES/SPLIT-1:0] s1_addr_pair;
+        logic                   select_clk;
+        logic [PAIR_COPIES-1:0] s2_read_pair;
+        logic [2:0][1:0][127:0] even_first;
+        logic [2:0][1:0][127:0] odd_first;
+
+        // Pair the current rows with the even and the odd reference row
+        // The reference rows reach the lanes in parity order without a mux, so the current rows take the swap
+        // for a candidate at an odd row. The up, side and down points use different current rows.
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                s1_addr_issue <= 1'b0;
+            end else begin
+                s1_addr_issue <= search_read;
+            end
+        end
+
+        for (genvar i = 0; i < PAIR_COPIES / SPLIT; i++) begin : g_pair_source
+            (* keep *) always_ff @(posedge clk) begin
+                s1_addr_pair[i] <= pair_select;
+            end
+        end
+
+        ime_clock_gate u_select_gate (
+            .clk      (clk),
+            .enable   (s1_addr_issue),
+            .scan_en  (scan_en),
+            .gated_clk(select_clk)
+        );
+
+        for (genvar i = 0; i < PAIR_COPIES; i++) begin : g_pair
+            (* keep *) always_ff @(posedge select_clk) begin
+                s2_read_pair[i] <= s1_addr_pair[i / SPLIT];
+            end
+        end
+
+        assign even_first[0] = {s2_read_row_odd, s2_read_row_even};
+        assign odd_first[0]  = {s2_read_row_even, s2_read_row_odd};
+        assign even_first[1] = {s2_read_row_even, s3_align_row[1]};
+        assign odd_first[1]  = {s3_align_row[1], s2_read_row_even};
+        assign even_first[2] = {s3_align_row[1], s3_align_row[0]};
+        assign odd_first[2]  = {s3_align_row[0], s3_align_row[1]};
+
+        for (genvar k = 0; k < 3; k++) begin : g_kind
+            for (genvar i = 0; i < 256; i++) begin : g_mux
+                assign row_paired[k][i / 128][i % 128] = s2_read_pair[(256 * k + i) / GROUP]
+                                                       ? odd_first[k][i / 128][i % 128] : even_first[k][i / 128][i % 128];
+            end
+        end
+
     end else begin : g_one_row
 
         logic now_clk;
@@ -239,9 +315,11 @@ module ime_cur_buffer #(
             s3_align_row[1] <= s3_align_row[0];
         end
 
-    end
+        // Current row of the up, side and down points
+        assign row_paired[0][0] = s2_read_row[0];
+        assign row_paired[1][0] = s3_align_row[0];
+        assign row_paired[2][0] = s3_align_row[1];
 
-    assign row_now      = s2_read_row;
-    assign row_previous = s3_align_row;
+    end
 
 endmodule

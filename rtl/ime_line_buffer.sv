@@ -25,8 +25,10 @@ module ime_line_buffer (
     input  logic [63:0] line_read_data
 );
 
-    logic [23:0] above [4];
-    logic [23:0] left_column [4];
+    // Pack these, so that synthesis reads them through muxes on the block row and column rather than
+    // as a memory, which adds copies of the read address without names
+    logic [3:0][23:0] above;
+    logic [3:0][23:0] left_column;
     logic [1:0]  phase;
     logic        first_row;
     logic        top_right_inside;

@@ -3,7 +3,7 @@ module ime_ref_cache (
     input  logic             clk,
     input  logic             reset_n,
     input  logic             scan_en,
-    input  logic             in_ready,
+    input  logic             port_ready,
     input  logic             port_valid,
     input  logic             port_first,
     output logic             port_keep,
@@ -46,6 +46,9 @@ module ime_ref_cache (
     logic [8:0] load_word;
     logic       data_clk;
     logic [9:0] written [2];
+    logic [1:0] release_owed;
+    logic [1:0] slot_full;
+    logic [1:0] slot_free;
 
     // Track stripes at the port flop
     assign port_start = port_first & ~port_open;
@@ -55,7 +58,7 @@ module ime_ref_cache (
         port_open_next    = port_open;
         port_count_next   = port_count;
         port_pointer_next = port_pointer;
-        busy_next         = busy & ~release_slot;
+        busy_next         = busy & ~slot_free;
         if (port_valid & port_open) begin
             port_count_next = port_count + 9'd1;
             if (port_count == 9'd511) begin
@@ -85,7 +88,7 @@ module ime_ref_cache (
 
     // Allow the next word unless it may start a stripe without a free slot
     assign slot_free_next = ~busy_next[port_pointer_next];
-    assign allow = (port_open_next & ~((port_count_next == 9'd511) & in_ready)) | slot_free_next;
+    assign allow = (port_open_next & ~((port_count_next == 9'd511) & port_ready)) | slot_free_next;
 
     // Write register in front of the banks
     assign write_now = write_valid & ~search_read;
@@ -138,21 +141,36 @@ module ime_ref_cache (
         assign bank_address[b]      = read[b] ? read_address[b] : write_address;
     end
 
-    // Count words written to each slot, cleared at release
+    // Free a slot once it is released and holds its whole stripe
+    // A superblock can end before the last rows of a stripe arrive. Its release then waits
+    // for the last word, so that the rest of the stripe still lands in its own slot.
     for (genvar s = 0; s < 2; s++) begin : g_slot
+        assign slot_full[s] = written[s][9];
+        assign slot_free[s] = (release_slot[s] | release_owed[s]) & slot_full[s];
+
+        always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                release_owed[s] <= 1'b0;
+            end else if (slot_free[s]) begin
+                release_owed[s] <= 1'b0;
+            end else if (release_slot[s]) begin
+                release_owed[s] <= 1'b1;
+            end
+        end
+
+        // Count words written to the slot
         always_ff @(posedge clk) begin
             if (!reset_n) begin
                 written[s] <= 10'd0;
-            end else if (release_slot[s]) begin
+            end else if (slot_free[s]) begin
                 written[s] <= 10'd0;
             end else if (write_now & (write_slot == 1'(s))) begin
                 written[s] <= written[s] + 10'd1;
             end
         end
-    end
 
-    // Rows loaded into each slot
-    assign loaded_rows[0] = written[0][9:2];
-    assign loaded_rows[1] = written[1][9:2];
+        // Report no rows of the next stripe while the old one is still loading
+        assign loaded_rows[s] = release_owed[s] ? 8'd0 : written[s][9:2];
+    end
 
 endmodule

@@ -1,5 +1,7 @@
 // Row aligner
-module ime_row_aligner (
+module ime_row_aligner #(
+    parameter int ROWS_PER_CYCLE = 2
+) (
     input  logic         clk,
     input  logic         reset_n,
     input  logic         scan_en,
@@ -32,20 +34,16 @@ module ime_row_aligner (
     localparam int PAIR_COPIES   = (SHIFT1_BITS + GROUP - 1) / GROUP;
 
     logic                     s1_addr_read;
-    logic                     s1_addr_issue;
     logic [SWAP_COPIES-1:0]   s1_addr_swap;
     logic [SHIFT8_COPIES-1:0] s1_addr_shift8;
     logic [SHIFT4_COPIES-1:0] s1_addr_shift4;
-    logic [1:0]               s1_addr_fine;
-    logic                     s1_addr_pair;
+    logic [SHIFT2_COPIES-1:0] s1_addr_shift2;
+    logic                     s1_addr_shift1;
 
-    logic [SHIFT2_COPIES-1:0] s2_read_shift2;
     logic [SHIFT1_COPIES-1:0] s2_read_shift1;
-    logic [PAIR_COPIES-1:0]   s2_read_pair;
-    logic [SHIFT4_BITS-1:0]   s2_read_row;
+    logic [SHIFT2_BITS-1:0]   s2_read_row;
 
     logic                     row_clk;
-    logic                     select_clk;
     logic [SWAP_BITS-1:0]     ordered;
     logic [SHIFT8_BITS-1:0]   shifted8;
     logic [SHIFT4_BITS-1:0]   shifted4;
@@ -54,18 +52,15 @@ module ime_row_aligner (
     // Stage 1 controls
     (* keep *) always_ff @(posedge clk) begin
         if (!reset_n) begin
-            s1_addr_read  <= 1'b0;
-            s1_addr_issue <= 1'b0;
+            s1_addr_read <= 1'b0;
         end else begin
-            s1_addr_read  <= read;
-            s1_addr_issue <= issue;
+            s1_addr_read <= read;
         end
     end
 
-    // Keep these apart from the other aligner's, which hold the same values
+    // Keep this apart from the other aligner's, which holds the same value
     (* keep *) always_ff @(posedge clk) begin
-        s1_addr_fine <= shift[1:0];
-        s1_addr_pair <= pair_select;
+        s1_addr_shift1 <= shift[0];
     end
 
     // Copy the wide selects so that each drives one group
@@ -87,6 +82,12 @@ module ime_row_aligner (
         end
     end
 
+    for (genvar i = 0; i < SHIFT2_COPIES; i++) begin : g_shift2
+        (* keep *) always_ff @(posedge clk) begin
+            s1_addr_shift2[i] <= shift[1];
+        end
+    end
+
     // Order the two words
     for (genvar i = 0; i < 128; i++) begin : g_order
         assign ordered[i]       = s1_addr_swap[i / GROUP] ? odd_word[i] : even_word[i];
@@ -103,6 +104,11 @@ module ime_row_aligner (
         assign shifted4[i] = s1_addr_shift4[i / GROUP] ? shifted8[i + 32] : shifted8[i];
     end
 
+    // Shift by 2 pixels, keeping 19
+    for (genvar i = 0; i < SHIFT2_BITS; i++) begin : g_shift2_mux
+        assign shifted2[i] = s1_addr_shift2[i / GROUP] ? shifted4[i + 16] : shifted4[i];
+    end
+
     // Stage 2 registers
     ime_clock_gate u_row_gate (
         .clk      (clk),
@@ -112,47 +118,64 @@ module ime_row_aligner (
     );
 
     always_ff @(posedge row_clk) begin
-        s2_read_row <= shifted4;
+        s2_read_row <= shifted2;
     end
 
-    ime_clock_gate u_select_gate (
-        .clk      (clk),
-        .enable   (s1_addr_issue),
-        .scan_en  (scan_en),
-        .gated_clk(select_clk)
-    );
-
-    for (genvar i = 0; i < SHIFT2_COPIES; i++) begin : g_shift2
-        (* keep *) always_ff @(posedge select_clk) begin
-            s2_read_shift2[i] <= s1_addr_fine[1];
-        end
-    end
-
+    // Copy the last shift select with the row
     for (genvar i = 0; i < SHIFT1_COPIES; i++) begin : g_shift1
-        (* keep *) always_ff @(posedge select_clk) begin
-            s2_read_shift1[i] <= s1_addr_fine[0];
+        (* keep *) always_ff @(posedge row_clk) begin
+            s2_read_shift1[i] <= s1_addr_shift1;
         end
-    end
-
-    for (genvar i = 0; i < PAIR_COPIES; i++) begin : g_pair
-        (* keep *) always_ff @(posedge select_clk) begin
-            s2_read_pair[i] <= s1_addr_pair;
-        end
-    end
-
-    // Shift by 2 pixels, keeping 19
-    for (genvar i = 0; i < SHIFT2_BITS; i++) begin : g_shift2_mux
-        assign shifted2[i] = s2_read_shift2[i / GROUP] ? s2_read_row[i + 16] : s2_read_row[i];
     end
 
     // Shift by 1 pixel, keeping 18
     for (genvar i = 0; i < SHIFT1_BITS; i++) begin : g_shift1_mux
-        assign own_row[i] = s2_read_shift1[i / GROUP] ? shifted2[i + 8] : shifted2[i];
+        assign own_row[i] = s2_read_shift1[i / GROUP] ? s2_read_row[i + 8] : s2_read_row[i];
     end
 
-    // Pair this row with the other parity
-    for (genvar i = 0; i < SHIFT1_BITS; i++) begin : g_pair_mux
-        assign paired_row[i] = s2_read_pair[i / GROUP] ? other_row[i] : own_row[i];
+    if (ROWS_PER_CYCLE == 1) begin : g_pair
+
+        logic                   s1_addr_issue;
+        logic                   s1_addr_pair;
+        logic                   select_clk;
+        logic [PAIR_COPIES-1:0] s2_read_pair;
+
+        // Keep these apart from the other aligner's, which hold the same values
+        (* keep *) always_ff @(posedge clk) begin
+            if (!reset_n) begin
+                s1_addr_issue <= 1'b0;
+            end else begin
+                s1_addr_issue <= issue;
+            end
+        end
+
+        (* keep *) always_ff @(posedge clk) begin
+            s1_addr_pair <= pair_select;
+        end
+
+        ime_clock_gate u_select_gate (
+            .clk      (clk),
+            .enable   (s1_addr_issue),
+            .scan_en  (scan_en),
+            .gated_clk(select_clk)
+        );
+
+        for (genvar i = 0; i < PAIR_COPIES; i++) begin : g_copy
+            (* keep *) always_ff @(posedge select_clk) begin
+                s2_read_pair[i] <= s1_addr_pair;
+            end
+        end
+
+        // Take the row of either parity
+        for (genvar i = 0; i < SHIFT1_BITS; i++) begin : g_pair_mux
+            assign paired_row[i] = s2_read_pair[i / GROUP] ? other_row[i] : own_row[i];
+        end
+
+    end else begin : g_own
+
+        // Two rows a cycle leave in parity order, and the current rows are paired with them instead
+        assign paired_row = own_row;
+
     end
 
 endmodule

@@ -108,6 +108,37 @@ module ime_step_control #(
         end
     endfunction
 
+    // Pixel shift that brings column x-1 of a candidate to the left edge
+    function automatic logic [4:0] shift_of(input logic [3:0] low_x);
+        if (low_x == 4'd0) begin
+            return 5'd31;
+        end else begin
+            return {1'b0, low_x - 4'd1};
+        end
+    endfunction
+
+    // Word swap and pixel shift of a column
+    function automatic logic [4:0] column_select(input logic [4:0] low_x);
+        logic [4:0] shift;
+        shift = shift_of(low_x[3:0]);
+        return {low_x[4] ^ shift[4], shift[3:0]};
+    endfunction
+
+    // Stage 1 fields of a center column: left pass, word swap and pixel shift
+    function automatic logic [5:0] column_fields(input logic [6:0] x);
+        return {(x[3:0] == 4'd0) & (x != 7'd0), column_select(x[4:0])};
+    endfunction
+
+    // Odd row read first by a step at row y, where row -1 wraps and is never used
+    function automatic logic [5:0] odd_base(input logic [6:0] y);
+        return y[6:1] - {5'd0, ~y[0]};
+    endfunction
+
+    // Points of a step around a center that lie inside the window
+    function automatic logic [3:0] window_inside(input logic [6:0] x, input logic [6:0] y);
+        return {y < 7'd112, x < 7'd112, x != 7'd0, y != 7'd0};
+    endfunction
+
     // Slots holding the words that a candidate reads
     function automatic logic [1:0] needed_slots(input logic [6:0] x, input logic pred, input logic left, input logic low_slot);
         logic [2:0] word;
@@ -133,6 +164,7 @@ module ime_step_control #(
     logic [4:0]   issue_count;
     logic [6:0]   pred_x;
     logic [6:0]   pred_y;
+    logic [4:0]   pred_select;
     logic [3:0]   pred_slot;
     logic         pred_phase;
 
@@ -157,6 +189,8 @@ module ime_step_control #(
     logic [3:0]   candidate_slot;
     logic [6:0]   listed_x [9];
     logic [6:0]   listed_y [9];
+    logic [5:0]   listed_fields [9];
+    logic [3:0]   listed_inside [9];
     logic [3:0]   listed_count;
     logic [23:0]  raw_vector;
     logic         clamp_go;
@@ -178,8 +212,12 @@ module ime_step_control #(
     logic         block_ready;
 
     logic         issuing;
-    logic         issue;
-    logic         issue_end;
+    logic         pred_mode;
+    logic         left_mode;
+    (* keep *) logic       issue;
+    (* keep *) logic [3:0] lane_issue;
+    (* keep *) logic       issue_end;
+    (* keep *) logic [1:0] cur_issue;
     logic [4:0]   issue_last;
     logic         at_last;
     logic [6:0]   issue_x;
@@ -189,7 +227,7 @@ module ime_step_control #(
     logic         mode_left;
     logic         left_pass;
     logic [2:0]   word_column;
-    logic [4:0]   pixel_shift;
+    logic [3:0]   pixel_shift;
     logic [1:0]   even_pair;
     logic [1:0]   even_column;
     logic [1:0]   odd_column;
@@ -241,7 +279,7 @@ module ime_step_control #(
 
     logic                s8_cmp_valid;
     logic                s8_cmp_pred;
-    logic [5:0]          s8_cmp_pick;
+    logic [8:0]          s8_cmp_pick;
     logic [3:0]          s8_cmp_inside;
     logic [3:0]          s8_cmp_slot;
     logic [3:0][3:0]     s8_cmp_slot_x;
@@ -250,9 +288,20 @@ module ime_step_control #(
     logic [3:0]          s8_cmp_better;
     logic [3:0]          s8_cmp_term;
     logic [5:0]          s8_cmp_order;
+    logic [2:0][3:0]     s8_cmp_slot_fields;
+    logic [1:0][3:0]     s8_cmp_slot_inside;
+    logic [5:0]          s8_cmp_left_fields;
+    logic [5:0]          s8_cmp_right_fields;
+    logic [3:0]          s8_cmp_moved_inside;
 
     logic [6:0]          s9_center_x;
     logic [6:0]          s9_center_y;
+    logic [5:0]          s9_center_fields;
+    logic [3:0]          s9_center_inside;
+    logic [5:0]          fields_next;
+    logic [3:0]          inside_next;
+    logic [6:0]          center_next_x;
+    logic [6:0]          center_next_y;
     logic [15:0]         s9_center_sad;
     logic                s9_center_term;
     logic [3:0]          s9_center_steps;
@@ -519,11 +568,15 @@ module ime_step_control #(
     for (genvar i = 0; i < 9; i++) begin : g_listed
         always_ff @(posedge clk) begin
             if (block_start & (i == 0)) begin
-                listed_x[i] <= 7'd32 + {1'b0, column, 4'd0};
-                listed_y[i] <= 7'd32 + {1'b0, row, 4'd0};
+                listed_x[i]      <= 7'd32 + {1'b0, column, 4'd0};
+                listed_y[i]      <= 7'd32 + {1'b0, row, 4'd0};
+                listed_fields[i] <= column_fields(7'd32 + {1'b0, column, 4'd0});
+                listed_inside[i] <= window_inside(7'd32 + {1'b0, column, 4'd0}, 7'd32 + {1'b0, row, 4'd0});
             end else if (found & (listed_count == 4'(i))) begin
-                listed_x[i] <= clamp_store_x;
-                listed_y[i] <= clamp_store_y;
+                listed_x[i]      <= clamp_store_x;
+                listed_y[i]      <= clamp_store_y;
+                listed_fields[i] <= column_fields(clamp_store_x);
+                listed_inside[i] <= window_inside(clamp_store_x, clamp_store_y);
             end
         end
     end
@@ -532,7 +585,6 @@ module ime_step_control #(
     assign mode_pred = (issue_mode == ISSUE_PRED);
     assign mode_step = (issue_mode == ISSUE_STEP);
     assign mode_left = (issue_mode == ISSUE_LEFT);
-    assign issuing   = mode_pred | mode_step | mode_left;
     assign issue     = issuing & ~stall;
 
     // Refill and current-pixel writes use the cycles without search reads
@@ -548,7 +600,7 @@ module ime_step_control #(
     end
 
     assign at_last   = (issue_count == issue_last);
-    assign left_pass = (s9_center_x[3:0] == 4'd0) & (s9_center_x != 7'd0);
+    assign left_pass = s9_center_fields[5];
     assign issue_end = issue & at_last & ~(mode_step & left_pass);
 
     always_ff @(posedge clk) begin
@@ -583,31 +635,67 @@ module ime_step_control #(
         end
     end
 
+    // Copy the mode into flags for the issue, the addresses and the aligner selects, which fan out widely
+    (* keep *) always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            issuing   <= 1'b0;
+            pred_mode <= 1'b0;
+            left_mode <= 1'b0;
+        end else if (block_start) begin
+            issuing   <= 1'b1;
+            pred_mode <= 1'b1;
+            left_mode <= 1'b0;
+        end else if (search_done) begin
+            issuing   <= 1'b0;
+            pred_mode <= 1'b0;
+            left_mode <= 1'b0;
+        end else if (search_go) begin
+            issuing   <= 1'b1;
+            pred_mode <= 1'b0;
+            left_mode <= 1'b0;
+        end else if (pred_load & ~issue) begin
+            issuing   <= 1'b1;
+            pred_mode <= 1'b1;
+            left_mode <= 1'b0;
+        end else if (issue & at_last & ~(mode_pred & candidate_ready)) begin
+            issuing   <= mode_step & left_pass;
+            pred_mode <= 1'b0;
+            left_mode <= mode_step & left_pass;
+        end
+    end
+
     // Predictor being read
     always_ff @(posedge clk) begin
         if (block_start) begin
-            pred_x    <= 7'd32 + {1'b0, column, 4'd0};
-            pred_y    <= 7'd32 + {1'b0, row, 4'd0};
-            pred_slot <= 4'd0;
+            pred_x      <= 7'd32 + {1'b0, column, 4'd0};
+            pred_y      <= 7'd32 + {1'b0, row, 4'd0};
+            pred_select <= column_select({column[0], 4'd0});
+            pred_slot   <= 4'd0;
         end else if (pred_load) begin
-            pred_x    <= candidate_x;
-            pred_y    <= candidate_y;
-            pred_slot <= candidate_slot;
+            pred_x      <= candidate_x;
+            pred_y      <= candidate_y;
+            pred_select <= column_select(candidate_x[4:0]);
+            pred_slot   <= candidate_slot;
         end
     end
 
     // Rows and words of this cycle
-    assign issue_x     = mode_pred ? pred_x : s9_center_x;
-    assign issue_y     = mode_pred ? pred_y : s9_center_y;
-    assign word_column = issue_x[6:4] - {2'd0, mode_left};
+    assign issue_x     = pred_mode ? pred_x : s9_center_x;
+    assign issue_y     = pred_mode ? pred_y : s9_center_y;
+    assign word_column = issue_x[6:4] - {2'd0, left_mode};
 
+    // Take the swap and shift kept beside each predictor and center
+    // The left pass reads one word further left with a shift of 15, which inverts the swap.
     always_comb begin
-        if (mode_left) begin
-            pixel_shift = 5'd15;
-        end else if (issue_x[3:0] == 4'd0) begin
-            pixel_shift = 5'd31;
+        if (left_mode) begin
+            pixel_shift = 4'd15;
+            align_swap  = ~s9_center_x[4];
+        end else if (pred_mode) begin
+            pixel_shift = pred_select[3:0];
+            align_swap  = pred_select[4];
         end else begin
-            pixel_shift = {1'b0, issue_x[3:0] - 4'd1};
+            pixel_shift = s9_center_fields[3:0];
+            align_swap  = s9_center_fields[4];
         end
     end
 
@@ -617,8 +705,7 @@ module ime_step_control #(
     assign odd_column  = {word_column[2] ^ ref_low, word_column[1]};
 
     assign align_issue = issue;
-    assign align_swap  = word_column[0] ^ pixel_shift[4];
-    assign align_shift = pixel_shift[3:0];
+    assign align_shift = pixel_shift;
 
     // Decide the stall one cycle ahead, for the read that the next cycle offers
     assign current_slots   = needed_slots(issue_x, mode_pred, mode_left, ref_low);
@@ -662,9 +749,92 @@ module ime_step_control #(
 
     if (RPC == 2) begin : g_two_rows
 
+        logic [5:0] pred_even_row;
+        logic [5:0] pred_odd_row;
+        logic [5:0] step_even_row;
+        logic [5:0] step_odd_row;
+        logic [5:0] listed_odd_row [9];
+        logic [2:0][3:0] s8_cmp_slot_row;
+        logic [5:0] s8_cmp_up_odd_row;
+        logic [5:0] s8_cmp_down_odd_row;
+        logic [5:0] s8_cmp_still_odd_row;
+        logic [5:0] odd_row_next;
+
         // Row pair of this cycle, one row for each parity
-        assign even_row      = issue_y[6:1] + 6'(issue_count) + {5'd0, issue_y[0] & ~mode_step};
-        assign odd_row       = issue_y[6:1] + 6'(issue_count) - {5'd0, ~issue_y[0] & mode_step};
+        // Counters hold the rows, so that no adder stands between the center and the bank address. A
+        // predictor's counters load with the predictor, and a step's load with the center that starts it.
+        always_ff @(posedge clk) begin
+            if (block_start) begin
+                pred_even_row <= 6'd16 + {1'b0, row, 3'd0};
+                pred_odd_row  <= 6'd16 + {1'b0, row, 3'd0};
+            end else if (pred_load) begin
+                pred_even_row <= candidate_y[6:1] + {5'd0, candidate_y[0]};
+                pred_odd_row  <= candidate_y[6:1];
+            end else if (issue & pred_mode) begin
+                pred_even_row <= pred_even_row + 6'd1;
+                pred_odd_row  <= pred_odd_row + 6'd1;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (center_update) begin
+                step_even_row <= center_next_y[6:1];
+                step_odd_row  <= odd_row_next;
+            end else if (issue & at_last & mode_step & left_pass) begin
+                step_even_row <= s9_center_y[6:1] + {5'd0, s9_center_y[0]};
+                step_odd_row  <= s9_center_y[6:1];
+            end else if (issue & ~pred_mode) begin
+                step_even_row <= step_even_row + 6'd1;
+                step_odd_row  <= step_odd_row + 6'd1;
+            end
+        end
+
+        assign even_row = pred_mode ? pred_even_row : step_even_row;
+        assign odd_row  = pred_mode ? pred_odd_row : step_odd_row;
+
+        // Keep each predictor's first odd row of a step with it
+        for (genvar i = 0; i < 9; i++) begin : g_listed_row
+            always_ff @(posedge clk) begin
+                if (block_start & (i == 0)) begin
+                    listed_odd_row[i] <= odd_base(7'd32 + {1'b0, row, 4'd0});
+                end else if (found & (listed_count == 4'(i))) begin
+                    listed_odd_row[i] <= odd_base(clamp_store_y);
+                end
+            end
+        end
+
+        // Work out the first odd row of every step the compare can start
+        for (genvar i = 0; i < 3; i++) begin : g_slot_row
+            (* keep *) always_ff @(posedge compare_clk) begin
+                s8_cmp_slot_row[i] <= s7_acc_slot;
+            end
+        end
+
+        always_ff @(posedge compare_clk) begin
+            s8_cmp_up_odd_row    <= odd_base(s9_center_y - 7'd1);
+            s8_cmp_down_odd_row  <= odd_base(s9_center_y + 7'd1);
+            s8_cmp_still_odd_row <= odd_base(s9_center_y);
+        end
+
+        always_comb begin
+            if (s8_cmp_pick[8]) begin
+                odd_row_next[1:0] = listed_odd_row[s8_cmp_slot_row[0]][1:0];
+                odd_row_next[3:2] = listed_odd_row[s8_cmp_slot_row[1]][3:2];
+                odd_row_next[5:4] = listed_odd_row[s8_cmp_slot_row[2]][5:4];
+            end else if (winner[UP]) begin
+                odd_row_next = s8_cmp_up_odd_row;
+            end else if (winner[DOWN]) begin
+                odd_row_next = s8_cmp_down_odd_row;
+            end else begin
+                odd_row_next = s8_cmp_still_odd_row;
+            end
+        end
+
+        // Check the counters against the rows of the candidate
+        assert property (@(posedge clk) disable iff (!reset_n)
+            !issue || ((even_row == issue_y[6:1] + 6'(issue_count) + {5'd0, issue_y[0] & ~mode_step})
+                       && (odd_row == issue_y[6:1] + 6'(issue_count) - {5'd0, ~issue_y[0] & mode_step})));
+
         assign align_pair    = issue_y[0] ^ mode_step ^ mode_left;
         assign align_read    = {2{issue}};
         assign ref_read      = {4{issue}};
@@ -675,15 +845,22 @@ module ime_step_control #(
         assign candidate_row = {1'b0, candidate_y} + 8'd1;
 
         // Current rows in step with the reference rows
-        assign cur_read[0]    = issue & (mode_left | (issue_count <= 5'd7));
-        assign cur_read[1]    = issue & (mode_left ? (issue_count <= 5'd6) : ((issue_count <= 5'd7) | (mode_step & left_pass & (issue_count == 5'd8))));
+        assign cur_issue[0]   = issue & (mode_left | (issue_count <= 5'd7));
+        assign cur_issue[1]   = issue & (mode_left ? (issue_count <= 5'd6) : ((issue_count <= 5'd7) | (mode_step & left_pass & (issue_count == 5'd8))));
         assign cur_address[0] = {cur_slot, row, issue_count[2:0], column};
         assign cur_address[1] = {cur_slot, row, issue_count[2:0] + {2'd0, mode_left}, column};
 
-        // Rows each point pairs in this cycle
+        logic [1:0] side_mask;
+        logic [1:0] right_mask;
+
+        // Rows each point pairs in this cycle, bit 0 for the even reference row
+        // The side points pair the lower reference row with the previous current row, so their bits swap
+        // when that row is even.
+        assign side_mask   = mode_left ? 2'b11 : {issue_count >= 5'd1, issue_count <= 5'd7};
+        assign right_mask  = {issue_count >= 5'd1, issue_count <= 5'd7};
         assign mask[UP]    = {2{issue_count <= 5'd7}};
-        assign mask[LEFT]  = mode_left ? 2'b11 : {issue_count >= 5'd1, issue_count <= 5'd7};
-        assign mask[RIGHT] = {issue_count >= 5'd1, issue_count <= 5'd7};
+        assign mask[LEFT]  = align_pair ? side_mask : {side_mask[0], side_mask[1]};
+        assign mask[RIGHT] = align_pair ? right_mask : {right_mask[0], right_mask[1]};
         assign mask[DOWN]  = {2{issue_count >= 5'd1}};
 
     end else begin : g_one_row
@@ -719,7 +896,7 @@ module ime_step_control #(
         end
 
         assign cur_any        = issue & (mode_left ? (issue_count <= 5'd14) : ((issue_count <= 5'd15) | (mode_step & left_pass & (issue_count == 5'd17))));
-        assign cur_read       = {cur_row[0], ~cur_row[0]} & {2{cur_any}};
+        assign cur_issue      = {cur_row[0], ~cur_row[0]} & {2{cur_any}};
         assign cur_address[0] = {cur_slot, row, cur_row[3:1], column};
         assign cur_address[1] = {cur_slot, row, cur_row[3:1], column};
 
@@ -737,15 +914,17 @@ module ime_step_control #(
     assign ref_address[3] = {odd_row, odd_column};
 
     // Points inside the window, and the lanes that score them
-    assign point_ok[UP]    = (s9_center_y != 7'd0);
-    assign point_ok[LEFT]  = (s9_center_x != 7'd0);
-    assign point_ok[RIGHT] = (s9_center_x < 7'd112);
-    assign point_ok[DOWN]  = (s9_center_y < 7'd112);
+    assign point_ok = s9_center_inside;
 
     assign active[UP]    = mode_pred | (mode_step & point_ok[UP]);
     assign active[LEFT]  = mode_left | (mode_step & point_ok[LEFT] & ~left_pass);
     assign active[RIGHT] = mode_step & point_ok[RIGHT];
     assign active[DOWN]  = mode_step & point_ok[DOWN];
+
+    // Keep the issue, its end, the current reads and the lanes' next valid bits as nets, so that synthesis
+    // gates each valid flop with the released reset last, which reaches it late through a wide tree
+    assign lane_issue = active & {4{issue}};
+    assign cur_read   = cur_issue;
 
     // Control beside the data, stages 1 to 7
     always_ff @(posedge clk) begin
@@ -771,7 +950,7 @@ module ime_step_control #(
             s5_tree1_end       <= s4_diff_end;
             s6_tree2_end       <= s5_tree1_end;
             s7_acc_end         <= s6_tree2_end;
-            s1_addr_lane_valid <= active & {4{issue}};
+            s1_addr_lane_valid <= lane_issue;
             s2_read_lane_valid <= s1_addr_lane_valid;
         end
     end
@@ -825,7 +1004,7 @@ module ime_step_control #(
     );
 
     // Copies of the kind and slot select the stage 9 fields apart
-    for (genvar i = 0; i < 6; i++) begin : g_pick
+    for (genvar i = 0; i < 9; i++) begin : g_pick
         (* keep *) always_ff @(posedge compare_clk) begin
             s8_cmp_pick[i] <= s7_acc_pred;
         end
@@ -838,6 +1017,29 @@ module ime_step_control #(
         (* keep *) always_ff @(posedge compare_clk) begin
             s8_cmp_slot_y[i] <= s7_acc_slot;
         end
+    end
+
+    for (genvar i = 0; i < 3; i++) begin : g_slot_fields
+        (* keep *) always_ff @(posedge compare_clk) begin
+            s8_cmp_slot_fields[i] <= s7_acc_slot;
+        end
+    end
+
+    for (genvar i = 0; i < 2; i++) begin : g_slot_inside
+        (* keep *) always_ff @(posedge compare_clk) begin
+            s8_cmp_slot_inside[i] <= s7_acc_slot;
+        end
+    end
+
+    // Work out the stage 1 fields of every center a step can move to
+    // A predictor's fields are kept with it in the list.
+    always_ff @(posedge compare_clk) begin
+        s8_cmp_left_fields         <= column_fields(s9_center_x - 7'd1);
+        s8_cmp_right_fields        <= column_fields(s9_center_x + 7'd1);
+        s8_cmp_moved_inside[UP]    <= (s9_center_y != 7'd1);
+        s8_cmp_moved_inside[LEFT]  <= (s9_center_x != 7'd1);
+        s8_cmp_moved_inside[RIGHT] <= (s9_center_x < 7'd111);
+        s8_cmp_moved_inside[DOWN]  <= (s9_center_y < 7'd111);
     end
 
     always_ff @(posedge compare_clk) begin
@@ -922,18 +1124,58 @@ module ime_step_control #(
         .gated_clk(center_clk)
     );
 
+    assign center_next_x[1:0] = s8_cmp_pick[0] ? listed_x[s8_cmp_slot_x[0]][1:0] : winner_x[1:0];
+    assign center_next_x[3:2] = s8_cmp_pick[0] ? listed_x[s8_cmp_slot_x[1]][3:2] : winner_x[3:2];
+    assign center_next_x[5:4] = s8_cmp_pick[1] ? listed_x[s8_cmp_slot_x[2]][5:4] : winner_x[5:4];
+    assign center_next_x[6]   = s8_cmp_pick[1] ? listed_x[s8_cmp_slot_x[3]][6] : winner_x[6];
+    assign center_next_y[1:0] = s8_cmp_pick[2] ? listed_y[s8_cmp_slot_y[0]][1:0] : winner_y[1:0];
+    assign center_next_y[3:2] = s8_cmp_pick[2] ? listed_y[s8_cmp_slot_y[1]][3:2] : winner_y[3:2];
+    assign center_next_y[5:4] = s8_cmp_pick[3] ? listed_y[s8_cmp_slot_y[2]][5:4] : winner_y[5:4];
+    assign center_next_y[6]   = s8_cmp_pick[3] ? listed_y[s8_cmp_slot_y[3]][6] : winner_y[6];
+
     always_ff @(posedge center_clk) begin
-        s9_center_x[1:0]    <= s8_cmp_pick[0] ? listed_x[s8_cmp_slot_x[0]][1:0] : winner_x[1:0];
-        s9_center_x[3:2]    <= s8_cmp_pick[0] ? listed_x[s8_cmp_slot_x[1]][3:2] : winner_x[3:2];
-        s9_center_x[5:4]    <= s8_cmp_pick[1] ? listed_x[s8_cmp_slot_x[2]][5:4] : winner_x[5:4];
-        s9_center_x[6]      <= s8_cmp_pick[1] ? listed_x[s8_cmp_slot_x[3]][6] : winner_x[6];
-        s9_center_y[1:0]    <= s8_cmp_pick[2] ? listed_y[s8_cmp_slot_y[0]][1:0] : winner_y[1:0];
-        s9_center_y[3:2]    <= s8_cmp_pick[2] ? listed_y[s8_cmp_slot_y[1]][3:2] : winner_y[3:2];
-        s9_center_y[5:4]    <= s8_cmp_pick[3] ? listed_y[s8_cmp_slot_y[2]][5:4] : winner_y[5:4];
-        s9_center_y[6]      <= s8_cmp_pick[3] ? listed_y[s8_cmp_slot_y[3]][6] : winner_y[6];
+        s9_center_x         <= center_next_x;
+        s9_center_y         <= center_next_y;
         s9_center_sad[7:0]  <= s8_cmp_pick[4] ? s8_cmp_sad[UP][7:0] : winner_sad[7:0];
         s9_center_sad[15:8] <= s8_cmp_pick[5] ? s8_cmp_sad[UP][15:8] : winner_sad[15:8];
         s9_center_term      <= s8_cmp_term[UP];
+    end
+
+    // Keep the next step's fields and points inside the window with the center,
+    // so that stage 1 only selects them
+    always_comb begin
+        fields_next = s9_center_fields;
+        inside_next = s9_center_inside;
+        if (s8_cmp_pick[6]) begin
+            fields_next[1:0] = listed_fields[s8_cmp_slot_fields[0]][1:0];
+            fields_next[3:2] = listed_fields[s8_cmp_slot_fields[1]][3:2];
+            fields_next[5:4] = listed_fields[s8_cmp_slot_fields[2]][5:4];
+        end else if (winner[LEFT]) begin
+            fields_next = s8_cmp_left_fields;
+        end else if (winner[RIGHT]) begin
+            fields_next = s8_cmp_right_fields;
+        end
+        if (s8_cmp_pick[7]) begin
+            inside_next[1:0] = listed_inside[s8_cmp_slot_inside[0]][1:0];
+            inside_next[3:2] = listed_inside[s8_cmp_slot_inside[1]][3:2];
+        end else if (winner[UP]) begin
+            inside_next[UP]   = s8_cmp_moved_inside[UP];
+            inside_next[DOWN] = 1'b1;
+        end else if (winner[LEFT]) begin
+            inside_next[LEFT]  = s8_cmp_moved_inside[LEFT];
+            inside_next[RIGHT] = 1'b1;
+        end else if (winner[RIGHT]) begin
+            inside_next[RIGHT] = s8_cmp_moved_inside[RIGHT];
+            inside_next[LEFT]  = 1'b1;
+        end else if (winner[DOWN]) begin
+            inside_next[DOWN] = s8_cmp_moved_inside[DOWN];
+            inside_next[UP]   = 1'b1;
+        end
+    end
+
+    always_ff @(posedge center_clk) begin
+        s9_center_fields <= fields_next;
+        s9_center_inside <= inside_next;
     end
 
     // Zero SAD times the scale, two scale bits a cycle
@@ -973,6 +1215,15 @@ module ime_step_control #(
         !($past(reset_n, 1) && $past(reset_n, 2) && $past(reset_n, 3) && $past(reset_n, 4)
           && $past(reset_n, 5) && $past(reset_n, 6) && $past(reset_n, 7) && $past(reset_n, 8))
         || (s8_cmp_valid == $past(issue_end, 8)));
+
+    // Check the fields kept with the center against the center itself
+    assert property (@(posedge clk) disable iff (!reset_n)
+        !$past(center_update) || ((s9_center_fields == column_fields(s9_center_x))
+                                  && (s9_center_inside == window_inside(s9_center_x, s9_center_y))));
+
+    // Check the flags against the mode
+    assert property (@(posedge clk) disable iff (!reset_n)
+        (issuing == (mode_pred || mode_step || mode_left)) && (pred_mode == mode_pred) && (left_mode == mode_left));
 
     // A new center starts the next step in the following cycle
     assert property (@(posedge clk) disable iff (!reset_n)

@@ -8,6 +8,7 @@ module ime_stream_in #(
     input  logic             in_valid,
     input  logic [WIDTH-1:0] in_data,
     output logic             in_ready,
+    output logic             port_ready,
     output logic             port_valid,
     output logic [WIDTH-1:0] port_data,
     input  logic [WIDTH-1:0] port_word,
@@ -23,6 +24,8 @@ module ime_stream_in #(
     localparam int COPIES = (WIDTH + GROUP - 1) / GROUP;
 
     logic             ready_q;
+    logic             ready_pin;
+    logic             ready_next;
     logic             port_clk;
     logic [WIDTH-1:0] port_q;
     logic             port_valid_q;
@@ -40,7 +43,10 @@ module ime_stream_in #(
     logic             take;
 
     // Gate the ready with the reset, which asserts at once
-    assign in_ready = ready_q & reset_n;
+    // The port has its own copy of the ready flop, and the logic inside uses the other one, which the
+    // reset holds anyway. The gate can then sit at the pin, where the released reset arrives late.
+    assign in_ready   = ready_pin & reset_n;
+    assign port_ready = ready_q;
 
     // Port flop
     ime_clock_gate u_port_gate (
@@ -58,7 +64,7 @@ module ime_stream_in #(
         if (!reset_n) begin
             port_valid_q <= 1'b0;
         end else begin
-            port_valid_q <= in_valid & in_ready;
+            port_valid_q <= in_valid & ready_q;
         end
     end
 
@@ -124,11 +130,21 @@ module ime_stream_in #(
     end
 
     // Raise ready only with room for this word and the one in the port flop
-    always_ff @(posedge clk) begin
+    assign ready_next = allow & ({1'b0, count_next} + {2'b0, ready_q} <= 3'd1);
+
+    (* keep *) always_ff @(posedge clk) begin
         if (!reset_n) begin
             ready_q <= 1'b1;
         end else begin
-            ready_q <= allow & ({1'b0, count_next} + {2'b0, ready_q} <= 3'd1);
+            ready_q <= ready_next;
+        end
+    end
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            ready_pin <= 1'b1;
+        end else begin
+            ready_pin <= ready_next;
         end
     end
 

@@ -33,6 +33,7 @@ module ime_top #(
 
     logic                reset_n;
 
+    logic                ref_port_ready;
     logic                ref_port_valid;
     logic [128:0]        ref_port_data;
     logic                ref_port_keep;
@@ -42,6 +43,7 @@ module ime_top #(
     logic [128:0]        ref_out_data;
     logic                ref_out_pop;
 
+    logic                cur_port_ready;
     logic                cur_port_valid;
     logic [128:0]        cur_port_data;
     logic                cur_port_keep;
@@ -88,8 +90,7 @@ module ime_top #(
     logic [1:0][6:0]     cur_rows_written;
     logic [1:0]          cur_release;
     logic                stage_valid;
-    logic [RPC-1:0][127:0] cur_now;
-    logic [1:0][127:0]   cur_previous;
+    logic [2:0][RPC-1:0][127:0] cur_paired;
     logic [1:0]          cur_chip_enable;
     logic [1:0]          cur_write_enable;
     logic [1:0][7:0]     cur_bank_address;
@@ -157,6 +158,7 @@ module ime_top #(
         .in_valid  (ref_valid),
         .in_data   ({ref_first, ref_data}),
         .in_ready  (ref_ready),
+        .port_ready(ref_port_ready),
         .port_valid(ref_port_valid),
         .port_data (ref_port_data),
         .port_word ({ref_port_start, ref_port_data[127:0]}),
@@ -177,6 +179,7 @@ module ime_top #(
         .in_valid  (cur_valid),
         .in_data   ({cur_first, cur_data}),
         .in_ready  (cur_ready),
+        .port_ready(cur_port_ready),
         .port_valid(cur_port_valid),
         .port_data (cur_port_data),
         .port_word ({cur_port_start, cur_port_data[127:0]}),
@@ -197,6 +200,7 @@ module ime_top #(
         .in_valid  (cmd_valid),
         .in_data   (cmd_data),
         .in_ready  (cmd_ready),
+        .port_ready(),
         .port_valid(cmd_port_valid),
         .port_data (cmd_port_data),
         .port_word (cmd_port_data),
@@ -236,7 +240,7 @@ module ime_top #(
         .clk              (clk),
         .reset_n          (reset_n),
         .scan_en          (scan_en),
-        .in_ready         (ref_ready),
+        .port_ready       (ref_port_ready),
         .port_valid       (ref_port_valid),
         .port_first       (ref_port_data[128]),
         .port_keep        (ref_port_keep),
@@ -300,7 +304,7 @@ module ime_top #(
         .clk              (clk),
         .reset_n          (reset_n),
         .scan_en          (scan_en),
-        .in_ready         (cur_ready),
+        .port_ready       (cur_port_ready),
         .port_valid       (cur_port_valid),
         .port_first       (cur_port_data[128]),
         .port_keep        (cur_port_keep),
@@ -314,10 +318,10 @@ module ime_top #(
         .read             (cur_read),
         .read_address     (cur_address),
         .stage_valid      (stage_valid),
+        .pair_select      (align_pair),
         .release_slot     (cur_release),
         .rows_written     (cur_rows_written),
-        .row_now          (cur_now),
-        .row_previous     (cur_previous),
+        .row_paired       (cur_paired),
         .bank_chip_enable (cur_chip_enable),
         .bank_write_enable(cur_write_enable),
         .bank_address     (cur_bank_address),
@@ -344,7 +348,9 @@ module ime_top #(
     );
 
     // Row aligners, one for each row parity
-    ime_row_aligner u_aligner_even (
+    ime_row_aligner #(
+        .ROWS_PER_CYCLE(RPC)
+    ) u_aligner_even (
         .clk        (clk),
         .reset_n    (reset_n),
         .scan_en    (scan_en),
@@ -360,7 +366,9 @@ module ime_top #(
         .paired_row (row_a)
     );
 
-    ime_row_aligner u_aligner_odd (
+    ime_row_aligner #(
+        .ROWS_PER_CYCLE(RPC)
+    ) u_aligner_odd (
         .clk        (clk),
         .reset_n    (reset_n),
         .scan_en    (scan_en),
@@ -376,26 +384,26 @@ module ime_top #(
         .paired_row (row_b)
     );
 
-    // Rows and current rows of each diamond point
+    // Reference rows of each diamond point
+    // With two rows a cycle, pair 0 of every lane takes the even reference row (row_a) and the current
+    // buffer pairs the current rows with it.
     if (RPC == 2) begin : g_two_rows
         assign lane_ref[UP]    = {row_b[135:8], row_a[135:8]};
-        assign lane_cur[UP]    = {cur_now[1], cur_now[0]};
-        assign lane_ref[LEFT]  = {row_a[127:0], row_b[127:0]};
-        assign lane_cur[LEFT]  = {cur_previous[1], cur_now[0]};
-        assign lane_ref[RIGHT] = {row_a[143:16], row_b[143:16]};
-        assign lane_cur[RIGHT] = {cur_previous[1], cur_now[0]};
+        assign lane_ref[LEFT]  = {row_b[127:0], row_a[127:0]};
+        assign lane_ref[RIGHT] = {row_b[143:16], row_a[143:16]};
         assign lane_ref[DOWN]  = {row_b[135:8], row_a[135:8]};
-        assign lane_cur[DOWN]  = {cur_previous[1], cur_previous[0]};
     end else begin : g_one_row
         assign lane_ref[UP]    = row_a[135:8];
-        assign lane_cur[UP]    = cur_now[0];
         assign lane_ref[LEFT]  = row_a[127:0];
-        assign lane_cur[LEFT]  = cur_previous[0];
         assign lane_ref[RIGHT] = row_a[143:16];
-        assign lane_cur[RIGHT] = cur_previous[0];
         assign lane_ref[DOWN]  = row_a[135:8];
-        assign lane_cur[DOWN]  = cur_previous[1];
     end
+
+    // Current rows of each diamond point
+    assign lane_cur[UP]    = cur_paired[0];
+    assign lane_cur[LEFT]  = cur_paired[1];
+    assign lane_cur[RIGHT] = cur_paired[1];
+    assign lane_cur[DOWN]  = cur_paired[2];
 
     // SAD lanes
     ime_sad_lane #(
