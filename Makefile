@@ -22,6 +22,7 @@ LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
 
 .PHONY: FORCE synth synth_rows1 floorplan pdn scan place ir check_floorplan layout_image
+.PHONY: cts groute droute fill gds ir_final signoff signoff_command checks
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their hashes and the tool versions, and is
 # rewritten only when they differ, because every checkout gives the files new dates while build/ is kept.
@@ -131,5 +132,196 @@ $(BUILD_DIR)/reports/5_place_power.rpt: $(STAMP_DIR)/place_ir
 check_floorplan: $(BUILD_DIR)/5_place.odb
 	STAGE=5_place $(OPENROAD) scripts/check_floorplan.tcl
 
+check_place: $(BUILD_DIR)/5_place.odb
+	$(call run_stage,Placed design gate,5_place_check,STAGE=5_place $(OPENROAD) flow/check_place.tcl)
+	@grep "^check_place" $(LOG_DIR)/5_place_check.log
+
 layout_image: $(BUILD_DIR)/5_place.odb
 	$(call run_stage,Layout image,5_place_image,STAGE=5_place $(OPENROAD) flow/image.tcl)
+
+# ---------------------------------------------------------------------------
+# Continuous integration: bench, mutants and coverage, then the flow through global placement
+
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/ime.toml
+
+.PHONY: ci ci_function ci_early
+
+ci: ci_function place check_place check_floorplan ci_early
+
+ci_function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+ci_early: $(BUILD_DIR)/5_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.odb --out build/signoff/ci_early
+
+# Timing, area and clock reports of a checkpoint, at every corner and at the typical one for clock slew
+define stage_reports
+$(STAMP_DIR)/$(1)_reports: $(BUILD_DIR)/$(1).odb FORCE
+	$$(call stamp,flow/report_timing.tcl flow/report_clock.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/$(1).odb,)
+
+$(BUILD_DIR)/reports/$(1)_summary.txt: $(STAMP_DIR)/$(1)_reports
+	$$(call run_stage,Timing of $(1),$(1)_timing,STAGE=$(1) $(OPENROAD) flow/report_timing.tcl)
+	$$(call run_stage,Clock of $(1) at slow,$(1)_clock_slow,STAGE=$(1) CORNER=slow $(OPENROAD) flow/report_clock.tcl)
+	$$(call run_stage,Clock of $(1) at typical,$(1)_clock_typical,STAGE=$(1) CORNER=typical $(OPENROAD) flow/report_clock.tcl)
+	$$(call run_stage,Clock of $(1) at fast,$(1)_clock_fast,STAGE=$(1) CORNER=fast $(OPENROAD) flow/report_clock.tcl)
+	@cat $(BUILD_DIR)/reports/$(1)_clock_*.txt
+	@cat $$@
+endef
+
+# ---------------------------------------------------------------------------
+# Clock tree, then setup and hold repair at both corners
+
+cts: $(BUILD_DIR)/reports/6_cts_summary.txt
+
+$(STAMP_DIR)/cts: $(BUILD_DIR)/5_place.odb FORCE
+	$(call stamp,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/5_place.odb,)
+
+$(BUILD_DIR)/6_cts.odb: $(STAMP_DIR)/cts
+	$(call run_stage,Clock tree,6_cts,$(OPENROAD) flow/cts.tcl)
+
+$(eval $(call stage_reports,6_cts))
+
+# ---------------------------------------------------------------------------
+# Global route and repair from its parasitics
+
+groute: $(BUILD_DIR)/reports/7_groute_summary.txt
+
+$(STAMP_DIR)/groute: $(BUILD_DIR)/6_cts.odb FORCE
+	$(call stamp,flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/6_cts.odb,)
+
+$(BUILD_DIR)/7_groute.odb: $(STAMP_DIR)/groute
+	$(call run_stage,Global route,7_groute,$(OPENROAD) flow/groute.tcl)
+	@grep -A12 "Final congestion report" $(LOG_DIR)/7_groute.log | tail -12
+
+$(eval $(call stage_reports,7_groute))
+
+# ---------------------------------------------------------------------------
+# Detailed route
+
+droute: $(BUILD_DIR)/reports/8_droute_summary.txt
+
+$(STAMP_DIR)/droute: $(BUILD_DIR)/7_groute.odb FORCE
+	$(call stamp,flow/droute.tcl $(FLOW_COMMON) $(BUILD_DIR)/7_groute.odb,)
+
+$(BUILD_DIR)/8_droute.odb: $(STAMP_DIR)/droute
+	$(call run_stage,Detailed route,8_droute,$(OPENROAD) flow/droute.tcl)
+	@grep "Number of violations" $(LOG_DIR)/8_droute.log | tail -1
+
+$(eval $(call stage_reports,8_droute))
+
+# ---------------------------------------------------------------------------
+# Fill, final database and GDS
+
+fill: $(BUILD_DIR)/final.odb
+
+$(STAMP_DIR)/fill: $(BUILD_DIR)/8_droute.odb FORCE
+	$(call stamp,flow/fill.tcl $(FLOW_COMMON) $(BUILD_DIR)/8_droute.odb,)
+
+$(BUILD_DIR)/final.odb: $(STAMP_DIR)/fill
+	$(call run_stage,Fill,9_fill,$(OPENROAD) flow/fill.tcl)
+
+gds: $(BUILD_DIR)/final.gds
+
+$(STAMP_DIR)/gds: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,flow/gds.tcl flow/gds.py flow/settings.tcl $(BUILD_DIR)/final.def,)
+
+$(BUILD_DIR)/final.gds: $(STAMP_DIR)/gds
+	$(call run_stage,GDS,10_gds,tclsh flow/gds.tcl)
+	@tail -1 $(LOG_DIR)/10_gds.log
+
+# Static drop on the final block, at the flow's estimate of power
+ir_final: $(BUILD_DIR)/reports/final_power.rpt
+
+$(STAMP_DIR)/final_ir: $(BUILD_DIR)/final.odb FORCE
+	$(call stamp,flow/report_ir.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/final.odb,)
+
+$(BUILD_DIR)/reports/final_power.rpt: $(STAMP_DIR)/final_ir
+	$(call run_stage,Static drop of the final block,final_ir,STAGE=final $(OPENROAD) flow/report_ir.tcl)
+	@grep "^Net \\|^Percentage drop\\|^Worstcase" $(LOG_DIR)/final_ir.log
+
+# ---------------------------------------------------------------------------
+# Sign-off: the sign-off command, then the project's own checks
+
+SIGNOFF_DIR := build/signoff/ime
+SIGNOFF_THREADS ?= $(NUM_THREADS)
+
+# Run the command and keep its verdict, so that the own checks run after a failing verdict too
+signoff_command: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/8_droute_summary.txt
+	@mkdir -p $(LOG_DIR)
+	@echo "signoff: $(LOG_DIR)/signoff.log"
+	@start=$$(date +%s); signoff run signoff/ime.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) > $(LOG_DIR)/signoff.log 2>&1; \
+	echo $$? > $(LOG_DIR)/signoff.status; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$(cat $(LOG_DIR)/signoff.status)"; \
+	tail -1 $(LOG_DIR)/signoff.log
+
+# Each project check is a prerequisite of checks
+checks: check_floorplan own_checks
+
+signoff: signoff_command checks
+	@tail -1 $(LOG_DIR)/signoff.log
+	@test "$$(cat $(LOG_DIR)/signoff.status)" = 0
+
+# ---------------------------------------------------------------------------
+# Own checks: the targets that the sign-off command does not measure
+
+CHECK_DIR := build/checks
+CHECK_THREADS := 4
+CHECK_DB ?= $(BUILD_DIR)/final.odb
+CHECK_PARASITICS ?= spef
+CHECK_SPEF ?= build/signoff/ime/parasitics/SS.spef
+CHECK_OUT = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB)))
+CHECK_OPENROAD := openroad -exit -no_splash -threads $(CHECK_THREADS)
+OWN_CHECKS := scan_shift reset_x reset_x_netlist stage_slack loop_length vt_mix utilization fanout
+
+.PHONY: own_checks own_checks_place $(OWN_CHECKS)
+
+# Run one check into its log
+define own_check
+	@mkdir -p $(CHECK_OUT)/logs
+	@echo "$(1): $(CHECK_OUT)/logs/$(1).log"
+	@$(2) 2>&1 | tee $(CHECK_OUT)/logs/$(1).log
+endef
+
+scan_shift:
+	$(call own_check,scan_shift,DATABASE=$(CHECK_DB) OUT_DIR=$(CHECK_OUT)/scan_shift tclsh scripts/scan_shift.tcl)
+
+reset_x:
+	$(call own_check,reset_x,OUT_DIR=$(CHECK_OUT)/reset_x_rtl tclsh scripts/reset_x.tcl)
+
+reset_x_netlist:
+	$(call own_check,reset_x_netlist,DATABASE=$(CHECK_DB) OUT_DIR=$(CHECK_OUT)/reset_x tclsh scripts/reset_x.tcl)
+
+stage_slack:
+	$(call own_check,stage_slack,DATABASE=$(CHECK_DB) PARASITICS=$(CHECK_PARASITICS) SPEF=$(CHECK_SPEF) OUT_DIR=$(CHECK_OUT) $(CHECK_OPENROAD) scripts/stage_slack.tcl)
+
+loop_length:
+	$(call own_check,loop_length,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/loop_length.tcl)
+
+vt_mix:
+	$(call own_check,vt_mix,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/vt_mix.tcl)
+
+utilization:
+	$(call own_check,utilization,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
+
+fanout:
+	$(call own_check,fanout,DATABASE=$(CHECK_DB) REPORT=$(CHECK_OUT)/fanout.txt $(CHECK_OPENROAD) scripts/fanout.tcl)
+
+# Run every check, go on after a failure, and end with a line for each
+own_checks:
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_DB=$(CHECK_DB) CHECK_PARASITICS=$(CHECK_PARASITICS) || failed=$$((failed + 1)); \
+	done; \
+	echo "Own checks on $(CHECK_DB):"; \
+	for check in $(OWN_CHECKS); do \
+	  log=$(CHECK_OUT)/logs/$$check.log; \
+	  verdict=$$(grep -E "^[a-z_]+: (PASS|FAIL)" $$log 2>/dev/null | tail -1 | sed -E "s/^[a-z_]+: //"); \
+	  echo "  $$check: $${verdict:-FAIL, no verdict in $$log}"; \
+	done; \
+	echo "Own checks: $$failed of $(words $(OWN_CHECKS)) failed"; \
+	[ $$failed -eq 0 ]
+
+# Run them on the placed design, with parasitics estimated from placement
+own_checks_place:
+	@$(MAKE) --no-print-directory own_checks CHECK_DB=$(BUILD_DIR)/5_place.odb CHECK_PARASITICS=placement

@@ -20,5 +20,8 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Connect the supplies of new buffers
+global_connect
+
 # Save
 save_checkpoint 5_place

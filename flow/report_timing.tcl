@@ -4,12 +4,33 @@ set stage $::env(STAGE)
 open_checkpoint $stage
 read_sdc $flow_sdc
 set_wire_parasitics
-estimate_parasitics -placement
+estimate_stage_parasitics $stage
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
+# Count cells, area and the SLVT share
+# Fill and tap cells are left out, as in the specification's cell count.
+set cells 0
+set slvt 0
+set area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || [string match FILLER* $master_name] || [string match TAPCELL* $master_name]} {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  if {[string match $slvt_cells $master_name]} {
+    incr slvt
+  }
+}
+
 # Summarize setup and hold at both corners
 set channel [open $report_dir/${stage}_summary.txt w]
+set line [format "cells %d, area %.1f um2, SLVT %d (%.1f%%, limit %.0f%%)" $cells $area $slvt [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_share_limit}]]
+puts $line
+puts $channel $line
 foreach {corner check} {slow max fast min slow min fast max} {
   set slack [sta::worst_slack -corner $corner -$check]
   set total [sta::total_negative_slack -corner $corner -$check]

@@ -31,6 +31,17 @@ set corner_libs(fast) [list \
   $lib_dir/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib]
 set corners {slow fast}
 
+# SLVT views
+# LVT is the base flavour. SLVT is read at every stage but barred until setup repair after the clock tree.
+set slvt_lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set slvt_cells *_ASAP7_75t_SL
+set slvt_share_limit 0.28
+set slvt_libs(slow) [lmap lib $corner_libs(slow) {string map {_LVT_ _SLVT_} $lib}]
+set slvt_libs(fast) [lmap lib $corner_libs(fast) {string map {_LVT_ _SLVT_} $lib}]
+
+# Typical views for the clock slew limit
+set typical_libs [lmap lib [concat $corner_libs(slow) $slvt_libs(slow)] {string map {_SS_ _TT_} $lib}]
+
 # Cells the tools must not pick
 # DFFHQx4 and DFFLQx4 have no scan twin. The others are the kit's own exclusions.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
@@ -114,5 +125,39 @@ set scan_twins {
 
 # Placement
 set flow_sdc constraints/ime_flow.sdc
+set clocked_checkpoints {6_cts 7_groute 8_droute final}
 set place_density 0.66
 set place_padding 1
+
+# Clock tree
+# Clock wires are estimated on M5, since the tree's trunks route on M4 to M7, instead of the kit's mean of all layers.
+# The tree builder picks its own sink clusters. Clusters of 20 within 50 um spread the register latencies 33 ps wider.
+# A leaf net reaches at most 40 um, and the clock report holds the data ports' registers to the mean arrival.
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_slew_limit 60
+set clock_leaf_reach 40
+set data_ports {ref_* cur_* cmd_* result_*}
+
+# Timing repair, in ps
+# The SRAM inputs need about 50 ps of hold, which takes up to five buffers an input, so the buffer budget is raised.
+# Hold repair may use the kit's HB delay cells, which its list of weak cells bars elsewhere.
+set setup_margin 10
+set hold_margin 15
+set repair_buffer_percent 40
+set hold_cells HB*_ASAP7_75t_L
+
+# Routing
+# M1 carries the cell pins and rails, so signals route from M2. The tree routes on M4 to M7 with the SRAM clock pins.
+set signal_route_layers M2-M7
+set clock_route_layers M4-M7
+set route_adjustment 0.25
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# Fill
+# Plain fillers only, because decap cells placed after routing can break spacing to the wires.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Streaming
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [list $platform_dir/gds/asap7sc7p5t_28_L_220121a.gds $platform_dir/gds/asap7sc7p5t_28_SL_220121a.gds]

@@ -49,8 +49,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     [$tail findITerm QN] connect $tail_net
   }
   set scan_out [$block findBTerm "$scan_out_port\[$chain\]"]
+  set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $tail_net
+
+  # Rename the tie net that carried the port's name
+  # The RTL ties the scan outputs low, so the tie cell's net kept the port's name and would short the port in a netlist.
+  if {$old_net ne "NULL" && [$old_net getName] eq [$scan_out getName]} {
+    $old_net rename "scan_tie_low_$chain"
+  }
   puts "Chain $chain: [llength $order] flops, [[lindex $order 0] getName] to [$tail getName]"
 }
 

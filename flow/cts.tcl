@@ -1,0 +1,215 @@
+# Clock tree
+source flow/common.tcl
+open_checkpoint 5_place
+read_sdc $flow_sdc
+set_wire_parasitics
+set_dont_use_cells
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the clock net
+# Left on, they get a macro tree of their own that reaches them well before the registers, which costs hold buffers.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+puts "Took [llength $sram_clock_pins] SRAM clock pins off the tree"
+
+# Build the tree
+clock_tree_synthesis \
+  -root_buf [lindex $clock_buffers 0] \
+  -buf_list $clock_buffers \
+  -sink_clustering_enable \
+  -repair_clock_nets
+
+# Find the leaf buffers of the ungated tree
+# A leaf buffer drives register clock pins directly, so a buffer beside it on the same input net sees their latency.
+set leaves {}
+set pending [list [[$block findBTerm $clock_port] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set is_leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master_name]} {
+      set is_leaf 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$is_leaf && $driver ne "NULL"} {
+    lappend leaves [$driver getInst]
+  }
+}
+puts "Found [llength $leaves] leaf buffers of the ungated tree"
+
+# Measure the registers' mean latency at the slow corner
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set latencies {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+}
+set mean_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+puts [format "Registers' mean clock latency %.1f ps" $mean_latency]
+
+# Give each SRAM clock pin a buffer of its own beside the pin
+# The buffer drives only the short wire to the pin. Its input is taken from the net above the nearest leaf buffer
+# whose arrival, plus one buffer stage, comes nearest the registers' mean latency. The leaf's own input net is long
+# and loaded, and an SRAM fed from it was clocked about 55 ps after the registers.
+set clock_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set halo [ord::microns_to_dbu $macro_halo]
+foreach pin $sram_clock_pins {
+  set sram [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_leaf $leaf
+    }
+  }
+  set leaf_name [$best_leaf getName]
+  set stage [expr {[get_property [get_pins $leaf_name/Y] arrival_max_rise] - [get_property [get_pins $leaf_name/A] arrival_max_rise]}]
+  set net [[$best_leaf findITerm A] getNet]
+  set best_error 1e12
+  while {[$net getFirstOutput] ne "NULL"} {
+    set driver [[$net getFirstOutput] getInst]
+    set predicted [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + $stage}]
+    if {abs($predicted - $mean_latency) < $best_error} {
+      set best_error [expr {abs($predicted - $mean_latency)}]
+      set feed $net
+      set feed_latency $predicted
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  set wrapper [lindex [split [$sram getName] .] 0]
+  set buffer [odb::dbInst_create $block $clock_buffer_master clkbuf_sram_$wrapper]
+  set net [odb::dbNet_create $block clknet_sram_$wrapper]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$sram getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $halo - [$clock_buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $x [expr {min($pin_y, [$box yMax] - [$clock_buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock %s from %s, expected at %.1f ps, above leaf buffer %s %.1f um away" [$sram getName] [$feed getName] $feed_latency $leaf_name [ord::dbu_to_microns $best_distance]]
+}
+global_connect
+
+# Buffer the far ends of leaf nets
+# The router keeps only trunk nets of the tree on M4 and above, and routes a leaf net like a signal. A tree tap that is
+# far from its registers, or across an SRAM from them, then gets a long leaf wire on M2 and M3 around the SRAM, which
+# breaks the clock slew limit. A buffer at the registers' centre turns that wire into a trunk net.
+set reach [ord::microns_to_dbu $clock_leaf_reach]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set repeaters 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set sinks {}
+  set farthest 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks $iterm
+    set farthest [expr {max($farthest, abs($x - $driver_x) + abs($y - $driver_y))}]
+    incr sum_x $x
+    incr sum_y $y
+    foreach box $sram_boxes {
+      lassign $box lx ly ux uy
+      if {min($x, $driver_x) < $ux && max($x, $driver_x) > $lx && min($y, $driver_y) < $uy && max($y, $driver_y) > $ly} {
+        set farthest [expr {max($farthest, $reach + 1)}]
+      }
+    }
+  }
+  if {![llength $sinks] || $farthest <= $reach} {
+    continue
+  }
+  set repeater [odb::dbInst_create $block $clock_buffer_master clkbuf_reach_$repeaters]
+  set far_net [odb::dbNet_create $block clknet_reach_$repeaters]
+  $far_net setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $far_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $far_net
+  }
+  $repeater setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $repeater setPlacementStatus PLACED
+  puts [format "Buffer %d registers of %s, %.1f um from its driver" [llength $sinks] [$net getName] [ord::dbu_to_microns $farthest]]
+  incr repeaters
+}
+
+# Read the constraints again
+# Port budgets now count from the mean arrival that the tree gives.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+report_clock_skew -digits 1
+foreach {corner check} {slow max fast min} {
+  puts [format "Before repair, %s %s worst slack %.1f ps" $corner $check [sta::worst_slack -corner $corner -$check]]
+}
+
+# Repair setup with SLVT cells allowed
+set_dont_use_cells free
+repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $repair_buffer_percent -verbose
+
+# Repair hold at both corners with LVT cells and the delay cells
+set_dont_use_cells
+unset_dont_use [get_lib_cells */$hold_cells]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent -verbose
+set_dont_use_cells
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+foreach {corner check} {slow max fast min} {
+  puts [format "After repair, %s %s worst slack %.1f ps" $corner $check [sta::worst_slack -corner $corner -$check]]
+}
+
+# Connect the supplies of new cells
+global_connect
+
+# Save
+save_checkpoint 6_cts
