@@ -27,7 +27,7 @@ before the clock tree with ideal clocks. Area is standard-cell area.
      - n/a
      - 4,114 (synthesis)
      - :doc:`place-457c127`
-   * - place-b0b0ce2
+   * - place-6559d97
      - global placement
      - -16.6
      - -16.6
@@ -35,4 +35,4 @@ before the clock tree with ideal clocks. Area is standard-cell area.
      - n/a
      - n/a
      - 4,920
-     - :doc:`place-b0b0ce2/record`
+     - :doc:`place-6559d97/record`

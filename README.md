@@ -7,7 +7,7 @@ block index to mode decision. It is one flat ASAP7 block with seven SRAMs,
 taken from SystemVerilog RTL through our own Yosys and OpenROAD Tcl flow,
 aimed at 1.0 GHz at the slow corner.
 
-![Placed block](runs/place-b0b0ce2/layout.png)
+![Placed block](runs/place-6559d97/layout.png)
 
 The picture is the placed block: the four reference banks stand along the
 north edge as two facing pairs, the current buffer at the west end and the
@@ -16,24 +16,24 @@ line buffer at the east end.
 The design is not signed off yet. The flow currently ends at global
 placement. Each lane takes two block rows a cycle (`ROWS_PER_CYCLE` 2, 32,843 cells at
 synthesis). One row a cycle gives 23,708 cells but cannot meet the 240-cycle
-average, as the design review shows. The table shows where each target stands, from run `place-b0b0ce2` at
-commit `b0b0ce2` (records in `runs/`).
+average, as the design review shows. The table shows where each target stands, from run `place-6559d97` at
+commit `6559d97` (records in `runs/`).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Clock, setup at SS with 5% OCV | 1.0 GHz, slack >= 0 | -16.6 ps placed, ideal clocks | place-b0b0ce2 |
-| Hold at FF | slack >= 0 | -8.5 ps placed, before the clock tree | place-b0b0ce2 |
-| Throughput on the sustained workload | <= 240 cycles a block | 135.47 | bench, b0b0ce2 |
-| Step loop | 9 cycles | 9 (netlist) and the RTL assertion | place-b0b0ce2 |
-| Loop stage balance | spread <= 150 ps | 211 ps, missed (reset net, see the record) | place-b0b0ce2 |
-| Datapath register fan-out | <= 24 sinks after route | 24 at placement, route not run | place-b0b0ce2 |
-| Outline | 54% starting utilization, 1.5:1 | 54.04%, 194.02 x 129.33 um core | place-b0b0ce2 |
-| SLVT share | <= 28% of cells | 0% | place-b0b0ce2 |
+| Clock, setup at SS with 5% OCV | 1.0 GHz, slack >= 0 | -16.6 ps placed, ideal clocks | place-6559d97 |
+| Hold at FF | slack >= 0 | -8.5 ps placed, before the clock tree | place-6559d97 |
+| Throughput on the sustained workload | <= 240 cycles a block | 135.47 | bench, 6559d97 |
+| Step loop | 9 cycles | 9 (netlist) and the RTL assertion | place-6559d97 |
+| Loop stage balance | spread <= 150 ps | 211 ps, missed (reset net, see the record) | place-6559d97 |
+| Datapath register fan-out | <= 24 sinks after route | 24 at placement, route not run | place-6559d97 |
+| Outline | 54% starting utilization, 1.5:1 | 54.04%, 194.02 x 129.33 um core | place-6559d97 |
+| SLVT share | <= 28% of cells | 0% | place-6559d97 |
 | Static IR drop | <= 2% a rail | 0.52% VDD, 0.88% VSS, estimate at placement | place-457c127 |
-| Size | about 50,000 placed cells | 33,205 placed, 32,843 at synthesis | place-b0b0ce2 |
-| Scan | full scan, 16 chains | 16 chains of 386 to 387 flops, all shift intact | place-b0b0ce2 |
-| Bench, coverage, mutants | pass | pass, 3 survivors listed by the command | bench, b0b0ce2 |
-| Sign-off | SIGNOFF PASS | not run past `--early` (PARTIAL) | place-b0b0ce2 |
+| Size | about 50,000 placed cells | 33,205 placed, 32,843 at synthesis | place-6559d97 |
+| Scan | full scan, 16 chains | 16 chains of 386 to 387 flops, all shift intact | place-6559d97 |
+| Bench, coverage, mutants | pass | pass, 3 survivors listed by the command | bench, 6559d97 |
+| Sign-off | SIGNOFF PASS | not run past `--early` (PARTIAL) | place-6559d97 |
 
 ## Running it
 
