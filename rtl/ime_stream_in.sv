@@ -24,8 +24,6 @@ module ime_stream_in #(
     localparam int COPIES = (WIDTH + GROUP - 1) / GROUP;
 
     logic             ready_q;
-    logic             ready_pin;
-    logic             ready_next;
     logic             port_clk;
     logic [WIDTH-1:0] port_q;
     logic             port_valid_q;
@@ -43,9 +41,8 @@ module ime_stream_in #(
     logic             take;
 
     // Gate the ready with the reset, which asserts at once
-    // The port has its own copy of the ready flop, and the logic inside uses the other one, which the
-    // reset holds anyway. The gate can then sit at the pin, where the released reset arrives late.
-    assign in_ready   = ready_pin & reset_n;
+    // Only the pin takes the gated ready. The logic inside uses the flop, which the reset holds anyway.
+    assign in_ready   = ready_q & reset_n;
     assign port_ready = ready_q;
 
     // Port flop
@@ -130,21 +127,11 @@ module ime_stream_in #(
     end
 
     // Raise ready only with room for this word and the one in the port flop
-    assign ready_next = allow & ({1'b0, count_next} + {2'b0, ready_q} <= 3'd1);
-
-    (* keep *) always_ff @(posedge clk) begin
+    always_ff @(posedge clk) begin
         if (!reset_n) begin
             ready_q <= 1'b1;
         end else begin
-            ready_q <= ready_next;
-        end
-    end
-
-    (* keep *) always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            ready_pin <= 1'b1;
-        end else begin
-            ready_pin <= ready_next;
+            ready_q <= allow & ({1'b0, count_next} + {2'b0, ready_q} <= 3'd1);
         end
     end
 
