@@ -351,7 +351,8 @@ result. They change only when a word is accepted and when a result leaves.
        ``ref_ready`` falls while that buffer is full.
    * - A search that waits on a row that is not yet written (stall)
      - The search reads nothing until the row is written, so the refill moves
-       on at one word a cycle. The read issues after the write of that row.
+       on at one word a cycle, from the first word of a stripe on. The read
+       issues after the write of that row.
    * - A current-pixel write and a search read of the same current bank
      - The read goes first. The write waits, and ``cur_ready`` falls while the
        write buffer is full.

@@ -47,9 +47,10 @@ generator and the seed.
    * - results.hex
      - expected result words in order
    * - plan.hex
-     - port rates, seed, watchdog, checksums of the other files and, for each
-       reset period, its stream ends and the word after which the bench
-       resets the block
+     - port rates, seed, watchdog, checksums of the other files, for each
+       reset period its stream ends and the word after which the bench
+       resets the block, and the current-pixel words that the bench holds
+       back until a given number of results has been taken
 
 The generator also checks that each case reaches what it was built for (for
 example the number of tied diamond points, or that every threshold target
@@ -91,8 +92,12 @@ blocks, block column 0 included, in order and exactly once.
      - clamping, points outside the window, median before clamping
    * - ``ties``
      - flat pictures with patches and dots placed so that predictors and
-       diamond points tie
-     - tie order of predictors and of points, the center winning ties
+       diamond points tie, then a 256 by 64 frame of random texture in which
+       a block is won by a predictor that shares only its x, or only its y,
+       with the first, second and so on to the eighth distinct predictor
+     - tie order of predictors and of points, the center winning ties, a
+       predictor equal to an earlier one in one component only, which must
+       still be scored
    * - ``threshold``
      - designed blocks with 16 times the best SAD equal to, 1 to 12 below,
        16 below and 16 above the zero SAD times the scale, after the
@@ -116,11 +121,16 @@ blocks, block column 0 included, in order and exactly once.
        ninth predictor beside an earlier one of equal x
    * - ``backpressure``
      - 256 by 128 frame moving like the workload, with random valid gaps on
-       the three input ports and random ``result_ready``
-     - words and results held until taken, each result exactly once
+       the three input ports and random ``result_ready``. The last block row
+       of current pixels of each superblock is held back until block row 1
+       of that superblock is searched.
+     - words and results held until taken, each result exactly once, the
+       first word of a current superblock waiting in the port's skid buffer
+       behind search reads
    * - ``config``
      - configuration words after a header, between packets, back to back and
-       before a header, changing scale and ``last_column``
+       before a header, changing scale and ``last_column``, and one right
+       after a header that changes ``last_column`` alone
      - configuration taking effect at the next header
    * - ``partial``
      - frames of 176 by 64, 192 by 64, 176 by 112, 144 by 48, 160 by 64 and
@@ -145,7 +155,9 @@ and for ``rowstart`` that at least 8 blocks are won by the global vector.
 It checks for ``config`` that each mid-superblock configuration word
 changes the results if it took effect one superblock early, and for ``reset``
 that the second period's results change if the line buffer survived the
-reset.
+reset. For ``ties`` it checks that each of the sixteen targets of the random
+frame is won after exactly its listed predictor, and that its result changes
+if the block skipped it as a repeat.
 
 What the bench checks
 ---------------------
@@ -162,6 +174,12 @@ expected and actual fields at the first of these:
   rises)
 * an input ready that is low in the first cycle after reset ends, in which
   the bench offers a word on every input
+* ``ref_ready`` low while the bench offers one of the first 128 words of the
+  first stripe of a reset period, or a word that the block drops before it.
+  The first read of a superblock is the zero vector of block 0, at window
+  rows 32 to 47, so the search waits while these words arrive. The
+  specification's outcome for a stall then has the refill move on at one
+  word a cycle.
 * ``result_valid`` high after the first edge of a reset, or a handshake output
   that is unknown
 * no transfer on any port for the watchdog time (4,000 cycles), or more
@@ -199,3 +217,36 @@ configured run from the project root. To run it alone:
 
 The bench reads its case files from tests/cases/, so you start every run from
 the project root.
+
+Mutants
+-------
+
+The sign-off command also runs every run on mutants drawn from the RTL, and a
+mutant that no run catches gets a better test. The survivors below cannot be
+caught by any stream that the specification allows, so they stay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no allowed stream exposes it
+   * - ``~temporal_valid`` stuck at 0 in ``take_temporal2``
+       (rtl/ime_cmd_decoder.sv)
+     - A second temporal word always follows its first word, which the
+       decoder takes only while no packet waits. Only a second word without a
+       first one would meet a waiting packet, and the specification does not
+       define that stream.
+   * - ``listed_y[i] == clamp_y`` stuck at 1 for entry 8 in
+       ``scan_duplicate`` (rtl/ime_step_control.sv)
+     - Entry 8 counts only when nine predictors are listed, and that happens
+       only after the last predictor of a block has been checked. The term
+       never decides a check.
+   * - lost reset of ``port_count`` (rtl/ime_ref_cache.sv)
+     - The count is used only while a stripe is open. The reset closes the
+       stripe, and the next marked word sets the count again.
+   * - ``pred & (x[3:0] == 4'd0)`` held at 0 in ``needed_slots``
+       (rtl/ime_step_control.sv)
+     - A predictor on a word boundary then also waits for rows of the other
+       slot. That delays a search but changes no result, and the
+       specification does not promise that a search moves on while the
+       sender holds back a stripe.

@@ -8,11 +8,18 @@ module ime_tb;
   localparam int REFERENCE_DEPTH = 16384;
   localparam int CURRENT_DEPTH = 8192;
   localparam int RESULT_DEPTH = 2048;
-  localparam int PLAN_DEPTH = 64;
+  localparam int PLAN_DEPTH = 128;
   localparam int MAX_PERIODS = 6;
+  localparam int MAX_HOLDS = 32;
+  localparam int HOLD_BASE = 64;
   localparam logic [31:0] PLAN_MAGIC = 32'h494d4531;
   localparam int RESET_CYCLES = 4;
   localparam int DRAIN_CYCLES = 300;
+
+  // The first read of a superblock is the zero vector of block 0 at window rows 32 to 47, so
+  // the first 32 rows of a period's first stripe arrive while the search waits for them.
+  // The refill must then take a word a cycle.
+  localparam int UNREAD_WORDS = 128;
 
   // Clock
   realtime period_ns = 1.0;
@@ -93,6 +100,10 @@ module ime_tb;
   int unsigned trigger_kind [MAX_PERIODS];
   int unsigned trigger_value [MAX_PERIODS];
   int unsigned trigger_results [MAX_PERIODS];
+  int unsigned free_end [MAX_PERIODS];
+  int unsigned holds;
+  int unsigned hold_word [MAX_HOLDS];
+  int unsigned hold_results [MAX_HOLDS];
 
   // Run state
   string test_name;
@@ -102,6 +113,7 @@ module ime_tb;
   int unsigned current_index;
   int unsigned result_index;
   int unsigned period_results;
+  int unsigned hold_index;
   longint unsigned cycle;
   longint unsigned quiet_cycles;
   longint unsigned reset_end_cycle;
@@ -198,6 +210,14 @@ module ime_tb;
       trigger_value[index] = plan[21 + 8 * index];
       trigger_results[index] = plan[22 + 8 * index];
     end
+    holds = plan[15];
+    if (holds > MAX_HOLDS) begin
+      fail("bad hold count in the plan");
+    end
+    for (int index = 0; index < holds; index++) begin
+      hold_word[index] = plan[HOLD_BASE + 2 * index];
+      hold_results[index] = plan[HOLD_BASE + 2 * index + 1];
+    end
     if (command_end[periods - 1] > COMMAND_DEPTH || reference_end[periods - 1] > REFERENCE_DEPTH ||
         current_end[periods - 1] > CURRENT_DEPTH || result_end[periods - 1] > RESULT_DEPTH) begin
       fail("case larger than the bench memories");
@@ -224,6 +244,15 @@ module ime_tb;
       sum = sum + pieces({65'b0, expected[index]});
     end
     if (sum != plan[13]) fail("results.hex does not match the plan");
+
+    // Find the words that each period's first stripe sends before its row 32
+    for (int index = 0; index < periods; index++) begin
+      free_end[index] = index == 0 ? 0 : reference_end[index - 1];
+      while (free_end[index] < reference_end[index] && !references[free_end[index]][128]) begin
+        free_end[index]++;
+      end
+      free_end[index] = free_end[index] + UNREAD_WORDS;
+    end
     $display("bench: test %s, %0d periods, %0d results expected, clock period %0.3f ns",
              test_name, periods, result_end[periods - 1], period_ns);
   endtask
@@ -280,6 +309,12 @@ module ime_tb;
       force_valid = 1'b0;
       reset_end_cycle = cycle - 1;
       $display("bench: cycle %0d, reset released, period %0d", cycle, period);
+    end
+
+    // Check that the refill moves on while the search cannot read
+    if (ref_valid && !ref_ready && reference_index < free_end[period]) begin
+      fail($sformatf("reference word %0d refused before row 32 of the first stripe was written",
+                     reference_index - (period == 0 ? 0 : reference_end[period - 1])));
     end
 
     // Retire stream words
@@ -357,6 +392,12 @@ module ime_tb;
     // Offer stream words, holding any that was not taken
     reference_offer = reference_index < reference_end[period];
     current_offer = current_index < current_end[period];
+    while (hold_index < holds && hold_word[hold_index] < current_index) begin
+      hold_index++;
+    end
+    if (hold_index < holds && hold_word[hold_index] == current_index && result_index < hold_results[hold_index]) begin
+      current_offer = 1'b0;
+    end
     command_offer = command_index < command_end[period];
     if (trigger_kind[period] == 2 && period_results < trigger_results[period] &&
         command_index - (period == 0 ? 0 : command_end[period - 1]) == trigger_value[period]) begin
@@ -398,6 +439,7 @@ module ime_tb;
     current_index = 0;
     result_index = 0;
     period_results = 0;
+    hold_index = 0;
     cycle = 0;
     quiet_cycles = 0;
     reset_end_cycle = 0;

@@ -23,6 +23,11 @@ TRIGGER_NONE = 0
 TRIGGER_REFERENCE_WORD = 1
 TRIGGER_COMMAND_WORD = 2
 
+# A hold keeps back the current-pixel word at the given index until the given number of
+# results has been taken. The plan lists the holds from this word on.
+HOLD_BASE = 64
+MAX_HOLDS = 32
+
 
 class Random:
     """Splitmix64, so that the cases do not depend on the Python version."""
@@ -248,6 +253,7 @@ class Case:
     figure: bool = False
     test_mode: bool = False
     watchdog: int = 4000
+    holds: list = dataclasses.field(default_factory=list)
     results: list = None
     traces: list = None
     goals: object = None
@@ -282,7 +288,7 @@ class Case:
                 self.watchdog, 400 * blocks + 20000 * len(self.periods),
                 checksum(commands), checksum((first << 128) | data for first, data in references),
                 checksum((first << 128) | data for first, data in currents), checksum(results),
-                int(self.test_mode), 0]
+                int(self.test_mode), len(self.holds)]
         ends = [0, 0, 0, 0]
         for period, period_results in zip(self.periods, self.results):
             ends[0] += len(period.commands)
@@ -290,6 +296,11 @@ class Case:
             ends[2] += len(period.currents)
             ends[3] += len(period_results)
             plan += ends + [period.trigger, period.trigger_value, period.trigger_results, 0]
+        if self.holds:
+            if len(self.holds) > MAX_HOLDS:
+                raise SystemExit(f"{self.name}: more than {MAX_HOLDS} holds")
+            plan += [0] * (HOLD_BASE - len(plan))
+            plan += [value for hold in self.holds for value in hold]
         texts["plan.hex"] = hex_text(note, [f"{word:08x}" for word in plan])
         return texts
 
@@ -504,7 +515,12 @@ def case_ties():
             packets.append(tuple(vectors))
         superblock.temporals = packets
     configure(superblocks[0], 0, frame.last_column)
-    case = Case("ties", "ties among predictors and diamond points", 0x3003, single_period(superblocks))
+
+    # Follow with a frame of predictors that share one component with a listed one
+    sharing, targets = sharing_superblocks(rng)
+    case = Case("ties", "ties among predictors and diamond points", 0x3003,
+                single_period(superblocks + sharing))
+    case.expectations = {"sharing": (sharing, targets)}
     case.goals = tie_goals
     return case
 
@@ -526,12 +542,149 @@ def tie_goals(case):
     require(case, predictor_ties >= 20, f"{predictor_ties} blocks with tied predictors")
     require(case, point_ties >= 5, f"{point_ties} steps with tied points")
     require(case, center_ties >= 20, f"{center_ties} steps where a point ties the center")
-    return f"predictor ties {predictor_ties}, point ties {point_ties}, center ties {center_ties}"
+    return (f"predictor ties {predictor_ties}, point ties {point_ties}, center ties {center_ties}, "
+            f"{sharing_goals(case)}")
 
 
 def require(case, condition, text):
     if not condition:
         raise SystemExit(f"{case.name}: goal missed, {text}")
+
+
+# Each target block is won by the predictor that follows listed entry i and shares its x
+# (component 0) or its y (component 1). In block row 0 of the top superblock row every
+# spatial predictor is the zero vector, so the listed entries there are the zero vector and
+# then the temporal and global ones. In block row 2 they are zero, left, top, top-right and
+# median, then the temporal and global ones.
+SHARING_TARGETS = (
+    ((0, 0, 0), (0, 2, 3), (2, 1, 4), (2, 2, 5)),
+    ((0, 0, 1), (0, 2, 2), (2, 1, 6), (2, 2, 7)),
+)
+SPACER_BLOCKS = ((0, 1), (0, 3))
+
+
+def far_from(vector, others, distance=2):
+    return all(abs(vector[0] - other[0]) + abs(vector[1] - other[1]) >= distance for other in others)
+
+
+def fresh_vector(rng, avoid, reach=14):
+    """A vector at least two pixels from every vector to avoid."""
+    while True:
+        vector = (rng.between(-reach, reach), rng.between(-reach, reach))
+        if far_from(vector, avoid):
+            return vector
+
+
+def sharing_superblocks(rng):
+    """A 256 by 64 frame of random texture, in which each target sits beside one listed entry.
+
+    Every other block is found by its collocated vector, or by the zero vector for the spacers
+    of block row 0, so that the spatial predictors of the targets are known in advance.
+    """
+    width, height = 256, 64
+    frame = Frame(width, height, random_texture(rng, width, height), padded_picture(rng, width, height))
+    superblocks = frame_superblocks(frame)
+    motion = {}
+    targets = {}
+    for superblock in superblocks:
+        component = superblock.sb_x // 2
+        plan = {(row, column): entry for row, column, entry in SHARING_TARGETS[superblock.sb_x % 2]}
+        placed = None
+        while placed is None:
+            placed = place_targets(rng, superblock, plan, component)
+        local, packets, global_vector = placed
+
+        # Find every other block by its collocated vector
+        superblock.global_vector = global_vector or fresh_vector(rng, list(local.values()))
+        temporals = []
+        for row, column in superblock.blocks():
+            vector = local[(row, column)]
+            if (row, column) in packets:
+                entry, slot, packet = packets[(row, column)]
+                targets[(superblock.sb_x, 4 * row + column)] = (component, entry, vector, slot)
+                temporals.append(packet)
+            else:
+                temporals.append((vector, fresh_vector(rng, [vector]), fresh_vector(rng, [vector])))
+            motion[(4 * superblock.sb_x + column, row)] = vector
+        superblock.temporals = temporals
+    apply_motion(rng, frame, motion)
+    configure(superblocks[0], 0, frame.last_column)
+    return superblocks, targets
+
+
+def place_targets(rng, superblock, plan, component):
+    """Draws support motions and target predictors, or returns None when the spatial ones repeat."""
+    local = {}
+    for row, column in superblock.blocks():
+        if (row, column) in SPACER_BLOCKS:
+            local[(row, column)] = (0, 0)
+        elif (row, column) not in plan:
+            local[(row, column)] = fresh_vector(rng, [(0, 0)], 10)
+
+    # Place each target after its listed entry
+    packets = {}
+    global_vector = None
+    for row, column in sorted(plan):
+        entry = plan[(row, column)]
+        listed = [(0, 0)]
+        if row > 0:
+            left = local[(row, column - 1)]
+            top = local[(row - 1, column)]
+            top_right = local[(row - 1, column + 1)]
+            median = tuple(model.median3(left[axis], top[axis], top_right[axis]) for axis in (0, 1))
+            listed += [left, top, top_right, median]
+            if len(set(listed)) != 5:
+                return None
+        later = []
+        while len(listed) + len(later) <= entry:
+            later.append(fresh_vector(rng, listed + later))
+        anchor = (listed + later)[entry]
+        while True:
+            shared = list(fresh_vector(rng, listed + later))
+            shared[component] = anchor[component]
+            shared = tuple(shared)
+            if far_from(shared, listed + later):
+                break
+        slots = later + [shared]
+        while len(slots) < 4:
+            slots.append(fresh_vector(rng, listed + slots))
+        local[(row, column)] = shared
+        packets[(row, column)] = (entry, len(later), tuple(slots[:3]))
+        if len(later) == 3:
+            global_vector = shared
+    return local, packets, global_vector
+
+
+def sharing_goals(case):
+    """Each target must win after exactly its entry, and skipping it must change its result."""
+    superblocks, targets = case.expectations["sharing"]
+    results = {(result.sb_x, result.index): result for result in model.run_periods([build_streams(superblocks)])[0]}
+    traces = {(trace.header.sb_x, 4 * trace.row + trace.column): trace for trace in case.traces[-len(results):]}
+    covered = set()
+    for key, (component, entry, shared, slot) in targets.items():
+        trace = traces[key]
+        vectors = [vector for vector, sad in trace.predictors]
+        listed = list(dict.fromkeys(vectors[:trace.winner]))
+        require(case, vectors[trace.winner] == shared and shared not in listed, f"target {key} winner")
+        require(case, len(listed) == entry + 1 and listed[entry][component] == shared[component],
+                f"target {key} listed entries")
+
+        # Repeat the zero vector in the winner's place, which the block skips as a duplicate
+        variant = [dataclasses.replace(superblock) for superblock in superblocks]
+        superblock = variant[key[0]]
+        if slot == 3:
+            superblock.global_vector = (0, 0)
+        else:
+            position = superblock.blocks().index(divmod(key[1], 4))
+            packet = list(superblock.temporals[position])
+            packet[slot] = (0, 0)
+            superblock.temporals = list(superblock.temporals)
+            superblock.temporals[position] = tuple(packet)
+        skipped = {(result.sb_x, result.index): result for result in model.run_periods([build_streams(variant)])[0]}
+        require(case, skipped[key].pack() != results[key].pack(), f"target {key} unchanged without its winner")
+        covered.add((component, entry))
+    require(case, len(covered) == 16, f"{len(covered)} of 16 component and entry pairs")
+    return f"{len(covered)} winners beside a listed entry of one equal component"
 
 
 # Early termination threshold
@@ -779,12 +932,23 @@ def rowstart_goals(case):
 
 # Back-pressure
 
+# The back-pressure run keeps back the last block row of current pixels of a superblock
+# until block row 1 of it is searched. Those words and the next superblock's first word
+# then arrive while the search reads the current banks, so that the skid buffer of the
+# current port holds first words.
+CURRENT_TAIL = 192
+
+
 def case_backpressure():
     rng = Random(0x8008)
     frame, superblocks = moving_frame(rng, 256, 128, continuous(rng))
     configure(superblocks[0], 1, frame.last_column)
     case = Case("backpressure", "back-pressure on every port", 0x8008, single_period(superblocks),
                 reference_rate=160, current_rate=128, command_rate=96, result_rate=80)
+
+    # Hold back the last block row of current pixels until block row 1 is searched
+    for index in range(1, len(superblocks) - 1):
+        case.holds.append((model.SUPERBLOCK_WORDS * index + CURRENT_TAIL, 16 * index + 4))
     case.goals = left_goals
     return case
 
@@ -813,6 +977,7 @@ def config_superblocks():
         (2, 16, 1, 11),
         (4, "header", 3, 4),
         (4, 9, 0, 11),
+        (4, 0, 3, 11),
     ]
     return superblocks, placements
 
@@ -836,7 +1001,7 @@ def config_goals(case):
             early = [(item[0], "header", item[2], item[3]) if number == moved else item
                      for number, item in enumerate(placements)]
             variants.append((f"word {moved} applied early", early))
-    variants.append(("words 2 and 3 swapped", [placements[number] for number in (0, 1, 3, 2, 4, 5)]))
+    variants.append(("words 2 and 3 swapped", [placements[number] for number in (0, 1, 3, 2, 4, 5, 6)]))
     variants.append(("last column of word 4", [item if number != 4 else (4, "header", 3, 11)
                                                for number, item in enumerate(placements)]))
     for text, variant_placements in variants:
