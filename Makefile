@@ -17,7 +17,8 @@ export NUM_THREADS FLOW_HOME BUILD_DIR PYTHON_EXE
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 TOOL_VERSIONS := $(shell $(YOSYS) -V; openroad -version)
 FLOW_COMMON := flow/settings.tcl flow/common.tcl
-SDC_FILES := $(wildcard constraints/*.sdc)
+# The flow's stages read only the flow constraints, so the sign-off modes and the model's constraints rerun none of them
+SDC_FILES := constraints/ime_flow.sdc constraints/ime_interfaces.sdc
 LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
 
@@ -247,7 +248,7 @@ SIGNOFF_DIR := build/signoff/ime
 SIGNOFF_THREADS ?= $(NUM_THREADS)
 
 # Run the command and keep its verdict, so that the own checks run after a failing verdict too
-signoff_command: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/8_droute_summary.txt
+signoff_command: $(BUILD_DIR)/final.gds $(foreach stage,6_cts 7_groute 8_droute,$(BUILD_DIR)/reports/$(stage)_summary.txt)
 	@mkdir -p $(LOG_DIR)
 	@echo "signoff: $(LOG_DIR)/signoff.log"
 	@start=$$(date +%s); signoff run signoff/ime.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) > $(LOG_DIR)/signoff.log 2>&1; \
@@ -258,9 +259,24 @@ signoff_command: $(BUILD_DIR)/final.gds $(BUILD_DIR)/reports/8_droute_summary.tx
 # Each project check is a prerequisite of checks
 checks: check_floorplan own_checks
 
-signoff: signoff_command checks
+signoff: signoff_command handoff checks
 	@tail -1 $(LOG_DIR)/signoff.log
 	@test "$$(cat $(LOG_DIR)/signoff.status)" = 0
+
+# ---------------------------------------------------------------------------
+# Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF and SDC
+
+.PHONY: handoff
+
+handoff: $(BUILD_DIR)/final.gds
+	$(call run_stage,Hand-off views slow,handoff_slow,VIEW_CORNER=slow $(OPENROAD) flow/handoff.tcl)
+	$(call run_stage,Hand-off views fast,handoff_fast,VIEW_CORNER=fast $(OPENROAD) flow/handoff.tcl)
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/ime_top.gds
+	for corner in SS FF; do \
+	  if [ -f $(SIGNOFF_DIR)/parasitics/$$corner.spef ]; then cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(BUILD_DIR)/handoff/ime_top_$$corner.spef; \
+	  else echo "handoff: no $(SIGNOFF_DIR)/parasitics/$$corner.spef, run the sign-off command first"; exit 1; fi; \
+	done
+	@ls $(BUILD_DIR)/handoff
 
 # ---------------------------------------------------------------------------
 # Own checks: the targets that the sign-off command does not measure

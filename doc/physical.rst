@@ -14,9 +14,8 @@ constraints, and derives their sizes. The flow that builds them is in
 
    The placed block. Macros are blue, standard cells grey and pins red.
 
-The figures below come from the netlist synthesized from the current RTL.
-Until RTL freeze the core is sized again from each synthesis, so you should
-read them from the latest run.
+The figures below come from the netlist synthesized from the RTL at freeze,
+and the routed figures from the run recorded in ``runs/``.
 
 Flow
 ----
@@ -58,9 +57,32 @@ and not when only a file date does, so a fresh checkout reuses the kept build.
    * - ``make layout_image``
      - ``flow/image.tcl``, ``flow/image.py``
      - ``images/5_place.png``
+   * - ``make cts``
+     - ``flow/cts.tcl``, ``flow/report_timing.tcl``, ``flow/report_clock.tcl``
+     - ``6_cts.odb``, ``reports/6_cts_*``
+   * - ``make groute``
+     - ``flow/groute.tcl`` and the reports
+     - ``7_groute.odb``, ``reports/7_groute_*``
+   * - ``make droute``
+     - ``flow/droute.tcl`` and the reports
+     - ``8_droute.odb``, ``8_droute.spef``, ``reports/8_droute_*``
+   * - ``make fill``
+     - ``flow/fill.tcl``
+     - ``final.odb``, ``final.def``
+   * - ``make gds``
+     - ``flow/gds.tcl``, ``flow/gds.py``
+     - ``final.gds``
+   * - ``make ir_final``
+     - ``flow/report_ir.tcl``
+     - ``reports/final_power.rpt``, static drop in the log
+   * - ``make signoff``
+     - the whole flow, then ``signoff run`` and ``make checks``
+     - ``build/signoff/ime/``, ``logs/signoff.log``
 
 All settings are in ``flow/settings.tcl``, by stage. Every OpenROAD stage runs
-on 8 threads (``NUM_THREADS``).
+on 8 threads (``NUM_THREADS``). Two runs of one netlist give the same
+placement and slack on any thread count (``runs/placement_repeatability.rst``),
+so a change of slack between two runs comes from a change of the netlist.
 
 Synthesis
 ---------
@@ -74,9 +96,10 @@ used, because they have no scan twin. ABC maps for delay with a target of
 
 Synthesis uses LVT cells only. SLVT cells have the same footprint and are
 faster, so ABC would choose them nearly everywhere and pass the 28% limit.
-SLVT is therefore left to timing repair after the clock tree, where each swap
-has a measured reason, and the share stays below 28%. At present no SLVT cell
-is used.
+SLVT is therefore left to setup repair after the clock tree and after global
+route, where each swap has a measured reason. Every stage reads the SLVT views
+but bars the cells, and only setup repair frees them. The routed block holds
+8 SLVT cells, under 0.1% of its cells, and each stage's summary counts them.
 
 .. list-table::
    :header-rows: 1
@@ -97,28 +120,29 @@ Floorplan
 Core size
 ~~~~~~~~~
 
-The core holds the standard cells of the synthesized netlist and the macros
-at 54% utilization, 1.5 wide to 1 high. The six 256x128 SRAMs are 16.72 um by
-84 um and the 256x64 SRAM is 16.72 um by 42 um, 9,129 um2 together.
+The core was sized at RTL freeze to hold the standard cells of the
+synthesized netlist and the macros at 54% utilization, 1.5 wide to 1 high, and
+is fixed since. The six 256x128 SRAMs are 16.72 um by 84 um and the 256x64
+SRAM is 16.72 um by 42 um, 9,129 um2 together.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - Standard cells of the synthesized netlist
-     - 4,114 um2
-   * - Core area, (4,114 + 9,129) / 0.54
-     - 24,524 um2
+   * - Standard cells of the synthesized netlist at freeze
+     - 4,436 um2
+   * - Core area, (4,436 + 9,129) / 0.54
+     - 25,120 um2
    * - Core, width by height
-     - 191.97 um by 127.98 um
+     - 194.022 um by 129.330 um
    * - Die, with 2.16 um on each side for pins
-     - 196.29 um by 132.30 um
-   * - Utilization after scan, port buffers, taps and repair
-     - 56.3%
+     - 198.342 um by 133.650 um
+   * - Cells after the tree, repair and routing, without taps and fill
+     - 39,615 cells, 5,695 um2
 
 The height is rounded to whole rows (0.27 um) and the width to whole sites
-(0.054 um), which leaves the core at 53.9%.
+(0.054 um), which leaves the core at 54.1%.
 
 Macros
 ~~~~~~
@@ -246,9 +270,8 @@ The clock enters at the middle of the south edge. There is one clock, and
 the 44 clock gates (``ime_clock_gate`` around ``ICGx1_ASAP7_75t_L``) take
 ``scan_en`` as their test enable, so every register is clocked in shift. The
 SRAM clock pins hang on the register tree, not on a macro tree of their own.
-Up to placement the clock is ideal. The clock tree is built in a later stage,
-after which the constraints are read again with ``::clock_tree_built`` set, so
-that the port budgets count from the measured mean clock arrival.
+Up to placement the clock is ideal. The tree is described under Clock tree
+below.
 
 Power grid
 ----------
@@ -397,29 +420,229 @@ parasitics estimated from the placement.
      - Worst slack
      - Total negative slack
    * - Slow, setup
-     - 16.5 ps
+     - 7.9 ps
      - 0
    * - Fast, hold
-     - -11.8 ps
-     - -1,734 ps
+     - -8.5 ps
+     - -910 ps
    * - Slow, hold
-     - 10.4 ps
+     - 9.1 ps
      - 0
    * - Fast, setup
-     - 150.4 ps
+     - 146.5 ps
      - 0
 
 The paths with least setup slack are the ``scan_en`` tree into the SE pins of
 the scan flops and the synchronized reset into the ready outputs, whose
 650 ps budget on ``ref_ready`` leaves 320 ps. Repair builds the ``scan_en``
 tree as a chain of small buffers, which timing repair after the clock tree
-must correct. Of the 470 hold misses, 416 are SRAM inputs,
-whose hold time is 50 ps, and 54 are input port flops that miss by about
-1 ps with an ideal clock. Both are repaired after the clock tree. Global placement on 8
-threads does not repeat exactly, and two runs of one netlist differed by up to
-43 ps on these paths.
+must correct. Most hold misses are SRAM inputs, whose hold time is 50 ps, and
+the rest are input port flops that miss by a few ps with an ideal clock. Both
+are repaired after the clock tree.
 
 ``reports/5_place_stages.txt`` gives the worst setup slack of each step-loop
-stage. They range from 193 ps (``s1_addr``) to 415 ps (``s9_center``), a
-spread of 222 ps against the 150 ps allowed, so the loop stages still need
-rebalancing in the RTL. These figures rest on the typical-only SRAM view and are estimates.
+stage. In the run recorded in ``runs/signoff-1cbd1d2.rst`` they range from
+346 ps (``s1_addr``) to 460 ps (``s5_tree1``) at placement, and from 285 ps
+(``s8_cmp``) to 423 ps (``s1_addr``) after detailed route with the flow's own
+extraction. The project's own check of the 150 ps rule is the one that counts.
+These figures rest on the typical-only SRAM view and are estimates.
+
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the tree of BUFx12 cells and lets the tree builder
+choose its sink clusters. For timing estimates, clock wires take the
+resistance and capacitance of M5, since the tree's trunks route on M4 to M7.
+
+The SRAM clock pins are taken off the clock net before the tree is built,
+because the tree builder would give them a macro tree of their own. After the
+tree is built, each SRAM gets a BUFx12 of its own beside its clock pin. The
+buffer starts on the input net of the nearest leaf buffer, and is moved one
+net up the tree while the SRAM is clocked more than 10 ps after the
+registers' mean latency, measured again after each move, at most six times.
+Each such buffer's input wire loads the net that feeds it, which is why a
+fixed level left some SRAMs up to 88 ps late (``runs/clock_tree.rst``).
+
+The router keeps only the trunk nets of the tree on M4 to M7, and routes a
+leaf net, which drives register clock pins, like a signal on M2 and M3. A
+leaf whose registers lie over 40 um from its buffer, or across an SRAM from
+it, is therefore given a second BUFx12 at the registers' centre, which turns
+the long wire into a trunk net. Without that, leaf wires that went around an
+SRAM reached 90 ps of slew.
+
+After the tree, ``::clock_tree_built`` is set and the constraints are read
+again, so that the port budgets count from the tree's mean arrival. The table
+gives the tree at global route, with parasitics from the global routes, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Register latency, mean
+     - Spread
+     - Port registers, farthest from the mean
+     - SRAMs against the mean
+     - Clock pin slew, most
+   * - Slow
+     - 335
+     - 113
+     - 43
+     - -15 to +4
+     - 53
+   * - Typical
+     - 245
+     - 87
+     - 37
+     - -4 to +4
+     - 49
+   * - Fast
+     - 194
+     - 73
+     - 33
+     - 0 to +9
+     - 48
+
+The typical corner's slew stays under the specification's 60 ps. The port
+registers stay within the 50 ps of the mean that sign-off allows at 1 GHz,
+with 7 ps to spare at the slow corner. Most of the spread lies between the
+gated groups and the registers behind the second buffers at far leaves.
+
+Timing repair
+-------------
+
+Repair runs at both corners in one session, after the tree and again from the
+global routes. Setup is repaired first with a margin of 10 ps, and only this
+step may swap cells to SLVT. Hold is repaired next with a margin of 15 ps,
+with LVT buffers and the kit's HB delay cells, which its list of weak cells
+bars elsewhere. The SRAM inputs need about 50 ps of hold, which takes up to
+five buffers an input, so repair may add buffers up to 40% of the cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Slow setup
+     - Fast hold
+     - Slow hold
+     - Fast setup
+     - Hold buffers added
+   * - Clock tree
+     - placement
+     - -18.3 ps
+     - -7.2 ps
+     - 10.6 ps
+     - 121.3 ps
+     - 4,621
+   * - Global route
+     - global routes
+     - 10.5 ps
+     - 14.7 ps
+     - 19.3 ps
+     - 131.0 ps
+     - 227
+   * - Detailed route
+     - extracted
+     - 38.2 ps
+     - 4.5 ps
+     - 22.2 ps
+     - 158.4 ps
+     -
+
+The clock tree's figures come from a fresh session on the legalized block.
+The port budgets there count from another reference register than the one
+that repair used, which leaves the synchronized reset's path into
+``ref_ready`` 18 ps short and some input flops 7 ps short of hold. Repair from
+the global routes reads the constraints on the legalized tree and mends both.
+The detailed route's figures come from OpenRCX with the kit's rules, through a
+SPEF that the timer reads for both corners, and are the flow's own estimate,
+not sign-off's.
+
+Routing
+-------
+
+Signals route on M2 to M7 and the tree's trunk nets on M4 to M7. M1 holds
+the cell pins and rails, and M8 and M9 carry only the supply. Global routing
+derates every signal layer by 25%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Global-route usage
+   * - M2
+     - 27.5%
+   * - M3
+     - 25.1%
+   * - M4
+     - 22.3%
+   * - M5
+     - 6.6%
+   * - M6
+     - 13.0%
+   * - M7
+     - 0.7%
+
+Global routing ends with no overflow on any layer. Detailed routing ends with
+no violation after five passes (9,335 markers after the first, 926 after the
+second) and takes about 28 minutes on 8 threads, most of the run.
+
+Fill and GDS
+------------
+
+``flow/fill.tcl`` fills every gap in the rows with FILLER and FILLERxp5
+cells. The filler placer fills beside each Vt flavour with that flavour's
+fillers, so the SLVT twins are named too. Decap cells are not used, because
+those placed after routing can break spacing to the wires. The filled
+database is written as ``final.odb`` and ``final.def``.
+
+``flow/gds.py`` streams ``final.def`` with KLayout. It reads the layer map of
+the kit's KLayout technology in place, so that pins go to datatype 251 and
+labels to datatype 2. That technology names its technology LEF relative to
+the DEF's folder, which would drop every via, so the script gives KLayout the
+technology, cell and SRAM LEFs by their full paths instead. The LEF abstracts
+of the cells are then replaced by the kit's LVT and SLVT cell layouts. The
+SRAMs have no layout in the kit and stay empty cells, which sign-off reads as
+black boxes. The script refuses any other empty cell.
+
+Sign-off
+--------
+
+``make signoff`` builds everything that is out of date, from synthesis to
+``final.gds``, with the reports of the clock tree and both routes. It then
+runs ``signoff run signoff/ime.toml --out build/signoff/ime -j 8``, which
+times both modes at every corner, keeps the verdict in ``logs/signoff.log``
+and ``logs/signoff.status``, and goes on to ``make checks`` whatever the
+verdict. ``checks`` holds the project's own checks as its prerequisites
+(``check_floorplan`` and ``own_checks``). The target fails if the command's
+verdict or any check fails. The whole run takes about 40 minutes of flow, most
+of it detailed route, and about 10 minutes of sign-off on 8 threads.
+
+Sign-off extracts its own parasitics, and its figures on the routed block
+came out as follows. The flow's estimate after detailed route read setup
+29 ps better than sign-off and hold 1 ps better, and its clock figures equal
+sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off
+   * - Setup slack, slow corner, function
+     - 9.4 ps
+   * - Hold slack, fast corner
+     - 3.5 ps
+   * - Clock latency, slow corner, mean
+     - 298.5 ps
+   * - Clock skew at the registers
+     - 98.5 ps
+   * - Port registers, farthest from the mean
+     - 45.1 ps, against 50 ps
+   * - Clock pin slew, typical corner
+     - 46.0 ps, against 60 ps
+   * - Static drop at the workload's power
+     - 0.75% (5.3 mV), against 2%
+   * - Power, function
+     - 58.7 mW, of which 45.9 mW is the SRAMs'
+   * - Router and DRC deck violations
+     - 0 and 0

@@ -266,3 +266,27 @@ Targets
      - every loop stage's worst setup slack within 150 ps of the worst's
    * - throughput
      - at most 240 cycles a block on the sustained workload
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that adds this section. The outline was sized
+then from the synthesized netlist (4,436 um2 of standard cells and 9,129 um2 of
+macros) at 54% starting utilization and 1.5 to 1, and is fixed from then on in
+``flow/floorplan.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Value
+   * - die
+     - 198.342 x 133.650 um, 26,508 um2
+   * - core
+     - 194.022 x 129.330 um, 25,093 um2, inset 2.16 um on every side
+   * - starting utilization
+     - 54.06%
+
+A later change to the RTL needs a reason from a report, a review or a failing
+test, and keeps this outline.
+

@@ -70,11 +70,14 @@ proc set_dont_use_cells {{slvt barred}} {
 }
 
 # Estimate parasitics as far as the checkpoint allows
+# Extracted parasitics reach the timer only through a SPEF, which is then read for every corner.
 proc estimate_stage_parasitics {name} {
-  global rcx_rules
+  global rcx_rules build_dir
   if {$name in {8_droute final}} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/$name.spef
+    read_spef $build_dir/$name.spef
   } elseif {$name eq "7_groute"} {
     estimate_parasitics -global_routing
   } else {

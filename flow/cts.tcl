@@ -25,107 +25,11 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
-# Find the leaf buffers of the ungated tree
-# A leaf buffer drives register clock pins directly, so a buffer beside it on the same input net sees their latency.
-set leaves {}
-set pending [list [[$block findBTerm $clock_port] getNet]]
-while {[llength $pending]} {
-  set net [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set is_leaf 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master_name [[$inst getMaster] getName]
-    if {[string match BUF* $master_name]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master_name]} {
-      set is_leaf 1
-    }
-  }
-  set driver [$net getFirstOutput]
-  if {$is_leaf && $driver ne "NULL"} {
-    lappend leaves [$driver getInst]
-  }
-}
-puts "Found [llength $leaves] leaf buffers of the ungated tree"
-
-# Measure the registers' mean latency at the slow corner
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set latencies {}
-foreach pin [all_registers -clock_pins] {
-  if {![string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    lappend latencies [get_property $pin arrival_max_rise]
-  }
-}
-set mean_latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-puts [format "Registers' mean clock latency %.1f ps" $mean_latency]
-
-# Give each SRAM clock pin a buffer of its own beside the pin
-# The buffer drives only the short wire to the pin. Its input is taken from the net above the nearest leaf buffer
-# whose arrival, plus one buffer stage, comes nearest the registers' mean latency. The leaf's own input net is long
-# and loaded, and an SRAM fed from it was clocked about 55 ps after the registers.
-set clock_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
-set halo [ord::microns_to_dbu $macro_halo]
-foreach pin $sram_clock_pins {
-  set sram [$pin getInst]
-  lassign [$pin getAvgXY] found pin_x pin_y
-  set best_distance 1e12
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_leaf $leaf
-    }
-  }
-  set leaf_name [$best_leaf getName]
-  set stage [expr {[get_property [get_pins $leaf_name/Y] arrival_max_rise] - [get_property [get_pins $leaf_name/A] arrival_max_rise]}]
-  set net [[$best_leaf findITerm A] getNet]
-  set best_error 1e12
-  while {[$net getFirstOutput] ne "NULL"} {
-    set driver [[$net getFirstOutput] getInst]
-    set predicted [expr {[get_property [get_pins [$driver getName]/Y] arrival_max_rise] + $stage}]
-    if {abs($predicted - $mean_latency) < $best_error} {
-      set best_error [expr {abs($predicted - $mean_latency)}]
-      set feed $net
-      set feed_latency $predicted
-    }
-    if {![string match BUF* [[$driver getMaster] getName]]} {
-      break
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  set wrapper [lindex [split [$sram getName] .] 0]
-  set buffer [odb::dbInst_create $block $clock_buffer_master clkbuf_sram_$wrapper]
-  set net [odb::dbNet_create $block clknet_sram_$wrapper]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  set box [$sram getBBox]
-  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
-    set x [expr {[$box xMin] - $halo - [$clock_buffer_master getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + $halo}]
-  }
-  $buffer setLocation $x [expr {min($pin_y, [$box yMax] - [$clock_buffer_master getHeight])}]
-  $buffer setPlacementStatus PLACED
-  puts [format "Clock %s from %s, expected at %.1f ps, above leaf buffer %s %.1f um away" [$sram getName] [$feed getName] $feed_latency $leaf_name [ord::dbu_to_microns $best_distance]]
-}
-global_connect
-
 # Buffer the far ends of leaf nets
 # The router keeps only trunk nets of the tree on M4 and above, and routes a leaf net like a signal. A tree tap that is
 # far from its registers, or across an SRAM from them, then gets a long leaf wire on M2 and M3 around the SRAM, which
 # breaks the clock slew limit. A buffer at the registers' centre turns that wire into a trunk net.
+set clock_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 set reach [ord::microns_to_dbu $clock_leaf_reach]
 set sram_boxes {}
 foreach inst [$block getInsts] {
@@ -178,6 +82,109 @@ foreach net [$block getNets] {
   $repeater setPlacementStatus PLACED
   puts [format "Buffer %d registers of %s, %.1f um from its driver" [llength $sinks] [$net getName] [ord::dbu_to_microns $farthest]]
   incr repeaters
+}
+
+# Find the leaf buffers of the ungated tree
+# A leaf buffer drives register clock pins directly, so a buffer beside it on the same input net sees their latency.
+set leaves {}
+set pending [list [[$block findBTerm $clock_port] getNet]]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set is_leaf 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match BUF* $master_name]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential] && ![string match ICG* $master_name]} {
+      set is_leaf 1
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$is_leaf && $driver ne "NULL"} {
+    lappend leaves [$driver getInst]
+  }
+}
+puts "Found [llength $leaves] leaf buffers of the ungated tree"
+
+# Measure the registers' mean latency at the slow corner
+proc mean_register_latency {} {
+  set latencies {}
+  foreach pin [all_registers -clock_pins] {
+    set master_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match ICG* $master_name] && ![string match fakeram* $master_name]} {
+      lappend latencies [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+}
+
+# Give each SRAM clock pin a buffer of its own beside the pin
+# The buffer drives only the short wire to the pin. It starts on the input net of the nearest leaf buffer.
+set halo [ord::microns_to_dbu $macro_halo]
+set sram_buffers {}
+foreach pin $sram_clock_pins {
+  set sram [$pin getInst]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best_distance 1e12
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best_leaf $leaf
+    }
+  }
+  set wrapper [lindex [split [$sram getName] .] 0]
+  set buffer [odb::dbInst_create $block $clock_buffer_master clkbuf_sram_$wrapper]
+  set net [odb::dbNet_create $block clknet_sram_$wrapper]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best_leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set box [$sram getBBox]
+  if {$pin_x < ([$box xMin] + [$box xMax]) / 2} {
+    set x [expr {[$box xMin] - $halo - [$clock_buffer_master getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $x [expr {min($pin_y, [$box yMax] - [$clock_buffer_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  lappend sram_buffers [list $buffer [$sram getName]]
+}
+global_connect
+
+# Move each SRAM buffer up the tree while the SRAM is clocked late
+# Each buffer's input wire loads the net that feeds it, so an SRAM fed beside its nearest leaf was clocked up to
+# 70 ps after the registers. A move to the net above takes one buffer stage off its latency.
+set_propagated_clock [all_clocks]
+for {set pass 1} {$pass <= $sram_clock_passes} {incr pass} {
+  estimate_parasitics -placement
+  set mean_latency [mean_register_latency]
+  set moved 0
+  foreach entry $sram_buffers {
+    lassign $entry buffer sram_name
+    set latency [get_property [get_pins $sram_name/clk] arrival_max_rise]
+    set feed [[$buffer findITerm A] getNet]
+    set driver [$feed getFirstOutput]
+    puts [format "Pass %d: %s on %s at %.1f ps, registers' mean %.1f ps" $pass $sram_name [$feed getName] $latency $mean_latency]
+    if {$pass < $sram_clock_passes && $latency - $mean_latency > $sram_clock_tolerance && $driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [[[$driver getInst] findITerm A] getNet]
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
 }
 
 # Read the constraints again

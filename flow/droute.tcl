@@ -9,12 +9,9 @@ if {![grt::have_routes]} {
   error "7_groute holds no global routes"
 }
 
-# Route
+# Route on the global route's layers
 set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
-lassign [split $signal_route_layers -] bottom_layer top_layer
 detailed_route \
-  -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer \
   -output_drc $report_dir/8_droute_drc.rpt \
   -output_maze $build_dir/logs/8_droute_maze.log \
   -drc_report_iter_step 5 \

@@ -3,7 +3,8 @@ source flow/common.tcl
 open_checkpoint 8_droute
 
 # Fill every gap in the rows
-filler_placement $fill_cells
+# The filler placer fills beside each Vt flavour with that flavour's fillers, so the SLVT twins are named too.
+filler_placement [concat $fill_cells [lmap cell $fill_cells {regsub {_L$} $cell _SL}]]
 check_placement -verbose
 
 # Connect the new cells' supplies

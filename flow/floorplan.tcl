@@ -22,10 +22,11 @@ foreach inst [$block getInsts] {
 }
 puts [format "Cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# Size the core from utilization and aspect ratio
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {round(sqrt($core_area / $core_aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {round($core_height * $core_aspect_ratio / $site_width) * $site_width}]
+# Fix the core at the RTL-freeze outline
+# It was sized at freeze from the synthesized netlist at 54% utilization and 1.5:1, and no longer follows the netlist.
+set core_width 194.022
+set core_height 129.330
+puts [format "Starting utilization %.2f%% of the frozen core" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 set core_lx $core_margin
 set core_ly $core_margin
 set core_ux [expr {$core_lx + $core_width}]

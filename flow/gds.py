@@ -55,6 +55,8 @@ for cell in stream.each_cell():
 if failures:
     sys.exit(f"{failures} cells have no layout")
 
-# Write
-stream.write(arguments.gds)
+# Write as GDS, whatever the file name
+save_options = db.SaveLayoutOptions()
+save_options.format = "GDS2"
+stream.write(arguments.gds, save_options)
 print(f"Wrote {arguments.gds}, {sum(1 for _ in stream.each_cell())} cells, unit {stream.dbu} um")

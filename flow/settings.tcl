@@ -132,11 +132,15 @@ set place_padding 1
 # Clock tree
 # Clock wires are estimated on M5, since the tree's trunks route on M4 to M7, instead of the kit's mean of all layers.
 # The tree builder picks its own sink clusters. Clusters of 20 within 50 um spread the register latencies 33 ps wider.
-# A leaf net reaches at most 40 um, and the clock report holds the data ports' registers to the mean arrival.
+# A leaf net reaches at most 40 um. An SRAM is clocked at most 10 ps after the registers' mean latency, found in
+# at most six passes of measurement.
+# The clock report holds the data ports' registers to the mean arrival.
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L}
 set clock_slew_limit 60
 set clock_leaf_reach 40
+set sram_clock_tolerance 10
+set sram_clock_passes 6
 set data_ports {ref_* cur_* cmd_* result_*}
 
 # Timing repair, in ps

@@ -4,7 +4,11 @@ Runs
 Each row is one run of the flow. The run name gives its last stage and the
 commit it ran on. A run that decided something has a record beside this file.
 Slacks are in ps at the slow corner for setup and the fast corner for hold,
-before the clock tree with ideal clocks. Area is standard-cell area.
+with ideal clocks before the clock tree and propagated after it. They come
+from the flow's reports of the last stage reached, except where the stage is
+sign-off. Area is standard-cell area without taps and fill. Runs whose names
+share a commit ran on that commit with the working tree of the time, and the
+RTL changed between them.
 
 .. list-table::
    :header-rows: 1
@@ -36,3 +40,84 @@ before the clock tree with ideal clocks. Area is standard-cell area.
      - n/a
      - 4,920
      - :doc:`place-6559d97/record`
+   * - place-repeat-457c127
+     - global placement, twice
+     - -27.0
+     - -27.0
+     - -12.2
+     - n/a
+     - n/a
+     - 4,542
+     - :doc:`placement_repeatability`
+   * - cts-leaf-457c127
+     - clock tree
+     - +19.8
+     - 0
+     - +1.9
+     - n/a
+     - n/a
+     - 5,599
+     - :doc:`clock_tree`
+   * - cts-own-buffer-457c127
+     - clock tree
+     - +7.4
+     - 0
+     - +1.2
+     - n/a
+     - n/a
+     - 5,537
+     - :doc:`clock_tree`
+   * - groute-two-levels-457c127
+     - global route
+     - +11.1
+     - 0
+     - +12.9
+     - 0
+     - n/a
+     - 5,521
+     - :doc:`clock_tree`
+   * - groute-reach-457c127
+     - global route
+     - +11.8
+     - 0
+     - +14.0
+     - 0
+     - n/a
+     - 5,677
+     - :doc:`clock_tree`
+   * - groute-far-leaves-457c127
+     - global route
+     - +9.0
+     - 0
+     - +15.0
+     - 0
+     - n/a
+     - 5,738
+     - :doc:`clock_tree`
+   * - groute-predicted-457c127
+     - global route
+     - +12.6
+     - 0
+     - +15.0
+     - 0
+     - n/a
+     - 5,836
+     - :doc:`clock_tree`
+   * - groute-measured-6559d97
+     - global route
+     - +10.5
+     - 0
+     - +14.6
+     - 0
+     - n/a
+     - 5,695
+     - :doc:`clock_tree`
+   * - signoff-1cbd1d2
+     - sign-off (FAIL: rtl, structure, record)
+     - +9.4
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 5,695
+     - :doc:`signoff-1cbd1d2`

@@ -84,3 +84,9 @@ name = "result_*"
 modes = ["shift"]
 input_ns = [0.0, 0.4]
 output_ns = [0.0, 0.4]
+
+# Command word bits 59 to 56 belong to no field of any command type
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "the command format defines no field in bits 59 to 56, so the decoder reads only the type in bits 63 to 60 there"
