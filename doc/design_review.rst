@@ -51,9 +51,12 @@ result. Minor means a corner case or an unspecified outcome.
        are high. A ready flop clears only at that edge, so the sender retires
        the word and the skid buffer loses it.
      - S
-     - Each input ready is ANDed with the synchronized reset, which asserts
-       asynchronously.
-     - Bench run ``reset``, which checks every ready while ``rst_n`` is low
+     - Each input ready is ANDed with the synchronized reset, which asserted
+       asynchronously at first. R17 made it synchronous, and the
+       specification now says that a word accepted before the readies fall
+       is lost, which the alignment after reset (R16) makes harmless.
+     - Bench run ``reset``, which checks every ready while the synchronized
+       reset is asserted
    * - R5
      - A reset at refill word 300 restarts the word counter, so every later
        word lands 300 places off and nothing realigns it. A reset between the
@@ -137,3 +140,66 @@ figure named ``cycles``, so that ``cycles_per_block`` would be ignored. The
 sign-off command records every figure that the bench prints under its own
 name, and the specification bounds ``bench_cycles_per_block`` at 240, so no
 change was made.
+
+Second review
+-------------
+
+A second review worked cases through the plan after the RTL freeze. Each case
+below held for the plan as first written. The specification now carries the
+fix, and a change to the RTL after freeze that a case called for is named in
+the fix column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 6 30 21
+
+   * - Id
+     - Failing case
+     - Sev
+     - Fix
+     - Covered by
+   * - R15
+     - At the end of a 3840-pixel row the oldest slot is freed after the last
+       search read, and the next row's first stripe starts to arrive before
+       its row-start header. Under a mapping of stripes to slots by column,
+       it belongs in the other slot, and the header then frees both slots and
+       waits for 1,024 words, of which about 100 have already gone.
+     - S
+     - Stripes take the slots in arrival order, and each superblock reads its
+       window from the slots that its stripes took. The row-start header
+       frees only the slot of the row's last stripe. The RTL already worked
+       this way, and the specification now states it.
+     - Bench run ``rowstart``, with the header held back while the stripe
+       loads
+   * - R16
+     - After a reset in mid-row with the senders still running, each input
+       port resumes at its next stripe or superblock, and the command port at
+       the next row start. The streams then resume at different superblocks
+       and never realign, because the markers did not identify a row.
+     - S
+     - Row-start flags and 2-bit row tags travel with ``ref_first``,
+       ``cur_first`` and the header. After reset each stream drops to its
+       next row start, and a stream whose tag is one behind drops a further
+       row. RTL changed after freeze.
+     - Bench run ``reset``, with a mid-row reset and a stream one row ahead
+   * - R17
+     - The reset asserted asynchronously, and the input readies were ANDed
+       with it, so ``ref_ready`` could fall inside the setup window of a
+       neighbour that is not in reset, and ``result_valid`` could go
+       metastable.
+     - S
+     - Both edges of ``rst_n`` pass through the two-flop synchronizer, which
+       has no asynchronous clear, so every output changes only after a clock
+       edge. Words accepted before the readies fall are lost. RTL changed
+       after freeze.
+     - Bench assertion in run ``reset``, with ``rst_n`` falling at any point
+       in the cycle, and sign-off's crossings check
+   * - R18
+     - A reset in mid-row leaves the line buffer holding vectors of two
+       different rows, so the first row searched after the reset would take
+       top predictors that depend on the cycle of the reset.
+     - minor
+     - The top and top-right neighbours of the first row searched after a
+       reset are not available. The RTL and the model already did this.
+     - Bench run ``reset``, scoreboard on the first and second rows after
+       the reset

@@ -64,9 +64,15 @@ Clock, reset and test
 ---------------------
 
 ``clk`` runs at 1.0 GHz in function and at 100 MHz in scan shift. ``rst_n``
-is asynchronous and may be asserted at any time. The block synchronizes its
-release with two flops, so its readies rise two edges after ``rst_n``. In
-test mode the synchronizer is bypassed and the tester owns the reset.
+is asynchronous and may be asserted at any time, with the clock running for
+at least three edges while it is low. The block synchronizes both of its
+edges with two flops, so its readies fall and rise two edges after ``rst_n``
+and never change between clock edges. Words that a port accepted before its
+ready fell are lost. After a reset the block drops words on each stream until
+all three reach the start of one superblock row, which the row tags identify.
+You therefore need not stop or restart the senders when you reset the block
+alone. In test mode the synchronizer is bypassed and the tester owns the
+reset.
 
 Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Shift with
 ``test_mode`` and ``scan_en`` high. In function both must be low.

@@ -12,26 +12,33 @@ Clock and reset
 ---------------
 
 Every port is synchronous to the rising edge of ``clk``. ``rst_n`` is active
-low and may change at any time. It is asserted asynchronously inside the block
-and released through a two-stage synchronizer, so the synchronized reset falls
-on the second rising edge of ``clk`` at which ``rst_n`` is sampled high. In
-test mode (``test_mode`` high) the synchronizer is bypassed and ``rst_n``
-drives the internal reset directly.
+low and may change at any time. Both of its edges pass through a two-stage
+synchronizer whose flops have no asynchronous clear, so the synchronized reset
+asserts at the second rising edge of ``clk`` at which ``rst_n`` is sampled low
+and releases at the second at which it is sampled high. Every output of the
+block therefore changes only after a clock edge, and a reset never reaches a
+neighbour's flops in the middle of a cycle. The clock must run while
+``rst_n`` is low, for at least three edges. In test mode (``test_mode`` high)
+the synchronizer is bypassed and ``rst_n`` drives the internal reset directly.
 
 While the synchronized reset is asserted:
 
-* ``ref_ready``, ``cur_ready`` and ``cmd_ready`` are low. They are gated by
-  the synchronized reset itself, so they fall in the same cycle in which
-  ``rst_n`` falls, before any clock edge.
-* Every control register returns to its reset value at the first rising edge
-  of ``clk``, so ``result_valid`` is low from that edge on. Memory contents
-  are not cleared and are never read before they are written again.
+* ``ref_ready``, ``cur_ready`` and ``cmd_ready`` are low. Each is its ready
+  flop ANDed with the synchronized reset, so they fall right after the edge
+  at which the synchronized reset asserts.
+* Every control register returns to its reset value at the next rising edge,
+  so ``result_valid`` is low from that edge on. A result taken at that edge
+  or earlier has been delivered. Memory contents are not cleared and are
+  never read before they are written again.
+
+Words accepted before the readies fall, up to and including the edge at which
+the synchronized reset asserts, are lost.
 
 The first cycle after reset ends is the cycle that follows the edge at which
 the synchronized reset is released. In that cycle all three input readies are
 high, and a word offered there is accepted. In test mode there is no
-synchronizer, so the readies rise with ``rst_n`` and the first edge after it
-rises is the first edge at which a word is accepted.
+synchronizer, so the readies follow ``rst_n`` at once and the first edge after
+it rises is the first edge at which a word is accepted.
 
 Ports
 -----
@@ -59,6 +66,10 @@ Ports
      - in
      - 1
      - marks the first word of a stripe
+   * - ``ref_row_start``, ``ref_row_tag``
+     - in
+     - 1, 2
+     - row start and row tag of the stripe, read with ``ref_first``
    * - ``ref_data``
      - in
      - 128
@@ -71,6 +82,10 @@ Ports
      - in
      - 1
      - marks the first word of a superblock
+   * - ``cur_row_start``, ``cur_row_tag``
+     - in
+     - 1, 2
+     - row start and row tag of the superblock, read with ``cur_first``
    * - ``cur_data``
      - in
      - 128
@@ -148,8 +163,8 @@ or two words.
      - ``sb_x`` in bits 7 to 0, ``sb_y`` in bits 15 to 8 (superblock column
        and row), ``row_start`` in bit 16, ``rows`` in bits 18 to 17 (valid
        block rows minus one), ``columns`` in bits 20 to 19 (valid block
-       columns minus one), global vector x in bits 43 to 32 and y in bits 55
-       to 44
+       columns minus one), ``row_tag`` in bits 22 to 21, global vector x
+       in bits 43 to 32 and y in bits 55 to 44
    * - 3
      - temporal, first word
      - collocated vector x in bits 11 to 0 and y in bits 23 to 12, right
@@ -174,6 +189,18 @@ the superblock lie inside the frame. They are 3 for the full superblock. A
 frame whose height is 48 modulo 64 has ``rows`` equal to 2 in its last
 superblock row.
 
+Each sender counts superblock rows modulo 4 along its stream, across frame
+boundaries, and gives every superblock of a row the same row tag. The next
+superblock row, whether in the same frame or the next, has the tag plus one
+modulo 4. A header carries the tag in ``row_tag``, the first word of a stripe
+in ``ref_row_tag`` and the first word of a superblock's current pixels in
+``cur_row_tag``. The three counts must agree, so the stripes, the current
+pixels and the header of one superblock carry one tag. ``ref_row_start`` is
+high with ``ref_first`` on the first stripe of a superblock with
+``row_start``, and ``cur_row_start`` with ``cur_first`` on the current pixels
+of that superblock. The block reads the tags and the row starts only to align
+the streams after a reset.
+
 Configuration is held in shadow registers. A configuration word takes effect
 at the next superblock header that the decoder reads, and the superblocks
 before that header keep the values they started with. After reset ``scale`` is
@@ -193,19 +220,27 @@ high on its first word.
 
 * A superblock with ``row_start`` takes two stripes. The first holds window
   columns 0 to 63 (frame columns X-32 to X+31) and the second holds window
-  columns 64 to 127.
+  columns 64 to 127. Only the first has ``ref_row_start``.
 * Any other superblock takes one stripe, which holds its window columns 64 to
   127 (frame columns X+32 to X+95). Its columns 0 to 63 are the previous
   superblock's columns 64 to 127.
 
-You send the stripes in superblock order. The block holds two stripes. A slot
+You send the stripes in superblock order. The block holds two stripes. The
+stripes take the two slots in turn, in the order in which they arrive, and
+each superblock's window is read from the slots that its stripes took. A slot
 is freed only after the last search read of the last superblock that uses it,
-and ``ref_ready`` stays low while no slot is free. The stripe that the next
+and ``ref_ready`` stays low while no slot is free. The block learns that a
+superblock was the last of its row only from the next header, so the slot of
+a row's last stripe is freed when the header with ``row_start`` is read, and
+the older slot after the row's last search read. The first stripe of the next
+row can therefore arrive before its header, and it lands in the older slot,
+where the header expects it. The stripe that the next
 superblock needs can therefore start only when the current superblock has
 finished. Every stripe is taken whole, even when the last superblock that uses
 it finishes before its last rows arrive, and a slot that is still loading is
 freed only after its last word is written. The next stripe never lands in a
-slot that still holds words of an earlier one. It is written into the banks row by row, and a search read of a row
+slot that still holds words of an earlier one. It is written into the banks
+row by row, and a search read of a row
 that is not written yet waits (a stall). Rows are counted as written at the
 bank write, not at the port.
 
@@ -373,26 +408,44 @@ Reset of the block alone
 ------------------------
 
 A reset may come at any time, in the middle of a stripe, a superblock of
-current pixels, a command packet or a search. Everything in flight is lost.
-Blocks whose result has not been accepted give no result, and the result that
-was waiting in the output register is dropped.
+current pixels, a command packet or a search, while the three senders keep
+sending. Everything in flight is lost. Blocks whose result has not been
+accepted give no result, and the result that was waiting in the output
+register is dropped.
 
-No input port accepts a word in the cycle in which ``rst_n`` falls, because
-each ready is gated by the asynchronously asserted reset.
+After reset ends, the block aligns the three input streams at the start of
+one superblock row before it searches again. Each stream first drops words
+until its next row start:
 
-After reset ends, each input port accepts words and drops them until its next
-marker:
-
-* the reference port drops words until one with ``ref_first``
-* the current-pixel port drops words until one with ``cur_first``
+* the reference port drops words until one with ``ref_first`` and
+  ``ref_row_start``
+* the current-pixel port drops words until one with ``cur_first`` and
+  ``cur_row_start``
 * the command port drops temporal words and headers without ``row_start``
   until a header with ``row_start``, and takes configuration words meanwhile
 
-You restart each stream with the first superblock of a superblock row, whose
-header has ``row_start``. Its two stripes and its current pixels are the first
-marked stripe and superblock that you send after reset. Because the superblock
-row above was not searched since reset, its top and top-right predictors are
-not available.
+A stream that has reached its row start keeps that word and the words after
+it, and its ready stays low once its buffer is full, until all three streams
+have reached theirs. The block then compares the three row tags.
+
+* If they are equal, the search resumes with that row. Its first superblock
+  takes the two stripes and the current pixels that start with the held
+  words.
+* Otherwise each stream whose tag is one less, modulo 4, than another
+  stream's tag drops its held word and the rest of that row, up to its next
+  row start, and the comparison is made again. The command port still takes
+  the configuration words of a dropped row, so the shadow registers hold the
+  values that the sender set last.
+
+Before a reset each stream runs at most one superblock ahead of the search,
+so the three next row starts are never more than one row apart, and the
+second comparison always finds equal tags. Tags that differ by two are
+outside this specification.
+
+Because the superblock row above the first row searched after reset was not
+searched since reset, the top and top-right predictors of that row's block
+row 0 are not available. Line-buffer entries written before the reset are
+never read.
 
 Throughput
 ----------

@@ -313,8 +313,8 @@ Scan
 
 Every flop with a scan twin is rebuilt by odb as the matching SDFH flop under
 its own name (OpenROAD's ``scan_replace`` crashes on this kit). Its SE pin is
-tied to ``scan_en``. The two stages of the reset synchronizer are
-asynchronous flops without a twin, so they stay out of the chains.
+tied to ``scan_en``. The two stages of the reset synchronizer are left out
+by name, so that no chain passes through the synchronizer.
 
 After global placement the scan flops are cut into 16 vertical stripes of
 equal count. Each chain climbs the west half of its stripe and comes down the
@@ -400,8 +400,9 @@ Minimum delays are 0 ps. In shift mode the functional ports keep their budgets
 in ps. They are met with ease at 10 ns, but no endpoint is left unconstrained.
 
 ``rst_n`` has two exceptions. A maximum delay of one period, which ignores
-clock latency, bounds its paths to the synchronizer's clears, to the ready
-gates and, in test mode, to the register resets. Its hold check is cut,
+clock latency, bounds its path to the synchronizer's first stage and, in test
+mode, its paths to the register resets and the ready gates. Its hold check is
+cut,
 because in function its release reaches the registers only through the
 synchronizer, and in test mode the tester moves it with the clock stopped.
 

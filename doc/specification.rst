@@ -18,10 +18,10 @@ the zero-vector SAD. What the ports see and the exact search are defined in
 Clocks, reset and modes
 -----------------------
 
-There is one clock, ``clk``, and one reset, ``rst_n``. The reset asserts
-asynchronously and is released through the two-stage synchronizer
-``ime_reset_sync``. Control registers take the synchronized reset
-synchronously. Datapath registers have no reset, and a valid bit travels with
+There is one clock, ``clk``, and one reset, ``rst_n``. Both edges of the
+reset pass through the two-stage synchronizer ``ime_reset_sync``, whose flops
+have no asynchronous clear, so no output of the block moves between clock
+edges. Control registers take the synchronized reset synchronously. Datapath registers have no reset, and a valid bit travels with
 them.
 
 .. list-table::
