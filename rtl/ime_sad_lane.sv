@@ -37,20 +37,20 @@ module ime_sad_lane #(
     logic                s3_align_valid;
     logic                s3_align_first;
     logic [PAIRS-1:0]    s3_align_mask;
-    logic [DIFF_BITS:0]   s3_align_low [PAIRS][16];
-    logic [7-DIFF_BITS:0] s3_align_ref_high [PAIRS][16];
-    logic [7-DIFF_BITS:0] s3_align_cur_high [PAIRS][16];
+    logic [PAIRS-1:0][15:0][DIFF_BITS:0]   s3_align_low;
+    logic [PAIRS-1:0][15:0][7-DIFF_BITS:0] s3_align_ref_high;
+    logic [PAIRS-1:0][15:0][7-DIFF_BITS:0] s3_align_cur_high;
 
     logic                s4_diff_valid;
     logic                s4_diff_first;
     logic [PAIRS-1:0]    s4_diff_mask;
-    vector_t             s4_diff_vector [PAIRS][8];
+    vector_t [PAIRS-1:0][7:0] s4_diff_vector;
 
     logic                s5_tree1_valid;
     logic                s5_tree1_first;
     logic [PAIRS-1:0][2*MASK_COPIES-1:0] s5_tree1_mask;
-    vector_t             s5_tree1_sum [PAIRS];
-    vector_t             s5_tree1_carry [PAIRS];
+    vector_t [PAIRS-1:0] s5_tree1_sum;
+    vector_t [PAIRS-1:0] s5_tree1_carry;
 
     logic                s6_tree2_valid;
     logic                s6_tree2_first;
