@@ -6,6 +6,7 @@
     "rtl/ime_sram_256x128.sv",
     "rtl/ime_sram_256x64.sv",
     "rtl/ime_stream_in.sv",
+    "rtl/ime_stream_align.sv",
     "rtl/ime_cmd_decoder.sv",
     "rtl/ime_cur_buffer.sv",
     "rtl/ime_ref_cache.sv",

@@ -19,14 +19,14 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Reference refill port, north
-set ref_inputs [get_ports {ref_valid ref_first ref_data[*]}]
+set ref_inputs [get_ports {ref_valid ref_first ref_row_start ref_row_tag[*] ref_data[*]}]
 set_input_delay {*}$outside -max 650 $ref_inputs
 set_input_delay {*}$outside -min 0 $ref_inputs
 set_output_delay {*}$outside -max 650 [get_ports ref_ready]
 set_output_delay {*}$outside -min 0 [get_ports ref_ready]
 
 # Current pixels, west
-set cur_inputs [get_ports {cur_valid cur_first cur_data[*]}]
+set cur_inputs [get_ports {cur_valid cur_first cur_row_start cur_row_tag[*] cur_data[*]}]
 set_input_delay {*}$outside -max 450 $cur_inputs
 set_input_delay {*}$outside -min 0 $cur_inputs
 set_output_delay {*}$outside -max 450 [get_ports cur_ready]
@@ -59,8 +59,8 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]
 
 # Asynchronous reset, south
-# rst_n is asynchronous, so the clock and zero delay below only make its paths timed. Its paths to the synchronizer's
-# clears, to the ready gates and, in test mode, to the register resets must settle within one period of its edge.
+# rst_n is asynchronous, so the clock and zero delay below only make its paths timed. Its path to the synchronizer's
+# first stage and, in test mode, its paths to the register resets and the ready gates must settle within one period.
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay -ignore_clock_latency $period -from [get_ports rst_n]
 

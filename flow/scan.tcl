@@ -9,11 +9,14 @@ set enable_net [[$block findBTerm $scan_enable_port] getNet]
 
 # Swap every flop that has a scan twin
 # OpenROAD's scan_replace crashes on this kit, so each flop is rebuilt under its own name with the same connections.
-# Flops without a twin, which are the reset synchronizer's asynchronous stages, stay as they are.
+# The reset synchronizer's two stages stay plain flops, so that no chain passes through a synchronizer.
 set swapped 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $scan_twins $master_name]} {
+    continue
+  }
+  if {[string match "u_reset_sync.*" [$inst getName]]} {
     continue
   }
   set twin [$db findMaster [dict get $scan_twins $master_name]]

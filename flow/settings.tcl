@@ -81,8 +81,8 @@ set channel_min_width 10.0
 
 # Pins by edge
 set pin_sides {
-  north {ref_valid ref_first ref_ready ref_data*}
-  west  {cur_valid cur_first cur_ready cur_data* cmd_valid cmd_ready cmd_data*}
+  north {ref_valid ref_first ref_row_start ref_row_tag* ref_ready ref_data*}
+  west  {cur_valid cur_first cur_row_start cur_row_tag* cur_ready cur_data* cmd_valid cmd_ready cmd_data*}
   east  {result_valid result_ready result_data*}
   south {clk rst_n scan_en test_mode scan_in* scan_out*}
 }

@@ -2,16 +2,19 @@
 module ime_cmd_decoder (
     input  logic        clk,
     input  logic        reset_n,
-    input  logic        port_valid,
     input  logic [63:0] port_data,
     output logic        port_keep,
     input  logic        out_valid,
     input  logic [63:0] out_data,
     output logic        out_pop,
+    input  logic        aligned,
+    input  logic        drop,
+    output logic        row_held,
+    output logic [1:0]  row_tag,
     output logic        header_valid,
     output logic [7:0]  header_sb_x,
     output logic [7:0]  header_sb_y,
-    output logic        header_row_start,
+    output logic [2:0]  header_row_start,
     output logic [1:0]  header_rows,
     output logic [1:0]  header_columns,
     output logic [23:0] header_global,
@@ -28,11 +31,10 @@ module ime_cmd_decoder (
     localparam logic [3:0] TYPE_TEMPORAL1 = 4'd3;
     localparam logic [3:0] TYPE_TEMPORAL2 = 4'd4;
 
-    logic       synced;
     logic [3:0] port_type;
-    logic       port_known;
-    logic       port_marker;
     logic [3:0] word_type;
+    logic       word_row_start;
+    logic       skip;
     logic       take_config;
     logic       take_header;
     logic       take_temporal1;
@@ -40,27 +42,26 @@ module ime_cmd_decoder (
     logic [7:0] pending_scale;
     logic [7:0] pending_last_column;
 
-    // Drop words after reset until a header with row start
-    assign port_type   = port_data[63:60];
-    assign port_marker = (port_type == TYPE_HEADER) & port_data[16];
-    assign port_known  = (port_type == TYPE_HEADER) | (port_type == TYPE_TEMPORAL1) | (port_type == TYPE_TEMPORAL2);
-    assign port_keep   = (port_type == TYPE_CONFIG) | port_marker | (synced & port_known);
+    // Keep the words of known types
+    assign port_type = port_data[63:60];
+    assign port_keep = (port_type == TYPE_CONFIG) | (port_type == TYPE_HEADER) | (port_type == TYPE_TEMPORAL1)
+                     | (port_type == TYPE_TEMPORAL2);
 
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            synced <= 1'b0;
-        end else if (port_valid & port_marker) begin
-            synced <= 1'b1;
-        end
-    end
+    // Hold a header with row start until the streams are aligned
+    // Before that, configuration words are taken and every other word is dropped. A drop discards the
+    // held header, and the rest of its row follows it until the next header with row start.
+    assign word_type      = out_data[63:60];
+    assign word_row_start = (word_type == TYPE_HEADER) & out_data[16];
+    assign row_held       = out_valid & ~aligned & word_row_start;
+    assign row_tag        = out_data[22:21];
+    assign skip           = out_valid & ~aligned & (word_type != TYPE_CONFIG) & (~word_row_start | drop);
 
     // Take a word when its register is free
-    assign word_type      = out_data[63:60];
     assign take_config    = out_valid & (word_type == TYPE_CONFIG);
-    assign take_header    = out_valid & (word_type == TYPE_HEADER) & ~header_valid;
-    assign take_temporal1 = out_valid & (word_type == TYPE_TEMPORAL1) & ~temporal_valid;
-    assign take_temporal2 = out_valid & (word_type == TYPE_TEMPORAL2) & ~temporal_valid;
-    assign out_pop        = take_config | take_header | take_temporal1 | take_temporal2;
+    assign take_header    = out_valid & aligned & (word_type == TYPE_HEADER) & ~header_valid;
+    assign take_temporal1 = out_valid & aligned & (word_type == TYPE_TEMPORAL1) & ~temporal_valid;
+    assign take_temporal2 = out_valid & aligned & (word_type == TYPE_TEMPORAL2) & ~temporal_valid;
+    assign out_pop        = take_config | take_header | take_temporal1 | take_temporal2 | skip;
 
     // Configuration waits in shadow registers for the next header
     always_ff @(posedge clk) begin
@@ -88,12 +89,20 @@ module ime_cmd_decoder (
         if (take_header) begin
             header_sb_x        <= out_data[7:0];
             header_sb_y        <= out_data[15:8];
-            header_row_start   <= out_data[16];
             header_rows        <= out_data[18:17];
             header_columns     <= out_data[20:19];
             header_global      <= out_data[55:32];
             header_scale       <= pending_scale;
             header_last_column <= pending_last_column;
+        end
+    end
+
+    // Copy the row start, once for the slots and once for each left vector component
+    for (genvar i = 0; i < 3; i++) begin : g_row_start
+        (* keep *) always_ff @(posedge clk) begin
+            if (take_header) begin
+                header_row_start[i] <= out_data[16];
+            end
         end
     end
 

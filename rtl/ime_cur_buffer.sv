@@ -8,9 +8,15 @@ module ime_cur_buffer #(
     input  logic                              port_ready,
     input  logic                              port_valid,
     input  logic                              port_first,
+    input  logic                              port_row_start,
+    input  logic [1:0]                        port_row_tag,
     output logic                              port_keep,
     output logic                              port_start,
     output logic                              allow,
+    input  logic                              aligned,
+    input  logic                              drop,
+    output logic                              row_held,
+    output logic [1:0]                        row_tag,
     input  logic                              out_valid,
     input  logic                              out_start,
     input  logic [127:0]                      out_data,
@@ -31,6 +37,7 @@ module ime_cur_buffer #(
 );
 
     logic       port_open;
+    logic       port_begin;
     logic [7:0] port_count;
     logic       port_pointer;
     logic [1:0] busy;
@@ -62,20 +69,28 @@ module ime_cur_buffer #(
     logic [1:0][127:0]                s3_align_row;
 
     // Track superblocks at the port flop
-    assign port_start = port_first & ~port_open;
-    assign port_keep  = port_open | port_first;
+    // Until the streams are aligned after reset, only a superblock with row start opens. A drop
+    // discards that superblock with the words behind it and returns the slots to their reset state.
+    // The count matters only while a superblock is open, so the drop leaves it.
+    assign port_begin = port_first & ~port_open & (aligned | port_row_start);
+    assign port_start = port_begin;
+    assign port_keep  = ~drop & (port_open | port_begin);
 
     always_comb begin
         port_open_next    = port_open;
         port_count_next   = port_count;
         port_pointer_next = port_pointer;
         busy_next         = busy & ~slot_free;
-        if (port_valid & port_open) begin
+        if (drop) begin
+            port_open_next    = 1'b0;
+            port_pointer_next = 1'b0;
+            busy_next         = 2'b00;
+        end else if (port_valid & port_open) begin
             port_count_next = port_count + 8'd1;
             if (port_count == 8'd255) begin
                 port_open_next = 1'b0;
             end
-        end else if (port_valid & port_first) begin
+        end else if (port_valid & port_begin) begin
             port_open_next          = 1'b1;
             port_count_next         = 8'd1;
             busy_next[port_pointer] = 1'b1;
@@ -97,13 +112,30 @@ module ime_cur_buffer #(
         end
     end
 
+    // Hold the row start and its tag for the alignment
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            row_held <= 1'b0;
+        end else if (drop) begin
+            row_held <= 1'b0;
+        end else if (port_valid & port_begin) begin
+            row_held <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (port_valid & port_begin & ~row_held) begin
+            row_tag <= port_row_tag;
+        end
+    end
+
     // Allow the next word unless it may start a superblock without a free slot
     assign slot_free_next = ~busy_next[port_pointer_next];
     assign allow = (port_open_next & ~((port_count_next == 8'd255) & port_ready)) | slot_free_next;
 
-    // Write register in front of the banks
+    // Write register in front of the banks, which takes nothing before the alignment
     assign write_now = write_valid & ~search_read;
-    assign load      = out_valid & (~write_valid | write_now);
+    assign load      = out_valid & aligned & (~write_valid | write_now);
     assign out_pop   = load;
     assign load_slot = out_start ? write_pointer : write_slot;
     assign load_word = out_start ? 8'd0 : write_word + 8'd1;

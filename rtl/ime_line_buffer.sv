@@ -7,7 +7,7 @@ module ime_line_buffer (
     input  logic [1:0]  block_row,
     input  logic [1:0]  block_column,
     input  logic [9:0]  frame_column,
-    input  logic        left_available,
+    input  logic [1:0]  left_available,
     input  logic        top_available,
     input  logic [1:0]  columns,
     input  logic [7:0]  last_column,
@@ -29,6 +29,7 @@ module ime_line_buffer (
     // as a memory, which adds copies of the read address without names
     logic [3:0][23:0] above;
     logic [3:0][23:0] left_column;
+    logic [23:0]      left_entry;
     logic [1:0]  phase;
     logic        first_row;
     logic        top_right_inside;
@@ -76,11 +77,14 @@ module ime_line_buffer (
         .gated_clk(near_clk)
     );
 
+    assign left_entry = left_column[block_row];
+
     always_ff @(posedge near_clk) begin
         if (block_column != 2'd0) begin
             left_vector <= above[block_column - 2'd1];
         end else begin
-            left_vector <= left_available ? left_column[block_row] : 24'd0;
+            left_vector[11:0]  <= left_available[0] ? left_entry[11:0] : 12'd0;
+            left_vector[23:12] <= left_available[1] ? left_entry[23:12] : 12'd0;
         end
         if (first_row) begin
             top_vector <= top_available ? line_read_data[23:0] : 24'd0;

@@ -9,15 +9,12 @@ module ime_reset_sync (
     logic stage1;
     logic stage2;
 
-    // Assert at once, release on the second edge
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stage1 <= 1'b0;
-            stage2 <= 1'b0;
-        end else begin
-            stage1 <= 1'b1;
-            stage2 <= stage1;
-        end
+    // Pass both edges through two flops
+    // Neither stage has a clear, so the reset reaches the readies only after a clock edge and never upsets a
+    // neighbour in the middle of a cycle.
+    always_ff @(posedge clk) begin
+        stage1 <= rst_n;
+        stage2 <= stage1;
     end
 
     // Hand the reset to the tester in test mode

@@ -8,7 +8,7 @@ module ime_step_control #(
     input  logic                            header_valid,
     input  logic [7:0]                      header_sb_x,
     input  logic [7:0]                      header_sb_y,
-    input  logic                            header_row_start,
+    input  logic [2:0]                      header_row_start,
     input  logic [1:0]                      header_rows,
     input  logic [1:0]                      header_columns,
     input  logic [23:0]                     header_global,
@@ -40,7 +40,7 @@ module ime_step_control #(
     output logic [1:0]                      block_row,
     output logic [1:0]                      block_column,
     output logic [9:0]                      frame_column,
-    output logic                            left_available,
+    output logic [1:0]                      left_available,
     output logic                            top_available,
     output logic                            line_store,
     output logic [23:0]                     store_vector,
@@ -400,7 +400,7 @@ module ime_step_control #(
             row_searched    <= 1'b0;
             top_row         <= 1'b0;
         end else if (superblock_start) begin
-            if (header_row_start) begin
+            if (header_row_start[0]) begin
                 ref_low      <= ref_next;
                 ref_high     <= ~ref_next;
                 top_row      <= row_searched & (header_sb_y != 8'd0);
@@ -420,7 +420,7 @@ module ime_step_control #(
     always_comb begin
         ref_release = 2'b00;
         cur_release = 2'b00;
-        if (superblock_start & header_row_start & seen_superblock) begin
+        if (superblock_start & header_row_start[0] & seen_superblock) begin
             ref_release[ref_high] = 1'b1;
         end
         if (superblock_end) begin
@@ -457,7 +457,7 @@ module ime_step_control #(
     assign block_row      = row;
     assign block_column   = column;
     assign frame_column   = {header_sb_x, column};
-    assign left_available = (column != 2'd0) | ~header_row_start;
+    assign left_available = {2{column != 2'd0}} | ~header_row_start[2:1];
     assign top_available  = top_row;
 
     // Median once the neighbours are in

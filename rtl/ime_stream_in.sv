@@ -1,6 +1,7 @@
 // Input stream port
 module ime_stream_in #(
-    parameter int WIDTH = 128
+    parameter int WIDTH = 128,
+    parameter int KEPT  = WIDTH
 ) (
     input  logic             clk,
     input  logic             reset_n,
@@ -11,17 +12,18 @@ module ime_stream_in #(
     output logic             port_ready,
     output logic             port_valid,
     output logic [WIDTH-1:0] port_data,
-    input  logic [WIDTH-1:0] port_word,
+    input  logic [KEPT-1:0]  port_word,
     input  logic             port_keep,
+    input  logic             flush,
     input  logic             allow,
     output logic             out_valid,
-    output logic [WIDTH-1:0] out_data,
+    output logic [KEPT-1:0]  out_data,
     input  logic             out_pop
 );
 
     // Each read pointer copy selects at most this many bits
     localparam int GROUP  = 8;
-    localparam int COPIES = (WIDTH + GROUP - 1) / GROUP;
+    localparam int COPIES = (KEPT + GROUP - 1) / GROUP;
 
     logic             ready_q;
     logic             port_clk;
@@ -31,8 +33,8 @@ module ime_stream_in #(
     logic [1:0]       count_next;
     logic             write_pointer;
     logic [COPIES-1:0] read_pointer;
-    logic [WIDTH-1:0] entry0;
-    logic [WIDTH-1:0] entry1;
+    logic [KEPT-1:0]  entry0;
+    logic [KEPT-1:0]  entry1;
     logic             entry0_clk;
     logic             entry1_clk;
     logic             push;
@@ -40,7 +42,7 @@ module ime_stream_in #(
     logic             store;
     logic             take;
 
-    // Gate the ready with the reset, which asserts at once
+    // Gate the ready with the synchronized reset
     // Only the pin takes the gated ready. The logic inside uses the flop, which the reset holds anyway.
     assign in_ready   = ready_q & reset_n;
     assign port_ready = ready_q;
@@ -75,7 +77,7 @@ module ime_stream_in #(
     assign take   = (count != 2'd0) & out_pop;
 
     assign out_valid = (count != 2'd0) | push;
-    for (genvar i = 0; i < WIDTH; i++) begin : g_out
+    for (genvar i = 0; i < KEPT; i++) begin : g_out
         assign out_data[i] = (count == 2'd0) ? port_word[i] : (read_pointer[i / GROUP] ? entry1[i] : entry0[i]);
     end
 
@@ -102,7 +104,9 @@ module ime_stream_in #(
     end
 
     // Count entries and move the pointers
-    assign count_next = count + {1'b0, store} - {1'b0, take};
+    // A flush empties the buffer by moving the write pointer to the read pointer, which leaves the
+    // read pointer copies with their reset alone.
+    assign count_next = flush ? 2'd0 : count + {1'b0, store} - {1'b0, take};
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -110,7 +114,9 @@ module ime_stream_in #(
             write_pointer <= 1'b0;
         end else begin
             count <= count_next;
-            if (store) begin
+            if (flush) begin
+                write_pointer <= read_pointer[0];
+            end else if (store) begin
                 write_pointer <= ~write_pointer;
             end
         end

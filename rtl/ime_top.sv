@@ -7,10 +7,14 @@ module ime_top #(
     input  logic         ref_valid,
     output logic         ref_ready,
     input  logic         ref_first,
+    input  logic         ref_row_start,
+    input  logic [1:0]   ref_row_tag,
     input  logic [127:0] ref_data,
     input  logic         cur_valid,
     output logic         cur_ready,
     input  logic         cur_first,
+    input  logic         cur_row_start,
+    input  logic [1:0]   cur_row_tag,
     input  logic [127:0] cur_data,
     input  logic         cmd_valid,
     output logic         cmd_ready,
@@ -33,9 +37,20 @@ module ime_top #(
 
     logic                reset_n;
 
+    logic                aligned;
+    logic                ref_held;
+    logic [1:0]          ref_held_tag;
+    logic                ref_drop;
+    logic                cur_held;
+    logic [1:0]          cur_held_tag;
+    logic                cur_drop;
+    logic                cmd_held;
+    logic [1:0]          cmd_held_tag;
+    logic                cmd_drop;
+
     logic                ref_port_ready;
     logic                ref_port_valid;
-    logic [128:0]        ref_port_data;
+    logic [131:0]        ref_port_data;
     logic                ref_port_keep;
     logic                ref_port_start;
     logic                ref_allow;
@@ -45,7 +60,7 @@ module ime_top #(
 
     logic                cur_port_ready;
     logic                cur_port_valid;
-    logic [128:0]        cur_port_data;
+    logic [131:0]        cur_port_data;
     logic                cur_port_keep;
     logic                cur_port_start;
     logic                cur_allow;
@@ -53,7 +68,6 @@ module ime_top #(
     logic [128:0]        cur_out_data;
     logic                cur_out_pop;
 
-    logic                cmd_port_valid;
     logic [63:0]         cmd_port_data;
     logic                cmd_port_keep;
     logic                cmd_out_valid;
@@ -63,7 +77,7 @@ module ime_top #(
     logic                header_valid;
     logic [7:0]          header_sb_x;
     logic [7:0]          header_sb_y;
-    logic                header_row_start;
+    logic [2:0]          header_row_start;
     logic [1:0]          header_rows;
     logic [1:0]          header_columns;
     logic [23:0]         header_global;
@@ -118,7 +132,7 @@ module ime_top #(
     logic [1:0]          block_row;
     logic [1:0]          block_column;
     logic [9:0]          frame_column;
-    logic                left_available;
+    logic [1:0]          left_available;
     logic                top_available;
     logic                line_store;
     logic [23:0]         store_vector;
@@ -150,19 +164,21 @@ module ime_top #(
 
     // Reference refill port
     ime_stream_in #(
-        .WIDTH(129)
+        .WIDTH(132),
+        .KEPT (129)
     ) u_stream_ref (
         .clk       (clk),
         .reset_n   (reset_n),
         .scan_en   (scan_en),
         .in_valid  (ref_valid),
-        .in_data   ({ref_first, ref_data}),
+        .in_data   ({ref_row_tag, ref_row_start, ref_first, ref_data}),
         .in_ready  (ref_ready),
         .port_ready(ref_port_ready),
         .port_valid(ref_port_valid),
         .port_data (ref_port_data),
         .port_word ({ref_port_start, ref_port_data[127:0]}),
         .port_keep (ref_port_keep),
+        .flush     (ref_drop),
         .allow     (ref_allow),
         .out_valid (ref_out_valid),
         .out_data  (ref_out_data),
@@ -171,19 +187,21 @@ module ime_top #(
 
     // Current-pixel port
     ime_stream_in #(
-        .WIDTH(129)
+        .WIDTH(132),
+        .KEPT (129)
     ) u_stream_cur (
         .clk       (clk),
         .reset_n   (reset_n),
         .scan_en   (scan_en),
         .in_valid  (cur_valid),
-        .in_data   ({cur_first, cur_data}),
+        .in_data   ({cur_row_tag, cur_row_start, cur_first, cur_data}),
         .in_ready  (cur_ready),
         .port_ready(cur_port_ready),
         .port_valid(cur_port_valid),
         .port_data (cur_port_data),
         .port_word ({cur_port_start, cur_port_data[127:0]}),
         .port_keep (cur_port_keep),
+        .flush     (cur_drop),
         .allow     (cur_allow),
         .out_valid (cur_out_valid),
         .out_data  (cur_out_data),
@@ -201,10 +219,11 @@ module ime_top #(
         .in_data   (cmd_data),
         .in_ready  (cmd_ready),
         .port_ready(),
-        .port_valid(cmd_port_valid),
+        .port_valid(),
         .port_data (cmd_port_data),
         .port_word (cmd_port_data),
         .port_keep (cmd_port_keep),
+        .flush     (1'b0),
         .allow     (1'b1),
         .out_valid (cmd_out_valid),
         .out_data  (cmd_out_data),
@@ -214,12 +233,15 @@ module ime_top #(
     ime_cmd_decoder u_cmd_decoder (
         .clk               (clk),
         .reset_n           (reset_n),
-        .port_valid        (cmd_port_valid),
         .port_data         (cmd_port_data),
         .port_keep         (cmd_port_keep),
         .out_valid         (cmd_out_valid),
         .out_data          (cmd_out_data),
         .out_pop           (cmd_out_pop),
+        .aligned           (aligned),
+        .drop              (cmd_drop),
+        .row_held          (cmd_held),
+        .row_tag           (cmd_held_tag),
         .header_valid      (header_valid),
         .header_sb_x       (header_sb_x),
         .header_sb_y       (header_sb_y),
@@ -235,6 +257,22 @@ module ime_top #(
         .temporal_pop      (temporal_pop)
     );
 
+    // Alignment of the three streams after reset
+    ime_stream_align u_stream_align (
+        .clk     (clk),
+        .reset_n (reset_n),
+        .ref_held(ref_held),
+        .ref_tag (ref_held_tag),
+        .cur_held(cur_held),
+        .cur_tag (cur_held_tag),
+        .cmd_held(cmd_held),
+        .cmd_tag (cmd_held_tag),
+        .aligned (aligned),
+        .ref_drop(ref_drop),
+        .cur_drop(cur_drop),
+        .cmd_drop(cmd_drop)
+    );
+
     // Reference window
     ime_ref_cache u_ref_cache (
         .clk              (clk),
@@ -243,9 +281,15 @@ module ime_top #(
         .port_ready       (ref_port_ready),
         .port_valid       (ref_port_valid),
         .port_first       (ref_port_data[128]),
+        .port_row_start   (ref_port_data[129]),
+        .port_row_tag     (ref_port_data[131:130]),
         .port_keep        (ref_port_keep),
         .port_start       (ref_port_start),
         .allow            (ref_allow),
+        .aligned          (aligned),
+        .drop             (ref_drop),
+        .row_held         (ref_held),
+        .row_tag          (ref_held_tag),
         .out_valid        (ref_out_valid),
         .out_start        (ref_out_data[128]),
         .out_data         (ref_out_data[127:0]),
@@ -307,9 +351,15 @@ module ime_top #(
         .port_ready       (cur_port_ready),
         .port_valid       (cur_port_valid),
         .port_first       (cur_port_data[128]),
+        .port_row_start   (cur_port_data[129]),
+        .port_row_tag     (cur_port_data[131:130]),
         .port_keep        (cur_port_keep),
         .port_start       (cur_port_start),
         .allow            (cur_allow),
+        .aligned          (aligned),
+        .drop             (cur_drop),
+        .row_held         (cur_held),
+        .row_tag          (cur_held_tag),
         .out_valid        (cur_out_valid),
         .out_start        (cur_out_data[128]),
         .out_data         (cur_out_data[127:0]),

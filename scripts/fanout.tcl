@@ -14,7 +14,7 @@ set control_patterns {
   *_state *_mode *busy *phase *.synced *.port_open *.release_owed *.seen_superblock *.row_searched *.top_row
   *count* *.written *.row *.column *.scan_index
   *pointer* *.ref_low *.ref_high *.ref_next *.cur_slot *.cur_next *.write_slot
-  *reset*
+  *reset* *_drop *.aligned
 }
 
 read_lef $tech_lef

@@ -25,7 +25,7 @@ name = "fakeram_256x64"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "rst_n is an outside pin, asserted asynchronously and released through the two-stage reset synchronizer"
+reason = "rst_n is an outside pin, asserted and released through the two-stage reset synchronizer"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

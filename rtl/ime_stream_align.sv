@@ -1,0 +1,52 @@
+// Stream alignment after reset
+module ime_stream_align (
+    input  logic       clk,
+    input  logic       reset_n,
+    input  logic       ref_held,
+    input  logic [1:0] ref_tag,
+    input  logic       cur_held,
+    input  logic [1:0] cur_tag,
+    input  logic       cmd_held,
+    input  logic [1:0] cmd_tag,
+    output logic       aligned,
+    output logic       ref_drop,
+    output logic       cur_drop,
+    output logic       cmd_drop
+);
+
+    logic [2:0][1:0] tag;
+    logic [2:0]      behind;
+    logic            compare;
+    logic            equal;
+
+    assign tag = {cmd_tag, cur_tag, ref_tag};
+
+    // Compare once every stream holds a row start and no drop is under way
+    // A drop clears its stream's held row start only at the end of its cycle, so that cycle compares nothing.
+    assign compare = ~aligned & ref_held & cur_held & cmd_held & ~(ref_drop | cur_drop | cmd_drop);
+    assign equal   = (tag[0] == tag[1]) & (tag[1] == tag[2]);
+
+    // Find the streams one row behind another
+    // Tags two apart, which the specification excludes, drop nothing and leave the streams held.
+    for (genvar s = 0; s < 3; s++) begin : g_behind
+        assign behind[s] = (tag[s] + 2'd1 == tag[(s + 1) % 3]) | (tag[s] + 2'd1 == tag[(s + 2) % 3]);
+    end
+
+    // Align on equal tags, otherwise drop the rows behind
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            aligned  <= 1'b0;
+            ref_drop <= 1'b0;
+            cur_drop <= 1'b0;
+            cmd_drop <= 1'b0;
+        end else begin
+            if (compare & equal) begin
+                aligned <= 1'b1;
+            end
+            ref_drop <= compare & behind[0];
+            cur_drop <= compare & behind[1];
+            cmd_drop <= compare & behind[2];
+        end
+    end
+
+endmodule
