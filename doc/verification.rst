@@ -6,24 +6,39 @@ The testbench ``ime_tb`` (tb/ime_tb.sv) drives the four streams of
 reference model. The model and the cases are written from the interface
 specification alone, without reference to the RTL.
 
+Each case is one continuous sequence of words on each stream, as three
+senders would send it. A reset of the block alone never restarts the
+senders. They go on from where they stand, and the block must align the
+streams again by their row starts and row tags. Every run drives
+``ref_row_start``, ``ref_row_tag``, ``cur_row_start``, ``cur_row_tag`` and
+the header's ``row_tag``.
+
 Reference model
 ---------------
 
 model/ime_model.py reads the three input streams exactly as the block sees
 them and returns every result word: vector, SAD, block index, steps,
-``sb_x`` and ``sb_y``. It decodes command packets and configuration shadows,
-rebuilds each reference window from its stripes, drops words after a reset
-until the next marker, and runs the predictor and diamond search of the
-specification. It raises an error on a stream that the specification does not
-allow, for example a line-buffer entry that would be read before it was
-written, so that a case cannot rest on undefined behaviour.
+``sb_x`` and ``sb_y``. It starts from the words at which the senders stand
+when a reset ends. It drops each stream to its next row start, taking
+configuration words on the way, compares the three row tags and drops a
+further row from each stream whose tag is one behind. It then decodes command
+packets and configuration shadows, rebuilds each reference window from its
+stripes, and runs the predictor and diamond search of the specification.
 
-To recompute the results of case folders from their streams and compare them
-with their results.hex, run:
+The model raises an error on a stream that the specification does not allow,
+so that a case cannot rest on undefined behaviour. Examples are a line-buffer
+entry that would be read before it was written, row tags that differ by two,
+a stripe or current superblock whose row start or tag differs from its
+header's, and a configuration word in a row that is dropped for its tag.
+
+To recompute the results of case folders from their streams, run:
 
 .. code-block:: sh
 
    python3 model/ime_model.py tests/cases/*/
+
+For every period of a case it starts from the stream positions in plan.hex,
+and compares the alignment with the plan and the results with results.hex.
 
 Test cases
 ----------
@@ -41,16 +56,44 @@ generator and the seed.
    * - commands.hex
      - command words, one a line
    * - references.hex
-     - ``ref_first`` and ``ref_data``, 129 bits a line
+     - ``ref_row_tag``, ``ref_row_start``, ``ref_first`` and ``ref_data``,
+       132 bits a line. The leading hex digit holds the tag in its upper two
+       bits, then the row start, then the first-word flag.
    * - currents.hex
-     - ``cur_first`` and ``cur_data``, 129 bits a line
+     - the same for ``cur_row_tag``, ``cur_row_start``, ``cur_first`` and
+       ``cur_data``
    * - results.hex
-     - expected result words in order
+     - expected result words in order, one period after the other
    * - plan.hex
-     - port rates, seed, watchdog, checksums of the other files, for each
-       reset period its stream ends and the word after which the bench
-       resets the block, and the current-pixel words that the bench holds
-       back until a given number of results has been taken
+     - how the bench runs the case, in 32-bit words (below)
+
+A period is the time from one reset to the next, the first being the
+power-on reset. The plan holds these fields.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to 18
+     - the plan's magic number, the number of periods, the rates at which
+       ``ref_valid``, ``cur_valid``, ``cmd_valid`` and ``result_ready`` are
+       raised (in 256ths), the bench's seed, whether to print the throughput
+       figure, the watchdog, the cycle limit, checksums of the other four
+       files, test mode, the number of holds and the length of each stream
+   * - 32 onwards, 16 for each period
+     - the number of results up to the end of the period and the reference
+       or command word whose acceptance starts the reset that ends it. For
+       the reset that starts the period, the times after an edge at which
+       ``rst_n`` falls and rises (in 256ths of a period), the number of edges
+       at which ``rst_n`` is low, the words at which the senders stand when
+       it ends, the words and row tag at which the streams align, and which
+       streams dropped a row.
+   * - 128 onwards, 6 for each hold
+     - the stream and word that the bench holds back, in which period, until
+       how many results of that period (or until the period ends), how many
+       cycles more, and the reference word from which the bench counts how
+       far the refill has run when the held word goes
 
 The generator also checks that each case reaches what it was built for (for
 example the number of tied diamond points, or that every threshold target
@@ -72,7 +115,8 @@ Runs
 ----
 
 Each run is selected by ``+test=NAME``. Every run checks the results of all
-blocks, block column 0 included, in order and exactly once.
+blocks, block column 0 included, in order and exactly once, and every run
+checks when the outputs change.
 
 .. list-table::
    :header-rows: 1
@@ -113,12 +157,15 @@ blocks, block column 0 included, in order and exactly once.
      - refill stalls, their release, late reads of the oldest stripe while a
        refill waits
    * - ``rowstart``
-     - 192 by 192 frame, row-start superblocks moving far left and up with
-       global vectors of (-30,0), (-2048,-2048) and (-40,-33). In the other
-       superblocks four blocks move by the global vector, and their below
-       vector lies in the same column.
+     - 192 by 192 frame with row tags 3, 0 and 1. Row-start superblocks move
+       far left and up with global vectors of (-30,0), (-2048,-2048) and
+       (-40,-33). In the other superblocks four blocks move by the global
+       vector, and their below vector lies in the same column. The headers
+       of rows 1 and 2 are held until 100 cycles after the row above has
+       given its last result.
      - two stripes at each row start across three superblock rows, the
-       ninth predictor beside an earlier one of equal x
+       ninth predictor beside an earlier one of equal x, and a row's first
+       stripe arriving ahead of its header
    * - ``backpressure``
      - 256 by 128 frame moving like the workload, with random valid gaps on
        the three input ports and random ``result_ready``. The last block row
@@ -138,63 +185,182 @@ blocks, block column 0 included, in order and exactly once.
      - partial block rows and columns, frames of 48 rows modulo 64, a new
        frame after a partial superblock
    * - ``reset``
-     - three reset periods: a reset while word 300 of the third stripe is
-       offered, a reset between the two words of a temporal packet in
-       mid-superblock, and a complete restart
-     - reset of the block alone with every valid high, dropping words until
-       the markers, restart without the row above
+     - a 272 by 208 frame A, with rows of five superblocks, followed by a
+       128 by 80 frame B, and two resets (below). Words other than the first
+       of a stripe or current superblock carry random row starts and tags,
+       which the block must ignore.
+     - reset of the block alone in mid-row with every sender running,
+       alignment at a common row, a stream one row ahead, the first rows
+       after a reset without and with the row above
    * - ``testmode``
-     - ``test_mode`` held high, a reset while word 713 of the refill is
-       offered, and a restart
-     - reset synchronizer bypass, every input ready high in the first cycle
-       after ``rst_n`` rises
+     - ``test_mode`` held high, four frames of 128 by 64, and two resets
+       (below)
+     - reset synchronizer bypass, every input ready high at the first edge
+       after ``rst_n`` rises, a stream one row behind
 
-The generator checks for ``workload`` and ``backpressure`` that at least 8
-blocks of block column 0 are found only by the previous superblock's column 3,
-and for ``rowstart`` that at least 8 blocks are won by the global vector.
-It checks for ``config`` that each mid-superblock configuration word
-changes the results if it took effect one superblock early, and for ``reset``
-that the second period's results change if the line buffer survived the
-reset. For ``ties`` it checks that each of the sixteen targets of the random
-frame is won after exactly its listed predictor, and that its result changes
-if the block skipped it as a repeat.
+Every run starts with the power-on reset. ``rst_n`` falls 0.25 ns before the
+first edge, stays low for four edges and rises 0.5 ns after the fourth. The
+runs ``reset`` and ``testmode`` add these resets. Each one starts after the
+edge that takes the named word, words are counted from 0, and the times are
+after an edge of the 1 ns clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reset starts after
+     - ``rst_n`` falls
+     - Low edges
+     - ``rst_n`` rises
+     - Streams align at
+   * - ``reset``
+     - the first word of block 5's temporal packet in superblock (2,1),
+       which is held until blocks 0 to 3 have given their results
+     - 0.969 ns
+     - 3
+     - 0.313 ns
+     - row 2 of frame A, tag 0, no row dropped
+   * - ``reset``
+     - word 100 of frame B's first stripe, which is held until frame A's last
+       result, while frame B's command words and current pixels are held
+       until the reset
+     - 0.031 ns
+     - 5
+     - 0.977 ns
+     - row 1 of frame B, tag 3. The command and current streams drop
+       frame B's first row.
+   * - ``testmode``
+     - refill word 712, which is word 200 of the second stripe of superblock
+       (0,0)
+     - 0.586 ns
+     - 4
+     - 0.391 ns
+     - the second frame, tag 0, no row dropped
+   * - ``testmode``
+     - the first temporal word of the third frame, which is held until the
+       second frame's last result, while the third frame's first stripe is
+       held until the reset
+     - 0.156 ns
+     - 3
+     - 0.898 ns
+     - the fourth frame, tag 2. The reference stream drops the third frame.
+
+In the ``reset`` run, block row 0 of frame A's row 2 moves like the
+line-buffer entries that the first reset leaves behind, and row 3 moves like
+block row 3 of row 2 as searched after the reset. The temporal and global
+vectors of these blocks lie far from their motion. A configuration word
+stands before row 2, because the first reset returns the configuration to its
+reset values. Frame B's configuration word stands before its header, and the
+command port takes it while it drops to its row start after the second
+reset.
+
+Among the goals that the generator checks are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Goal
+   * - ``workload``, ``backpressure``
+     - At least 8 blocks of block column 0 are found only by the previous
+       superblock's column 3.
+   * - ``rowstart``
+     - At least 8 blocks are won by the global vector while the below vector
+       shares its x alone.
+   * - ``ties``
+     - Each of the sixteen targets of the random frame is won after exactly
+       its listed predictor, and its result changes if the block skipped it
+       as a repeat.
+   * - ``config``
+     - The results change if any configuration word that follows a header
+       took effect at that header, and in two further misplaced variants.
+   * - ``reset``
+     - The streams align as in the table above. At least 4 results of row 2
+       change if the line buffer survived the reset, and at least 4 of row 3
+       change if row 3 went without row 2 above. The generator reports 19 of
+       row 2's and all 17 of row 3's.
+   * - ``testmode``
+     - The reference stream drops the third frame after the second reset.
+
+For every reset the generator also checks that no row start and no
+configuration word lies among the words at which a sender may stand when the
+reset ends. The outcome therefore does not depend on how many words the block
+takes in the edges before its readies fall.
 
 What the bench checks
 ---------------------
 
 The bench samples the ports at the rising edge of ``clk`` and drives them
-after the falling edge. It fails with ``BENCH FAIL`` and the decoded
-expected and actual fields at the first of these:
+after the falling edge. Once valid is high, it holds the word until it is
+taken. It fails with ``BENCH FAIL`` at the first of these, and for a result
+that differs it prints the decoded expected and actual fields.
 
-* a result word that differs from the model, comes after the last expected
-  one, or is withdrawn or changed before ``result_ready`` takes it
-* an input ready that is high in any cycle with ``rst_n`` low, a quarter cycle
-  after ``rst_n`` falls, or on either of the two edges before the
-  synchronized reset falls (in test mode the block leaves reset as ``rst_n``
-  rises)
-* an input ready that is low in the first cycle after reset ends, in which
-  the bench offers a word on every input
-* ``ref_ready`` low while the bench offers one of the first 128 words of the
-  first stripe of a reset period, or a word that the block drops before it.
-  The first read of a superblock is the zero vector of block 0, at window
-  rows 32 to 47, so the search waits while these words arrive. The
-  specification's outcome for a stall then has the refill move on at one
-  word a cycle.
-* ``result_valid`` high after the first edge of a reset, or a handshake output
-  that is unknown
-* no transfer on any port for the watchdog time (4,000 cycles), or more
-  cycles than the plan allows. The bench waits for every stream word to be
-  taken after the last result, so a word that the block never takes ends
-  here.
+.. list-table::
+   :header-rows: 1
 
-When it passes, the last line is ``BENCH PASS``. A missing or damaged case
-file fails on its checksum.
+   * - Check
+     - Fails when
+   * - Results
+     - A result word differs from the model, comes after the last expected
+       one of its period or of the run, is unknown, or is withdrawn or
+       changed before ``result_ready`` takes it.
+   * - Output timing
+     - An output (the three readies, ``result_valid``, ``result_data`` or
+       ``scan_out``) changes at any time other than that of a rising edge,
+       or its value 0.01 of a period after an edge differs from its value
+       0.98 of a period after it. In test mode an output may also change
+       when ``rst_n`` does.
+   * - Readies in reset
+     - An input ready is high at any edge from the third at which ``rst_n``
+       is low up to the second after it rises. In test mode the readies must
+       be low 1/16 of a period after ``rst_n`` falls and at every edge with
+       ``rst_n`` low.
+   * - ``result_valid`` in reset
+     - ``result_valid`` is high at any edge from the fourth at which
+       ``rst_n`` is low (the second in test mode) up to the first cycle after
+       reset.
+   * - First cycle after reset
+     - An input ready is low in the cycle after the second edge at which
+       ``rst_n`` is high (the first in test mode). The bench offers a word on
+       every input from the reset's start up to this cycle, unless a hold
+       keeps it back.
+   * - Refill after alignment
+     - ``ref_ready`` is low while the bench offers any of words 16 to 127 of
+       the stripe at which the streams align in a period. The first read of
+       a superblock is the zero vector of block 0, at window rows 32 to 47,
+       so the search waits while these words arrive, and the specification's
+       outcome for a stall has the refill move on at one word a cycle. The
+       first 16 words may wait while the other streams reach their row
+       starts.
+   * - Unknown handshakes
+     - ``ref_ready``, ``cur_ready``, ``cmd_ready`` or ``result_valid`` is
+       unknown at an edge after the power-on reset has asserted.
+   * - Progress
+     - No word or result is taken for the watchdog time (4,000 cycles) while
+       the block is out of reset, or the run exceeds 400 cycles a result plus
+       20,000 a period.
+   * - End of run
+     - A result comes while the bench waits, after the last expected result,
+       for every stream word to be taken and then 300 cycles more. A word
+       that the block never takes ends at the watchdog.
+   * - Case files
+     - plan.hex lacks the magic number, holds a bad count or reset time, or a
+       file does not match its checksum.
 
-A reset period starts with the words that the block must drop: the rest of
-the interrupted stripe, current-pixel words without ``cur_first``, and stale
-temporal words and headers, among which a configuration word must still take
-effect. Results of an interrupted period must be a prefix of the model's
-results for it.
+When it passes, the last line is ``BENCH PASS``.
+
+Words taken at the first two edges with ``rst_n`` low are lost, as the
+specification says, so the bench retires them unchecked and prints how many
+each stream lost. In test mode the readies fall with ``rst_n``, so no word is
+lost. A result taken at the first three low edges (the first in
+test mode) still counts for the period that ends. The results of an
+interrupted period must be a prefix of the model's results for it. The bench
+then prints where each sender stands and where the plan has the streams
+align, and it judges the alignment through the results that follow.
+
+At power-on the bench offers words only after the second edge with
+``rst_n`` low, and it checks outputs from the third. In test mode both start
+at the first.
 
 Throughput figure
 -----------------
@@ -202,51 +368,163 @@ Throughput figure
 The ``workload`` run offers every word as soon as the block is ready, holds
 ``result_ready`` high and sends each stripe at one word a cycle. It prints
 ``FIGURE cycles_per_block`` as the cycles from the edge at which the
-synchronized reset falls to the edge that takes the last result, divided by
-the number of results. The specification's bound is 240.
+synchronized reset is released to the edge that takes the last result,
+divided by the number of results. The specification's bound is 240.
+
+Design review cases
+-------------------
+
+The table gives the runs that show each fix of the design review that the
+bench can check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Run
+     - What the run shows
+   * - R1, R12
+     - ``stall``, ``workload``
+     - Late reads of the oldest stripe while a refill waits return the right
+       pixels, and stalls release. The workload's figure includes them.
+   * - R2
+     - ``rowstart``
+     - Row starts with large negative vectors read two fresh stripes.
+   * - R4
+     - ``reset``, ``testmode``, power-on in every run
+     - Readies are low while the synchronized reset is asserted, with a word
+       offered on every input.
+   * - R5
+     - ``reset``, ``testmode``
+     - Resets in the middle of a stripe and of a command packet, with a word
+       accepted in the first cycle after reset.
+   * - R6
+     - ``backpressure``
+     - Each result leaves exactly once under random ``result_ready``.
+   * - R9
+     - ``threshold``
+     - Termination on both sides of equality.
+   * - R10
+     - ``config``
+     - Configuration in mid-superblock applies at the next header.
+   * - R13
+     - ``partial``
+     - Frames whose height is 48 modulo 64.
+   * - R14
+     - every run
+     - The scoreboard checks every block of column 0.
+   * - R15
+     - ``rowstart``
+     - The headers of rows 1 and 2 are held until 100 cycles after the row
+       above's last result, so the refill runs into the next row's first
+       stripe (101 words, as the bench prints) before the header frees a
+       slot.
+   * - R16
+     - ``reset``, ``testmode``
+     - A reset in superblock (2,1), between the two words of block 5's
+       temporal packet, after which all streams align at row 2. A reset with
+       the reference stream a row ahead, so that the command and current
+       streams drop a row, and one with it a row behind, so that it drops a
+       row itself.
+   * - R17
+     - every run, ``rst_n`` timing in ``reset`` and ``testmode``
+     - Outputs change only at a rising edge, with ``rst_n`` falling 0.969,
+       0.031, 0.586 and 0.156 ns after an edge and at power-on. Words taken
+       at the first two low edges are lost.
+   * - R18
+     - ``reset``
+     - Row 2's top and top-right neighbours are unavailable after the reset,
+       and 19 of its results would change with a stale line buffer. Row 3
+       uses row 2's vectors, and all 17 of its results would change without
+       them.
+
+Not tested
+----------
+
+No case has a configuration word inside a row that a stream drops for its
+tag. The specification says that the command port still takes such a word,
+but the model refuses the stream, so its outcome is not checked.
 
 Running the bench
 -----------------
 
 The sign-off command builds the bench with Verilator and runs every
-configured run from the project root. To run it alone:
+configured run from the project root, on the RTL and on netlists, and it
+measures coverage and mutants with the same runs. To run the bench alone:
 
 .. code-block:: sh
 
    signoff run signoff/ime.toml --only design,bench
 
 The bench reads its case files from tests/cases/, so you start every run from
-the project root.
+the project root. The clock period comes from ``+period_ns`` (1.0 ns unless
+given).
+
+With the RTL and cases of this revision, the sign-off command gives these
+figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+   * - Runs passing
+     - 12 of 12
+   * - ``cycles_per_block``
+     - 135.48, against 240
+   * - Line coverage
+     - 99.78% (893 of 895)
+   * - Branch coverage
+     - 99.16% (353 of 356)
+   * - Mutants caught, all modules
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
 
 Mutants
 -------
 
-The sign-off command also runs every run on mutants drawn from the RTL, and a
-mutant that no run catches gets a better test. The survivors below cannot be
-caught by any stream that the specification allows, so they stay.
+A mutant that no run catches gets a better test. The survivors below cannot
+be caught by any stream that the specification allows, so they stay.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Why no allowed stream exposes it
-   * - ``~temporal_valid`` stuck at 0 in ``take_temporal2``
+   * - 7, ``~temporal_valid`` stuck at 0 in ``take_temporal2``
        (rtl/ime_cmd_decoder.sv)
      - A second temporal word always follows its first word, which the
        decoder takes only while no packet waits. Only a second word without a
        first one would meet a waiting packet, and the specification does not
-       define that stream.
-   * - ``listed_y[i] == clamp_y`` stuck at 1 for entry 8 in
-       ``scan_duplicate`` (rtl/ime_step_control.sv)
+       define that stream. After a reset the decoder drops every word other
+       than configuration up to a header with row start, so no such word
+       reaches it.
+   * - 97, ``listed_y[i] == clamp_y`` stuck at 1 for entry 8 in
+       ``scan_duplicate``
+       (rtl/ime_step_control.sv)
      - Entry 8 counts only when nine predictors are listed, and that happens
        only after the last predictor of a block has been checked. The term
        never decides a check.
-   * - lost reset of ``port_count`` (rtl/ime_ref_cache.sv)
-     - The count is used only while a stripe is open. The reset closes the
-       stripe, and the next marked word sets the count again.
-   * - ``pred & (x[3:0] == 4'd0)`` held at 0 in ``needed_slots``
-       (rtl/ime_step_control.sv)
-     - A predictor on a word boundary then also waits for rows of the other
-       slot. That delays a search but changes no result, and the
-       specification does not promise that a search moves on while the
-       sender holds back a stripe.
+
+Reset and scan simulations
+--------------------------
+
+Two short Icarus simulations of the project's own cover what the bench
+cannot.
+
+``make reset_x`` runs tests/reset_x_tb.sv on the RTL, and
+``make reset_x_netlist`` on the netlist of a database (the final one unless
+``CHECK_DB`` names another). The bench starts with ``rst_n`` and every data
+input unknown, holds ``rst_n`` low for 8 cycles and checks at every edge from
+the fourth on that ``ref_ready``,
+``cur_ready``, ``cmd_ready`` and ``result_valid`` are never unknown. It then
+streams a case (``threshold`` unless ``CASE`` names another folder) and fails
+if the results do not arrive within 100,000 cycles. It counts the results
+that equal the case's but does not judge them.
+
+``make scan_shift`` runs tests/scan_shift_tb.sv on the netlist of the same
+database at 100 MHz with ``scan_en`` and ``test_mode`` high. It shifts a
+random pattern through each of the 16 chains, finds each chain's length and
+polarity, and fails unless every chain holds the balanced number of flops and
+the chains together hold every scan flop of the netlist.

@@ -52,6 +52,7 @@ class Header:
     row_start: bool
     rows: int
     columns: int
+    row_tag: int
     global_vector: tuple
 
 
@@ -116,13 +117,14 @@ def config_word(scale, last_column):
     return (TYPE_CONFIG << 60) | ((last_column & 0xFF) << 8) | (scale & 0xFF)
 
 
-def header_word(sb_x, sb_y, row_start, rows, columns, global_vector):
+def header_word(sb_x, sb_y, row_start, rows, columns, global_vector, row_tag):
     word = TYPE_HEADER << 60
     word |= sb_x & 0xFF
     word |= (sb_y & 0xFF) << 8
     word |= int(bool(row_start)) << 16
     word |= (rows & 0x3) << 17
     word |= (columns & 0x3) << 19
+    word |= (row_tag & 0x3) << 21
     word |= (global_vector[0] & 0xFFF) << 32
     word |= (global_vector[1] & 0xFFF) << 44
     return word
@@ -147,6 +149,7 @@ def decode_header(word):
         row_start=bool(field(word, 16, 1)),
         rows=field(word, 17, 2),
         columns=field(word, 19, 2),
+        row_tag=field(word, 21, 2),
         global_vector=(signed12(field(word, 32, 12)), signed12(field(word, 44, 12))),
     )
 
@@ -235,8 +238,17 @@ def search_block(window, current, row, column, predictors, scale):
 
 # Stream engine
 
+@dataclasses.dataclass
+class Alignment:
+    command: int
+    reference: int
+    current: int
+    row_tag: int
+    dropped_rows: tuple
+
+
 class Engine:
-    """Runs the streams of one reset period and returns every result."""
+    """Runs the streams from one reset on and returns every result."""
 
     def __init__(self):
         self.shadow = Config()
@@ -245,9 +257,52 @@ class Engine:
         self.searched_rows = set()
         self.previous_window = None
         self.previous_header = None
+        self.alignment = None
+
+    def align(self, commands, references, currents):
+        """Drops each stream to its next row start, then drops the rows behind until the tags agree."""
+        command = self.command_row_start(commands, 0, True)
+        reference = pixel_row_start(references, 0, "reference")
+        current = pixel_row_start(currents, 0, "current")
+        dropped = (0, 0, 0)
+        for comparison in range(2):
+            tags = (field(commands[command], 21, 2), references[reference].tag, currents[current].tag)
+            if len(set(tags)) == 1:
+                self.alignment = Alignment(command, reference, current, tags[0], dropped)
+                return self.alignment
+            if any((first - second) % 4 == 2 for first in tags for second in tags):
+                raise StimulusError(f"row tags {tags} differ by two")
+            if comparison == 1:
+                raise StimulusError(f"row tags {tags} still differ after a row was dropped")
+
+            # Drop the rest of the row on each stream that is behind
+            behind = tuple(int(any((other - tag) % 4 == 1 for other in tags)) for tag in tags)
+            if behind[0]:
+                command = self.command_row_start(commands, command + 1, False)
+            if behind[1]:
+                reference = pixel_row_start(references, reference + 1, "reference")
+            if behind[2]:
+                current = pixel_row_start(currents, current + 1, "current")
+            dropped = behind
+
+    def command_row_start(self, commands, position, take_config):
+        """Finds the next header with row start, taking configuration words on the way.
+
+        The specification takes configuration words only while a stream looks for its first row
+        start. Whether a word in a row dropped for its tag is taken is not specified, so such a
+        stream is refused.
+        """
+        for index in range(position, len(commands)):
+            kind = field(commands[index], 60, 4)
+            if kind == TYPE_CONFIG:
+                if not take_config:
+                    raise StimulusError("configuration word in a row dropped for its tag")
+                self.shadow = Config(scale=field(commands[index], 0, 8), last_column=field(commands[index], 8, 8))
+            elif kind == TYPE_HEADER and field(commands[index], 16, 1):
+                return index
+        raise StimulusError("command stream ends before its next row start")
 
     def superblocks(self, commands):
-        synchronized = False
         pending_first = None
         superblock = None
         for word in commands:
@@ -257,16 +312,11 @@ class Engine:
                 continue
             if kind == TYPE_HEADER:
                 header = decode_header(word)
-                if not synchronized and not header.row_start:
-                    continue
-                synchronized = True
                 if superblock is not None:
                     if len(superblock[2]) != searched_count(superblock[0]) or pending_first is not None:
                         raise StimulusError("header before the previous superblock's temporal packets")
                     yield superblock
                 superblock = (header, dataclasses.replace(self.shadow), [])
-                continue
-            if not synchronized:
                 continue
             if kind == TYPE_TEMPORAL_FIRST:
                 if pending_first is not None:
@@ -284,25 +334,42 @@ class Engine:
             yield superblock
 
     def run(self, commands, references, currents, traces=None):
-        stripes = list(group_marked(references, STRIPE_WORDS, "stripe"))
-        pictures = list(group_marked(currents, SUPERBLOCK_WORDS, "superblock"))
+        alignment = self.align(commands, references, currents)
+        stripes = list(group_marked(references[alignment.reference:], STRIPE_WORDS, "stripe"))
+        pictures = list(group_marked(currents[alignment.current:], SUPERBLOCK_WORDS, "superblock"))
         results = []
-        for header, config, temporals in self.superblocks(commands):
+        row_tag = None
+        for header, config, temporals in self.superblocks(commands[alignment.command:]):
             if not pictures:
                 raise StimulusError("no current pixels for a superblock")
-            current = pixel_rows(pictures.pop(0))
+
+            # Check the row tags of the three streams
+            if row_tag is not None and header.row_tag != ((row_tag + 1) % 4 if header.row_start else row_tag):
+                raise StimulusError(f"header tag {header.row_tag} does not follow tag {row_tag}")
+            row_tag = header.row_tag
+            picture = pictures.pop(0)
+            check_marker(picture[0], header.row_start, row_tag, "current pixels")
+            current = pixel_rows(picture)
+
+            # Assemble the window
             if header.row_start:
                 if len(stripes) < 2:
                     raise StimulusError("row start without two stripes")
-                left_half = pixel_rows(stripes.pop(0))
-                right_half = pixel_rows(stripes.pop(0))
+                left_stripe = stripes.pop(0)
+                right_stripe = stripes.pop(0)
+                check_marker(left_stripe[0], True, row_tag, "first stripe")
+                check_marker(right_stripe[0], False, row_tag, "second stripe")
+                left_half = pixel_rows(left_stripe)
+                right_half = pixel_rows(right_stripe)
             else:
                 if self.previous_window is None:
                     raise StimulusError("superblock without row start after reset")
                 if not stripes:
                     raise StimulusError("no stripe for a superblock")
+                right_stripe = stripes.pop(0)
+                check_marker(right_stripe[0], False, row_tag, "stripe")
                 left_half = self.previous_window
-                right_half = pixel_rows(stripes.pop(0))
+                right_half = pixel_rows(right_stripe)
             window = [left_half[line] + right_half[line] for line in range(WINDOW)]
             results += self.search_superblock(header, config, temporals, window, current, traces)
             self.previous_window = right_half
@@ -375,21 +442,49 @@ class Engine:
         return self.line[frame_column]
 
 
+
+@dataclasses.dataclass(frozen=True)
+class Marked:
+    """A word of the reference or current-pixel stream with its marker inputs."""
+
+    first: bool
+    row_start: bool
+    tag: int
+    data: int
+
+    def pack(self):
+        return (self.tag << 130) | (int(self.row_start) << 129) | (int(self.first) << 128) | self.data
+
+    @staticmethod
+    def unpack(word):
+        return Marked(bool(field(word, 128, 1)), bool(field(word, 129, 1)), field(word, 130, 2),
+                      word & ((1 << 128) - 1))
+
+
 def searched_count(header):
     return (header.rows + 1) * (header.columns + 1)
 
 
+def pixel_row_start(words, position, name):
+    for index in range(position, len(words)):
+        if words[index].first and words[index].row_start:
+            return index
+    raise StimulusError(f"{name} stream ends before its next row start")
+
+
+def check_marker(word, row_start, row_tag, name):
+    if word.row_start != row_start or word.tag != row_tag:
+        raise StimulusError(f"{name} marked row start {int(word.row_start)} tag {word.tag}, "
+                            f"the header row start {int(row_start)} tag {row_tag}")
+
+
 def group_marked(words, length, name):
-    """Drops words until the first marker, then cuts groups of the given length."""
-    group = None
-    for first, data in words:
-        if group is None:
-            if not first:
-                continue
-            group = []
-        if first != (len(group) == 0):
+    """Cuts groups of the given length, each starting with a marked word."""
+    group = []
+    for word in words:
+        if word.first != (len(group) == 0):
             raise StimulusError(f"{name} marker in the wrong place")
-        group.append(data)
+        group.append(word)
         if len(group) == length:
             yield group
             group = []
@@ -402,17 +497,38 @@ def pixel_rows(words):
     for line in range(len(words) // 4):
         pixels = []
         for word in words[4 * line:4 * line + 4]:
-            pixels += unpack_pixels(word)
+            pixels += unpack_pixels(word.data)
         rows.append(pixels)
     return rows
 
 
-def run_periods(periods, traces=None):
-    """Runs each reset period from reset and returns its results."""
-    return [Engine().run(commands, references, currents, traces) for commands, references, currents in periods]
+def run_from(commands, references, currents, start, traces=None):
+    """Runs the streams from the words at which the senders stand when a reset ends.
+
+    Returns the results and the alignment, with the positions counted from the stream starts.
+    """
+    engine = Engine()
+    results = engine.run(commands[start[0]:], references[start[1]:], currents[start[2]:], traces)
+    alignment = engine.alignment
+    alignment = dataclasses.replace(alignment, command=alignment.command + start[0],
+                                    reference=alignment.reference + start[1], current=alignment.current + start[2])
+    return results, alignment
 
 
 # Case files
+
+# The plan holds one record for each reset period, starting at PERIOD_BASE. Its fields are the
+# number of results up to the end of the period, what resets the block at the period's end,
+# the reset's timing, the words at which the senders stand when the period starts, and the
+# row starts at which the streams align.
+PLAN_MAGIC = 0x494D4532
+PERIOD_BASE = 32
+PERIOD_FIELDS = 16
+HOLD_BASE = 128
+HOLD_FIELDS = 6
+MAX_PERIODS = 6
+MAX_HOLDS = 16
+
 
 def read_hex(path):
     values = []
@@ -426,29 +542,32 @@ def read_hex(path):
 def check_case(folder):
     """Recomputes a case folder's results from its streams and compares them with results.hex."""
     plan = read_hex(folder / "plan.hex")
+    if plan[0] != PLAN_MAGIC:
+        raise StimulusError(f"{folder}: plan.hex has no valid plan")
     commands = read_hex(folder / "commands.hex")
-    references = [(bool(word >> 128), word & ((1 << 128) - 1)) for word in read_hex(folder / "references.hex")]
-    currents = [(bool(word >> 128), word & ((1 << 128) - 1)) for word in read_hex(folder / "currents.hex")]
+    references = [Marked.unpack(word) for word in read_hex(folder / "references.hex")]
+    currents = [Marked.unpack(word) for word in read_hex(folder / "currents.hex")]
     expected = read_hex(folder / "results.hex")
-    starts = [0, 0, 0, 0]
-    periods = []
-    ends = []
-    for period in range(plan[1]):
-        end = plan[16 + 8 * period:20 + 8 * period]
-        periods.append((commands[starts[0]:end[0]], references[starts[1]:end[1]], currents[starts[2]:end[2]]))
-        ends.append((starts[3], end[3]))
-        starts = end
     mismatches = 0
-    for period, (results, (first, last)) in enumerate(zip(run_periods(periods), ends)):
-        if len(results) != last - first:
+    first = 0
+    for period in range(plan[1]):
+        record = plan[PERIOD_BASE + PERIOD_FIELDS * period:PERIOD_BASE + PERIOD_FIELDS * (period + 1)]
+        last = record[0]
+        results, alignment = run_from(commands, references, currents, record[6:9])
+        found = (alignment.command, alignment.reference, alignment.current, alignment.row_tag)
+        if found != tuple(record[9:13]):
+            print(f"period {period}: the model aligns at {found}, the plan at {tuple(record[9:13])}")
+            mismatches += 1
+        if len(results) < last - first or (period == plan[1] - 1 and len(results) != last - first):
             print(f"period {period}: {len(results)} results, the file has {last - first}")
             mismatches += 1
-        for index, result in enumerate(results):
-            if first + index < last and result.pack() != expected[first + index]:
+        for index, result in enumerate(results[:last - first]):
+            if result.pack() != expected[first + index]:
                 print(f"period {period} result {index}: model {result.describe()}, "
                       f"file {Result.unpack(expected[first + index]).describe()}")
                 mismatches += 1
-    return sum(last - first for first, last in ends), mismatches
+        first = last
+    return first, mismatches
 
 
 def main():

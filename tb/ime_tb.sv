@@ -8,21 +8,40 @@ module ime_tb;
   localparam int REFERENCE_DEPTH = 16384;
   localparam int CURRENT_DEPTH = 8192;
   localparam int RESULT_DEPTH = 2048;
-  localparam int PLAN_DEPTH = 128;
+  localparam int PLAN_DEPTH = 256;
+  localparam logic [31:0] PLAN_MAGIC = 32'h494d4532;
+  localparam int PERIOD_BASE = 32;
+  localparam int PERIOD_FIELDS = 16;
+  localparam int HOLD_BASE = 128;
+  localparam int HOLD_FIELDS = 6;
   localparam int MAX_PERIODS = 6;
-  localparam int MAX_HOLDS = 32;
-  localparam int HOLD_BASE = 64;
-  localparam logic [31:0] PLAN_MAGIC = 32'h494d4531;
-  localparam int RESET_CYCLES = 4;
+  localparam int MAX_HOLDS = 16;
   localparam int DRAIN_CYCLES = 300;
+  localparam logic [31:0] UNTIL_RESET = 32'hffffffff;
+
+  localparam int TRIGGER_REFERENCE_WORD = 1;
+  localparam int TRIGGER_COMMAND_WORD = 2;
+
+  localparam int COMMAND_STREAM = 0;
+  localparam int REFERENCE_STREAM = 1;
+  localparam int CURRENT_STREAM = 2;
+
+  localparam int RUNNING = 0;
+  localparam int ASSERTING = 1;
+  localparam int RELEASING = 2;
 
   // The first read of a superblock is the zero vector of block 0 at window rows 32 to 47, so
-  // the first 32 rows of a period's first stripe arrive while the search waits for them.
-  // The refill must then take a word a cycle.
+  // the first 32 rows of the first stripe after a reset arrive while the search waits for them.
+  // While the streams align, the reference port holds at most its port flop and skid buffer
+  // past the row start. From word 16 on the refill must take a word a cycle.
+  localparam int ALIGNED_WORDS = 16;
   localparam int UNREAD_WORDS = 128;
 
   // Clock
+  // The clock process notes the time of each rising edge before it raises the clock, so that
+  // an output that changes in reaction to that edge finds the time already set.
   realtime period_ns = 1.0;
+  realtime edge_time = 0.0;
   logic clk = 1'b0;
   logic rst_n = 1'b1;
 
@@ -30,6 +49,9 @@ module ime_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
+      if (!clk) begin
+        edge_time = $realtime;
+      end
       clk = ~clk;
     end
   end
@@ -37,10 +59,14 @@ module ime_tb;
   // Block ports
   logic ref_valid = 1'b0;
   logic ref_first = 1'b0;
+  logic ref_row_start = 1'b0;
+  logic [1:0] ref_row_tag = 2'd0;
   logic [127:0] ref_data = '0;
   logic ref_ready;
   logic cur_valid = 1'b0;
   logic cur_first = 1'b0;
+  logic cur_row_start = 1'b0;
+  logic [1:0] cur_row_tag = 2'd0;
   logic [127:0] cur_data = '0;
   logic cur_ready;
   logic cmd_valid = 1'b0;
@@ -57,10 +83,14 @@ module ime_tb;
     .rst_n(rst_n),
     .ref_valid(ref_valid),
     .ref_first(ref_first),
+    .ref_row_start(ref_row_start),
+    .ref_row_tag(ref_row_tag),
     .ref_data(ref_data),
     .ref_ready(ref_ready),
     .cur_valid(cur_valid),
     .cur_first(cur_first),
+    .cur_row_start(cur_row_start),
+    .cur_row_tag(cur_row_tag),
     .cur_data(cur_data),
     .cur_ready(cur_ready),
     .cmd_valid(cmd_valid),
@@ -77,8 +107,8 @@ module ime_tb;
 
   // Case files
   logic [63:0] commands [COMMAND_DEPTH];
-  logic [128:0] references [REFERENCE_DEPTH];
-  logic [128:0] currents [CURRENT_DEPTH];
+  logic [131:0] references [REFERENCE_DEPTH];
+  logic [131:0] currents [CURRENT_DEPTH];
   logic [63:0] expected [RESULT_DEPTH];
   logic [31:0] plan [PLAN_DEPTH];
 
@@ -92,18 +122,30 @@ module ime_tb;
   bit print_figure;
   int unsigned watchdog_cycles;
   int unsigned cycle_limit;
-  int unsigned release_delay;
-  int unsigned command_end [MAX_PERIODS];
-  int unsigned reference_end [MAX_PERIODS];
-  int unsigned current_end [MAX_PERIODS];
+  int unsigned command_length;
+  int unsigned reference_length;
+  int unsigned current_length;
+  int unsigned sync_edges;
   int unsigned result_end [MAX_PERIODS];
   int unsigned trigger_kind [MAX_PERIODS];
   int unsigned trigger_value [MAX_PERIODS];
-  int unsigned trigger_results [MAX_PERIODS];
-  int unsigned free_end [MAX_PERIODS];
+  int unsigned fall_time [MAX_PERIODS];
+  int unsigned rise_time [MAX_PERIODS];
+  int unsigned low_edges [MAX_PERIODS];
+  int unsigned aligned_command [MAX_PERIODS];
+  int unsigned aligned_reference [MAX_PERIODS];
+  int unsigned aligned_current [MAX_PERIODS];
+  int unsigned aligned_tag [MAX_PERIODS];
+  int unsigned dropped_rows [MAX_PERIODS];
   int unsigned holds;
+  int unsigned hold_stream [MAX_HOLDS];
   int unsigned hold_word [MAX_HOLDS];
-  int unsigned hold_results [MAX_HOLDS];
+  int unsigned hold_period [MAX_HOLDS];
+  logic [31:0] hold_results [MAX_HOLDS];
+  int unsigned hold_delay [MAX_HOLDS];
+  int unsigned hold_mark [MAX_HOLDS];
+  longint unsigned hold_met [MAX_HOLDS];
+  bit hold_released [MAX_HOLDS];
 
   // Run state
   string test_name;
@@ -113,22 +155,23 @@ module ime_tb;
   int unsigned current_index;
   int unsigned result_index;
   int unsigned period_results;
-  int unsigned hold_index;
   longint unsigned cycle;
   longint unsigned quiet_cycles;
   longint unsigned reset_end_cycle;
   longint unsigned last_result_cycle;
-  bit reset_pending;
-  bit in_reset;
-  int unsigned reset_edges;
-  int unsigned release_edges;
-  bit releasing;
+  int unsigned phase;
+  bit power_on;
+  int unsigned edges_low;
+  int unsigned edges_high;
+  int unsigned lost_words [3];
   bit force_valid;
   bit reference_taken;
   bit current_taken;
   bit command_taken;
   bit holding_result;
   logic [63:0] held_result;
+  bit watch_outputs;
+  realtime reset_change_time;
   bit done;
   int unsigned drain;
 
@@ -143,9 +186,9 @@ module ime_tb;
     return (next_random() & 32'hff) < rate;
   endfunction
 
-  function automatic logic [31:0] pieces(logic [128:0] word);
+  function automatic logic [31:0] pieces(logic [131:0] word);
     logic [31:0] total;
-    total = 32'(word[128]);
+    total = 32'(word[131:128]);
     for (int piece = 0; piece < 4; piece++) begin
       total = total + word[32 * piece +: 32];
     end
@@ -158,6 +201,14 @@ module ime_tb;
                      word[15:0], word[47:44]);
   endfunction
 
+  function automatic string stream_name(int unsigned stream);
+    return stream == COMMAND_STREAM ? "command" : (stream == REFERENCE_STREAM ? "reference" : "current");
+  endfunction
+
+  function automatic logic [83:0] outputs();
+    return {ref_ready, cur_ready, cmd_ready, result_valid, result_data, scan_out};
+  endfunction
+
   task automatic fail(string text);
     $display("BENCH FAIL: %s (test %s, period %0d, cycle %0d)", text, test_name, period, cycle);
     $fatal(1, "bench stopped");
@@ -167,6 +218,7 @@ module ime_tb;
   task automatic load_case();
     logic [31:0] sum;
     string folder;
+    int unsigned base;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "none";
       fail("no +test=NAME given");
@@ -194,68 +246,99 @@ module ime_tb;
     print_figure = plan[7][0];
     watchdog_cycles = plan[8];
     cycle_limit = plan[9];
+    holds = plan[15];
+    command_length = plan[16];
+    reference_length = plan[17];
+    current_length = plan[18];
 
     // Bypass the reset synchronizer in test mode
     test_mode = plan[14][0];
-    release_delay = test_mode ? 0 : 2;
+    sync_edges = test_mode ? 0 : 2;
     if (periods == 0 || periods > MAX_PERIODS) begin
       fail("bad period count in the plan");
     end
     for (int index = 0; index < periods; index++) begin
-      command_end[index] = plan[16 + 8 * index];
-      reference_end[index] = plan[17 + 8 * index];
-      current_end[index] = plan[18 + 8 * index];
-      result_end[index] = plan[19 + 8 * index];
-      trigger_kind[index] = plan[20 + 8 * index];
-      trigger_value[index] = plan[21 + 8 * index];
-      trigger_results[index] = plan[22 + 8 * index];
+      base = PERIOD_BASE + PERIOD_FIELDS * index;
+      result_end[index] = plan[base];
+      trigger_kind[index] = plan[base + 1];
+      trigger_value[index] = plan[base + 2];
+      fall_time[index] = plan[base + 3];
+      rise_time[index] = plan[base + 4];
+      low_edges[index] = plan[base + 5];
+      aligned_command[index] = plan[base + 9];
+      aligned_reference[index] = plan[base + 10];
+      aligned_current[index] = plan[base + 11];
+      aligned_tag[index] = plan[base + 12];
+      dropped_rows[index] = plan[base + 13];
+      if (low_edges[index] < 3 || fall_time[index] == 0 || fall_time[index] > 255 || rise_time[index] == 0 ||
+          rise_time[index] > 255 || (index == 0 && fall_time[index] >= 128)) begin
+        fail("bad reset timing in the plan");
+      end
     end
-    holds = plan[15];
     if (holds > MAX_HOLDS) begin
       fail("bad hold count in the plan");
     end
     for (int index = 0; index < holds; index++) begin
-      hold_word[index] = plan[HOLD_BASE + 2 * index];
-      hold_results[index] = plan[HOLD_BASE + 2 * index + 1];
+      base = HOLD_BASE + HOLD_FIELDS * index;
+      hold_stream[index] = plan[base];
+      hold_word[index] = plan[base + 1];
+      hold_period[index] = plan[base + 2];
+      hold_results[index] = plan[base + 3];
+      hold_delay[index] = plan[base + 4];
+      hold_mark[index] = plan[base + 5];
+      hold_met[index] = 0;
+      hold_released[index] = 1'b0;
     end
-    if (command_end[periods - 1] > COMMAND_DEPTH || reference_end[periods - 1] > REFERENCE_DEPTH ||
-        current_end[periods - 1] > CURRENT_DEPTH || result_end[periods - 1] > RESULT_DEPTH) begin
+    if (command_length > COMMAND_DEPTH || reference_length > REFERENCE_DEPTH ||
+        current_length > CURRENT_DEPTH || result_end[periods - 1] > RESULT_DEPTH) begin
       fail("case larger than the bench memories");
     end
 
     // Compare checksums
     sum = '0;
-    for (int index = 0; index < command_end[periods - 1]; index++) begin
-      sum = sum + pieces({65'b0, commands[index]});
+    for (int index = 0; index < command_length; index++) begin
+      sum = sum + pieces({68'b0, commands[index]});
     end
     if (sum != plan[10]) fail("commands.hex does not match the plan");
     sum = '0;
-    for (int index = 0; index < reference_end[periods - 1]; index++) begin
+    for (int index = 0; index < reference_length; index++) begin
       sum = sum + pieces(references[index]);
     end
     if (sum != plan[11]) fail("references.hex does not match the plan");
     sum = '0;
-    for (int index = 0; index < current_end[periods - 1]; index++) begin
+    for (int index = 0; index < current_length; index++) begin
       sum = sum + pieces(currents[index]);
     end
     if (sum != plan[12]) fail("currents.hex does not match the plan");
     sum = '0;
     for (int index = 0; index < result_end[periods - 1]; index++) begin
-      sum = sum + pieces({65'b0, expected[index]});
+      sum = sum + pieces({68'b0, expected[index]});
     end
     if (sum != plan[13]) fail("results.hex does not match the plan");
-
-    // Find the words that each period's first stripe sends before its row 32
-    for (int index = 0; index < periods; index++) begin
-      free_end[index] = index == 0 ? 0 : reference_end[index - 1];
-      while (free_end[index] < reference_end[index] && !references[free_end[index]][128]) begin
-        free_end[index]++;
-      end
-      free_end[index] = free_end[index] + UNREAD_WORDS;
-    end
     $display("bench: test %s, %0d periods, %0d results expected, clock period %0.3f ns",
              test_name, periods, result_end[periods - 1], period_ns);
   endtask
+
+  // Check that outputs change only at a rising edge
+  // In test mode rst_n reaches the readies directly, so they may also change with rst_n.
+  always @(ref_ready, cur_ready, cmd_ready, result_valid, result_data, scan_out) begin
+    if (watch_outputs && $realtime != edge_time && !(test_mode && $realtime == reset_change_time)) begin
+      fail($sformatf("an output changed %0.3f ns after the rising edge", $realtime - edge_time));
+    end
+  end
+
+  // Compare the outputs just after each edge and just before the next
+  always @(posedge clk) begin
+    logic [83:0] early;
+    if (watch_outputs) begin
+      #(period_ns / 100.0);
+      early = outputs();
+      #(period_ns * 0.97);
+      if (watch_outputs && outputs() !== early && !(test_mode && reset_change_time > edge_time)) begin
+        fail($sformatf("outputs %h just after the edge and %h just before the next", early, outputs()));
+      end
+    end
+  end
 
   // Check a result word
   task automatic check_result();
@@ -277,72 +360,39 @@ module ime_tb;
     end
   endtask
 
-  // Sample the ports at the rising edge
-  task automatic sample();
-    int unsigned position;
-    if (in_reset || (releasing && release_edges < release_delay)) begin
-      if (ref_ready !== 1'b0 || cur_ready !== 1'b0 || cmd_ready !== 1'b0) begin
-        fail("an input ready is high while the block is in reset");
-      end
-
-      // Allow the output register the first edge of reset to clear
-      if ((reset_edges > 0 || releasing) && result_valid !== 1'b0) begin
-        fail("result_valid is high while the block is in reset");
-      end
-      holding_result = 1'b0;
-      if (releasing) begin
-        release_edges++;
-      end
-      if (in_reset) begin
-        reset_edges++;
-      end
-      return;
-    end
-    if ($isunknown({ref_ready, cur_ready, cmd_ready, result_valid})) begin
-      fail("a handshake output is unknown");
-    end
-    if (releasing) begin
-      if (!(ref_ready && cur_ready && cmd_ready)) begin
-        fail("an input ready is low in the first cycle after reset");
-      end
-      releasing = 1'b0;
-      force_valid = 1'b0;
-      reset_end_cycle = cycle - 1;
-      $display("bench: cycle %0d, reset released, period %0d", cycle, period);
-    end
-
-    // Check that the refill moves on while the search cannot read
-    if (ref_valid && !ref_ready && reference_index < free_end[period]) begin
-      fail($sformatf("reference word %0d refused before row 32 of the first stripe was written",
-                     reference_index - (period == 0 ? 0 : reference_end[period - 1])));
-    end
-
-    // Retire stream words
+  // Take the handshakes of this edge
+  // Words taken before the synchronized reset asserts are lost, so the sender retires them.
+  task automatic take_words(bit lost);
     if (ref_valid && ref_ready) begin
-      position = reference_index - (period == 0 ? 0 : reference_end[period - 1]);
-      if (trigger_kind[period] == 1 && position == trigger_value[period]) begin
-        reset_pending = 1'b1;
+      if (phase == RUNNING && trigger_kind[period] == TRIGGER_REFERENCE_WORD &&
+          reference_index == trigger_value[period]) begin
+        start_reset();
       end
+      lost_words[REFERENCE_STREAM] += lost;
       reference_index++;
       reference_taken = 1'b1;
       quiet_cycles = 0;
     end
     if (cur_valid && cur_ready) begin
+      lost_words[CURRENT_STREAM] += lost;
       current_index++;
       current_taken = 1'b1;
       quiet_cycles = 0;
     end
     if (cmd_valid && cmd_ready) begin
-      position = command_index - (period == 0 ? 0 : command_end[period - 1]);
-      if (trigger_kind[period] == 2 && position == trigger_value[period]) begin
-        reset_pending = 1'b1;
+      if (phase == RUNNING && trigger_kind[period] == TRIGGER_COMMAND_WORD &&
+          command_index == trigger_value[period]) begin
+        start_reset();
       end
+      lost_words[COMMAND_STREAM] += lost;
       command_index++;
       command_taken = 1'b1;
       quiet_cycles = 0;
     end
+  endtask
 
-    // Check results and their hold
+  // Take a result at this edge
+  task automatic take_result();
     if (holding_result && (!result_valid || result_data !== held_result)) begin
       fail("result withdrawn or changed before it was taken");
     end
@@ -357,61 +407,208 @@ module ime_tb;
     end
   endtask
 
+  // Lower rst_n at the planned time after this edge
+  task automatic start_reset();
+    realtime delay;
+    if (period + 1 >= periods) begin
+      fail("reset trigger in the last period");
+    end
+    delay = period_ns * real'(fall_time[period + 1]) / 256.0;
+    $display("bench: cycle %0d, reset in period %0d after %0d of %0d results, rst_n falls %0.3f ns after the edge",
+             cycle, period, period_results, result_end[period] - (period == 0 ? 0 : result_end[period - 1]), delay);
+    phase = ASSERTING;
+    edges_low = 0;
+    force_valid = 1'b1;
+    lost_words = '{0, 0, 0};
+    fork
+      begin
+        #(delay);
+        rst_n = 1'b0;
+        reset_change_time = $realtime;
+        check_fall();
+      end
+    join_none
+  endtask
+
+  // In test mode the readies follow rst_n at once
+  task automatic check_fall();
+    if (test_mode) begin
+      #(period_ns / 16.0);
+      if (ref_ready !== 1'b0 || cur_ready !== 1'b0 || cmd_ready !== 1'b0) begin
+        fail("an input ready is high after rst_n fell in test mode");
+      end
+    end
+  endtask
+
+  // Raise rst_n at the planned time after this edge
+  task automatic end_reset();
+    realtime delay;
+    delay = period_ns * real'(rise_time[period]) / 256.0;
+    phase = RELEASING;
+    edges_high = 0;
+    fork
+      begin
+        #(delay);
+        rst_n = 1'b1;
+        reset_change_time = $realtime;
+      end
+    join_none
+  endtask
+
+  // Move the scoreboard to the next period
+  // Control registers clear at the edge after the synchronized reset asserts, and a result
+  // taken at that edge has still been delivered.
+  task automatic next_period();
+    $display("bench: cycle %0d, reset asserted, %0d reference, %0d current and %0d command words lost", cycle,
+             lost_words[REFERENCE_STREAM], lost_words[CURRENT_STREAM], lost_words[COMMAND_STREAM]);
+    result_index = result_end[period];
+    period++;
+    period_results = 0;
+    holding_result = 1'b0;
+    $display("bench: streams stand at command word %0d, reference word %0d, current word %0d", command_index,
+             reference_index, current_index);
+    $display("bench: they align at command word %0d, reference word %0d, current word %0d, row tag %0d, rows dropped %03b",
+             aligned_command[period], aligned_reference[period], aligned_current[period], aligned_tag[period],
+             dropped_rows[period]);
+  endtask
+
+  // Check that input readies are low
+  task automatic check_readies_low(string when);
+    if (ref_ready !== 1'b0 || cur_ready !== 1'b0 || cmd_ready !== 1'b0) begin
+      fail({"an input ready is high ", when});
+    end
+  endtask
+
+  // Sample the ports at the rising edge
+  task automatic sample();
+    bit low;
+    low = rst_n === 1'b0;
+
+    // Assert the reset
+    if (phase == ASSERTING) begin
+      if (!low) begin
+        fail("rst_n is not low at the edge after the reset started");
+      end
+      edges_low++;
+      if (edges_low <= sync_edges) begin
+        if (!power_on) begin
+          if ($isunknown({ref_ready, cur_ready, cmd_ready, result_valid})) begin
+            fail("a handshake output is unknown");
+          end
+          take_words(1'b1);
+          take_result();
+        end
+      end else begin
+        check_readies_low("while the synchronized reset is asserted");
+        if (edges_low == sync_edges + 1) begin
+          if (power_on) begin
+            power_on = 1'b0;
+            watch_outputs = 1'b1;
+          end else begin
+            take_result();
+            next_period();
+          end
+        end else if (result_valid !== 1'b0) begin
+          fail("result_valid is high while the block is in reset");
+        end
+      end
+      if (edges_low == low_edges[period]) begin
+        end_reset();
+      end
+      return;
+    end
+
+    // Release the reset
+    if (phase == RELEASING) begin
+      if (low) begin
+        fail("rst_n is low at the edge after it rose");
+      end
+      edges_high++;
+      if (result_valid !== 1'b0) begin
+        fail("result_valid is high while the block leaves reset");
+      end
+      if (edges_high <= sync_edges) begin
+        check_readies_low("before the synchronized reset is released");
+        return;
+      end
+      if (ref_ready !== 1'b1 || cur_ready !== 1'b1 || cmd_ready !== 1'b1) begin
+        fail("an input ready is low in the first cycle after reset");
+      end
+      phase = RUNNING;
+      force_valid = 1'b0;
+      reset_end_cycle = cycle - 1;
+      $display("bench: cycle %0d, reset released, period %0d", cycle, period);
+    end
+    if ($isunknown({ref_ready, cur_ready, cmd_ready, result_valid})) begin
+      fail("a handshake output is unknown");
+    end
+
+    // Check that the refill moves on while the search cannot read
+    if (ref_valid && !ref_ready && reference_index >= aligned_reference[period] + ALIGNED_WORDS &&
+        reference_index < aligned_reference[period] + UNREAD_WORDS) begin
+      fail($sformatf("reference word %0d of the first stripe after reset refused",
+                     reference_index - aligned_reference[period]));
+    end
+
+    // Retire stream words and results
+    take_words(1'b0);
+    take_result();
+  endtask
+
+  // Find whether a hold keeps a stream word back
+  function automatic bit held(int unsigned stream, int unsigned word);
+    for (int index = 0; index < holds; index++) begin
+      if (hold_stream[index] == stream && hold_word[index] == word && hold_period[index] == period) begin
+        if (hold_results[index] == UNTIL_RESET || period_results < hold_results[index]) begin
+          return 1'b1;
+        end
+        if (hold_met[index] == 0) begin
+          hold_met[index] = cycle;
+        end
+        if (cycle - hold_met[index] < hold_delay[index]) begin
+          return 1'b1;
+        end
+        if (!hold_released[index]) begin
+          hold_released[index] = 1'b1;
+          $display("bench: cycle %0d, %s word %0d offered after %0d results and %0d cycles", cycle,
+                   stream_name(stream), word, period_results, hold_delay[index]);
+          if (hold_mark[index] != 0) begin
+            $display("bench: reference word %0d is %0d words past word %0d", reference_index,
+                     int'(reference_index) - int'(hold_mark[index]), hold_mark[index]);
+          end
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // Drive the ports after the falling edge
   task automatic drive();
     bit reference_offer;
     bit current_offer;
     bit command_offer;
+    bit quiet;
 
-    // Start a reset of the block alone
-    if (reset_pending) begin
-      reset_pending = 1'b0;
-      if (period + 1 >= periods) begin
-        fail("reset trigger in the last period");
-      end
-      $display("bench: cycle %0d, reset in period %0d after %0d of %0d results", cycle, period,
-               period_results, result_end[period] - (period == 0 ? 0 : result_end[period - 1]));
-      command_index = command_end[period];
-      reference_index = reference_end[period];
-      current_index = current_end[period];
-      result_index = result_end[period];
-      period++;
-      period_results = 0;
-      rst_n = 1'b0;
-      in_reset = 1'b1;
-      reset_edges = 0;
-      force_valid = 1'b1;
-      holding_result = 1'b0;
-    end else if (in_reset && reset_edges >= RESET_CYCLES) begin
-      rst_n = 1'b1;
-      in_reset = 1'b0;
-      releasing = 1'b1;
-      release_edges = 0;
-    end
+    // Offer nothing before the power-on reset has reached the ports
+    quiet = power_on && edges_low < sync_edges;
 
     // Offer stream words, holding any that was not taken
-    reference_offer = reference_index < reference_end[period];
-    current_offer = current_index < current_end[period];
-    while (hold_index < holds && hold_word[hold_index] < current_index) begin
-      hold_index++;
-    end
-    if (hold_index < holds && hold_word[hold_index] == current_index && result_index < hold_results[hold_index]) begin
-      current_offer = 1'b0;
-    end
-    command_offer = command_index < command_end[period];
-    if (trigger_kind[period] == 2 && period_results < trigger_results[period] &&
-        command_index - (period == 0 ? 0 : command_end[period - 1]) == trigger_value[period]) begin
-      command_offer = 1'b0;
-    end
+    reference_offer = !quiet && reference_index < reference_length && !held(REFERENCE_STREAM, reference_index);
+    current_offer = !quiet && current_index < current_length && !held(CURRENT_STREAM, current_index);
+    command_offer = !quiet && command_index < command_length && !held(COMMAND_STREAM, command_index);
     if (!ref_valid || reference_taken || force_valid) begin
       ref_valid = reference_offer && (force_valid || chance(reference_rate));
     end
     ref_first = reference_offer ? references[reference_index][128] : 1'b0;
+    ref_row_start = reference_offer ? references[reference_index][129] : 1'b0;
+    ref_row_tag = reference_offer ? references[reference_index][131:130] : 2'd0;
     ref_data = reference_offer ? references[reference_index][127:0] : '0;
     if (!cur_valid || current_taken || force_valid) begin
       cur_valid = current_offer && (force_valid || chance(current_rate));
     end
     cur_first = current_offer ? currents[current_index][128] : 1'b0;
+    cur_row_start = current_offer ? currents[current_index][129] : 1'b0;
+    cur_row_tag = current_offer ? currents[current_index][131:130] : 2'd0;
     cur_data = current_offer ? currents[current_index][127:0] : '0;
     if (!cmd_valid || command_taken || force_valid) begin
       cmd_valid = command_offer && (force_valid || chance(command_rate));
@@ -421,14 +618,6 @@ module ime_tb;
     current_taken = 1'b0;
     command_taken = 1'b0;
     result_ready = chance(result_rate);
-
-    // Check that readies fall with rst_n
-    if (!rst_n) begin
-      #(period_ns / 4.0);
-      if (ref_ready !== 1'b0 || cur_ready !== 1'b0 || cmd_ready !== 1'b0) begin
-        fail("an input ready is high after rst_n fell");
-      end
-    end
   endtask
 
   // Run the case
@@ -439,29 +628,31 @@ module ime_tb;
     current_index = 0;
     result_index = 0;
     period_results = 0;
-    hold_index = 0;
     cycle = 0;
     quiet_cycles = 0;
     reset_end_cycle = 0;
     last_result_cycle = 0;
-    reset_pending = 1'b0;
-    in_reset = 1'b1;
-    reset_edges = 0;
-    release_edges = 0;
-    releasing = 1'b0;
+    phase = ASSERTING;
+    power_on = 1'b1;
+    edges_low = 0;
+    edges_high = 0;
+    lost_words = '{0, 0, 0};
     force_valid = 1'b1;
     reference_taken = 1'b0;
     current_taken = 1'b0;
     command_taken = 1'b0;
     holding_result = 1'b0;
     held_result = '0;
+    watch_outputs = 1'b0;
+    reset_change_time = 0.0;
     done = 1'b0;
     drain = 0;
     load_case();
 
     // Assert reset before the first edge
-    #(period_ns / 4.0);
+    #(period_ns * real'(fall_time[0]) / 256.0);
     rst_n = 1'b0;
+    reset_change_time = $realtime;
     forever begin
       @(posedge clk);
       cycle++;
@@ -469,7 +660,7 @@ module ime_tb;
       sample();
 
       // Watch for a hang
-      if (quiet_cycles > watchdog_cycles && !in_reset) begin
+      if (quiet_cycles > watchdog_cycles && phase == RUNNING) begin
         fail($sformatf("watchdog, no transfer for %0d cycles with %0d of %0d results", quiet_cycles,
                        result_index, result_end[periods - 1]));
       end
@@ -478,7 +669,7 @@ module ime_tb;
       end
 
       // Finish after the last result and the last stream word
-      if (period == periods - 1 && result_index == result_end[period] && !in_reset && !releasing) begin
+      if (period == periods - 1 && result_index == result_end[period] && phase == RUNNING) begin
         if (done && result_valid) begin
           fail($sformatf("result after the last expected one: %s", describe(result_data)));
         end
@@ -490,8 +681,8 @@ module ime_tb;
           end
           $display("bench: cycle %0d, all %0d results checked", cycle, result_index);
         end
-        if (command_index == command_end[period] && reference_index == reference_end[period] &&
-            current_index == current_end[period]) begin
+        if (command_index == command_length && reference_index == reference_length &&
+            current_index == current_length) begin
           drain++;
         end
         if (drain > DRAIN_CYCLES) begin

@@ -13,20 +13,21 @@ import ime_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 MASK64 = (1 << 64) - 1
-PLAN_MAGIC = 0x494D4531
 FULL_RATE = 256
 
 # A reset follows the acceptance of the reference word or command word at the given index
-# of the period's stream. The bench offers that command word only after the given number of
-# results, so that the reset meets a search in progress.
+# of the stream.
 TRIGGER_NONE = 0
 TRIGGER_REFERENCE_WORD = 1
 TRIGGER_COMMAND_WORD = 2
 
-# A hold keeps back the current-pixel word at the given index until the given number of
-# results has been taken. The plan lists the holds from this word on.
-HOLD_BASE = 64
-MAX_HOLDS = 32
+# Streams that a hold keeps back
+COMMAND_STREAM = 0
+REFERENCE_STREAM = 1
+CURRENT_STREAM = 2
+
+# A hold with this result count keeps its word back until the period ends
+UNTIL_RESET = 0xFFFFFFFF
 
 
 class Random:
@@ -188,56 +189,137 @@ def set_temporals(rng, superblocks, previous, error):
 
 # Streams
 
-def stripe_words(frame, left, top):
+@dataclasses.dataclass
+class Place:
+    """Where a superblock's words start in each stream."""
+
+    superblock: Superblock
+    command: int
+    header: int
+    reference: int
+    current: int
+
+
+@dataclasses.dataclass
+class Streams:
+    commands: list
+    references: list
+    currents: list
+    places: list
+
+    def row_starts(self, stream):
+        if stream == COMMAND_STREAM:
+            return [place.header for place in self.places if place.superblock.row_start]
+        words = self.references if stream == REFERENCE_STREAM else self.currents
+        return [index for index, word in enumerate(words) if word.first and word.row_start]
+
+    def results_through(self, first_header, last_header):
+        """Counts the results of the superblocks whose headers lie between two command words."""
+        return sum(len(place.superblock.blocks()) for place in self.places
+                   if first_header <= place.header <= last_header)
+
+
+def marked_words(rows, row_start, row_tag, noise):
+    """Marks the first word. Other words carry noise on the marker inputs, which the block must ignore."""
     words = []
+    for data in rows:
+        if not words:
+            words.append(model.Marked(True, row_start, row_tag, data))
+        elif noise is not None:
+            words.append(model.Marked(False, noise.chance(1, 4), noise.below(4), data))
+        else:
+            words.append(model.Marked(False, False, 0, data))
+    return words
+
+
+def stripe_words(frame, left, top, row_start, row_tag, noise):
+    data = []
     for line in range(128):
         for word in range(4):
             pixels = [frame.reference.at(left + 16 * word + position, top + line) for position in range(16)]
-            words.append((len(words) == 0, model.pack_pixels(pixels)))
-    return words
+            data.append(model.pack_pixels(pixels))
+    return marked_words(data, row_start, row_tag, noise)
 
 
-def current_words(frame, sb_x, sb_y):
-    words = []
+def current_words(frame, sb_x, sb_y, row_start, row_tag, noise):
+    data = []
     for line in range(64):
         for word in range(4):
             x = 64 * sb_x + 16 * word
-            pixels = frame.current.pixels[64 * sb_y + line][x:x + 16]
-            words.append((len(words) == 0, model.pack_pixels(pixels)))
-    return words
+            data.append(model.pack_pixels(frame.current.pixels[64 * sb_y + line][x:x + 16]))
+    return marked_words(data, row_start, row_tag, noise)
 
 
-def build_streams(superblocks):
-    commands = []
-    references = []
-    currents = []
+def build_streams(superblocks, first_tag=0, noise=None):
+    """Sends the superblocks in order, counting superblock rows modulo 4 from first_tag."""
+    streams = Streams([], [], [], [])
+    row_tag = (first_tag - 1) % 4
     for superblock in superblocks:
+        if superblock.row_start:
+            row_tag = (row_tag + 1) % 4
         x = 64 * superblock.sb_x
         y = 64 * superblock.sb_y
-        commands += superblock.inserts.get("header", [])
-        commands.append(model.header_word(superblock.sb_x, superblock.sb_y, superblock.row_start,
-                                          superblock.rows, superblock.columns, superblock.global_vector))
+        place = Place(superblock, len(streams.commands), 0, len(streams.references), len(streams.currents))
+        streams.commands += superblock.inserts.get("header", [])
+        place.header = len(streams.commands)
+        streams.commands.append(model.header_word(superblock.sb_x, superblock.sb_y, superblock.row_start,
+                                                  superblock.rows, superblock.columns, superblock.global_vector,
+                                                  row_tag))
         for index, packet in enumerate(superblock.temporals):
-            commands += superblock.inserts.get(index, [])
-            commands += model.temporal_words(*packet)
-        commands += superblock.inserts.get(len(superblock.temporals), [])
+            streams.commands += superblock.inserts.get(index, [])
+            streams.commands += model.temporal_words(*packet)
+        streams.commands += superblock.inserts.get(len(superblock.temporals), [])
         if superblock.row_start:
-            references += stripe_words(superblock.frame, x - 32, y - 32)
-        references += stripe_words(superblock.frame, x + 32, y - 32)
-        currents += current_words(superblock.frame, superblock.sb_x, superblock.sb_y)
-    return commands, references, currents
+            streams.references += stripe_words(superblock.frame, x - 32, y - 32, True, row_tag, noise)
+        streams.references += stripe_words(superblock.frame, x + 32, y - 32, False, row_tag, noise)
+        streams.currents += current_words(superblock.frame, superblock.sb_x, superblock.sb_y,
+                                          superblock.row_start, row_tag, noise)
+        streams.places.append(place)
+    return streams
+
+
+def model_results(streams):
+    """Results of the streams from the power-on reset."""
+    return model.run_from(streams.commands, streams.references, streams.currents, (0, 0, 0))[0]
 
 
 # Cases
 
 @dataclasses.dataclass
-class Period:
-    commands: list
-    references: list
-    currents: list
-    trigger: int = TRIGGER_NONE
-    trigger_value: int = 0
-    trigger_results: int = 0
+class Reset:
+    """A reset of the block alone, which starts a period.
+
+    The senders stand at start when the reset ends. They may stand anywhere within spread,
+    whose words must not change the outcome. Fall and rise are the times after a rising edge
+    at which rst_n changes, in 256ths of a clock period, and edges counts the rising edges
+    at which rst_n is low. The period before keeps the results of its superblocks up to the
+    header at kept_header.
+    """
+
+    trigger: int
+    value: int
+    start: tuple
+    spread: tuple
+    kept_header: int
+    fall: int = 128
+    rise: int = 128
+    edges: int = 4
+
+
+@dataclasses.dataclass
+class Hold:
+    """Keeps a stream word back in a period until that period has given some results.
+
+    The bench then waits delay cycles more, and reports how far the reference stream has run
+    past the mark when the word goes.
+    """
+
+    stream: int
+    word: int
+    period: int
+    results: int
+    delay: int = 0
+    mark: int = 0
 
 
 @dataclasses.dataclass
@@ -245,7 +327,8 @@ class Case:
     name: str
     title: str
     seed: int
-    periods: list
+    streams: Streams
+    resets: list = dataclasses.field(default_factory=list)
     reference_rate: int = FULL_RATE
     current_rate: int = FULL_RATE
     command_rate: int = FULL_RATE
@@ -253,54 +336,86 @@ class Case:
     figure: bool = False
     test_mode: bool = False
     watchdog: int = 4000
+    power_rise: int = 128
     holds: list = dataclasses.field(default_factory=list)
     results: list = None
+    alignments: list = None
     traces: list = None
     goals: object = None
     expectations: dict = None
 
+    def starting_resets(self):
+        """The reset that starts each period, the first being the power-on reset before the first edge."""
+        return [Reset(TRIGGER_NONE, 0, (0, 0, 0), (), 0, fall=64, rise=self.power_rise)] + self.resets
+
     def evaluate(self):
+        self.check_spreads()
         self.traces = []
-        periods = [(period.commands, period.references, period.currents) for period in self.periods]
-        self.results = model.run_periods(periods, self.traces)
+        self.results = []
+        self.alignments = []
+        streams = self.streams
+        for period, reset in enumerate(self.starting_resets()):
+            traces = []
+            results, alignment = model.run_from(streams.commands, streams.references, streams.currents, reset.start,
+                                                traces)
+            if period < len(self.resets):
+                kept = streams.results_through(alignment.command, self.resets[period].kept_header)
+                results = results[:kept]
+                traces = traces[:kept]
+            self.results.append(results)
+            self.alignments.append(alignment)
+            self.traces += traces
         return self.results
+
+    def check_spreads(self):
+        """Each reset's outcome must not depend on where in its spread the senders stand."""
+        for number, reset in enumerate(self.resets):
+            for stream, (low, high) in enumerate(reset.spread):
+                require(self, low <= reset.start[stream] <= high, f"reset {number} starts outside its spread")
+                later = [index for index in self.streams.row_starts(stream) if index >= low]
+                require(self, later and later[0] >= high, f"reset {number}: a row start lies in stream {stream}'s spread")
+                if stream == COMMAND_STREAM:
+                    kinds = [model.field(word, 60, 4) for word in self.streams.commands[low:high]]
+                    require(self, model.TYPE_CONFIG not in kinds,
+                            f"reset {number}: a configuration word lies in the command spread")
 
     def files(self):
         note = (f"// Generated by tests/gen_cases.py, case {self.name} ({self.title}), "
                 f"seed {self.seed:#x}. Do not edit.\n")
 
         # Format the streams
-        commands = [word for period in self.periods for word in period.commands]
-        references = [word for period in self.periods for word in period.references]
-        currents = [word for period in self.periods for word in period.currents]
+        streams = self.streams
         results = [result.pack() for period in self.results for result in period]
+        references = [word.pack() for word in streams.references]
+        currents = [word.pack() for word in streams.currents]
         texts = {
-            "commands.hex": hex_text(note, [f"{word:016x}" for word in commands]),
-            "references.hex": hex_text(note, [f"{int(first)}{data:032x}" for first, data in references]),
-            "currents.hex": hex_text(note, [f"{int(first)}{data:032x}" for first, data in currents]),
+            "commands.hex": hex_text(note, [f"{word:016x}" for word in streams.commands]),
+            "references.hex": hex_text(note, [f"{word:033x}" for word in references]),
+            "currents.hex": hex_text(note, [f"{word:033x}" for word in currents]),
             "results.hex": hex_text(note, [f"{word:016x}" for word in results]),
         }
 
         # Format the plan
-        blocks = max(1, len(results))
-        plan = [PLAN_MAGIC, len(self.periods), self.reference_rate, self.current_rate,
+        if len(self.results) > model.MAX_PERIODS or len(self.holds) > model.MAX_HOLDS:
+            raise SystemExit(f"{self.name}: more periods or holds than the plan holds")
+        plan = [model.PLAN_MAGIC, len(self.results), self.reference_rate, self.current_rate,
                 self.command_rate, self.result_rate, self.seed & 0xFFFFFFFF or 1, int(self.figure),
-                self.watchdog, 400 * blocks + 20000 * len(self.periods),
-                checksum(commands), checksum((first << 128) | data for first, data in references),
-                checksum((first << 128) | data for first, data in currents), checksum(results),
-                int(self.test_mode), len(self.holds)]
-        ends = [0, 0, 0, 0]
-        for period, period_results in zip(self.periods, self.results):
-            ends[0] += len(period.commands)
-            ends[1] += len(period.references)
-            ends[2] += len(period.currents)
-            ends[3] += len(period_results)
-            plan += ends + [period.trigger, period.trigger_value, period.trigger_results, 0]
-        if self.holds:
-            if len(self.holds) > MAX_HOLDS:
-                raise SystemExit(f"{self.name}: more than {MAX_HOLDS} holds")
-            plan += [0] * (HOLD_BASE - len(plan))
-            plan += [value for hold in self.holds for value in hold]
+                self.watchdog, 400 * max(1, len(results)) + 20000 * len(self.results),
+                checksum(streams.commands), checksum(references), checksum(currents), checksum(results),
+                int(self.test_mode), len(self.holds), len(streams.commands), len(references), len(currents)]
+        plan += [0] * (model.PERIOD_BASE - len(plan))
+        result_end = 0
+        endings = [(reset.trigger, reset.value) for reset in self.resets] + [(TRIGGER_NONE, 0)]
+        for period, reset in enumerate(self.starting_resets()):
+            result_end += len(self.results[period])
+            alignment = self.alignments[period]
+            dropped = sum(bit << stream for stream, bit in enumerate(alignment.dropped_rows))
+            record = [result_end, *endings[period], reset.fall, reset.rise, reset.edges, *reset.start,
+                      alignment.command, alignment.reference, alignment.current, alignment.row_tag, dropped]
+            plan += record + [0] * (model.PERIOD_FIELDS - len(record))
+        plan += [0] * (model.HOLD_BASE - len(plan))
+        for hold in self.holds:
+            plan += [hold.stream, hold.word, hold.period, hold.results, hold.delay, hold.mark]
         texts["plan.hex"] = hex_text(note, [f"{word:08x}" for word in plan])
         return texts
 
@@ -317,10 +432,6 @@ def checksum(words):
 
 def hex_text(note, lines):
     return note + "\n".join(lines) + "\n"
-
-
-def single_period(superblocks):
-    return [Period(*build_streams(superblocks))]
 
 
 def configure(superblock, scale, last_column, position="header"):
@@ -396,7 +507,7 @@ def case_workload():
     rng = Random(0x1001)
     frame, superblocks = moving_frame(rng, 384, 128, continuous(rng))
     configure(superblocks[0], 1, frame.last_column)
-    case = Case("workload", "sustained workload", 0x1001, single_period(superblocks), figure=True)
+    case = Case("workload", "sustained workload", 0x1001, build_streams(superblocks), figure=True)
     case.goals = left_goals
     return case
 
@@ -450,7 +561,7 @@ def case_clamp():
             packets.append(tuple(vectors))
         superblock.temporals = packets
     configure(superblocks[0], 0, frame.last_column)
-    return Case("clamp", "clamping at the window edges and 12-bit extremes", 0x2002, single_period(superblocks))
+    return Case("clamp", "clamping at the window edges and 12-bit extremes", 0x2002, build_streams(superblocks))
 
 
 # Ties
@@ -519,7 +630,7 @@ def case_ties():
     # Follow with a frame of predictors that share one component with a listed one
     sharing, targets = sharing_superblocks(rng)
     case = Case("ties", "ties among predictors and diamond points", 0x3003,
-                single_period(superblocks + sharing))
+                build_streams(superblocks + sharing))
     case.expectations = {"sharing": (sharing, targets)}
     case.goals = tie_goals
     return case
@@ -658,7 +769,7 @@ def place_targets(rng, superblock, plan, component):
 def sharing_goals(case):
     """Each target must win after exactly its entry, and skipping it must change its result."""
     superblocks, targets = case.expectations["sharing"]
-    results = {(result.sb_x, result.index): result for result in model.run_periods([build_streams(superblocks)])[0]}
+    results = {(result.sb_x, result.index): result for result in model_results(build_streams(superblocks))}
     traces = {(trace.header.sb_x, 4 * trace.row + trace.column): trace for trace in case.traces[-len(results):]}
     covered = set()
     for key, (component, entry, shared, slot) in targets.items():
@@ -680,7 +791,7 @@ def sharing_goals(case):
             packet[slot] = (0, 0)
             superblock.temporals = list(superblock.temporals)
             superblock.temporals[position] = tuple(packet)
-        skipped = {(result.sb_x, result.index): result for result in model.run_periods([build_streams(variant)])[0]}
+        skipped = {(result.sb_x, result.index): result for result in model_results(build_streams(variant))}
         require(case, skipped[key].pack() != results[key].pack(), f"target {key} unchanged without its winner")
         covered.add((component, entry))
     require(case, len(covered) == 16, f"{len(covered)} of 16 component and entry pairs")
@@ -767,7 +878,7 @@ def case_threshold():
             packets.append(tuple(vectors))
         superblock.temporals = packets
 
-    case = Case("threshold", "early termination at the threshold", 0x4004, single_period(superblocks))
+    case = Case("threshold", "early termination at the threshold", 0x4004, build_streams(superblocks))
     case.expectations = expectations
     case.goals = threshold_goals
     return case
@@ -827,7 +938,7 @@ def case_column16():
         superblock.temporals = packets
         superblock.global_vector = (16 * round(superblock.global_vector[0] / 16), superblock.global_vector[1])
     configure(superblocks[0], 0, frame.last_column)
-    case = Case("column16", "centers on a word boundary", 0x5005, single_period(superblocks))
+    case = Case("column16", "centers on a word boundary", 0x5005, build_streams(superblocks))
     case.goals = column16_goals
     return case
 
@@ -860,7 +971,7 @@ def case_stall():
 
     frame, superblocks = moving_frame(rng, 192, 128, block_motion, error=2)
     configure(superblocks[0], 0, frame.last_column)
-    case = Case("stall", "refill stalls and their release", 0x6006, single_period(superblocks),
+    case = Case("stall", "refill stalls and their release", 0x6006, build_streams(superblocks),
                 reference_rate=72)
     case.goals = stall_goals
     return case
@@ -882,6 +993,10 @@ def stall_goals(case):
 
 
 # Row starts
+
+# The rowstart run holds back each later row-start header for this many cycles after the
+# row above has given its last result, so that the first stripe of the row runs ahead.
+HEADER_DELAY = 100
 
 GLOBAL_BLOCKS = ((1, 1), (1, 3), (3, 1), (3, 3))
 
@@ -914,7 +1029,14 @@ def case_rowstart():
             packets.append((collocated, right, below))
         superblock.temporals = packets
     configure(superblocks[0], 0, frame.last_column)
-    case = Case("rowstart", "row starts with large negative vectors", 0x7007, single_period(superblocks))
+    case = Case("rowstart", "row starts with large negative vectors", 0x7007, build_streams(superblocks, 3))
+
+    # Hold back each later row-start header while the first stripe of its row arrives
+    streams = case.streams
+    for place in streams.places[1:]:
+        if place.superblock.row_start:
+            above = streams.results_through(0, place.header - 1)
+            case.holds.append(Hold(COMMAND_STREAM, place.command, 0, above, HEADER_DELAY, place.reference))
     case.goals = rowstart_goals
     return case
 
@@ -943,12 +1065,12 @@ def case_backpressure():
     rng = Random(0x8008)
     frame, superblocks = moving_frame(rng, 256, 128, continuous(rng))
     configure(superblocks[0], 1, frame.last_column)
-    case = Case("backpressure", "back-pressure on every port", 0x8008, single_period(superblocks),
+    case = Case("backpressure", "back-pressure on every port", 0x8008, build_streams(superblocks),
                 reference_rate=160, current_rate=128, command_rate=96, result_rate=80)
 
     # Hold back the last block row of current pixels until block row 1 is searched
     for index in range(1, len(superblocks) - 1):
-        case.holds.append((model.SUPERBLOCK_WORDS * index + CURRENT_TAIL, 16 * index + 4))
+        case.holds.append(Hold(CURRENT_STREAM, model.SUPERBLOCK_WORDS * index + CURRENT_TAIL, 0, 16 * index + 4))
     case.goals = left_goals
     return case
 
@@ -986,7 +1108,7 @@ def case_config():
     superblocks, placements = config_superblocks()
     for index, position, scale, last_column in placements:
         configure(superblocks[index], scale, last_column, position)
-    case = Case("config", "configuration in mid-superblock", 0x9009, single_period(superblocks))
+    case = Case("config", "configuration in mid-superblock", 0x9009, build_streams(superblocks))
     case.goals = config_goals
     return case
 
@@ -1008,7 +1130,7 @@ def config_goals(case):
         variant = config_superblocks()[0]
         for index, position, scale, last_column in variant_placements:
             configure(variant[index], scale, last_column, position)
-        results = model.run_periods([build_streams(variant)])[0]
+        results = model_results(build_streams(variant))
         require(case, [result.pack() for result in results] != reference, f"{text} changes nothing")
     return f"{len(variants)} misplaced configurations all change the results"
 
@@ -1023,93 +1145,207 @@ def case_partial():
         frame, frame_blocks = moving_frame(rng, width, height, near_base(rng))
         configure(frame_blocks[0], 1, frame.last_column)
         superblocks += frame_blocks
-    return Case("partial", "partial superblocks", 0xA00A, single_period(superblocks))
+    return Case("partial", "partial superblocks", 0xA00A, build_streams(superblocks))
 
 
 # Reset of the block alone
 
-def junk_pixels(rng, count):
-    return [(False, rng.next() | (rng.next() << 64)) for _ in range(count)]
+def far_temporals(superblock, rows):
+    """Temporal and global vectors far from the motion of the given block rows."""
+    superblock.global_vector = (40, 40)
+    superblock.temporals = [((40, 40), (-40, 40), (40, -40)) if row in rows else packet
+                            for (row, column), packet in zip(superblock.blocks(), superblock.temporals)]
+
+
+def move_blocks(rng, frame, motion, blocks):
+    """Fills the current pixels of some blocks again after their motion changed."""
+    for block_x, block_y in blocks:
+        vector = motion[(block_x, block_y)]
+        for y in range(16 * block_y, 16 * block_y + 16):
+            for x in range(16 * block_x, 16 * block_x + 16):
+                frame.current.put(x, y, frame.reference.at(x + vector[0], y + vector[1]) + rng.between(-2, 2))
+
+
+def reset_superblocks():
+    """Two frames sent without a break, with the motion that shows what the resets lose.
+
+    Frame A has rows of five superblocks. Its block rows 3 move at random, so that each line
+    buffer entry is distinct. Block row 0 of its superblock row 2, the first row searched after
+    the first reset, moves like the line buffer entries that the reset leaves behind, and its
+    superblock row 3 moves like block row 3 of row 2.
+    """
+    rng = Random(0xB00B)
+    frame = Frame(272, 208, smooth_texture(rng, 272, 208), padded_picture(rng, 272, 208))
+    superblocks = frame_superblocks(frame)
+    motion = {}
+    for superblock in superblocks:
+        base = (rng.between(-20, 20), rng.between(-12, 12))
+        superblock.global_vector = (base[0] + rng.between(-3, 3), base[1] + rng.between(-3, 3))
+        for row, column in superblock.blocks():
+            block = (4 * superblock.sb_x + column, 4 * superblock.sb_y + row)
+            if row == 3:
+                motion[block] = (rng.between(-20, 20), rng.between(-20, 20))
+            else:
+                motion[block] = (base[0] + rng.between(-4, 4), base[1] + rng.between(-4, 4))
+    apply_motion(rng, frame, motion)
+    set_temporals(rng, superblocks, motion, 4)
+    configure(superblocks[0], 1, frame.last_column)
+
+    # Configure row 2 again, because a reset before it clears the configuration
+    configure(superblocks[10], 1, frame.last_column)
+
+    # Move row 2's first block row like the entries left by superblocks (0,0) to (1,1)
+    engine = model.Engine()
+    before = build_streams(superblocks[:7])
+    engine.run(before.commands, before.references, before.currents)
+    stale = dict(engine.line)
+    blocks = [(column, 8) for column in range(frame.block_columns)]
+    for block in blocks:
+        motion[block] = stale[block[0]]
+    move_blocks(rng, frame, motion, blocks)
+    for superblock in superblocks[10:15]:
+        far_temporals(superblock, (0,))
+
+    # Move row 3 like block row 3 of row 2 as searched after the reset
+    after = build_streams(superblocks[10:15])
+    searched = model_results(after)
+    blocks = [(column, 12) for column in range(frame.block_columns)]
+    for block in blocks:
+        result = next(result for result in searched if result.index // 4 == 3 and
+                      4 * result.sb_x + result.index % 4 == block[0])
+        motion[block] = result.vector
+    move_blocks(rng, frame, motion, blocks)
+    for superblock in superblocks[15:]:
+        far_temporals(superblock, (0,))
+
+    # Follow with frame B, whose first row is dropped by the second reset
+    second, frame_b = moving_frame(rng, 128, 80, near_base(rng))
+    configure(frame_b[0], 2, second.last_column)
+    return superblocks + frame_b, stale
 
 
 def case_reset():
-    """Three reset periods: a reset at refill word 300 and one between the two words of a temporal packet."""
-    rng = Random(0xB00B)
-    frame, superblocks = moving_frame(rng, 192, 128, near_base(rng))
-    configure(superblocks[0], 1, frame.last_column)
+    """Two resets while every sender keeps sending.
 
-    # Reset at word 300 of the third stripe
-    first = Period(*build_streams(superblocks[:3]), TRIGGER_REFERENCE_WORD, 2 * model.STRIPE_WORDS + 299)
-    searched = model.Engine().run(first.commands, first.references, first.currents)
-    stale = [result.vector for result in searched[12:16]]
+    The first comes in the third superblock of frame A's second row, between the two words of
+    a temporal packet, and every stream then drops to the next row. The second comes at the
+    end of frame A, after the reference sender has sent 100 words of frame B's first stripe
+    while the command and current-pixel senders hold back frame B's first row. The reference
+    stream then stands a row ahead, so the other two drop frame B's first row.
+    """
+    superblocks, stale = reset_superblocks()
+    streams = build_streams(superblocks, 2, Random(0xB00C))
+    places = streams.places
+    case = Case("reset", "reset of the block alone in mid-traffic", 0xB00B, streams)
 
-    # Restart at a second superblock row whose first blocks move like the stale line buffer entries
-    def restart_motion(superblock, base, row, column, motion):
-        if (superblock.sb_x, superblock.sb_y) == (0, 1) and row == 0:
-            return stale[column]
-        return base[0] + rng.between(-4, 4), base[1] + rng.between(-4, 4)
-
-    frame, restart = moving_frame(rng, 192, 128, restart_motion)
-    restart[3].global_vector = (40, 40)
-    restart[3].temporals = [((40, 40), (-40, 40), (40, -40)) if row == 0 else packet
-                            for (row, column), packet in zip(restart[3].blocks(), restart[3].temporals)]
-    commands, references, currents = build_streams(restart[3:])
-
-    # Drop the rest of the interrupted stripe and some stale commands
-    old = build_streams(superblocks[1:3])[0]
-    junk = old[3:7] + [model.header_word(2, 0, False, 3, 3, (-5, 5)), model.config_word(2, frame.last_column)]
-    junk += old[9:11] + [0x0000_0000_0000_0001, 0x9000_0000_0000_0000, old[12]]
-    trailing = first.references[2 * model.STRIPE_WORDS + 300:3 * model.STRIPE_WORDS]
-    second = Period(junk + commands, trailing + references, junk_pixels(rng, 77) + currents)
-
-    # Reset between the words of block 5's packet in the second superblock
-    second.trigger = TRIGGER_COMMAND_WORD
-    second.trigger_value = len(junk) + 1 + 2 * 16 + 1 + 2 * 5
-    second.trigger_results = 16 + 5
-    if model.field(second.commands[second.trigger_value], 60, 4) != model.TYPE_TEMPORAL_FIRST:
+    # Reset between the words of block 5's packet in superblock (2,1)
+    interrupted = places[7]
+    trigger = interrupted.header + 1 + 2 * 5
+    if model.field(streams.commands[trigger], 60, 4) != model.TYPE_TEMPORAL_FIRST:
         raise SystemExit("reset: the trigger word is not the first word of a temporal packet")
+    before = streams.results_through(0, interrupted.header - 1) + 4
+    case.holds.append(Hold(COMMAND_STREAM, trigger, 0, before))
+    spread = ((trigger + 1, trigger + 3),
+              (places[6].reference, places[9].reference + 2),
+              (places[6].current, places[9].current + 2))
+    case.resets.append(Reset(TRIGGER_COMMAND_WORD, trigger, (trigger + 1, places[8].reference, places[8].current),
+                             spread, interrupted.header, fall=248, rise=80, edges=3))
 
-    # Restart a new frame behind the rest of the interrupted packet
-    frame, fresh = moving_frame(rng, 192, 128, near_base(rng))
-    configure(fresh[0], 2, frame.last_column)
-    commands, references, currents = build_streams(fresh)
-    junk = second.commands[second.trigger_value + 1:second.trigger_value + 8]
-    junk.append(model.config_word(1, frame.last_column))
-    third = Period(junk + commands, junk_pixels(rng, 37) + references, junk_pixels(rng, 50) + currents)
-
-    case = Case("reset", "reset of the block alone in mid-traffic", 0xB00B, [first, second, third])
+    # Reset at word 100 of frame B's first stripe, with its header and current pixels held back
+    ahead = places[20]
+    trigger = ahead.reference + 100
+    frame_a = streams.results_through(places[10].header, places[19].header)
+    case.holds.append(Hold(REFERENCE_STREAM, trigger, 1, frame_a))
+    case.holds.append(Hold(COMMAND_STREAM, ahead.command, 1, UNTIL_RESET))
+    case.holds.append(Hold(CURRENT_STREAM, ahead.current, 1, UNTIL_RESET))
+    spread = ((ahead.command, ahead.command), (trigger + 1, trigger + 3), (ahead.current, ahead.current))
+    case.resets.append(Reset(TRIGGER_REFERENCE_WORD, trigger, (ahead.command, trigger + 1, ahead.current),
+                             spread, places[19].header, fall=8, rise=250, edges=5))
     case.expectations = {"stale": stale}
     case.goals = reset_goals
     return case
 
 
 def reset_goals(case):
-    """The second period must give other results if the line buffer survived the first reset."""
+    """Checks the alignments and that the first row after a reset does without the row above."""
+    places = case.streams.places
+    first, second = case.alignments[1], case.alignments[2]
+    require(case, first.command == places[10].header and first.dropped_rows == (0, 0, 0),
+            "the first reset does not align at frame A's third row")
+    require(case, second.command == places[22].header and second.dropped_rows == (1, 0, 1),
+            "the second reset does not drop frame B's first row from the command and current streams")
+
+    # Row 2 must change if the line buffer survived the reset
+    streams = case.streams
+    start = case.resets[0].start
     engine = model.Engine()
-    engine.line = {column: (0, 0) for column in range(256)}
-    engine.line.update(enumerate(case.expectations["stale"]))
-    engine.searched_rows = {0}
-    period = case.periods[1]
-    results = engine.run(period.commands, period.references, period.currents)
-    changed = sum(a.pack() != b.pack() for a, b in zip(results[:period.trigger_results], case.results[1]))
-    require(case, changed >= 2, f"{changed} results before the second reset depend on the stale line buffer")
-    return f"{changed} results before the second reset would change with a stale line buffer"
+    engine.line = dict(case.expectations["stale"])
+    engine.searched_rows = {1}
+    results = engine.run(streams.commands[start[0]:], streams.references[start[1]:], streams.currents[start[2]:])
+    row = streams.results_through(places[10].header, places[14].header)
+    stale_changed = sum(a.pack() != b.pack() for a, b in zip(results[:row], case.results[1]))
+    require(case, stale_changed >= 4, f"{stale_changed} results of row 2 depend on the stale line buffer")
+
+    # Row 3 must change if it also went without the row above
+    class Forgetful(model.Engine):
+        def search_superblock(self, header, *arguments):
+            self.searched_rows.discard(header.sb_y - 1)
+            return super().search_superblock(header, *arguments)
+
+    results = Forgetful().run(streams.commands[start[0]:], streams.references[start[1]:], streams.currents[start[2]:])
+    top_changed = sum(a.pack() != b.pack() for a, b in zip(results[row:], case.results[1][row:]))
+    require(case, top_changed >= 4, f"{top_changed} results of row 3 depend on row 2 as the row above")
+    return (f"{stale_changed} results of row 2 would change with a stale line buffer, "
+            f"{top_changed} of row 3 without row 2 above, frame B aligns a row later")
 
 
 # Test mode
 
 def case_testmode():
-    """Test mode bypasses the reset synchronizer, so the block leaves reset as rst_n rises."""
+    """Test mode bypasses the reset synchronizer, so the block leaves reset as rst_n rises.
+
+    Four one-row frames follow each other. The first reset comes at refill word 713. The
+    second comes after the command and current-pixel senders have entered frame 3 while the
+    reference sender holds back its first stripe, so the reference stream drops frame 3.
+    """
     rng = Random(0xC00C)
-    frame, superblocks = moving_frame(rng, 128, 64, near_base(rng))
-    configure(superblocks[0], 1, frame.last_column)
-    first = Period(*build_streams(superblocks), TRIGGER_REFERENCE_WORD, model.STRIPE_WORDS + 200)
-    frame, restart = moving_frame(rng, 128, 64, near_base(rng))
-    configure(restart[0], 2, frame.last_column)
-    commands, references, currents = build_streams(restart)
-    trailing = first.references[model.STRIPE_WORDS + 201:2 * model.STRIPE_WORDS]
-    second = Period(commands, trailing + references, junk_pixels(rng, 20) + currents)
-    return Case("testmode", "reset with the synchronizer bypassed", 0xC00C, [first, second], test_mode=True)
+    superblocks = []
+    for number in range(4):
+        frame, frame_blocks = moving_frame(rng, 128, 64, near_base(rng))
+        if number != 1:
+            configure(frame_blocks[0], number + 1, frame.last_column)
+        superblocks += frame_blocks
+    streams = build_streams(superblocks, 3)
+    places = streams.places
+    case = Case("testmode", "reset with the synchronizer bypassed", 0xC00C, streams, test_mode=True)
+
+    # Reset while word 713 of the refill is offered, in the second stripe of superblock (0,0)
+    trigger = model.STRIPE_WORDS + 200
+    spread = ((places[0].header + 1, places[2].command), (trigger + 1, trigger + 3),
+              (places[0].current + 1, places[2].current))
+    case.resets.append(Reset(TRIGGER_REFERENCE_WORD, trigger, (places[1].header, trigger + 1, places[1].current),
+                             spread, places[0].header, fall=150, rise=100, edges=4))
+
+    # Reset in frame 3's first packet, with its first stripe held back
+    ahead = places[4]
+    trigger = ahead.header + 1
+    frame_2 = streams.results_through(places[2].header, places[3].header)
+    case.holds.append(Hold(COMMAND_STREAM, trigger, 1, frame_2))
+    case.holds.append(Hold(REFERENCE_STREAM, ahead.reference, 1, UNTIL_RESET))
+    spread = ((trigger + 1, trigger + 3), (ahead.reference, ahead.reference), (ahead.current + 1, places[6].current))
+    case.resets.append(Reset(TRIGGER_COMMAND_WORD, trigger, (trigger + 1, ahead.reference, places[5].current),
+                             spread, places[3].header, fall=40, rise=230, edges=3))
+    case.goals = testmode_goals
+    return case
+
+
+def testmode_goals(case):
+    """The reference stream must drop frame 3 after the second reset."""
+    places = case.streams.places
+    alignment = case.alignments[2]
+    require(case, alignment.command == places[6].header and alignment.dropped_rows == (0, 1, 0),
+            "the second reset does not drop frame 3 from the reference stream")
+    return "after the second reset the reference stream drops frame 3"
 
 
 BUILDERS = {

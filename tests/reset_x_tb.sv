@@ -10,9 +10,13 @@ module reset_x_tb;
     logic          rst_n;
     logic          ref_valid;
     logic          ref_first;
+    logic          ref_row_start;
+    logic [1:0]    ref_row_tag;
     logic [127:0]  ref_data;
     logic          cur_valid;
     logic          cur_first;
+    logic          cur_row_start;
+    logic [1:0]    cur_row_tag;
     logic [127:0]  cur_data;
     logic          cmd_valid;
     logic [63:0]   cmd_data;
@@ -28,8 +32,8 @@ module reset_x_tb;
     wire  [15:0]   scan_out;
     wire  [3:0]    controls;
 
-    logic [128:0]  references [DEPTH];
-    logic [128:0]  currents [DEPTH];
+    logic [131:0]  references [DEPTH];
+    logic [131:0]  currents [DEPTH];
     logic [63:0]   commands [DEPTH];
     logic [63:0]   expected [DEPTH];
     string         folder;
@@ -54,10 +58,14 @@ module reset_x_tb;
         .rst_n       (rst_n),
         .ref_valid   (ref_valid),
         .ref_first   (ref_first),
+        .ref_row_start(ref_row_start),
+        .ref_row_tag (ref_row_tag),
         .ref_data    (ref_data),
         .ref_ready   (ref_ready),
         .cur_valid   (cur_valid),
         .cur_first   (cur_first),
+        .cur_row_start(cur_row_start),
+        .cur_row_tag (cur_row_tag),
         .cur_data    (cur_data),
         .cur_ready   (cur_ready),
         .cmd_valid   (cmd_valid),
@@ -134,9 +142,13 @@ module reset_x_tb;
         rst_n        = 1'bx;
         ref_valid    = 1'b0;
         ref_first    = 1'bx;
+        ref_row_start = 1'bx;
+        ref_row_tag  = 'x;
         ref_data     = 'x;
         cur_valid    = 1'b0;
         cur_first    = 1'bx;
+        cur_row_start = 1'bx;
+        cur_row_tag  = 'x;
         cur_data     = 'x;
         cmd_valid    = 1'b0;
         cmd_data     = 'x;
@@ -150,12 +162,13 @@ module reset_x_tb;
         cycle        = 0;
         @(negedge clk);
 
-        // Assert the reset and check from its second edge on
+        // Assert the reset and check from its fourth edge on
+        // The synchronized reset asserts at the second edge, and control registers clear at the third.
         rst_n = 1'b0;
-        repeat (2) @(negedge clk);
+        repeat (3) @(negedge clk);
         checking = 1'b1;
         $display("reset_x: reset asserted, checking ref_ready, cur_ready, cmd_ready and result_valid every cycle");
-        repeat (RESET_CYCLES - 2) @(negedge clk);
+        repeat (RESET_CYCLES - 3) @(negedge clk);
         rst_n = 1'b1;
 
         // Idle a while with results held back, then stream the case
@@ -170,9 +183,13 @@ module reset_x_tb;
         while (results < result_limit && cycle < cycle_limit) begin
             ref_valid = reference_index < reference_count;
             ref_first = ref_valid ? references[reference_index][128] : 1'bx;
+            ref_row_start = ref_valid ? references[reference_index][129] : 1'bx;
+            ref_row_tag = ref_valid ? references[reference_index][131:130] : 'x;
             ref_data  = ref_valid ? references[reference_index][127:0] : 'x;
             cur_valid = current_index < current_count;
             cur_first = cur_valid ? currents[current_index][128] : 1'bx;
+            cur_row_start = cur_valid ? currents[current_index][129] : 1'bx;
+            cur_row_tag = cur_valid ? currents[current_index][131:130] : 'x;
             cur_data  = cur_valid ? currents[current_index][127:0] : 'x;
             cmd_valid = command_index < command_count;
             cmd_data  = cmd_valid ? commands[command_index] : 'x;
