@@ -62,15 +62,54 @@ proc run_check {} {
       sta::set_path_divider /
 
       # Check that the SPEF belongs to this layout
-      # A few drivers of unloaded or constant nets may stay bare. More than 1% means other names.
-      with_output_to_variable annotation {report_parasitic_annotation}
+      # Drivers without a load (clock-tree dummy loads, unused SRAM outputs, unread inputs) have no
+      # parasitics in the extraction. Every driver that has a load must be annotated.
+      with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
       if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]} {
         error "cannot read the parasitic annotation report: $annotation"
       }
-      set nets [llength [[ord::get_db_block] getNets]]
-      puts "stage_slack: $bare of $nets nets without parasitics"
-      if {$bare > 0.01 * $nets} {
-        error "$spef leaves $bare of $nets nets without parasitics"
+      set listed 0
+      set loaded 0
+      set loaded_names {}
+      foreach line [split $annotation "\n"] {
+        if {![regexp {^ (\S+)$} $line -> name]} {
+          continue
+        }
+        incr listed
+        set block [ord::get_db_block]
+        set object [$block findITerm $name]
+        if {$object eq "NULL"} {
+          set object [$block findBTerm $name]
+        }
+        if {$object eq "NULL"} {
+          error "unannotated driver $name is neither a pin nor a port"
+        }
+        set net [$object getNet]
+        if {$net eq "NULL"} {
+          continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+          if {[$iterm getIoType] eq "INPUT"} {
+            incr loads
+          }
+        }
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "OUTPUT"} {
+            incr loads
+          }
+        }
+        if {$loads > 0} {
+          incr loaded
+          lappend loaded_names $name
+        }
+      }
+      if {$listed != $bare} {
+        error "parsed $listed unannotated drivers of $bare reported"
+      }
+      puts "stage_slack: $bare drivers without parasitics, $loaded of them with loads"
+      if {$loaded > 0} {
+        error "$spef leaves $loaded loaded drivers without parasitics, such as [lrange $loaded_names 0 4]"
       }
     }
     global_route {
