@@ -288,5 +288,20 @@ macros) at 54% starting utilization and 1.5 to 1, and is fixed from then on in
      - 54.06%
 
 A later change to the RTL needs a reason from a report, a review or a failing
-test, and keeps this outline.
+test, and keeps this outline. These changes were made after freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The lanes' stage registers are declared as packed arrays
+     - The sign-off command's RTL check paired 656 registers wrongly by their
+       bit names
+   * - ``header_row_start`` has three copies
+     - It drove 25 sinks after route, against the limit of 24
+   * - Both edges of ``rst_n`` are synchronized
+     - Review case R17
+   * - Row tags, row-start flags and the stream alignment after reset
+     - Review case R16, which adds four input ports
 
