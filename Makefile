@@ -22,8 +22,8 @@ SDC_FILES := constraints/ime_flow.sdc constraints/ime_interfaces.sdc
 LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
 
-.PHONY: FORCE synth synth_rows1 floorplan pdn scan place ir check_floorplan layout_image
-.PHONY: cts groute droute fill gds ir_final signoff signoff_command checks
+.PHONY: FORCE synth synth_rows1 floorplan pdn scan place ir check_floorplan layout_image final_image
+.PHONY: cts groute droute eco fill gds ir_final signoff signoff_command checks
 
 # A stage reruns when the content of its inputs changes. Its stamp holds their hashes and the tool versions, and is
 # rewritten only when they differ, because every checkout gives the files new dates while build/ is kept.
@@ -140,6 +140,9 @@ check_place: $(BUILD_DIR)/5_place.odb
 layout_image: $(BUILD_DIR)/5_place.odb
 	$(call run_stage,Layout image,5_place_image,STAGE=5_place $(OPENROAD) flow/image.tcl)
 
+final_image: $(BUILD_DIR)/final.odb
+	$(call run_stage,Routed layout image,final_image,STAGE=final $(OPENROAD) flow/image.tcl)
+
 # ---------------------------------------------------------------------------
 # Continuous integration: bench, mutants and coverage, then the flow through global placement
 
@@ -212,12 +215,24 @@ $(BUILD_DIR)/8_droute.odb: $(STAMP_DIR)/droute
 $(eval $(call stage_reports,8_droute))
 
 # ---------------------------------------------------------------------------
+# Port register ECO on the routed block
+
+eco: $(BUILD_DIR)/9_eco.odb
+
+$(STAMP_DIR)/eco: $(BUILD_DIR)/8_droute.odb FORCE
+	$(call stamp,flow/eco.tcl $(FLOW_COMMON) constraints/ime_func.sdc constraints/ime_interfaces.sdc $(BUILD_DIR)/8_droute.odb,)
+
+$(BUILD_DIR)/9_eco.odb: $(STAMP_DIR)/eco
+	$(call run_stage,Port register ECO,9_eco,$(OPENROAD) flow/eco.tcl)
+	@grep "^eco: " $(LOG_DIR)/9_eco.log | grep -v "^eco: move"
+
+# ---------------------------------------------------------------------------
 # Fill, final database and GDS
 
 fill: $(BUILD_DIR)/final.odb
 
-$(STAMP_DIR)/fill: $(BUILD_DIR)/8_droute.odb FORCE
-	$(call stamp,flow/fill.tcl $(FLOW_COMMON) $(BUILD_DIR)/8_droute.odb,)
+$(STAMP_DIR)/fill: $(BUILD_DIR)/9_eco.odb FORCE
+	$(call stamp,flow/fill.tcl $(FLOW_COMMON) $(BUILD_DIR)/9_eco.odb,)
 
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/fill
 	$(call run_stage,Fill,9_fill,$(OPENROAD) flow/fill.tcl)
@@ -259,7 +274,7 @@ signoff_command: $(BUILD_DIR)/final.gds $(foreach stage,6_cts 7_groute 8_droute,
 # Each project check is a prerequisite of checks
 checks: check_floorplan own_checks
 
-signoff: signoff_command handoff checks
+signoff: signoff_command handoff checks final_image
 	@tail -1 $(LOG_DIR)/signoff.log
 	@test "$$(cat $(LOG_DIR)/signoff.status)" = 0
 

@@ -1,6 +1,6 @@
 # Fill
 source flow/common.tcl
-open_checkpoint 8_droute
+open_checkpoint 9_eco
 
 # Fill every gap in the rows
 # The filler placer fills beside each Vt flavour with that flavour's fillers, so the SLVT twins are named too.
