@@ -360,6 +360,11 @@ The constraints are in ps and fF. ``constraints/ime_func.sdc`` and
 The flow leaves ``scan_en`` and ``test_mode`` free, so that the shift paths
 behind the clock gates are timed and repaired for hold. It also sets a fanout
 limit of 24, so that repair builds trees for wide nets such as ``scan_en``.
+It holds the paths into the reference banks' address and enable pins, the
+end of the step loop's first stage, to 480 ps of data path. Repair mends only
+negative slack, and in run signoff-db1e084 the path from the stall register
+through the read selects took 600 ps and left stage 1 180 ps below stage 5,
+against the 150 ps that the specification allows between loop stages.
 
 Every mode has an uncertainty of 30 ps for setup and 10 ps for hold, a
 BUFx2_ASAP7_75t_L driver on every input and 5 fF on every output. Cells and
@@ -402,8 +407,7 @@ in ps. They are met with ease at 10 ns, but no endpoint is left unconstrained.
 ``rst_n`` has two exceptions. A maximum delay of one period, which ignores
 clock latency, bounds its path to the synchronizer's first stage and, in test
 mode, its paths to the register resets and the ready gates. Its hold check is
-cut,
-because in function its release reaches the registers only through the
+cut, because in function its release reaches the registers only through the
 synchronizer, and in test mode the tester moves it with the clock stopped.
 
 Placed timing
@@ -587,6 +591,26 @@ derates every signal layer by 25%.
 Global routing ends with no overflow on any layer. Detailed routing ends with
 no violation after five passes (9,335 markers after the first, 926 after the
 second) and takes about 28 minutes on 8 threads, most of the run.
+
+Port register ECO
+-----------------
+
+The specification holds every register on a port path within 50 ps of the
+registers' mean clock arrival, at every corner. The tree builder balances
+the registers as a whole and not the port registers alone, and in run
+signoff-db1e084 ``u_stream_cur.ready_q`` on the west edge came out 51.4 ps
+late at the slow corner. ``flow/eco.tcl`` therefore runs on the routed
+database before fill. It extracts the layout, finds the registers on port
+paths from the timer in functional mode, and moves each one that lies more
+than 40 ps from the mean (late arrival at the slow corner) to another clock
+net of the same clock gate. It takes the nearest leaf net whose registers sit
+within 25 ps of the mean, at most four registers to a leaf, or else, for a
+late register, the input net of its own leaf buffer, which arrives one buffer
+delay earlier. The touched nets lose their wires and are routed again. The
+detailed router in a fresh session routes the whole block anew from the
+incremental global route's guides, so a stage that moves a register costs
+about as long as the detailed route. A stage that moves nothing writes the
+routed database unchanged.
 
 Fill and GDS
 ------------

@@ -162,6 +162,20 @@ dict for {name pin} $port_registers {
       set best_distance $distance
     }
   }
+  # Hang a late register one buffer higher when no leaf net serves
+  # The nets above a leaf buffer arrive one buffer delay earlier, and its gate domain is the same.
+  if {$best eq "" && $offset > 0} {
+    set driver [$current getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer_name [[$driver getInst] getName]
+      set upper_arrival [arrival [get_pins $buffer_name/A]]
+      if {abs($upper_arrival - $mean) <= $leaf_tolerance} {
+        set best [list [[[$driver getInst] findITerm A] getNet] $upper_arrival]
+        lassign [[$driver getInst] getLocation] x y
+        set best_distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+      }
+    }
+  }
   if {$best eq ""} {
     puts [format "eco: %s at %+.1f ps has no leaf net within reach" $name $offset]
     continue
@@ -173,8 +187,10 @@ dict for {name pin} $port_registers {
 }
 puts "eco: [llength $moves] port registers to move"
 
-# Reconnect and reroute the touched nets
-# Both nets lose their wires, and the incremental global route gives them new guides for the detailed router.
+# Reconnect the moved registers and route the block again
+# The incremental global route gives the touched nets new guides. The detailed router in a fresh session does not
+# keep the wires of a routed block: routed over them, its first pass ended near 470,000 violations. Every signal
+# wire is therefore removed, and the block is routed anew from the guides, as the detailed route stage does.
 if {[llength $moves]} {
   set_routing_layers -signal $signal_route_layers -clock $clock_route_layers
   set_global_routing_layer_adjustment $signal_route_layers $route_adjustment
@@ -194,6 +210,18 @@ if {[llength $moves]} {
     }
   }
   global_route -end_incremental
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  puts "eco: removed the wires of $removed nets"
   detailed_route \
     -output_drc $report_dir/9_eco_drc.rpt \
     -output_maze $build_dir/logs/9_eco_maze.log \
