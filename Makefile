@@ -220,11 +220,12 @@ $(eval $(call stage_reports,8_droute))
 eco: $(BUILD_DIR)/9_eco.odb
 
 $(STAMP_DIR)/eco: $(BUILD_DIR)/8_droute.odb FORCE
-	$(call stamp,flow/eco.tcl $(FLOW_COMMON) constraints/ime_func.sdc constraints/ime_interfaces.sdc $(BUILD_DIR)/8_droute.odb,)
+	$(call stamp,flow/eco_plan.tcl flow/eco.tcl $(FLOW_COMMON) constraints/ime_func.sdc constraints/ime_interfaces.sdc $(BUILD_DIR)/8_droute.odb,)
 
 $(BUILD_DIR)/9_eco.odb: $(STAMP_DIR)/eco
+	$(call run_stage,Port register ECO plan,9_eco_plan,$(OPENROAD) flow/eco_plan.tcl)
 	$(call run_stage,Port register ECO,9_eco,$(OPENROAD) flow/eco.tcl)
-	@grep "^eco: " $(LOG_DIR)/9_eco.log | grep -v "^eco: move"
+	@grep -h "^eco: " $(LOG_DIR)/9_eco_plan.log $(LOG_DIR)/9_eco.log | grep -v "^eco: move"
 
 # ---------------------------------------------------------------------------
 # Fill, final database and GDS

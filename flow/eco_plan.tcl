@@ -1,0 +1,199 @@
+# Port register ECO plan
+source flow/common.tcl
+open_checkpoint 8_droute
+
+# Time the functional mode, as the port budgets are judged
+# The flow's own constraints leave scan_en free, which would put every scan flop on a port path.
+set ::clock_tree_built 1
+read_sdc constraints/ime_func.sdc
+set_wire_parasitics
+estimate_stage_parasitics 8_droute
+set block [ord::get_db_block]
+set report_dir $build_dir/reports
+file mkdir $report_dir
+
+# Move a port register that lies this far from the mean arrival
+# The specification holds port registers within 50 ps of the mean at every corner. The slow corner spreads the
+# arrivals most, so a register more than 40 ps away there (late arrival, with its 5% derate) moves to a nearby leaf
+# net whose registers sit within 25 ps of the mean. A leaf net takes a few such registers at most, so that its own
+# arrival stays where it was measured.
+set move_threshold 40.0
+set leaf_tolerance 25.0
+set leaf_reach [ord::microns_to_dbu 40.0]
+set leaf_added_limit 4
+
+# Measure a clock pin's arrival at the slow corner
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# Collect the registers' clock pins
+# Clock gates and SRAMs are no registers of the port budgets' mean.
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set master_name [get_property [get_cells -of_objects $pin] ref_name]
+    if {![string match ICG* $master_name] && ![string match fakeram* $master_name]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival {} {
+  set arrivals [lmap pin [register_clock_pins] {arrival $pin}]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# Find the registers on port paths
+# Inputs count their first registers, outputs the registers that launch them. Paths come from the timer, so
+# ports that the constraints hold constant (scan_en, test_mode) count none.
+proc add_port_register {pin} {
+  global port_registers
+  if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+    return
+  }
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    return
+  }
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {[llength $clock_pin]} {
+    dict set port_registers [get_full_name $cell] $clock_pin
+  }
+}
+set port_registers {}
+set data_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] $clock_port]
+foreach path [find_timing_paths -from [get_ports $data_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  add_port_register [get_property $path endpoint]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  add_port_register [get_property $path startpoint]
+}
+puts "eco: [dict size $port_registers] registers on port paths"
+
+# Report the port registers' spread
+proc report_spread {step} {
+  global port_registers
+  set mean [mean_arrival]
+  set worst 0.0
+  set worst_name ""
+  dict for {name pin} $port_registers {
+    set offset [expr {[arrival $pin] - $mean}]
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_name $name
+    }
+  }
+  puts [format "eco: %s, registers' mean %.1f ps, worst port register %+.1f ps (%s)" $step $mean $worst $worst_name]
+  return $mean
+}
+set mean [report_spread "before"]
+
+# Find the gate above a clock net
+# A register may move only between leaf nets below the same clock gate, or both below none.
+proc clock_gate_above {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return root
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master_name]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return root
+    }
+  }
+}
+
+# Describe each leaf net by its registers' mean arrival
+set leaf_arrivals {}
+foreach pin [register_clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    dict lappend leaf_arrivals [$net getName] [arrival $pin]
+  }
+}
+set leaves {}
+dict for {net_name arrivals} $leaf_arrivals {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set leaf_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  lassign [[$driver getInst] getLocation] x y
+  lappend leaves [list $net $leaf_mean $x $y [clock_gate_above $net]]
+}
+puts "eco: [llength $leaves] leaf nets"
+
+# Pick a leaf net for each outlying port register
+set moves {}
+set added {}
+dict for {name pin} $port_registers {
+  set offset [expr {[arrival $pin] - $mean}]
+  if {abs($offset) <= $move_threshold} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set current [$iterm getNet]
+  set gate [clock_gate_above $current]
+  lassign [[$iterm getInst] getLocation] register_x register_y
+  set best ""
+  set best_distance $leaf_reach
+  foreach leaf $leaves {
+    lassign $leaf net leaf_mean x y leaf_gate
+    if {$leaf_gate ne $gate || $net eq $current || abs($leaf_mean - $mean) > $leaf_tolerance} {
+      continue
+    }
+    if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $leaf_added_limit} {
+      continue
+    }
+    set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+    if {$distance <= $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  # Hang a late register one buffer higher when no leaf net serves
+  # The nets above a leaf buffer arrive one buffer delay earlier, and its gate domain is the same.
+  if {$best eq "" && $offset > 0} {
+    set driver [$current getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      set buffer_name [[$driver getInst] getName]
+      set upper_arrival [arrival [get_pins $buffer_name/A]]
+      if {abs($upper_arrival - $mean) <= $leaf_tolerance} {
+        set best [list [[[$driver getInst] findITerm A] getNet] $upper_arrival]
+        lassign [[$driver getInst] getLocation] x y
+        set best_distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
+      }
+    }
+  }
+  if {$best eq ""} {
+    puts [format "eco: %s at %+.1f ps has no leaf net within reach" $name $offset]
+    continue
+  }
+  lassign $best net leaf_mean
+  dict incr added [$net getName]
+  puts [format "eco: move %s at %+.1f ps from %s to %s (%+.1f ps, %.1f um away)" $name $offset [$current getName] [$net getName] [expr {$leaf_mean - $mean}] [ord::dbu_to_microns $best_distance]]
+  lappend moves [list [[$iterm getInst] getName] [$current getName] [$net getName]]
+}
+puts "eco: [llength $moves] port registers to move"
+
+# Write the moves for the ECO itself
+# The extraction above leaves its resistor network in the database. A routed database saved after it failed
+# sign-off's routing and GDS checks in run signoff-c8023ae, so this session saves nothing, and the ECO opens the
+# routed database afresh.
+set channel [open $report_dir/9_eco_moves.txt w]
+foreach move $moves {
+  puts $channel $move
+}
+close $channel
+
