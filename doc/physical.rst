@@ -327,11 +327,11 @@ only an inverted output, so the data inverts at every flop of a chain.
    * - Quantity
      - Value
    * - Scan flops
-     - 5,719 (SDFHx1)
+     - 6,201 (SDFHx1)
    * - Flops without scan
      - 2 (reset synchronizer)
    * - Chains
-     - 16, of 357 or 358 flops
+     - 16, of 387 or 388 flops
 
 Constraints
 -----------
@@ -446,11 +446,12 @@ the rest are input port flops that miss by a few ps with an ideal clock. Both
 are repaired after the clock tree.
 
 ``reports/5_place_stages.txt`` gives the worst setup slack of each step-loop
-stage. In the run recorded in ``runs/signoff-1cbd1d2.rst`` they range from
-346 ps (``s1_addr``) to 460 ps (``s5_tree1``) at placement, and from 285 ps
-(``s8_cmp``) to 423 ps (``s1_addr``) after detailed route with the flow's own
-extraction. The project's own check of the 150 ps rule is the one that counts.
-These figures rest on the typical-only SRAM view and are estimates.
+stage registers, without the bank pins that also end stage 1. In run
+signoff-b618a63 they range from 325 ps (``s9_center``) to 419 ps
+(``s5_tree1``) after detailed route with the flow's own extraction. The
+project's own check of the 150 ps rule, which adds the bank pins and reads
+sign-off's extraction, is the one that counts, and it gave a spread of
+93.2 ps. These figures rest on the typical-only SRAM view and are estimates.
 
 Clock tree
 ----------
@@ -590,7 +591,7 @@ derates every signal layer by 25%.
 
 Global routing ends with no overflow on any layer. Detailed routing ends with
 no violation after five passes (9,335 markers after the first, 926 after the
-second) and takes about 28 minutes on 8 threads, most of the run.
+second) and takes 28 to 36 minutes on 8 threads, most of the run.
 
 Port register ECO
 -----------------
@@ -599,18 +600,22 @@ The specification holds every register on a port path within 50 ps of the
 registers' mean clock arrival, at every corner. The tree builder balances
 the registers as a whole and not the port registers alone, and in run
 signoff-db1e084 ``u_stream_cur.ready_q`` on the west edge came out 51.4 ps
-late at the slow corner. ``flow/eco.tcl`` therefore runs on the routed
-database before fill. It extracts the layout, finds the registers on port
-paths from the timer in functional mode, and moves each one that lies more
-than 40 ps from the mean (late arrival at the slow corner) to another clock
-net of the same clock gate. It takes the nearest leaf net whose registers sit
+late at the slow corner. The ECO stage therefore runs on the routed database
+before fill, in two sessions. ``flow/eco_plan.tcl`` extracts the layout,
+finds the registers on port paths from the timer in functional mode, and
+picks a new clock net for each one that lies more than 40 ps from the mean
+(late arrival at the slow corner), always below the same clock gate. It takes the nearest leaf net whose registers sit
 within 25 ps of the mean, at most four registers to a leaf, or else, for a
 late register, the input net of its own leaf buffer, which arrives one buffer
-delay earlier. The touched nets lose their wires and are routed again. The
-detailed router in a fresh session routes the whole block anew from the
-incremental global route's guides, so a stage that moves a register costs
-about as long as the detailed route. A stage that moves nothing writes the
-routed database unchanged.
+delay earlier. ``flow/eco.tcl`` opens the routed database afresh, moves the
+registers and routes again. The plan saves nothing, because a database saved
+after extraction keeps the extractor's resistor network, and one such
+database failed sign-off's routing and GDS checks. The detailed router in a
+fresh session does not keep the wires of a routed block, so the ECO removes
+them all and routes the block anew from the incremental global route's
+guides. A stage that moves a register therefore costs about as long as the
+detailed route, and one that moves nothing writes the routed database
+unchanged.
 
 Fill and GDS
 ------------
@@ -639,14 +644,15 @@ runs ``signoff run signoff/ime.toml --out build/signoff/ime -j 8``, which
 times both modes at every corner, keeps the verdict in ``logs/signoff.log``
 and ``logs/signoff.status``, and goes on to ``make checks`` whatever the
 verdict. ``checks`` holds the project's own checks as its prerequisites
-(``check_floorplan`` and ``own_checks``). The target fails if the command's
-verdict or any check fails. The whole run takes about 40 minutes of flow, most
-of it detailed route, and about 10 minutes of sign-off on 8 threads.
+(``check_floorplan`` and ``own_checks``), and ``final_image`` draws the
+routed block. The target fails if the command's verdict or any check fails.
+From an empty ``build/`` the run takes about 50 minutes of flow, most of it
+detailed route, 10 minutes of sign-off and 30 minutes of hand-off views and
+checks on 8 threads.
 
-Sign-off extracts its own parasitics, and its figures on the routed block
-came out as follows. The flow's estimate after detailed route read setup
-29 ps better than sign-off and hold 1 ps better, and its clock figures equal
-sign-off's.
+Sign-off extracts its own parasitics, and its figures on the routed block of
+run signoff-b618a63 came out as follows. The flow's estimate after the ECO
+read setup 3 ps better than sign-off and hold 2 ps worse.
 
 .. list-table::
    :header-rows: 1
@@ -654,19 +660,19 @@ sign-off's.
    * - Figure
      - Sign-off
    * - Setup slack, slow corner, function
-     - 9.4 ps
+     - 22.4 ps
    * - Hold slack, fast corner
-     - 3.5 ps
+     - 10.5 ps
    * - Clock latency, slow corner, mean
-     - 298.5 ps
+     - 283.7 ps
    * - Clock skew at the registers
-     - 98.5 ps
+     - 97.0 ps
    * - Port registers, farthest from the mean
-     - 45.1 ps, against 50 ps
+     - 28.4 ps, against 50 ps
    * - Clock pin slew, typical corner
-     - 46.0 ps, against 60 ps
+     - 49.5 ps, against 60 ps
    * - Static drop at the workload's power
-     - 0.75% (5.3 mV), against 2%
+     - 0.72% (5.1 mV), against 2%
    * - Power, function
      - 58.7 mW, of which 45.9 mW is the SRAMs'
    * - Router and DRC deck violations

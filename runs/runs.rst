@@ -121,3 +121,30 @@ RTL changed between them.
      - 0
      - 5,695
      - :doc:`signoff-1cbd1d2`
+   * - signoff-db1e084
+     - sign-off from an empty build (FAIL: clocks, with rtl and record on stale entries)
+     - +33.7
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 5,696
+     - :doc:`signoff-db1e084`
+   * - signoff-c8023ae
+     - sign-off (FAIL: routing, drc, lvs after a database saved with extraction)
+     - +22.4
+     - 0
+     - +10.5
+     - 0
+     - failed, see the record
+     - 5,690
+     - :doc:`signoff-b618a63`
+   * - signoff-b618a63
+     - sign-off, SIGNOFF PASS
+     - +22.4
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,690
+     - :doc:`signoff-b618a63`
