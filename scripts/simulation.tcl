@@ -1,4 +1,4 @@
-# Simulation helpers
+# Gate simulation setup
 
 # Write run-time copies of the kit's models
 # The kit ships cell models for RVT only. Every threshold voltage has the same function, so the
