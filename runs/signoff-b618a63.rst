@@ -73,7 +73,8 @@ on the same database then gave SIGNOFF PASS and wrote the figures.
    SIGNOFF PASS ime: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 The clone had no locked copy of the limits beside it, so ``lock`` was not
-applicable there. The lock is compared in every CI run. The project's own
+applicable there. It passed in a run of the function checks from the working
+checkout on the same RTL. The project's own
 checks all passed (``runs/signoff-b618a63-verdict.txt`` has the command's
 lines).
 
