@@ -72,6 +72,16 @@ on the same database then gave SIGNOFF PASS and wrote the figures.
    PASS  rtl          7 of 7 items passed, 345 s
    SIGNOFF PASS ime: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
+``make signoff`` was then run again in the same clone at commit 1242e7e,
+which changed only documents and ``runs/signoff.csv``, so no stage was out of
+date. Its own sign-off compared the recorded figures and passed, the own
+checks passed again, and make ended without error.
+
+::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS ime: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
 The clone had no locked copy of the limits beside it, so ``lock`` was not
 applicable there. It passed in a run of the function checks from the working
 checkout on the same RTL. The project's own
