@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# about 50,000 placed cells planned; the bar is twice that estimate
-cells = 100000
+# about 40,000 placed cells (33,000 synthesized) at two block rows a cycle, after trial synthesis; the bar is twice that
+cells = 80000
 
 [limits]
 ir_drop_pct = 2
@@ -80,3 +80,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 240
+
+# outline fixed at RTL freeze: die 198.342 x 133.650 um, 54% starting utilization at about 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 26500
+max = 26520
