@@ -43,6 +43,13 @@ endef
 # ---------------------------------------------------------------------------
 # Synthesis
 
+# Print the cell count of a synthesis report
+# Yosys counts the seven SRAMs among its cells, and the sign-off figure synth_cells counts standard cells only.
+define synth_count
+awk '/ cells$$/ {total = $$1} /fakeram_/ {macros += $$1} /Chip area/ {area = $$NF} \
+  END {printf "Synthesis: %d cells, %d of them SRAMs, so %d standard cells; area %s um2\n", total, macros, total - macros, area}' $(1)
+endef
+
 synth: $(BUILD_DIR)/1_synth.v
 
 $(STAMP_DIR)/synth: FORCE
@@ -50,8 +57,7 @@ $(STAMP_DIR)/synth: FORCE
 
 $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	$(call run_stage,Synthesis,1_synth,RTL_FILES="$(RTL_FILES)" OUT_DIR=$(BUILD_DIR) $(YOSYS) -c flow/synth.tcl)
-	@grep -A2 "cells$$" $(BUILD_DIR)/synth_stat.txt | head -1
-	@grep "Chip area" $(BUILD_DIR)/synth_stat.txt
+	@$(call synth_count,$(BUILD_DIR)/synth_stat.txt)
 
 # Cell count at one block row per lane and cycle, for sizing only
 synth_rows1: $(BUILD_DIR)/synth_rows1/1_synth.v
@@ -61,8 +67,7 @@ $(STAMP_DIR)/synth_rows1: FORCE
 
 $(BUILD_DIR)/synth_rows1/1_synth.v: $(STAMP_DIR)/synth_rows1
 	$(call run_stage,Synthesis at ROWS_PER_CYCLE=1,synth_rows1,ROWS_PER_CYCLE=1 RTL_FILES="$(RTL_FILES)" OUT_DIR=$(BUILD_DIR)/synth_rows1 $(YOSYS) -c flow/synth.tcl)
-	@grep -A2 "cells$$" $(BUILD_DIR)/synth_rows1/synth_stat.txt | head -1
-	@grep "Chip area" $(BUILD_DIR)/synth_rows1/synth_stat.txt
+	@$(call synth_count,$(BUILD_DIR)/synth_rows1/synth_stat.txt)
 
 # ---------------------------------------------------------------------------
 # Floorplan: core size, macros, pins, tracks and taps
@@ -219,8 +224,12 @@ $(eval $(call stage_reports,8_droute))
 
 eco: $(BUILD_DIR)/9_eco.odb
 
+# ECO_MOVE_THRESHOLD lowers the plan's threshold for a trial run only
+ECO_MOVE_THRESHOLD ?=
+export ECO_MOVE_THRESHOLD
+
 $(STAMP_DIR)/eco: $(BUILD_DIR)/8_droute.odb FORCE
-	$(call stamp,flow/eco_plan.tcl flow/eco.tcl $(FLOW_COMMON) constraints/ime_func.sdc constraints/ime_interfaces.sdc $(BUILD_DIR)/8_droute.odb,)
+	$(call stamp,flow/eco_plan.tcl flow/eco.tcl $(FLOW_COMMON) constraints/ime_func.sdc constraints/ime_interfaces.sdc $(BUILD_DIR)/8_droute.odb,ECO_MOVE_THRESHOLD=$(ECO_MOVE_THRESHOLD))
 
 $(BUILD_DIR)/9_eco.odb: $(STAMP_DIR)/eco
 	$(call run_stage,Port register ECO plan,9_eco_plan,$(OPENROAD) flow/eco_plan.tcl)
@@ -275,7 +284,7 @@ signoff_command: $(BUILD_DIR)/final.gds $(foreach stage,6_cts 7_groute 8_droute,
 # Each project check is a prerequisite of checks
 checks: check_floorplan own_checks
 
-signoff: signoff_command handoff checks final_image
+signoff: signoff_command handoff checks handoff_reports final_image
 	@tail -1 $(LOG_DIR)/signoff.log
 	@test "$$(cat $(LOG_DIR)/signoff.status)" = 0
 
@@ -287,12 +296,21 @@ signoff: signoff_command handoff checks final_image
 handoff: $(BUILD_DIR)/final.gds
 	$(call run_stage,Hand-off views slow,handoff_slow,VIEW_CORNER=slow $(OPENROAD) flow/handoff.tcl)
 	$(call run_stage,Hand-off views fast,handoff_fast,VIEW_CORNER=fast $(OPENROAD) flow/handoff.tcl)
+	$(call run_stage,Scan description,handoff_scan,$(OPENROAD) flow/scan_chains.tcl)
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/ime_top.gds
 	for corner in SS FF; do \
 	  if [ -f $(SIGNOFF_DIR)/parasitics/$$corner.spef ]; then cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(BUILD_DIR)/handoff/ime_top_$$corner.spef; \
 	  else echo "handoff: no $(SIGNOFF_DIR)/parasitics/$$corner.spef, run the sign-off command first"; exit 1; fi; \
 	done
 	@ls $(BUILD_DIR)/handoff
+
+# Per-stage slack and fan-out reports of the final block, from the own checks with sign-off's parasitics
+.PHONY: handoff_reports
+
+handoff_reports:
+	@mkdir -p $(BUILD_DIR)/handoff
+	cp $(CHECK_DIR)/final/stage_slack_final.txt $(BUILD_DIR)/handoff/ime_top_stage_slack.txt
+	cp $(CHECK_DIR)/final/fanout.txt $(BUILD_DIR)/handoff/ime_top_fanout.txt
 
 # ---------------------------------------------------------------------------
 # Own checks: the targets that the sign-off command does not measure

@@ -17,7 +17,9 @@ file mkdir $report_dir
 # arrivals most, so a register more than 40 ps away there (late arrival, with its 5% derate) moves to a nearby leaf
 # net whose registers sit within 25 ps of the mean. A leaf net takes a few such registers at most, so that its own
 # arrival stays where it was measured.
-set move_threshold 40.0
+# A trial may lower the threshold through ECO_MOVE_THRESHOLD, to take the branch that moves registers.
+set move_threshold [expr {[info exists ::env(ECO_MOVE_THRESHOLD)] && $::env(ECO_MOVE_THRESHOLD) ne "" ? $::env(ECO_MOVE_THRESHOLD) : 40.0}]
+puts "eco: move threshold $move_threshold ps"
 set leaf_tolerance 25.0
 set leaf_reach [ord::microns_to_dbu 40.0]
 set leaf_added_limit 4

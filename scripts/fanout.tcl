@@ -57,6 +57,7 @@ proc count_sinks {net depth} {
 
 # Count the sinks of every register
 set registers 0
+set datapath {}
 set datapath_over {}
 set control_over {}
 set worst_datapath 0
@@ -87,6 +88,9 @@ foreach inst [$block getInsts] {
       break
     }
   }
+  if {!$control} {
+    lappend datapath [list $sinks $name]
+  }
   if {!$control && $sinks > $worst_datapath} {
     set worst_datapath $sinks
     set worst_name $name
@@ -114,6 +118,10 @@ foreach entry [lsort -integer -decreasing -index 0 $datapath_over] {
 }
 puts $channel "control registers over the limit [llength $control_over] (not bound)"
 foreach entry [lsort -integer -decreasing -index 0 $control_over] {
+  puts $channel [format "  %5d  %s" {*}$entry]
+}
+puts $channel "datapath registers [llength $datapath], worst first"
+foreach entry [lsort -integer -decreasing -index 0 [lsort -index 1 $datapath]] {
   puts $channel [format "  %5d  %s" {*}$entry]
 }
 close $channel

@@ -163,6 +163,7 @@ proc run_check {} {
 
   # Find each stage's worst setup slack
   set report [open $out_dir/stage_slack_[file rootname [file tail $database]].txt w]
+  puts $report "worst setup slack of each loop stage at the slow corner, [file tail $database], parasitics from [expr {$parasitics eq "spef" ? $spef : $parasitics}]"
   set line [format "%-10s %9s %13s %12s  %s" stage endpoints unconstrained "slack (ps)" "worst path"]
   puts $line
   puts $report $line
@@ -195,7 +196,9 @@ proc run_check {} {
     puts $line
     puts $report $line
   }
-  puts "stage_slack: stage 1 includes $banks input pins of the reference banks"
+  set line "stage 1 (s1_addr) includes $banks address, enable and write pins of the reference banks"
+  puts "stage_slack: $line"
+  puts $report $line
   if {!$usable} {
     close $report
     error "a stage has no timed endpoint"
