@@ -21,15 +21,16 @@ them and returns every result word: vector, SAD, block index, steps,
 ``sb_x`` and ``sb_y``. It starts from the words at which the senders stand
 when a reset ends. It drops each stream to its next row start, taking
 configuration words on the way, compares the three row tags and drops a
-further row from each stream whose tag is one behind. It then decodes command
+further row from each stream whose tag is one behind. The command stream
+takes the configuration words of that row too. The model then decodes command
 packets and configuration shadows, rebuilds each reference window from its
 stripes, and runs the predictor and diamond search of the specification.
 
 The model raises an error on a stream that the specification does not allow,
 so that a case cannot rest on undefined behaviour. Examples are a line-buffer
 entry that would be read before it was written, row tags that differ by two,
-a stripe or current superblock whose row start or tag differs from its
-header's, and a configuration word in a row that is dropped for its tag.
+and a stripe or current superblock whose row start or tag differs from its
+header's.
 
 To recompute the results of case folders from their streams, run:
 
@@ -188,10 +189,12 @@ checks when the outputs change.
      - a 272 by 208 frame A, with rows of five superblocks, followed by a
        128 by 80 frame B, and two resets (below). Words other than the first
        of a stripe or current superblock carry random row starts and tags,
-       which the block must ignore.
+       which the block must ignore. A configuration word in the middle of
+       frame B's first row changes the scale from 2 to 12.
      - reset of the block alone in mid-row with every sender running,
        alignment at a common row, a stream one row ahead, the first rows
-       after a reset without and with the row above
+       after a reset without and with the row above, a configuration word
+       taken in a row that the command stream drops for its tag
    * - ``testmode``
      - ``test_mode`` held high, four frames of 128 by 64, and two resets
        (below)
@@ -250,9 +253,12 @@ line-buffer entries that the first reset leaves behind, and row 3 moves like
 block row 3 of row 2 as searched after the reset. The temporal and global
 vectors of these blocks lie far from their motion. A configuration word
 stands before row 2, because the first reset returns the configuration to its
-reset values. Frame B's configuration word stands before its header, and the
-command port takes it while it drops to its row start after the second
-reset.
+reset values. Frame B's configuration word (scale 2) stands before its header,
+and the command port takes it while it drops to its row start after the second
+reset. A second word (scale 12) stands before block 8's temporal packet in
+superblock (1,0) of frame B. The command stream drops that row for its tag,
+and the port must still take the word, so frame B's row 1 is searched at
+scale 12.
 
 Among the goals that the generator checks are these.
 
@@ -278,7 +284,9 @@ Among the goals that the generator checks are these.
      - The streams align as in the table above. At least 4 results of row 2
        change if the line buffer survived the reset, and at least 4 of row 3
        change if row 3 went without row 2 above. The generator reports 19 of
-       row 2's and all 17 of row 3's.
+       row 2's and all 17 of row 3's. Exactly one configuration word lies in
+       frame B's dropped row, and at least 4 of frame B's 8 results change if
+       the command port ignored it. The generator reports 7.
    * - ``testmode``
      - The reference stream drops the third frame after the second reset.
 
@@ -424,8 +432,9 @@ bench can check.
      - A reset in superblock (2,1), between the two words of block 5's
        temporal packet, after which all streams align at row 2. A reset with
        the reference stream a row ahead, so that the command and current
-       streams drop a row, and one with it a row behind, so that it drops a
-       row itself.
+       streams drop a row and the command port takes the configuration word
+       inside it, and one with it a row behind, so that it drops a row
+       itself.
    * - R17
      - every run, ``rst_n`` timing in ``reset`` and ``testmode``
      - Outputs change only at a rising edge, with ``rst_n`` falling 0.969,
@@ -437,13 +446,6 @@ bench can check.
        and 19 of its results would change with a stale line buffer. Row 3
        uses row 2's vectors, and all 17 of its results would change without
        them.
-
-Not tested
-----------
-
-No case has a configuration word inside a row that a stream drops for its
-tag. The specification says that the command port still takes such a word,
-but the model refuses the stream, so its outcome is not checked.
 
 Running the bench
 -----------------

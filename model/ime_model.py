@@ -261,7 +261,7 @@ class Engine:
 
     def align(self, commands, references, currents):
         """Drops each stream to its next row start, then drops the rows behind until the tags agree."""
-        command = self.command_row_start(commands, 0, True)
+        command = self.command_row_start(commands, 0)
         reference = pixel_row_start(references, 0, "reference")
         current = pixel_row_start(currents, 0, "current")
         dropped = (0, 0, 0)
@@ -278,25 +278,23 @@ class Engine:
             # Drop the rest of the row on each stream that is behind
             behind = tuple(int(any((other - tag) % 4 == 1 for other in tags)) for tag in tags)
             if behind[0]:
-                command = self.command_row_start(commands, command + 1, False)
+                command = self.command_row_start(commands, command + 1)
             if behind[1]:
                 reference = pixel_row_start(references, reference + 1, "reference")
             if behind[2]:
                 current = pixel_row_start(currents, current + 1, "current")
             dropped = behind
 
-    def command_row_start(self, commands, position, take_config):
+    def command_row_start(self, commands, position):
         """Finds the next header with row start, taking configuration words on the way.
 
-        The specification takes configuration words only while a stream looks for its first row
-        start. Whether a word in a row dropped for its tag is taken is not specified, so such a
-        stream is refused.
+        Configuration words are taken into the shadow registers both while the stream looks for
+        its first row start and while it drops a row for its tag. The first header searched
+        after alignment copies them.
         """
         for index in range(position, len(commands)):
             kind = field(commands[index], 60, 4)
             if kind == TYPE_CONFIG:
-                if not take_config:
-                    raise StimulusError("configuration word in a row dropped for its tag")
                 self.shadow = Config(scale=field(commands[index], 0, 8), last_column=field(commands[index], 8, 8))
             elif kind == TYPE_HEADER and field(commands[index], 16, 1):
                 return index

@@ -1166,6 +1166,13 @@ def move_blocks(rng, frame, motion, blocks):
                 frame.current.put(x, y, frame.reference.at(x + vector[0], y + vector[1]) + rng.between(-2, 2))
 
 
+# The reset run changes the scale from 2 to this value before packet DROPPED_ROW_PACKET of
+# frame B's second superblock. The command stream drops that row after the second reset, and
+# the value differs from both the old scale and the reset value.
+DROPPED_ROW_SCALE = 12
+DROPPED_ROW_PACKET = 8
+
+
 def reset_superblocks():
     """Two frames sent without a break, with the motion that shows what the resets lose.
 
@@ -1221,6 +1228,9 @@ def reset_superblocks():
     # Follow with frame B, whose first row is dropped by the second reset
     second, frame_b = moving_frame(rng, 128, 80, near_base(rng))
     configure(frame_b[0], 2, second.last_column)
+
+    # Change the scale between two packets of that row, which the command port must still take
+    configure(frame_b[1], DROPPED_ROW_SCALE, second.last_column, DROPPED_ROW_PACKET)
     return superblocks + frame_b, stale
 
 
@@ -1231,7 +1241,8 @@ def case_reset():
     a temporal packet, and every stream then drops to the next row. The second comes at the
     end of frame A, after the reference sender has sent 100 words of frame B's first stripe
     while the command and current-pixel senders hold back frame B's first row. The reference
-    stream then stands a row ahead, so the other two drop frame B's first row.
+    stream then stands a row ahead, so the other two drop frame B's first row, and the command
+    port takes the configuration word inside it.
     """
     superblocks, stale = reset_superblocks()
     streams = build_streams(superblocks, 2, Random(0xB00C))
@@ -1295,8 +1306,31 @@ def reset_goals(case):
     results = Forgetful().run(streams.commands[start[0]:], streams.references[start[1]:], streams.currents[start[2]:])
     top_changed = sum(a.pack() != b.pack() for a, b in zip(results[row:], case.results[1][row:]))
     require(case, top_changed >= 4, f"{top_changed} results of row 3 depend on row 2 as the row above")
+
+    # The configuration word must lie in the row that the command stream drops
+    words = [index for index in range(places[20].header, second.command)
+             if model.field(streams.commands[index], 60, 4) == model.TYPE_CONFIG]
+    require(case, len(words) == 1 and model.field(streams.commands[words[0]], 0, 8) == DROPPED_ROW_SCALE,
+            "frame B's first row does not hold its configuration word")
+
+    # Frame B's row 1 must change if the command port ignored that word
+    class Ignoring(model.Engine):
+        # Restore the shadow after the drop for the tag, the only search that starts past word 0
+        def command_row_start(self, commands, position):
+            kept = self.shadow
+            found = super().command_row_start(commands, position)
+            if position > 0:
+                self.shadow = kept
+            return found
+
+    start = case.resets[1].start
+    results = Ignoring().run(streams.commands[start[0]:], streams.references[start[1]:], streams.currents[start[2]:])
+    config_changed = sum(a.pack() != b.pack() for a, b in zip(results, case.results[2]))
+    require(case, len(results) == len(case.results[2]) and config_changed >= 4,
+            f"{config_changed} results of frame B depend on the configuration word of its dropped row")
     return (f"{stale_changed} results of row 2 would change with a stale line buffer, "
-            f"{top_changed} of row 3 without row 2 above, frame B aligns a row later")
+            f"{top_changed} of row 3 without row 2 above, frame B aligns a row later and "
+            f"{config_changed} of its {len(results)} results would change without the word of the dropped row")
 
 
 # Test mode
