@@ -148,11 +148,14 @@ dict for {name pin} $port_registers {
   set current [$iterm getNet]
   set gate [clock_gate_above $current]
   lassign [[$iterm getInst] getLocation] register_x register_y
+  # Take only a leaf that brings the register at least halfway to the mean
+  # A leaf barely closer than the register's own would cost a reroute for nothing.
+  set tolerance [expr {min($leaf_tolerance, abs($offset) / 2.0)}]
   set best ""
   set best_distance $leaf_reach
   foreach leaf $leaves {
     lassign $leaf net leaf_mean x y leaf_gate
-    if {$leaf_gate ne $gate || $net eq $current || abs($leaf_mean - $mean) > $leaf_tolerance} {
+    if {$leaf_gate ne $gate || $net eq $current || abs($leaf_mean - $mean) > $tolerance} {
       continue
     }
     if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $leaf_added_limit} {
@@ -171,7 +174,7 @@ dict for {name pin} $port_registers {
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set buffer_name [[$driver getInst] getName]
       set upper_arrival [arrival [get_pins $buffer_name/A]]
-      if {abs($upper_arrival - $mean) <= $leaf_tolerance} {
+      if {abs($upper_arrival - $mean) <= $tolerance} {
         set best [list [[[$driver getInst] findITerm A] getNet] $upper_arrival]
         lassign [[$driver getInst] getLocation] x y
         set best_distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
