@@ -24,6 +24,14 @@ set leaf_tolerance 25.0
 set leaf_reach [ord::microns_to_dbu 40.0]
 set leaf_added_limit 4
 
+# Keep this much hold slack on the paths that a move shortens
+# A register hung on a later leaf loses hold slack at its own inputs, and one hung on an earlier leaf on the paths it
+# launches. At a trial threshold of 20 ps, moves made without this check left the scan links into the moved
+# registers 11.4 ps short of hold at the fast corner, and a hold repair inside the ECO, on parasitics from the
+# restored global routes, could not close them. Extracted slack is checked here instead, and the slow corner's shift
+# in arrival bounds the fast corner's.
+set hold_guard 5.0
+
 # Measure a clock pin's arrival at the slow corner
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
@@ -114,6 +122,61 @@ proc clock_gate_above {net} {
   }
 }
 
+# List the hold paths of a register with their other ends
+# Each entry is the register at the other end (or a port), whether it launches into this register (in) or captures
+# from it (out), and the path's hold slack.
+proc hold_paths {clock_pin} {
+  set cell [get_cells -of_objects $clock_pin]
+  set paths {}
+  foreach data_pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $data_pin] ne [get_full_name $clock_pin]} {
+      foreach path [find_timing_paths -to $data_pin -path_delay min -group_path_count 20 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+        lappend paths [list [other_end [get_property $path startpoint]] in [get_property $path slack]]
+      }
+    }
+  }
+  foreach path [find_timing_paths -from $cell -path_delay min -group_path_count 200 -endpoint_path_count 1] {
+    lappend paths [list [other_end [get_property $path endpoint]] out [get_property $path slack]]
+  }
+  return $paths
+}
+
+proc other_end {pin} {
+  if {[catch {get_cells -of_objects $pin} cell] || ![llength $cell]} {
+    return [get_full_name $pin]
+  }
+  return [get_full_name $cell]
+}
+
+# Check that a shift in clock arrival leaves hold slack on every path of the register
+# Registers moved earlier in the plan count with their own shifts.
+proc hold_allows {paths shift} {
+  global hold_guard planned_shift
+  foreach entry $paths {
+    lassign $entry other direction slack
+    set other_shift [expr {[dict exists $planned_shift $other] ? [dict get $planned_shift $other] : 0.0}]
+    if {$direction eq "in"} {
+      set slack [expr {$slack + $other_shift - $shift}]
+    } else {
+      set slack [expr {$slack + $shift - $other_shift}]
+    }
+    if {$slack < $hold_guard} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc worst_hold {paths direction} {
+  set worst 1e30
+  foreach entry $paths {
+    if {[lindex $entry 1] eq $direction} {
+      set worst [expr {min($worst, [lindex $entry 2])}]
+    }
+  }
+  return $worst
+}
+
 # Describe each leaf net by its registers' mean arrival
 set leaf_arrivals {}
 foreach pin [register_clock_pins] {
@@ -139,6 +202,7 @@ puts "eco: [llength $leaves] leaf nets"
 # Pick a leaf net for each outlying port register
 set moves {}
 set added {}
+set planned_shift {}
 dict for {name pin} $port_registers {
   set offset [expr {[arrival $pin] - $mean}]
   if {abs($offset) <= $move_threshold} {
@@ -151,11 +215,18 @@ dict for {name pin} $port_registers {
   # Take only a leaf that brings the register at least halfway to the mean
   # A leaf barely closer than the register's own would cost a reroute for nothing.
   set tolerance [expr {min($leaf_tolerance, abs($offset) / 2.0)}]
+  set slacks [hold_paths $pin]
+  set own_arrival [arrival $pin]
+  set held 0
   set best ""
   set best_distance $leaf_reach
   foreach leaf $leaves {
     lassign $leaf net leaf_mean x y leaf_gate
     if {$leaf_gate ne $gate || $net eq $current || abs($leaf_mean - $mean) > $tolerance} {
+      continue
+    }
+    if {![hold_allows $slacks [expr {$leaf_mean - $own_arrival}]]} {
+      set held 1
       continue
     }
     if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $leaf_added_limit} {
@@ -174,7 +245,7 @@ dict for {name pin} $port_registers {
     if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       set buffer_name [[$driver getInst] getName]
       set upper_arrival [arrival [get_pins $buffer_name/A]]
-      if {abs($upper_arrival - $mean) <= $tolerance} {
+      if {abs($upper_arrival - $mean) <= $tolerance && [hold_allows $slacks [expr {$upper_arrival - $own_arrival}]]} {
         set best [list [[[$driver getInst] findITerm A] getNet] $upper_arrival]
         lassign [[$driver getInst] getLocation] x y
         set best_distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
@@ -182,11 +253,13 @@ dict for {name pin} $port_registers {
     }
   }
   if {$best eq ""} {
-    puts [format "eco: %s at %+.1f ps has no leaf net within reach" $name $offset]
+    set reason [expr {$held ? "hold slack" : "reach"}]
+    puts [format "eco: %s at %+.1f ps has no leaf net within %s (hold slack %.1f ps in, %.1f ps out)" $name $offset $reason [worst_hold $slacks in] [worst_hold $slacks out]]
     continue
   }
   lassign $best net leaf_mean
   dict incr added [$net getName]
+  dict set planned_shift $name [expr {$leaf_mean - $own_arrival}]
   puts [format "eco: move %s at %+.1f ps from %s to %s (%+.1f ps, %.1f um away)" $name $offset [$current getName] [$net getName] [expr {$leaf_mean - $mean}] [ord::dbu_to_microns $best_distance]]
   lappend moves [list [[$iterm getInst] getName] [$current getName] [$net getName]]
 }
