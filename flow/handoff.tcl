@@ -9,7 +9,7 @@ file mkdir $view_dir
 # Read one corner only
 # With several corners loaded, the fast model would get the slow clock-to-output delays.
 define_corners $corner
-foreach lib [concat $corner_libs($corner) $macro_libs] {
+foreach lib [concat $corner_libs($corner) $slvt_libs($corner) $macro_libs] {
   read_liberty $lib
 }
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/final.odb"}]
@@ -37,7 +37,5 @@ if {$corner eq "slow"} {
   write_verilog $view_dir/ime_top.v
   write_verilog -include_pwr_gnd $view_dir/ime_top_power.v
   write_abstract_lef -bloat_occupied_layers $view_dir/ime_top.lef
-  file copy -force constraints/ime_func.sdc $view_dir/ime_top_func.sdc
-  file copy -force constraints/ime_interfaces.sdc $view_dir/ime_interfaces.sdc
-  puts "handoff: wrote netlist, abstract and constraints in $view_dir"
+  puts "handoff: wrote netlist and abstract in $view_dir"
 }
