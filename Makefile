@@ -284,7 +284,7 @@ signoff_command: $(BUILD_DIR)/final.gds $(foreach stage,6_cts 7_groute 8_droute,
 # Each project check is a prerequisite of checks
 checks: check_floorplan own_checks
 
-signoff: signoff_command handoff checks handoff_reports final_image
+signoff: signoff_command handoff checks handoff_reports handoff_checks final_image hold_skew
 	@tail -1 $(LOG_DIR)/signoff.log
 	@test "$$(cat $(LOG_DIR)/signoff.status)" = 0
 
@@ -302,7 +302,21 @@ handoff: $(BUILD_DIR)/final.gds
 	  if [ -f $(SIGNOFF_DIR)/parasitics/$$corner.spef ]; then cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(BUILD_DIR)/handoff/ime_top_$$corner.spef; \
 	  else echo "handoff: no $(SIGNOFF_DIR)/parasitics/$$corner.spef, run the sign-off command first"; exit 1; fi; \
 	done
+	$(call run_stage,Hand-off SDC,handoff_sdc,$(OPENROAD) flow/handoff_sdc.tcl)
+	@grep "budgets count from" $(LOG_DIR)/handoff_sdc.log || true
 	@ls $(BUILD_DIR)/handoff
+
+# Read the hand-off views and constraints back against the block
+.PHONY: handoff_checks check_views check_handoff_sdc
+
+handoff_checks: check_views check_handoff_sdc
+
+check_views:
+	$(call own_check,check_views,DATABASE=$(BUILD_DIR)/final.odb SPEF_DIR=$(SIGNOFF_DIR)/parasitics OUT_DIR=$(CHECK_DIR)/views CHECK_THREADS=$(CHECK_THREADS) $(PYTHON) scripts/check_views.py)
+
+check_handoff_sdc:
+	$(call own_check,check_handoff_sdc_slow,CORNER=slow DATABASE=$(BUILD_DIR)/final.odb HANDOFF_DIR=$(BUILD_DIR)/handoff OUT_DIR=$(CHECK_DIR)/handoff_sdc $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl)
+	$(call own_check,check_handoff_sdc_fast,CORNER=fast DATABASE=$(BUILD_DIR)/final.odb HANDOFF_DIR=$(BUILD_DIR)/handoff OUT_DIR=$(CHECK_DIR)/handoff_sdc $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl)
 
 # Per-stage slack and fan-out reports of the final block, from the own checks with sign-off's parasitics
 .PHONY: handoff_reports
@@ -356,6 +370,18 @@ utilization:
 
 fanout:
 	$(call own_check,fanout,DATABASE=$(CHECK_DB) REPORT=$(CHECK_OUT)/fanout.txt $(CHECK_OPENROAD) scripts/fanout.tcl)
+
+# Hold buffers and clock skew of the final block, with sign-off's parasitics; a report, not a check
+.PHONY: hold_skew
+
+hold_skew:
+	@mkdir -p $(CHECK_OUT)
+	for corner in fast typical; do \
+	  spef=$$(case $$corner in fast) echo FF;; typical) echo TT;; esac); \
+	  DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_DIR)/parasitics/$$spef.spef CORNER=$$corner $(CHECK_OPENROAD) scripts/hold_skew.tcl \
+	    > $(CHECK_OUT)/hold_skew_$$corner.txt 2>&1 || exit 1; \
+	  tail -1 $(CHECK_OUT)/hold_skew_$$corner.txt; \
+	done
 
 # Run every check, go on after a failure, and end with a line for each
 own_checks:
