@@ -607,15 +607,21 @@ picks a new clock net for each one that lies more than 40 ps from the mean
 (late arrival at the slow corner), always below the same clock gate. It takes the nearest leaf net whose registers sit
 within 25 ps of the mean, at most four registers to a leaf, or else, for a
 late register, the input net of its own leaf buffer, which arrives one buffer
-delay earlier. ``flow/eco.tcl`` opens the routed database afresh, moves the
-registers and routes again. The plan saves nothing, because a database saved
+delay earlier. A move shifts the register's clock arrival, which takes hold
+slack from the paths into a register hung later and from the paths out of
+one hung earlier. The plan therefore reads the extracted hold slack of each
+register's paths, counts the shifts of the registers it has already planned,
+and moves a register only where every path keeps 5 ps. ``flow/eco.tcl`` opens
+the routed database afresh, moves the registers and routes again. The plan saves nothing, because a database saved
 after extraction keeps the extractor's resistor network, and one such
 database failed sign-off's routing and GDS checks. The detailed router in a
 fresh session does not keep the wires of a routed block, so the ECO removes
 them all and routes the block anew from the incremental global route's
 guides. A stage that moves a register therefore costs about as long as the
 detailed route, and one that moves nothing writes the routed database
-unchanged.
+unchanged. ``make eco ECO_MOVE_THRESHOLD=20`` lowers the threshold for one
+run, to take the branch that moves registers on a block that needs none; the
+default stays at 40 ps.
 
 Fill and GDS
 ------------

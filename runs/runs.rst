@@ -148,3 +148,30 @@ RTL changed between them.
      - 0
      - 5,690
      - :doc:`signoff-b618a63`
+   * - place-repeat-edd41af
+     - global placement, twice from checkouts at two paths, identical databases
+     - -10.7
+     - -10.7
+     - -7.3
+     - n/a
+     - n/a
+     - 4,938
+     - :doc:`netlist_repeatability`
+   * - ecotrial-820a5e2
+     - sign-off after an ECO at 20 ps that moved 32 port registers (FAIL: slack, record)
+     - +25.7
+     - 0
+     - -11.1
+     - 0
+     - 0
+     - 5,690
+     - :doc:`ecotrial-527e776`
+   * - ecotrial-527e776
+     - sign-off after an ECO at 20 ps that moved 21 port registers, hold checked, SIGNOFF PASS
+     - +27.4
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 5,690
+     - :doc:`ecotrial-527e776`
