@@ -2,42 +2,121 @@ Integration notes
 =================
 
 Rankweil-IME is delivered as one hard block with its own power grid up to M9.
-You connect four streaming ports, the clock, the reset and the scan ports. The
-behaviour at the ports is defined in :doc:`interface`. This page gives what
-you need to place, time and power the block at the chip level.
+You connect four streaming ports, the clock, the reset and the scan ports.
+The behaviour at the ports is defined in :doc:`interface`. This page gives
+what you need to place, time, power and test the block at the chip level.
+The figures on it come from run ``signoff-08040e0``, the release run of
+release 1.0.
+
+Hand-off views
+--------------
+
+``make signoff`` writes every view into ``build/ime/handoff/`` from the
+final database and the sign-off command's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``ime_top.gds``
+     - layout for chip assembly, with the seven SRAMs as empty cells
+   * - ``ime_top.lef``
+     - abstract for chip placement and routing
+   * - ``ime_top_slow.lib``, ``ime_top_fast.lib``
+     - timing models at the slow and fast corners
+   * - ``ime_top.v``, ``ime_top_power.v``
+     - scan-inserted netlist, without and with supply connections
+   * - ``ime_top_SS.spef``, ``ime_top_FF.spef``
+     - parasitics of the routed block at the slow and fast corners
+   * - ``ime_top_func.sdc``, ``ime_top_shift.sdc``
+     - block constraints of each mode, which stand alone
+   * - ``ime_top_scan.txt``
+     - the 16 scan chains, their ends and their flops in shift order
+   * - ``ime_top_stage_slack.txt``
+     - worst setup slack of each stage of the step loop, with its path
+   * - ``ime_top_fanout.txt``
+     - sink count of every datapath register, worst first
+
+The timing models were written with every data input driven by
+BUFx2_ASAP7_75t_L, every output loaded with 5 fF and the clock propagated
+through the block's own tree, so their arcs include the insertion delay.
+``scripts/check_views.py`` reads the LEF, both models and the netlist back
+after every run and checks their ports against the RTL top, the LEF against
+the die and the pin plan, and the model arcs against the block's own timing.
+``scripts/check_handoff_sdc.tcl`` checks that the stand-alone SDC gives the
+same port-path slacks as the sign-off constraints.
 
 Placement and pins
 ------------------
+
+The die is 198.342 x 133.650 um. Every signal pin sits on the die edge.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Ports
      - Neighbour
    * - north
+     - M5
      - ``ref_*``
      - the reference fetch engine, across the die
    * - west
+     - M4
      - ``cur_*``, ``cmd_*``
      - the current-pixel source and the command stream
    * - east
+     - M4
      - ``result_*``
      - mode decision
    * - south
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M5
+     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+       ``scan_out``
      - clock, reset and test controller
 
-Signal pins are on M4 (west and east) and M5 (north and south). The block uses
-M1 to M7 for signals, and its supply pins are the M9 straps of ``VDD`` and
-``VSS``. Keep chip-level signal routing off M8 and M9 above the block.
+The block routes its signals on M1 to M7. Keep chip-level signal routing off
+M8 and M9 above the block, where the supply straps and the SRAM straps lie.
+
+Clock
+-----
+
+Every budget counts from the mean clock arrival at the block's registers, so
+balance the chip clock to that point and not to the ``clk`` pin. The clock
+enters at ``clk`` on the south edge and drives 43 clock gates and a tree of
+BUFx12 cells. The mean comes from sign-off, and the earliest and latest
+register from the flow's extraction of the same routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean register arrival
+     - Earliest and latest register
+   * - slow
+     - 283.7 ps
+     - 247.7 and 344.7 ps
+   * - typical
+     - 208.9 ps
+     - 180.3 and 256.6 ps
+   * - fast
+     - 166.2 ps
+     - 141.9 and 206.2 ps
+
+The seven SRAMs are clocked from the same tree. Each has a BUFx12 of its own
+beside its clock pin, fed from the level of the tree whose arrival is nearest
+the registers' mean. Their clocks arrive 19.7 to 30.3 ps before that mean at
+the slow corner and 7.9 to 18.3 ps before it at the fast corner, which adds
+hold margin at the SRAM inputs. Every port budget in the stand-alone SDC refers to the
+clock pin of one register. Sign-off picks the register nearest the mean at
+each corner on its own, and where the two corners pick different registers,
+the SDC names the register whose early and late arrivals come closest to both.
+Its comments give both picks and the residual.
 
 Timing budgets
 --------------
-
-Every budget counts from the mean clock arrival at the block's registers, so
-you should balance the chip clock to that point, not to the ``clk`` pin. The
-block's own insertion delay is reported with each run in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -54,40 +133,86 @@ block's own insertion delay is reported with each run in ``runs/``.
    * - ``result_*``
      - 400 ps
      - 600 ps
+   * - ``scan_in``, ``scan_out`` in shift
+     - 4.0 ns
+     - 6.0 ns
 
 Inputs are modelled as driven by BUFx2_ASAP7_75t_L and outputs as loaded with
 5 fF. ``result_ready`` is not registered in the block. It enables the output
 register through about 65 loads, which is why its budget is the tightest one
-that the block takes on an input.
+that the block takes on an input. ``rst_n`` is asynchronous and has a maximum
+delay of one period to the reset synchronizer and, in test mode, to the
+registers, with no hold check.
 
-Clock, reset and test
----------------------
+Power grid
+----------
 
-``clk`` runs at 1.0 GHz in function and at 100 MHz in scan shift. ``rst_n``
-is asynchronous and may be asserted at any time, with the clock running for
-at least three edges while it is low. The block synchronizes both of its
-edges with two flops, so its readies fall and rise two edges after ``rst_n``
-and never change between clock edges. Words that a port accepted before its
-ready fell are lost. After a reset the block drops words on each stream until
-all three reach the start of one superblock row, which the row tags identify.
-You therefore need not stop or restart the senders when you reset the block
-alone. In test mode the synchronizer is bypassed and the tester owns the
-reset.
+The standard cells have rails on M1 and M2. The block's supply pins are its
+M9 straps, which run north to south from y = 2.12 um to 131.50 um. Each
+strap is 0.4 um wide, and the straps of each net repeat every 5.4 um. The
+first ``VSS`` strap starts at x = 3.16 um and the first ``VDD`` strap at
+x = 5.86 um, so the two nets alternate every 2.7 um, 36 straps each. M8
+straps run only over the SRAMs, inside the block.
 
-Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Shift with
-``test_mode`` and ``scan_en`` high. In function both must be low.
+Join the chip grid to the M9 straps with your own straps or vias above them,
+over the whole length of the block where you can. The static drop inside the
+block was analysed with the supply fed over the whole of the M9 pins, so the
+drop in your grid adds to the block's figure.
 
 Power
 -----
 
-The specification budgets 4 mW for each 256 x 128 SRAM and 2 mW for the
-256 x 64, and a static drop of 2% on each rail inside the block. Your grid's
-own drop adds to that, so the chip budget must leave room for it.
+Sign-off gives 58.7 mW for the block at the typical corner, on the
+bench's sustained workload at 1.0 GHz. Of that, 45.9 mW is the SRAMs',
+and it counts two things. The kit's typical Liberty views give each SRAM
+about 2.8 mW at the workload's activity, most of it internal power at the
+clock pin and 0.13 mW leakage, 19.9 mW for all seven. The specification
+then budgets 4 mW for each 256 x 128 SRAM and 2 mW for the 256 x 64, 26 mW in
+all, and sign-off adds that budget to each instance on top of its Liberty
+power. The SRAM share is therefore larger than the specification's 26 mW, and
+it overlaps the Liberty figure. The logic, clock tree and leakage of the
+standard cells make up the other 12.7 mW. Every figure here is an
+estimate, because the SRAM views are typical-only and have no layout behind
+them. Budget the chip's grid from the specification's figures and your own
+memory views.
 
-Hand-off views
+SRAMs
+-----
+
+The block holds six ``fakeram_256x128`` and one ``fakeram_256x64`` from the
+kit's example memories. The kit has LEF and typical Liberty views of them but
+no layout, so they are empty cells in ``ime_top.gds``, named after their
+masters. Replace each with the memory's own layout at chip assembly, and run
+DRC and LVS of the assembled chip, because the block's DRC and LVS treat the
+SRAMs as black boxes. Their timing and power figures rest on the typical view
+at every corner, with a 10% derate on their delays, so they are estimates.
+
+Reset and test
 --------------
 
-``make`` builds the views under ``build/ime/``. The GDS, the scan-inserted
-netlist and the SPEF come from the routed database. The abstract LEF, the
-Liberty timing model and the SDC for the chip level are written from the same
-database.
+``clk`` runs at 1.0 GHz in function and at 100 MHz in scan shift. ``rst_n``
+may be asserted at any time, with the clock running for at least three edges
+while it is low. The block synchronizes both of its edges with two flops, so
+its readies fall and rise two edges after ``rst_n`` and never change between
+clock edges. Words that a port accepted before its ready fell are lost.
+After a reset the block drops words on each stream until all three reach the
+start of one superblock row, which the row tags identify, so you need not
+stop or restart the senders when you reset the block alone.
+
+Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 387 or 388
+flops. Shift with ``test_mode`` and ``scan_en`` high, and capture with
+``scan_en`` low and ``test_mode`` high. In test mode the reset synchronizer
+is bypassed and ``rst_n`` drives the internal reset directly. In function
+both controls must be low. ``ime_top_scan.txt`` lists each chain's flops in
+shift order and which of them hold an inverted copy of the scan data.
+
+Not analysed
+------------
+
+These were not analysed for the block, and your chip flow must cover them:
+
+* dynamic voltage drop, since only the static drop was computed,
+* electromigration, since current density was not judged,
+* antennas, because the kit has no antenna rules,
+* ATPG and fault coverage, since only the scan shift was simulated,
+* the SRAMs' own layout, timing and power beyond the kit's typical views.

@@ -267,7 +267,8 @@ Clocking
 --------
 
 The clock enters at the middle of the south edge. There is one clock, and
-the 44 clock gates (``ime_clock_gate`` around ``ICGx1_ASAP7_75t_L``) take
+the clock gates (``ime_clock_gate`` around ``ICGx1_ASAP7_75t_L``, 43 in the
+netlist) take
 ``scan_en`` as their test enable, so every register is clocked in shift. The
 SRAM clock pins hang on the register tree, not on a macro tree of their own.
 Up to placement the clock is ideal. The tree is described under Clock tree
@@ -657,7 +658,8 @@ detailed route, 10 minutes of sign-off and 30 minutes of hand-off views and
 checks on 8 threads.
 
 Sign-off extracts its own parasitics, and its figures on the routed block of
-run signoff-b618a63 came out as follows. The flow's estimate after the ECO
+run signoff-08040e0 came out as follows (run signoff-b618a63 gave the same
+routed block and figures). The flow's estimate after the ECO
 read setup 3 ps better than sign-off and hold 2 ps worse.
 
 .. list-table::
@@ -680,6 +682,13 @@ read setup 3 ps better than sign-off and hold 2 ps worse.
    * - Static drop at the workload's power
      - 0.72% (5.1 mV), against 2%
    * - Power, function
-     - 58.7 mW, of which 45.9 mW is the SRAMs'
+     - 58.7 mW, of which 45.9 mW is counted for the SRAMs
    * - Router and DRC deck violations
      - 0 and 0
+
+The SRAM share holds two figures for the same memories. The kit's typical
+Liberty views give 19.9 mW for all seven at the workload's activity, most of
+it internal power at the clock pins. The sign-off command then adds the
+specification's 4 mW for each 256 x 128 SRAM and 2 mW for the 256 x 64
+(26 mW) to each instance. The power and the static drop are therefore
+estimates.

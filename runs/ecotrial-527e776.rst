@@ -82,9 +82,10 @@ own extraction read +29.0 ps setup and +7.9 ps hold, and sign-off passed::
      - 0, pass, pass
      - 0, pass, pass
 
-The block without moves is the closing run of the same flow, recorded in the
-README, which reads +22.4 ps setup, +10.5 ps hold and 28.4 ps on the port
-registers in run ``signoff-b618a63``. The moves neither helped nor harmed the
+The block without moves is the closing run ``signoff-08040e0``, whose routed
+database is byte-identical to the one these trials started from. It reads
++22.4 ps setup, +10.5 ps hold, 28.4 ps on the port registers and 97.0 ps of
+register skew. The moves neither helped nor harmed the
 sign-off figures much, because at 20 ps they act on registers that sign-off
 already counts as well within its 50 ps, and the plan measures late arrival
 at the slow corner with its derate, while sign-off measures the midpoint of

@@ -221,6 +221,90 @@ the extra level off those 484 registers. The skew falls by 9.5 ps at the
 typical corner and by 16.5 ps at the slow corner, the clock pin slew stays
 under 60 ps, and the hold buffers stay as they were.
 
-Neither trial went through detailed route or sign-off. Chains stitched by
-clock gate within each stripe would turn most cross-gate scan links into links
-under one gate, which pass at a 10 ps margin. That change was not tried.
+Chains stitched by clock gate within each stripe would turn most cross-gate
+scan links into links under one gate, which pass at a 10 ps margin. That
+change was not tried.
+
+Both changes through sign-off
+-----------------------------
+
+Both changes together then ran as a full ``make signoff`` from a fresh clone
+of commit ``08040e0`` with the two edits applied (run
+``trial-hold10-08040e0``), beside the closing run ``signoff-08040e0`` of the
+unchanged flow, both on 8 threads. Sign-off passed every check but the
+comparison with the recorded figures, which the smaller cell area moved by
+more than 2%::
+
+   fail cell_area_um2: 5548.2, recorded as 5690.4 (within 114)
+   SIGNOFF FAIL ime (not signed off): 28 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``signoff-08040e0``
+     - ``trial-hold10-08040e0``
+   * - Placed cells, cell area
+     - 39,470, 5,690 um2
+     - 38,074, 5,548 um2
+   * - Hold buffers (script, fast corner)
+     - 4,582
+     - 3,186
+   * - Setup slack, slow
+     - +22.4 ps
+     - +41.0 ps
+   * - Hold slack, fast
+     - +10.5 ps
+     - +5.4 ps
+   * - Register skew, slow
+     - 97.0 ps
+     - 82.8 ps
+   * - Port registers, farthest from the mean
+     - 28.4 ps
+     - 29.6 ps
+   * - Clock pin slew, typical
+     - 49.5 ps
+     - 46.6 ps
+   * - Stage spread
+     - 93.2 ps
+     - 107.6 ps
+   * - Power
+     - 58.7 mW
+     - 58.6 mW
+
+Every own check and hand-off check of the trial passed as well. The hold
+slack fell by the 5 ps of margin, as estimated above. Setup gained 18.6 ps,
+which was not traced to its paths. The changes
+are not in the flow yet. Adopting them needs the recorded figures renewed and
+a fresh closing run, which did not fit in the session that made these runs.
+The hold slack of +5.4 ps is also thin for a flow whose hold figure moved by
+up to 5.7 ps between global and detailed route.
+
+On the signed-off database
+--------------------------
+
+``make signoff`` now runs the script at the fast and typical corners with
+sign-off's parasitics. On the database of run ``signoff-08040e0`` it gives
+the same hold buffer count as at global route, since no stage after global
+route repairs hold. The buffer classes below are read at the fast corner and
+the clock arrivals at the typical corner.
+
+::
+
+   hold_skew: hold buffers: 4582 of 39470 cells (11.6%), 467.1 um2, 4562 HB4xp67_ASAP7_75t_L, 20 BUFx2_ASAP7_75t_L
+   hold_skew: without hold buffers: worst hold slack -66.0 ps, 4724 endpoints under the 15 ps hold margin
+     SRAM input, all                                                     321   7.0%
+     input port to register, all                                         590  12.9%
+     register to register, data, all                                     409   8.9%
+     register to register, scan, all                                    3262  71.2%
+   hold_skew: register clock arrival at the typical corner, midway between early and late (ps)
+     all      6203  min  180.3  mean  208.9  max  256.6  spread   76.3
+   hold_skew: arrival standard deviation 9.9 ps: between clock gates 7.7 ps (60%), between leaf nets of a gate 6.2 ps (40%), within a leaf net 0.4 ps (0%)
+   hold_skew: SRAM clock pins against the registers' mean of 208.9 ps
+     u_cur_even.u_macro      190.7 ps   -18.1   7 cells from clk, fed by clkbuf_sram_u_cur_even,  114 hold buffers on its inputs
+     u_cur_odd.u_macro       189.8 ps   -19.1   7 cells from clk, fed by clkbuf_sram_u_cur_odd,    1 hold buffers on its inputs
+     u_line.u_macro          196.8 ps   -12.1   7 cells from clk, fed by clkbuf_sram_u_line,    8 hold buffers on its inputs
+     u_ref_ee.u_macro        186.8 ps   -22.1   7 cells from clk, fed by clkbuf_sram_u_ref_ee,   17 hold buffers on its inputs
+     u_ref_eo.u_macro        186.2 ps   -22.6   7 cells from clk, fed by clkbuf_sram_u_ref_eo,   32 hold buffers on its inputs
+     u_ref_oe.u_macro        193.1 ps   -15.8   7 cells from clk, fed by clkbuf_sram_u_ref_oe,   54 hold buffers on its inputs
+     u_ref_oo.u_macro        194.6 ps   -14.3   7 cells from clk, fed by clkbuf_sram_u_ref_oo,   72 hold buffers on its inputs

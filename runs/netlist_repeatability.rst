@@ -43,5 +43,8 @@ prints both::
 
    Synthesis: 32999 cells, 7 of them SRAMs, so 32992 standard cells; area 13388.198780 um2
 
-The clock tree, routing and ECO stages were not repeated in a second
-checkout for this record.
+The closing run ``signoff-08040e0`` later built the block again from a fresh
+clone in ``/work``, with the same flow up to detailed route. Its
+``1_synth.v``, ``5_place.odb`` and ``8_droute.odb`` were byte-identical to
+those of the trial run in ``/var/cache`` (``8_droute.odb`` MD5 ``6dbde454``),
+so the clock tree and both routes repeat as well at 8 threads.

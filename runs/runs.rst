@@ -175,3 +175,21 @@ RTL changed between them.
      - 0
      - 5,690
      - :doc:`ecotrial-527e776`
+   * - signoff-08040e0
+     - sign-off from a fresh clone beside the locked limits, SIGNOFF PASS, closing and release run
+     - +22.4
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,690
+     - :doc:`signoff-08040e0`
+   * - trial-hold10-08040e0
+     - sign-off with a 10 ps hold margin and far-leaf buffers fed from above (FAIL: record)
+     - +41.0
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 5,548
+     - :doc:`hold_and_skew`

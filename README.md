@@ -7,27 +7,26 @@ block index to mode decision. It is one flat ASAP7 block with seven SRAMs,
 taken from SystemVerilog RTL through our own Yosys and OpenROAD Tcl flow,
 aimed at 1.0 GHz at the slow corner.
 
-![Routed block](runs/signoff-b618a63.png)
+![Routed block](runs/signoff-08040e0.png)
 
 The picture is the routed block with its fill (cells grey, macros blue, pins red): the four reference banks stand along the
 north edge as two facing pairs, the current buffer at the west end and the
 line buffer at the east end.
 
-The block is signed off. Run `signoff-b618a63`, `make signoff` from an empty
-`build/` at commit `b618a63`, reached every target, and the sign-off command
-gave SIGNOFF PASS on its routed database. The run's own verdict had failed
-only the comparison with the recorded figures of the previous RTL, so they
-were recorded again, and a second `make signoff` on the same build then gave
-SIGNOFF PASS with 28 checks passed and the record compared. The project's own
-checks all passed in both. The RTL is frozen (see
-the specification, which lists the changes made after freeze and their
-reasons). Each lane takes two block rows a cycle (`ROWS_PER_CYCLE` 2); one
-row a cycle gives fewer cells but cannot meet the 240-cycle average, as the
-design review shows. The SRAM power and timing come from the kit's
-typical-only fakeram views and the specification's power figures, so IR drop
-and power are estimates.
+The block is signed off. Run `signoff-08040e0` is `make signoff` from a fresh
+clone of commit `08040e0` with an empty `build/`, in a checkout beside the
+locked limits. The sign-off command gave SIGNOFF PASS with 29 checks passed,
+the lock, the goal on the frozen die area and the comparison with the
+recorded figures among them, and every project check passed (the eight own
+checks, the floorplan check, the read-back of the hand-off views and the
+hand-off SDC at both corners). The RTL is frozen (see the specification,
+which lists the changes made after freeze and their reasons). Each lane takes
+two block rows a cycle (`ROWS_PER_CYCLE` 2); one row a cycle gives fewer
+cells but cannot meet the 240-cycle average, as the design review shows. The
+SRAM power and timing come from the kit's typical-only fakeram views and the
+specification's power figures, so IR drop and power are estimates.
 
-The table gives run `signoff-b618a63` (records in `runs/`).
+The table gives run `signoff-08040e0` (records in `runs/`).
 
 | Target | Specification | Measured | Status |
 |---|---|---|---|
@@ -38,18 +37,26 @@ The table gives run `signoff-b618a63` (records in `runs/`).
 | Clock-pin slew at TT | <= 60 ps | 49.5 ps | met |
 | Routing | no violation, signals M1 to M7 | 0 router violations, no wire above M7 | met |
 | DRC and LVS | clean | 0 violations, LVS pass | met |
-| Static IR drop | <= 2% a rail | 0.72% (5.1 mV), 58.7 mW | met (estimate, SRAM power from the specification) |
+| Static IR drop | <= 2% a rail | 0.72% (5.1 mV), 58.7 mW | met (estimate, see the power note below) |
 | SLVT share | <= 28% of cells | 0.0% (10 of 39,470 cells) | met |
 | Throughput on the sustained workload | <= 240 cycles a block | 135.48 | met |
 | Step loop | 9 cycles | 9 (netlist and RTL assertion) | met |
 | Loop stage balance | spread <= 150 ps | 93.2 ps after route | met |
 | Datapath register fan-out | <= 24 sinks after route | 23 | met |
-| Outline | 54% starting utilization, 1.5:1 | 54.09%, die 198.342 x 133.650 um | met, frozen |
-| Size | about 50,000 placed cells | 39,470 placed, 32,992 at synthesis | below the estimate |
+| Outline | die 198.342 x 133.650 um, 26,500 to 26,520 um2 | 26,508 um2, 54.09% starting utilization | met, frozen |
+| Size | about 40,000 placed cells, at most 80,000 | 39,470 placed, 32,992 standard cells at synthesis | met |
 | Scan | full scan, 16 chains | 16 chains of 387 or 388, 6,201 scan flops, all shift | met |
 | Bench, coverage, mutants, gate simulation | pass | pass, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 mutants | met |
 | Equivalence, RTL against the final netlist | pass | pass | met |
+| Locked limits | equal to the lock | lock pass | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
+
+Sign-off counts 45.9 mW of the 58.7 mW for the SRAMs: 19.9 mW from the kit's
+typical Liberty views at the workload's activity, plus the specification's
+4 mW for each 256 x 128 SRAM and 2 mW for the 256 x 64, which the sign-off
+command adds to each instance. The two cover the same memories, so the SRAM
+share is larger than either alone and stays an estimate. The standard cells
+take the other 12.7 mW.
 
 ## Running it
 
@@ -76,12 +83,16 @@ database.
 | `make cts`, `make groute`, `make droute`, `make eco`, `make fill`, `make gds` | the back-end stages, with the port register ECO after routing |
 | `make check_place`, `make check_floorplan` | the placed-design gate and the floorplan and scan targets |
 | `make own_checks`, `make own_checks_place` | the project's own checks on the final or the placed database |
-| `make handoff` | GDS, abstract LEF, Liberty, netlists, SPEF and SDC under `build/ime/handoff/` |
-| `make signoff` | everything from an empty `build/` to GDS, the sign-off command and the own checks |
+| `make handoff` | GDS, abstract LEF, Liberty, netlists, SPEF, stand-alone SDC and the scan chains under `build/ime/handoff/` |
+| `make handoff_checks` | the read-back of the hand-off views and the comparison of the hand-off SDC with the sign-off constraints |
+| `make hold_skew` | the report of hold buffers and clock skew on the final block |
+| `make signoff` | everything from an empty `build/` to GDS, the sign-off command, the hand-off and every own check |
 | `make ci` | the CI run |
 
 `build/` may be a link to a kept folder. A stage reruns only when the content
-of its inputs changes.
+of its inputs changes. `make eco ECO_MOVE_THRESHOLD=20` lowers the port
+register ECO's threshold for one run, which takes its branch that moves
+registers; the default is 40 ps.
 
 ## Layout of the repository
 
