@@ -193,3 +193,12 @@ RTL changed between them.
      - 0
      - 5,548
      - :doc:`hold_and_skew`
+   * - release-1.0
+     - ``signoff run --release`` on the build of signoff-08040e0, SIGNOFF PASS
+     - +22.4
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 5,690
+     - :doc:`release-1.0`

@@ -58,6 +58,67 @@ command adds to each instance. The two cover the same memories, so the SRAM
 share is larger than either alone and stays an estimate. The standard cells
 take the other 12.7 mW.
 
+## Release 1.0
+
+Release 1.0 is the design at commit `08040e0`; the commits after it add only
+records and documents. Its release run is the build of run `signoff-08040e0`:
+`make signoff` from a fresh clone with an empty `build/`, beside the locked
+limits, gave SIGNOFF PASS and every project check passed, and
+`signoff run signoff/ime.toml --release` on the same build then gave
+SIGNOFF PASS with 29 checks passed and nothing open (record in `runs/release-1.0.rst`). `signoff/pending` is
+empty.
+
+Closed in this release:
+
+- every target in the table above, with the frozen die area and the cell bar
+  of the locked limits,
+- the port register ECO in both of its branches. The branch that moves
+  registers was signed off at a trial threshold of 20 ps, after its plan
+  learned to keep hold slack (`runs/ecotrial-527e776.rst`),
+- one netlist and one placement from any checkout, shown byte for byte
+  (`runs/netlist_repeatability.rst`),
+- the reference model's handling of a configuration word in a row dropped
+  for its tag, which the bench now tests,
+- the hand-off views, every one built by `make signoff` and read back
+  against the RTL top, the die, the pin plan and the block's timing.
+
+Open, each with its figure:
+
+- The timing models count input setup and hold from the BUFx2 driver that
+  the specification assumes, so their input arcs hold that driver's delay
+  into the pin, 1.5 to 17.1 ps at the slow corner and 1.0 to 9.0 ps at the
+  fast one (measured on the views of run `ecotrial-820a5e2`). A chip timer
+  that adds its own driver's delay counts it twice, which is pessimistic for
+  setup and optimistic for hold by that much.
+- The hand-off SDC names one reference register for both corners. In this
+  run it reproduced the sign-off port slacks within 0.46 ps, against the
+  check's 1 ps. Its shift-mode comparison covers only the 10 ports that keep
+  timed paths in a plain STA session with the kit's Liberty, where scan_en
+  high disables the clock gates' paths.
+- Power (58.7 mW) and static drop (0.72%) are estimates. The SRAM share of
+  45.9 mW adds the specification's 26 mW to the kit's typical Liberty power
+  of 19.9 mW for the same memories.
+- 4,582 hold buffers (11.6% of cells), 71% of them on scan links. A 10 ps
+  hold margin with far-leaf clock buffers fed from above removed 1,396 cells
+  and 14 ps of skew at the cost of 5 ps of hold in run
+  `trial-hold10-08040e0`, and is not adopted (`runs/hold_and_skew.rst`).
+- The ECO branch that moves registers has been signed off only at the trial
+  threshold; the release moved none.
+- Mutant survivors 7 and 97 cannot be reached by any stream that the
+  specification allows.
+- Row tags two apart are outside the specification, and such streams stay
+  held until the next reset.
+- Equivalence of the RTL with the final netlist rests on random simulation
+  for 2 of 20,435 compare points (`u_stream_cmd.entry0[63]`, `entry1[63]`).
+- Not analysed: dynamic drop, electromigration, antennas (the kit has no
+  antenna rules) and ATPG coverage. The SRAMs are empty cells in the GDS.
+
+To rebuild it, check out commit `08040e0` (or any later commit of this
+release) beside the locked limits, make `build/` empty, and run `make signoff`
+and then `signoff run signoff/ime.toml --release`. On 8 threads the first
+takes about 95 minutes, most of it detailed route. The views are in
+`build/ime/handoff/`, and `doc/integration.rst` says what each is for.
+
 ## Running it
 
 You need these tools on the path: `signoff` (the project's sign-off command,
