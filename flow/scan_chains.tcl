@@ -8,6 +8,7 @@ file mkdir [file dirname $output]
 
 read_db $database
 set block [ord::get_db_block]
+source flow/clock_gate.tcl
 
 # Follow a net through buffers and inverters to the next scan input or scan output
 # Hold repair puts buffers on the short links between flops, and the functional loads of a flop's output sit on the
@@ -45,6 +46,8 @@ proc chain_successors {net inversions depth} {
 # Trace each chain from its scan input
 set chains {}
 set total 0
+set total_links 0
+set total_crossings 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set scan_in [$block findBTerm "$scan_in_port\[$chain\]"]
   if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
@@ -69,7 +72,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       error "chain $chain: $name is reached twice"
     }
     dict set seen $name 1
-    lappend flops [list $name [[$object getMaster] getName] [expr {$inversions % 2}]]
+    lappend flops [list $name [[$object getMaster] getName] [expr {$inversions % 2}] [clock_gate_of $object]]
 
     # Shift out of the flop's inverting output
     set net [[$object findITerm QN] getNet]
@@ -81,9 +84,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   if {$scan_out ne "$scan_out_port\[$chain\]"} {
     error "chain $chain from [$scan_in getName] ends at $scan_out"
   }
-  lappend chains [list $chain [$scan_in getName] $scan_out [expr {$inversions % 2}] $flops]
+
+  # Count the links whose two flops sit under different clock gates
+  set crossings 0
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    if {[lindex $flops $index 3] ne [lindex $flops [expr {$index - 1}] 3]} {
+      incr crossings
+    }
+  }
+  lappend chains [list $chain [$scan_in getName] $scan_out [expr {$inversions % 2}] $flops $crossings]
   incr total [llength $flops]
-  puts "scan_chains: chain $chain, [llength $flops] flops"
+  incr total_links [expr {[llength $flops] - 1}]
+  incr total_crossings $crossings
+  puts "scan_chains: chain $chain, [llength $flops] flops, $crossings links between clock gates"
 }
 
 # Write the description
@@ -97,18 +110,20 @@ puts $channel "# shifts out of its inverting output (QN), so the column 'inverte
 puts $channel "# complement of the bit that entered at scan_in, and the chain line says whether scan_out gives the"
 puts $channel "# complement of the bit that entered at scan_in. Capture with scan_en low and test_mode still high."
 puts $channel "# In test mode the reset synchronizer is bypassed, so rst_n drives the internal reset directly."
+puts $channel "# The last column names the clock gate above each flop; a link whose two flops differ there crosses gates."
 puts $channel "chains $scan_chain_count"
 puts $channel "scan_flops $total"
+puts $channel "links_between_clock_gates $total_crossings of $total_links"
 foreach entry $chains {
-  lassign $entry chain scan_in scan_out out_inverted flops
+  lassign $entry chain scan_in scan_out out_inverted flops crossings
   puts $channel ""
-  puts $channel "chain $chain scan_in $scan_in scan_out $scan_out length [llength $flops] scan_out_inverted [expr {$out_inverted ? "yes" : "no"}]"
+  puts $channel "chain $chain scan_in $scan_in scan_out $scan_out length [llength $flops] scan_out_inverted [expr {$out_inverted ? "yes" : "no"}] links_between_clock_gates $crossings"
   set position 0
   foreach flop $flops {
-    lassign $flop name master inverted
-    puts $channel [format "  %4d  %-3s  %-26s %s" $position [expr {$inverted ? "yes" : "no"}] $master $name]
+    lassign $flop name master inverted gate
+    puts $channel [format "  %4d  %-3s  %-26s %-56s %s" $position [expr {$inverted ? "yes" : "no"}] $master $name $gate]
     incr position
   }
 }
 close $channel
-puts "scan_chains: $scan_chain_count chains, $total scan flops, written to $output"
+puts "scan_chains: $scan_chain_count chains, $total scan flops, $total_crossings of $total_links links between clock gates, written to $output"

@@ -18,6 +18,19 @@ set target_pin_sides {
 }
 set target_signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set target_supply_layers {M8 M9}
+# A chain's first and last flop lie within this reach of its pins, and it passes between clock gates only as often
+# as the gates of its flops require
+set target_chain_end_reach 40.0
+source flow/clock_gate.tcl
+
+# Find the distance from a port to a cell, in um
+proc port_distance {bterm inst} {
+  set port [$bterm getBBox]
+  set cell [$inst getBBox]
+  set dx [expr {abs(([$port xMin] + [$port xMax]) - ([$cell xMin] + [$cell xMax])) / 2}]
+  set dy [expr {abs(([$port yMin] + [$port yMax]) - ([$cell yMin] + [$cell yMax])) / 2}]
+  return [ord::dbu_to_microns [expr {$dx + $dy}]]
+}
 
 # Report one result
 proc judge {name pass detail} {
@@ -107,7 +120,7 @@ proc run_checks {} {
   global target_pin_channel target_pin_sides target_signal_layers target_supply_layers
   global core_utilization core_aspect_ratio scan_chain_count signal_layers supply_layers supply_pin_layer
   global min_routing_layer max_routing_layer macro_plan pin_sides scan_in_port scan_out_port scan_twins
-  global supply_net ground_net rail_width
+  global supply_net ground_net rail_width target_chain_end_reach
 
   puts "Reading $build_dir/$stage.odb"
   read_db $build_dir/$stage.odb
@@ -303,6 +316,7 @@ proc run_checks {} {
   # Scan chains: each scan input reaches its own scan output through scan flops only
   set chained {}
   set lengths {}
+  set total_crossings 0
   for {set chain 0} {$chain < $target_chains} {incr chain} {
     set scan_in [$block findBTerm "$scan_in_port\[$chain\]"]
     set scan_out_name "$scan_out_port\[$chain\]"
@@ -314,6 +328,7 @@ proc run_checks {} {
     set length 0
     set result ""
     set last ""
+    set gates {}
     while {$result eq ""} {
       set next [scan_successors $net]
       if {[llength $next] != 1} {
@@ -330,7 +345,11 @@ proc run_checks {} {
         break
       }
       dict set chained [$object getName] $chain
+      if {$last eq ""} {
+        set head $object
+      }
       set last $object
+      lappend gates [clock_gate_of $object]
       incr length
       set net [[$object findITerm QN] getNet]
       if {$net eq "NULL"} {
@@ -342,7 +361,29 @@ proc run_checks {} {
     }
     judge "chain $chain" [expr {$result eq "ok"}] "$length flops, $result"
     lappend lengths $length
+    if {$result ne "ok"} {
+      continue
+    }
+
+    # Count the links between clock gates against the gates that the chain holds
+    set crossings 0
+    for {set index 1} {$index < [llength $gates]} {incr index} {
+      if {[lindex $gates $index] ne [lindex $gates [expr {$index - 1}]]} {
+        incr crossings
+      }
+    }
+    set needed [expr {[llength [lsort -unique $gates]] - 1}]
+    judge "chain $chain gates" [expr {$crossings == $needed}] "$crossings links between clock gates, $needed needed"
+    incr total_crossings $crossings
+
+    # Hold the chain's ends near its pins
+    set head_reach [port_distance $scan_in $head]
+    set tail_reach [port_distance [$block findBTerm $scan_out_name] $last]
+    judge "chain $chain ends" [expr {max($head_reach, $tail_reach) <= $target_chain_end_reach}] \
+      [format "first flop %.1f um from %s, last flop %.1f um from %s, target %.0f um" $head_reach [$scan_in getName] \
+        $tail_reach $scan_out_name $target_chain_end_reach]
   }
+  puts "INFO chains: $total_crossings links between clock gates"
   set scan_flops 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
