@@ -108,7 +108,7 @@ $(BUILD_DIR)/4_scan.odb: $(STAMP_DIR)/scan
 place: $(BUILD_DIR)/reports/5_place_summary.txt
 
 $(STAMP_DIR)/place: $(BUILD_DIR)/4_scan.odb FORCE
-	$(call stamp,flow/place.tcl flow/stitch.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/4_scan.odb,)
+	$(call stamp,flow/place.tcl flow/stitch.tcl flow/clock_gate.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/4_scan.odb,)
 
 $(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
 	$(call run_stage,Global placement,5_place,$(OPENROAD) flow/place.tcl)
@@ -184,7 +184,7 @@ endef
 cts: $(BUILD_DIR)/reports/6_cts_summary.txt
 
 $(STAMP_DIR)/cts: $(BUILD_DIR)/5_place.odb FORCE
-	$(call stamp,flow/cts.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/5_place.odb,)
+	$(call stamp,flow/cts.tcl flow/restitch.tcl flow/clock_gate.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/5_place.odb,)
 
 $(BUILD_DIR)/6_cts.odb: $(STAMP_DIR)/cts
 	$(call run_stage,Clock tree,6_cts,$(OPENROAD) flow/cts.tcl)
@@ -271,20 +271,27 @@ $(BUILD_DIR)/reports/final_power.rpt: $(STAMP_DIR)/final_ir
 
 SIGNOFF_DIR := build/signoff/ime
 SIGNOFF_THREADS ?= $(NUM_THREADS)
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 # Run the command and keep its verdict, so that the own checks run after a failing verdict too
+# The sum of the database that sign-off read is kept beside its log, and the hand-off reads parasitics only for that
+# database. A file date cannot tell, because a checkout or a copy gives every file a new date.
 signoff_command: $(BUILD_DIR)/final.gds $(foreach stage,6_cts 7_groute 8_droute,$(BUILD_DIR)/reports/$(stage)_summary.txt)
 	@mkdir -p $(LOG_DIR)
+	@rm -f $(LOG_DIR)/signoff.odb.sha256
+	@sha256sum $(BUILD_DIR)/final.odb > $(LOG_DIR)/signoff.odb.sha256.new
 	@echo "signoff: $(LOG_DIR)/signoff.log"
-	@start=$$(date +%s); signoff run signoff/ime.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) > $(LOG_DIR)/signoff.log 2>&1; \
+	@start=$$(date +%s); signoff run signoff/ime.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOG_DIR)/signoff.log 2>&1; \
 	echo $$? > $(LOG_DIR)/signoff.status; \
+	mv $(LOG_DIR)/signoff.odb.sha256.new $(LOG_DIR)/signoff.odb.sha256; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$(cat $(LOG_DIR)/signoff.status)"; \
 	tail -1 $(LOG_DIR)/signoff.log
 
 # Each project check is a prerequisite of checks
 checks: check_floorplan own_checks
 
-signoff: signoff_command handoff checks handoff_reports handoff_checks final_image hold_skew
+signoff: signoff_command handoff checks handoff_reports handoff_checks final_image hold_skew hold_shift
 	@tail -1 $(LOG_DIR)/signoff.log
 	@test "$$(cat $(LOG_DIR)/signoff.status)" = 0
 
@@ -293,9 +300,11 @@ signoff: signoff_command handoff checks handoff_reports handoff_checks final_ima
 
 .PHONY: handoff
 
+HANDOFF_ENV = DATABASE=$(BUILD_DIR)/final.odb SPEF_DIR=$(SIGNOFF_DIR)/parasitics SIGNOFF_SUM=$(LOG_DIR)/signoff.odb.sha256
+
 handoff: $(BUILD_DIR)/final.gds
-	$(call run_stage,Hand-off views slow,handoff_slow,VIEW_CORNER=slow $(OPENROAD) flow/handoff.tcl)
-	$(call run_stage,Hand-off views fast,handoff_fast,VIEW_CORNER=fast $(OPENROAD) flow/handoff.tcl)
+	$(call run_stage,Hand-off views slow,handoff_slow,VIEW_CORNER=slow $(HANDOFF_ENV) $(OPENROAD) flow/handoff.tcl)
+	$(call run_stage,Hand-off views fast,handoff_fast,VIEW_CORNER=fast $(HANDOFF_ENV) $(OPENROAD) flow/handoff.tcl)
 	$(call run_stage,Scan description,handoff_scan,$(OPENROAD) flow/scan_chains.tcl)
 	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/handoff/ime_top.gds
 	for corner in SS FF; do \
@@ -382,6 +391,17 @@ hold_skew:
 	    > $(CHECK_OUT)/hold_skew_$$corner.txt 2>&1 || exit 1; \
 	  tail -1 $(CHECK_OUT)/hold_skew_$$corner.txt; \
 	done
+
+# Hold slack moved between global route and sign-off, per endpoint at the fast corner; a report, not a check
+.PHONY: hold_shift
+
+hold_shift:
+	@mkdir -p $(CHECK_OUT)
+	DATABASE=$(BUILD_DIR)/7_groute.odb SPEF=global_route OUT=$(CHECK_OUT)/hold_7_groute.txt $(CHECK_OPENROAD) scripts/hold_shift.tcl \
+	  > $(CHECK_OUT)/hold_shift_7_groute.log 2>&1
+	DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef OUT=$(CHECK_OUT)/hold_final.txt $(CHECK_OPENROAD) scripts/hold_shift.tcl \
+	  > $(CHECK_OUT)/hold_shift_final.log 2>&1
+	FROM=$(CHECK_OUT)/hold_7_groute.txt TO=$(CHECK_OUT)/hold_final.txt tclsh scripts/hold_shift.tcl | tee $(CHECK_OUT)/hold_shift.txt
 
 # Run every check, go on after a failure, and end with a line for each
 own_checks:

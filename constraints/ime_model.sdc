@@ -11,7 +11,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
-# Drive every data input and load every output
-# The clock port gets no driving cell, because write_timing_model would add its delay to every arc.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# Load every output
+# No input gets a driving cell, because write_timing_model would add its delay to every arc and a chip timer adds its
+# own driver. The hand-off sets the data inputs' transition for each model that it writes.
 set_load 5 [all_outputs]

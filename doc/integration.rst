@@ -38,12 +38,22 @@ final database and the sign-off command's parasitics.
    * - ``ime_top_fanout.txt``
      - sink count of every datapath register, worst first
 
-The timing models were written with every data input driven by
-BUFx2_ASAP7_75t_L, every output loaded with 5 fF and the clock propagated
-through the block's own tree, so their arcs include the insertion delay.
+The timing models' input arcs start at the pin. No input has a driving
+cell, and each setup and hold arc is a table over the transition at the pin
+from 5 to 150 ps, so your chip timer adds the delay of its own driver once
+and looks the arc up at the transition that it computes. Beyond 150 ps the
+timer extrapolates from the last two points. The clock pin has no driver
+either, and the clock is propagated through the block's own tree, so the
+arcs include the insertion delay. Clock-to-output arcs are tables over the
+output load. The models are written from sign-off's parasitics, and
+``make handoff`` stops when those are missing or were extracted from
+another database.
+
 ``scripts/check_views.py`` reads the LEF, both models and the netlist back
 after every run and checks their ports against the RTL top, the LEF against
 the die and the pin plan, and the model arcs against the block's own timing.
+It times the block without a driver at input transitions of 8 and 130 ps
+and evaluates each table at the same transition, within 1% or 1 ps.
 ``scripts/check_handoff_sdc.tcl`` checks that the stand-alone SDC gives the
 same port-path slacks as the sign-off constraints.
 
@@ -137,12 +147,13 @@ Timing budgets
      - 4.0 ns
      - 6.0 ns
 
-Inputs are modelled as driven by BUFx2_ASAP7_75t_L and outputs as loaded with
-5 fF. ``result_ready`` is not registered in the block. It enables the output
-register through about 65 loads, which is why its budget is the tightest one
-that the block takes on an input. ``rst_n`` is asynchronous and has a maximum
-delay of one period to the reset synchronizer and, in test mode, to the
-registers, with no hold check.
+Sign-off models every input as driven by BUFx2_ASAP7_75t_L and every output
+as loaded with 5 fF. The timing models leave that driver out, as described
+under hand-off views. ``result_ready`` is not registered in the block. It
+enables the output register through about 65 loads, which is why its budget
+is the tightest one that the block takes on an input. ``rst_n`` is
+asynchronous and has a maximum delay of one period to the reset synchronizer
+and, in test mode, to the registers, with no hold check.
 
 Power grid
 ----------

@@ -16,6 +16,7 @@ OUT_DIR = os.path.abspath(os.environ.get("OUT_DIR", "build/checks/views"))
 THREADS = max(2, int(os.environ.get("CHECK_THREADS", "4")))
 VIEW_DIR = os.path.join(BUILD_DIR, "handoff")
 CORNERS = {"slow": "SS", "fast": "FF"}
+TRANSITIONS = [8.0, 130.0]
 GROUPS = ["ref_", "cur_", "cmd_", "result_", "scan_"]
 TOOL_SECONDS = 1800
 
@@ -143,21 +144,21 @@ proc measure {} {
   set_input_delay 0 -clock $clock $inputs
   set_output_delay 0 -clock $clock $outputs
 
-  # Measure each input transition on its worst path
-  # The arrival at the first pin inside is the driving cell's load-dependent delay, printed for reference.
-  foreach port $inputs {
-    foreach delay {max min} {
-      foreach edge {rise fall} {
-        set ends [find_timing_paths -${edge}_from $port -path_delay $delay]
-        if {[llength $ends] == 0} {
-          emit in [get_name $port] $delay $edge none
-          continue
+  # Measure each input edge on its worst path at every set transition
+  foreach transition $::env(TRANSITIONS) {
+    set_input_transition $transition $inputs
+    foreach port $inputs {
+      foreach delay {max min} {
+        foreach edge {rise fall} {
+          set ends [find_timing_paths -${edge}_from $port -path_delay $delay]
+          if {[llength $ends] == 0} {
+            emit in [get_name $port] $delay $edge $transition none
+            continue
+          }
+          set path_end [lindex $ends 0]
+          emit in [get_name $port] $delay $edge $transition [expr {[get_property $path_end slack] * $time_scale}] \
+            [expr {[get_property $port slew_${delay}_$edge] * $time_scale}]
         }
-        set path_end [lindex $ends 0]
-        set points [get_property $path_end points]
-        set drive [expr {[get_property [lindex $points 1] arrival] - [get_property [lindex $points 0] arrival]}]
-        emit in [get_name $port] $delay $edge [expr {[get_property $path_end slack] * $time_scale}] \
-          [expr {$drive * $time_scale}] [expr {[get_property $port slew_${delay}_$edge] * $time_scale}]
       }
     }
   }
@@ -602,9 +603,19 @@ def check_liberty_ports(view, pins, buses, types, rtl, supplies):
             fail(f"{view}: bus {name} is [{bounds[0]}:{bounds[1]}] of {width} bits, RTL [{msb}:{lsb}]")
 
 
+def table_variables(table, templates):
+    if table.arguments[0] == "scalar":
+        return []
+    template = templates.get(table.arguments[0])
+    if template is None:
+        return []
+    return [template.simple[f"variable_{number}"] for number in (1, 2, 3) if f"variable_{number}" in template.simple]
+
+
 def model_arcs(view, pins, templates, units, clock, block):
-    """Return {(kind, port, edge): value in ps} evaluated at the block's slews and load."""
+    """Return {(kind, port, edge, transition): value in ps} evaluated at the block's slews and load."""
     arcs = {}
+    untabled = []
     kinds = {"setup_rising": "setup", "recovery_rising": "setup", "hold_rising": "hold",
              "removal_rising": "hold", "rising_edge": "clock-to-output"}
     ignored = {"min_clock_tree_path", "max_clock_tree_path"}
@@ -620,25 +631,34 @@ def model_arcs(view, pins, templates, units, clock, block):
             kind = kinds[timing_type]
             tables = {"setup": ("rise_constraint", "fall_constraint"), "hold": ("rise_constraint", "fall_constraint"),
                       "clock-to-output": ("cell_rise", "cell_fall")}[kind]
+
+            # Evaluate an input arc at each set transition, and a clock-to-output arc once at the model's load
+            points = [None] if kind == "clock-to-output" else TRANSITIONS
             for edge, table_kind in zip(("rise", "fall"), tables):
                 table = timing.find(table_kind)
                 if not table:
                     continue
-                measured = block.get((kind, name, edge))
-                conditions = {
-                    "related_pin_transition": clock["slew"],
-                    "input_net_transition": clock["slew"],
-                    "constrained_pin_transition": measured["slew"] if measured else 0.0,
-                    "total_output_net_capacitance": measured["load"] if measured else 0.0,
-                }
-                try:
-                    value = table_value(table[0], templates, units, conditions)
-                except (ValueError, IndexError, ZeroDivisionError) as error:
-                    fail(f"{view}: {kind} {edge} arc of {name} cannot be evaluated: {error}")
-                    continue
-                key = (kind, name, edge)
-                # Keep the larger of a setup and a recovery, or of a hold and a removal
-                arcs[key] = max(arcs.get(key, value), value)
+                variables = table_variables(table[0], templates)
+                if kind != "clock-to-output" and "constrained_pin_transition" not in variables:
+                    untabled.append(f"{name} {kind} {edge}")
+                for transition in points:
+                    key = (kind, name, edge, transition)
+                    measured = block.get(key)
+                    conditions = {
+                        "related_pin_transition": clock["slew"],
+                        "input_net_transition": clock["slew"],
+                        "constrained_pin_transition": measured["slew"] if measured else transition,
+                        "total_output_net_capacitance": measured["load"] if measured else 0.0,
+                    }
+                    try:
+                        value = table_value(table[0], templates, units, conditions)
+                    except (ValueError, IndexError, ZeroDivisionError) as error:
+                        fail(f"{view}: {kind} {edge} arc of {name} cannot be evaluated: {error}")
+                        break
+                    # Keep the larger of a setup and a recovery, or of a hold and a removal
+                    arcs[key] = max(arcs.get(key, value), value)
+    if untabled:
+        fail(f"{view}: {len(untabled)} input arcs are not tables over the pin's transition ({', '.join(untabled[:3])})")
     return arcs
 
 
@@ -654,7 +674,7 @@ def group_of(port):
 def read_measurement(path):
     """Parse the VIEWS lines of one corner's timing run."""
     result = {"die": None, "sides": {}, "supply_layer": None, "supply_nets": [], "clock": None,
-              "block": {}, "unlinked": [], "unannotated": None, "done": False, "error": None}
+              "block": {}, "driven": [], "unlinked": [], "unannotated": None, "done": False, "error": None}
     with open(path) as stream:
         for line in stream:
             words = line.split()
@@ -676,22 +696,23 @@ def read_measurement(path):
                 result["clock"] = {"name": fields[0], "period": float(fields[1]), "slew": float(fields[2]),
                                    "port": fields[3]}
             elif tag == "in":
-                port, delay, edge = fields[0], fields[1], fields[2]
-                if fields[3] == "none":
+                port, delay, edge, transition = fields[0], fields[1], fields[2], float(fields[3])
+                if fields[4] == "none":
                     continue
-                slack, drive, slew = (float(field) for field in fields[3:6])
+                slack, slew = float(fields[4]), float(fields[5])
+                if abs(slew - transition) > 0.01:
+                    result["driven"].append(f"{port} {edge} {slew:.2f} ps at {transition:g} ps")
                 period = result["clock"]["period"]
                 if delay == "max":
-                    value = period - slack
-                    result["block"][("setup", port, edge)] = {"value": value, "slew": slew, "load": 0.0}
+                    key, value = ("setup", port, edge, transition), period - slack
                 else:
-                    value = -slack
-                    result["block"][("hold", port, edge)] = {"value": value, "slew": slew, "load": 0.0}
+                    key, value = ("hold", port, edge, transition), -slack
+                result["block"][key] = {"value": value, "slew": slew, "load": 0.0}
             elif tag == "out":
                 port, edge = fields[0], fields[1]
                 if fields[2] == "none":
                     continue
-                result["block"][("clock-to-output", port, edge)] = {
+                result["block"][("clock-to-output", port, edge, None)] = {
                     "value": float(fields[2]), "slew": 0.0, "load": float(fields[3])}
             elif tag == "done":
                 result["done"] = True
@@ -702,11 +723,12 @@ def read_measurement(path):
 
 def compare_timing(corner, arcs, block):
     """Compare the model's arcs with the block, one item for each group and kind that differs."""
-    # The block is timed with the model's own constraints, zero port delays and sign-off's SPEF, and each
-    # table is evaluated at the slew and load that the block then sees at its pin. The model's input arcs hold
-    # the delay of the driving cell that its constraints name, so the block's figures keep it too.
+    # The block is timed with the model's own constraints, which drive no input, with zero port delays and sign-off's
+    # SPEF, once at each of a small and a large input transition. Each table is evaluated at the transition that the
+    # block then sees at its pin, and at the model's load, so an input arc that still holds a driver's delay, or that
+    # does not follow the transition, differs from the block.
     for group in GROUPS + ["other"]:
-        if not any(group_of(port) == group for _, port, _ in arcs):
+        if not any(group_of(key[1]) == group for key in arcs):
             fail(f"{corner} {group}* has no arc in the model")
         for kind in ("setup", "hold", "clock-to-output"):
             keys = sorted({key for key in list(arcs) + list(block) if key[0] == kind and group_of(key[1]) == group})
@@ -716,33 +738,35 @@ def compare_timing(corner, arcs, block):
             unmatched = []
             worst = None
             for key in keys:
+                label = f"{key[1]} {key[2]}" + ("" if key[3] is None else f" at {key[3]:g} ps")
                 if key not in arcs:
-                    unmatched.append(f"{key[1]} {key[2]} has a path but no arc")
+                    unmatched.append(f"{label} has a path but no arc")
                     continue
                 if key not in block:
-                    unmatched.append(f"{key[1]} {key[2]} has an arc but no path")
+                    unmatched.append(f"{label} has an arc but no path")
                     continue
                 model = arcs[key]
                 measured = block[key]["value"]
                 difference = model - measured
                 if worst is None or abs(difference) > abs(worst[0]):
-                    worst = (difference, key, model, measured)
+                    worst = (difference, label, model, measured)
                 if abs(difference) > max(1.0, 0.01 * abs(measured)):
                     off.append(key)
             summary = ""
             if worst:
-                difference, key, model, measured = worst
-                summary = (f"worst {key[1]} {key[2]}: model {model:.2f} ps, block {measured:.2f} ps, "
+                difference, label, model, measured = worst
+                summary = (f"worst {label}: model {model:.2f} ps, block {measured:.2f} ps, "
                            f"difference {difference:+.2f} ps")
             problems = []
+            count = f"{len(keys)} points of {len({key[1:3] for key in keys})} arcs"
             if off:
-                problems.append(f"{len(off)} of {len(keys)} arcs outside 1% or 1 ps, {summary}")
+                problems.append(f"{len(off)} of {count} outside 1% or 1 ps, {summary}")
             if unmatched:
                 problems.append(f"{len(unmatched)} unmatched ({'; '.join(unmatched[:3])})")
             if problems:
                 fail(f"{corner} {group}* {kind}: {'; '.join(problems)}")
             else:
-                progress(f"{corner} {group}* {kind}: {len(keys)} arcs within 1% or 1 ps, {summary}")
+                progress(f"{corner} {group}* {kind}: {count} within 1% or 1 ps, {summary}")
 
 
 # Main
@@ -784,7 +808,8 @@ def main():
             fail(f"{corner}: no sign-off SPEF {spef}")
             continue
         jobs.append(start(f"timing_{corner}", ["openroad", "-exit", "-no_splash", "-threads", str(THREADS // 2)],
-                          MEASURE_TCL, {"VIEW_CORNER": corner, "SPEF": spef, "DATABASE": DATABASE}))
+                          MEASURE_TCL, {"VIEW_CORNER": corner, "SPEF": spef, "DATABASE": DATABASE,
+                                        "TRANSITIONS": " ".join(f"{transition:g}" for transition in TRANSITIONS)}))
     statuses = finish(jobs)
     measurements = {}
     for corner in CORNERS:
@@ -795,11 +820,15 @@ def main():
         if statuses[name] != 0 or not measurement["done"]:
             fail(f"{corner}: the timing run did not finish ({measurement['error'] or statuses[name]})")
             continue
+        if measurement["driven"]:
+            fail(f"{corner}: {len(measurement['driven'])} input edges see a transition other than the set one, so the "
+                 f"model's constraints drive them ({', '.join(measurement['driven'][:3])})")
         if measurement["unlinked"]:
             fail(f"{corner}: {len(measurement['unlinked'])} masters have no Liberty ({', '.join(measurement['unlinked'][:4])})")
         bare = measurement["unannotated"]
         progress(f"{corner}: clock {measurement['clock']['name']} {measurement['clock']['period']:.0f} ps, "
-                 f"{len(measurement['block'])} block arcs, "
+                 f"{len(measurement['block'])} timed points at input transitions of "
+                 f"{' and '.join(f'{transition:g}' for transition in TRANSITIONS)} ps, "
                  f"{'no annotation report' if bare is None else f'{bare} drivers without parasitics'}")
         measurements[corner] = measurement
 
@@ -853,9 +882,10 @@ def main():
             fail(f"{view}: clock pins {', '.join(clock_ports) or 'none'}, expected {clock['name_port']}")
             continue
         arcs = model_arcs(view, pins, templates, units, clock, measurement["block"])
-        timed = {port for _, port, _ in arcs}
+        timed = {key[1] for key in arcs}
         quiet = sorted(name for name in pins if name not in timed | supplies | {clock["name_port"]})
-        progress(f"{view}: {len(arcs)} arcs, {len(quiet)} ports without an arc ({', '.join(quiet[:8])})")
+        progress(f"{view}: {len({key[:3] for key in arcs})} arcs at {len(arcs)} points, "
+                 f"{len(quiet)} ports without an arc ({', '.join(quiet[:8])})")
         compare_timing(corner, arcs, measurement["block"])
 
 
