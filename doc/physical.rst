@@ -318,9 +318,20 @@ tied to ``scan_en``. The two stages of the reset synchronizer are left out
 by name, so that no chain passes through the synchronizer.
 
 After global placement the scan flops are cut into 16 vertical stripes of
-equal count. Each chain climbs the west half of its stripe and comes down the
-east half, so it starts and ends near its pins on the south edge. SDFH has
-only an inverted output, so the data inverts at every flop of a chain.
+equal count (``flow/stitch.tcl``). Within its stripe a chain takes the flops of
+one clock gate in one run, so a link crosses between gates only where one run
+ends and the next begins. The runs go up and down the stripe in turn, each
+starting at the remaining gate whose first flop lies nearest, and an even
+number of runs brings the chain back to its scan output on the south edge.
+After the clock tree is built, ``flow/restitch.tcl`` orders the inner flops of
+each run by leaf net, so that most links launch and capture on one leaf. A
+link between flops on one leaf net needs no hold buffer at the flow's hold
+margin, and one across clock gates usually does. SDFH has only an inverted
+output, so the data inverts at every flop of a chain.
+
+The scan description in the hand-off names the clock gate above each flop
+and counts the links between gates. Release 1.0 chained the stripes by place
+alone and had 2,648 of its 6,185 links between clock gates.
 
 .. list-table::
    :header-rows: 1

@@ -28,7 +28,8 @@ clock_tree_synthesis \
 # Buffer the far ends of leaf nets
 # The router keeps only trunk nets of the tree on M4 and above, and routes a leaf net like a signal. A tree tap that is
 # far from its registers, or across an SRAM from them, then gets a long leaf wire on M2 and M3 around the SRAM, which
-# breaks the clock slew limit. A buffer at the registers' centre turns that wire into a trunk net.
+# breaks the clock slew limit. A buffer at the registers' centre turns that wire into a trunk net. It is fed from the
+# input net of the leaf's own buffer, so that its registers sit at the same depth of the tree as the leaf's others.
 set clock_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 set reach [ord::microns_to_dbu $clock_leaf_reach]
 set sram_boxes {}
@@ -72,7 +73,7 @@ foreach net [$block getNets] {
   set repeater [odb::dbInst_create $block $clock_buffer_master clkbuf_reach_$repeaters]
   set far_net [odb::dbNet_create $block clknet_reach_$repeaters]
   $far_net setSigType CLOCK
-  [$repeater findITerm A] connect $net
+  [$repeater findITerm A] connect [[[$driver getInst] findITerm A] getNet]
   [$repeater findITerm Y] connect $far_net
   foreach iterm $sinks {
     $iterm disconnect
@@ -127,6 +128,128 @@ proc mean_register_latency {} {
   return [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 }
 
+# Time the tree as built
+set_propagated_clock [all_clocks]
+
+# Collect the register clock pins that a clock net reaches through buffers
+proc register_clock_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set output [$inst findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        lappend pins "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# Average the slow arrival over register clock pins, named as the timer names them
+proc mean_arrival {names} {
+  global register_pins
+  set sum 0.0
+  foreach name $names {
+    set sum [expr {$sum + [get_property [dict get $register_pins $name] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $names]}]
+}
+
+# Move each clock gate's registers toward the ungated registers' mean
+# The tree builder gives each gated clock a tree of its own, whose depth follows its register count, and balances it
+# against the ungated tree only coarsely. A late gate is fed from the input net of its driver, an early gate gets one
+# more buffer beside its clock pin, each a step of 25 to 30 ps at the slow corner. A step that leaves the gate farther
+# from the mean than before is taken back, and the gate is not changed again.
+set register_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set register_pins [get_full_name $pin] $pin
+}
+set ungated_pins [register_clock_pins [[$block findBTerm $clock_port] getNet]]
+set gate_groups {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    dict set gate_groups $inst [register_clock_pins [[$inst findITerm GCLK] getNet]]
+  }
+}
+puts "Balancing [dict size $gate_groups] clock gates against [llength $ungated_pins] ungated registers"
+set gate_buffers 0
+set gate_steps {}
+for {set pass 1} {$pass <= $clock_gate_passes} {incr pass} {
+  estimate_parasitics -placement
+  set ungated_mean [mean_arrival $ungated_pins]
+  set changed 0
+  dict for {gate pins} $gate_groups {
+    set offset [expr {[mean_arrival $pins] - $ungated_mean}]
+    set clock_pin [$gate findITerm CLK]
+    set feed [$clock_pin getNet]
+    set driver [$feed getFirstOutput]
+    set action kept
+    if {[dict exists $gate_steps $gate]} {
+      lassign [dict get $gate_steps $gate] previous old_net buffer
+      if {$previous eq "done"} {
+        continue
+      }
+      if {abs($offset) > abs($previous)} {
+        $clock_pin disconnect
+        $clock_pin connect $old_net
+        if {$buffer ne "NULL"} {
+          set buffer_net [[$buffer findITerm Y] getNet]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $buffer_net
+        }
+        dict set gate_steps $gate {done NULL NULL}
+        puts [format "Gate pass %d: %s, %+.1f ps from the ungated mean, step taken back" $pass [$gate getName] $offset]
+        incr changed
+        continue
+      }
+    }
+    if {$pass < $clock_gate_passes && $offset > $clock_gate_tolerance && $driver ne "NULL"
+        && [string match BUF* [[[$driver getInst] getMaster] getName]] && ![string match clkbuf_gate_* [[$driver getInst] getName]]} {
+      set driver [$driver getInst]
+      set saving [expr {[get_property [get_pins [$gate getName]/CLK] arrival_max_rise] -
+        [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+      if {$saving < 2 * $offset} {
+        $clock_pin disconnect
+        $clock_pin connect [[$driver findITerm A] getNet]
+        dict set gate_steps $gate [list $offset $feed NULL]
+        set action [format "moved above %s" [$driver getName]]
+        incr changed
+      }
+    } elseif {$pass < $clock_gate_passes && $offset < -$clock_gate_tolerance} {
+      set buffer [odb::dbInst_create $block $clock_buffer_master clkbuf_gate_$gate_buffers]
+      set net [odb::dbNet_create $block clknet_gate_$gate_buffers]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      $buffer setLocation {*}[$gate getLocation]
+      $buffer setPlacementStatus PLACED
+      dict set gate_steps $gate [list $offset $feed $buffer]
+      set action "buffered"
+      incr gate_buffers
+      incr changed
+    }
+    puts [format "Gate pass %d: %s, %d registers, %+.1f ps from the ungated mean, %s" $pass [$gate getName] \
+      [llength $pins] $offset $action]
+  }
+  if {!$changed} {
+    break
+  }
+}
+
 # Give each SRAM clock pin a buffer of its own beside the pin
 # The buffer drives only the short wire to the pin. It starts on the input net of the nearest leaf buffer.
 set halo [ord::microns_to_dbu $macro_halo]
@@ -165,7 +288,6 @@ global_connect
 # Move each SRAM buffer up the tree while the SRAM is clocked late
 # Each buffer's input wire loads the net that feeds it, so an SRAM fed beside its nearest leaf was clocked up to
 # 70 ps after the registers. A move to the net above takes one buffer stage off its latency.
-set_propagated_clock [all_clocks]
 for {set pass 1} {$pass <= $sram_clock_passes} {incr pass} {
   estimate_parasitics -placement
   set mean_latency [mean_register_latency]
@@ -186,6 +308,9 @@ for {set pass 1} {$pass <= $sram_clock_passes} {incr pass} {
     break
   }
 }
+
+# Order each scan run by leaf net, now that the leaves are known
+source flow/restitch.tcl
 
 # Read the constraints again
 # Port budgets now count from the mean arrival that the tree gives.

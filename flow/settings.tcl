@@ -133,7 +133,8 @@ set place_padding 1
 # Clock wires are estimated on M5, since the tree's trunks route on M4 to M7, instead of the kit's mean of all layers.
 # The tree builder picks its own sink clusters. Clusters of 20 within 50 um spread the register latencies 33 ps wider.
 # A leaf net reaches at most 40 um. An SRAM is clocked at most 10 ps after the registers' mean latency, found in
-# at most six passes of measurement.
+# at most six passes of measurement. A clock gate whose registers lie over 10 ps from the ungated registers' mean is
+# moved one buffer stage toward it, in at most four passes.
 # The clock report holds the data ports' registers to the mean arrival.
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L}
@@ -141,13 +142,20 @@ set clock_slew_limit 60
 set clock_leaf_reach 40
 set sram_clock_tolerance 10
 set sram_clock_passes 6
+set clock_gate_tolerance 10
+set clock_gate_passes 4
 set data_ports {ref_* cur_* cmd_* result_*}
 
 # Timing repair, in ps
 # The SRAM inputs need about 50 ps of hold, which takes up to five buffers an input, so the buffer budget is raised.
 # Hold repair may use the kit's HB delay cells, which its list of weak cells bars elsewhere.
 set setup_margin 10
-set hold_margin 15
+# Hold is repaired to the margin at the tree and at global route. Up to sign-off, endpoints within 20 ps of hold at
+# global route lost 9.1 ps at the 0.1% point and 18.4 ps at worst (scripts/hold_shift.tcl, on a trial with chains
+# stitched by clock gate), mostly on long links whose wire delay the global-route estimate overstates. 12 ps keeps
+# about 3 ps for nearly all of them. A scan link whose flops share a leaf net rarely needs a hold buffer, since its
+# clock-to-QN still covers the margin.
+set hold_margin 12
 set repair_buffer_percent 40
 set hold_cells HB*_ASAP7_75t_L
 
