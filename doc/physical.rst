@@ -486,7 +486,22 @@ leaf net, which drives register clock pins, like a signal on M2 and M3. A
 leaf whose registers lie over 40 um from its buffer, or across an SRAM from
 it, is therefore given a second BUFx12 at the registers' centre, which turns
 the long wire into a trunk net. Without that, leaf wires that went around an
-SRAM reached 90 ps of slew.
+SRAM reached 90 ps of slew. The second buffer hangs on the input net of the
+leaf's own buffer, so its registers sit at the same depth as the leaf's
+others.
+
+The tree builder gives each of the 43 clock gates a tree of its own, whose
+depth follows its register count, and balances it against the ungated tree
+only coarsely: the gates' group means spread from 26 ps early to 16 ps late
+at the typical corner. After the far-leaf buffers, each gate whose registers
+lie more than 10 ps from the ungated registers' mean at the slow corner is
+moved one buffer stage toward it, in up to four passes of measurement: a late
+gate is fed from the input net of its driver, an early one gets one more
+BUFx12 beside its clock pin. A step that leaves a gate farther from the mean
+is taken back, and that gate is not changed again. A step is 25 to 30 ps at
+the slow corner, so gates within about 14 ps stay where they are. The latest
+registers that remain are ungated ones at the west edge, behind two trunk
+nets whose wires add 20 to 31 ps.
 
 After the tree, ``::clock_tree_built`` is set and the constraints are read
 again, so that the port budgets count from the tree's mean arrival. The table
@@ -530,7 +545,7 @@ Timing repair
 
 Repair runs at both corners in one session, after the tree and again from the
 global routes. Setup is repaired first with a margin of 10 ps, and only this
-step may swap cells to SLVT. Hold is repaired next with a margin of 15 ps,
+step may swap cells to SLVT. Hold is repaired next with a margin of 12 ps,
 with LVT buffers and the kit's HB delay cells, which its list of weak cells
 bars elsewhere. The SRAM inputs need about 50 ps of hold, which takes up to
 five buffers an input, so repair may add buffers up to 40% of the cells.
