@@ -29,8 +29,9 @@ final database and the sign-off command's parasitics.
      - scan-inserted netlist, without and with supply connections
    * - ``ime_top_SS.spef``, ``ime_top_FF.spef``
      - parasitics of the routed block at the slow and fast corners
-   * - ``ime_top_func.sdc``, ``ime_top_shift.sdc``
-     - block constraints of each mode, which stand alone
+   * - ``ime_top_func_slow.sdc``, ``ime_top_func_fast.sdc``,
+       ``ime_top_shift_slow.sdc``, ``ime_top_shift_fast.sdc``
+     - block constraints of each mode at each corner, which stand alone
    * - ``ime_top_scan.txt``
      - the 16 scan chains, their ends and their flops in shift order
    * - ``ime_top_stage_slack.txt``
@@ -121,9 +122,10 @@ the registers' mean. Their clocks arrive 19.7 to 30.3 ps before that mean at
 the slow corner and 7.9 to 18.3 ps before it at the fast corner, which adds
 hold margin at the SRAM inputs. Every port budget in the stand-alone SDC refers to the
 clock pin of one register. Sign-off picks the register nearest the mean at
-each corner on its own, and where the two corners pick different registers,
-the SDC names the register whose early and late arrivals come closest to both.
-Its comments give both picks and the residual.
+each corner on its own, so each corner has its own SDC file, which names that
+corner's register in its comments. Use the slow file in your slow analysis
+views and the fast one in your fast views. One register for both corners
+missed the other corner's arrivals by 1.3 ps on the block of release 1.1.
 
 Timing budgets
 --------------

@@ -5,7 +5,26 @@ set session_dir $build_dir/handoff_sdc
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/final.odb"}]
 set spef(slow) [expr {[info exists ::env(SPEF_SLOW)] ? $::env(SPEF_SLOW) : "build/signoff/ime/parasitics/SS.spef"}]
 set spef(fast) [expr {[info exists ::env(SPEF_FAST)] ? $::env(SPEF_FAST) : "build/signoff/ime/parasitics/FF.spef"}]
+set signoff_sum [expr {[info exists ::env(SIGNOFF_SUM)] ? $::env(SIGNOFF_SUM) : "$build_dir/logs/signoff.odb.sha256"}]
 set modes {func shift}
+
+# Refuse a database without sign-off's parasitics
+# The sign-off recipe records the sum of the database that it read; a file date cannot tell.
+if {![info exists ::env(HANDOFF_SESSION)]} {
+  foreach path [list $database $spef(slow) $spef(fast) $signoff_sum] {
+    if {![file exists $path]} {
+      puts stderr "handoff_sdc: error: no $path, run the sign-off command first"
+      exit 1
+    }
+  }
+  set channel [open $signoff_sum]
+  set recorded [lindex [read $channel] 0]
+  close $channel
+  if {$recorded ne [lindex [exec sha256sum $database] 0]} {
+    puts stderr "handoff_sdc: error: $database is not the database that sign-off read ($signoff_sum)"
+    exit 1
+  }
+}
 
 # Commands that may reach the hand-off file
 set sdc_commands {
@@ -176,18 +195,12 @@ proc resolve_session {mode corner} {
   set clock_net [[[ord::get_db_block] findBTerm $clock_port] getNet]
   set ::clock_tree_built [expr {[llength [$clock_net getITerms]] <= 64}]
 
-  # Annotate the sign-off parasitics, or estimate them before sign-off has run
-  if {[file exists $spef($corner)] && [file mtime $spef($corner)] >= [file mtime $database]} {
-    set divider [lindex [exec grep -m1 DIVIDER $spef($corner)] 1]
-    sta::set_path_divider $divider
-    read_spef $spef($corner)
-    sta::set_path_divider /
-    set parasitics "from $spef($corner)"
-  } else {
-    source $platform_dir/setRC.tcl
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
-  }
+  # Annotate the sign-off parasitics
+  set divider [lindex [exec grep -m1 DIVIDER $spef($corner)] 1]
+  sta::set_path_divider $divider
+  read_spef $spef($corner)
+  sta::set_path_divider /
+  set parasitics "from $spef($corner)"
   puts "handoff_sdc: $mode at $corner, clock tree [expr {$::clock_tree_built ? "built" : "not built"}], parasitics $parasitics"
 
   # Resolve the mode's constraints
@@ -261,64 +274,33 @@ foreach mode $modes {
     error "the $mode constraints resolve differently at slow and fast beyond their reference pin"
   }
 
-  # Pick one reference for both corners
-  # Where the corners pick different registers, take the register whose early and late arrivals come
-  # closest to those of each corner's own, because an SDC names one pin for every corner.
-  set means [join [lmap corner $corners {format "%.1f ps at %s" $mean($corner) $corner}] " and "]
-  if {$reference(slow) eq "" || $reference(fast) eq ""} {
-    if {$reference(slow) ne $reference(fast)} {
-      error "the clock is propagated at one corner only"
-    }
-    set note "# The clock is ideal in this database, so the budgets count from the clock edge."
-    set chosen ""
-  } elseif {$reference(slow) eq $reference(fast)} {
-    set chosen $reference(slow)
-    set note "# The mean clock arrival at the registers is $means.\n"
-    append note "# Budgets count from $chosen, the register clock pin nearest it at both corners."
-  } else {
-    set best ""
-    dict for {pin times} $arrivals(slow) {
-      if {![dict exists $arrivals(fast) $pin]} {
-        continue
-      }
-      set gap 0.0
-      foreach corner $corners times [list $times [dict get $arrivals(fast) $pin]] {
-        foreach time $times target [dict get $arrivals($corner) $reference($corner)] {
-          set gap [expr {max($gap, abs($time - $target))}]
-        }
-      }
-      if {$best eq "" || $gap < $best_gap} {
-        set best $pin
-        set best_gap $gap
-      }
-    }
-    set chosen $best
-    set note "# The mean clock arrival at the registers is $means.\n"
-    append note "# At slow the register clock pin nearest it is $reference(slow),\n"
-    append note "# at fast $reference(fast). One pin must serve both corners, so budgets\n"
-    append note "# count from $chosen, whose early and late arrivals are\n"
-    append note "# within [format %.2f $best_gap] ps of theirs at both corners."
-  }
-  puts "handoff_sdc: $mode budgets count from [expr {$chosen eq "" ? "the clock edge" : $chosen}]"
-
-  # Write the mode's file
-  set target $view_dir/ime_top_$mode.sdc
+  # Write a file for each corner
+  # Each corner's mean arrival picks its own register, as in a sign-off session of that corner. One pin for both
+  # corners missed the other corner's arrivals by over 1 ps, so each corner gets the file of its own reference.
   if {[regexp -all -line {^#@reference$} $text(slow)] != 1} {
     error "the $mode constraints do not call at_mean_arrival exactly once"
   }
-  set body [string map [list "#@reference" $note $pin_slow "\[get_pins {$chosen}\]"] $text(slow)]
-  set channel [open $target.partial w]
-  puts $channel "# Rankweil-IME $mode mode, for chip integration"
-  puts $channel "# Generated by flow/handoff_sdc.tcl from constraints/ime_$mode.sdc on $database"
   foreach corner $corners {
+    if {$reference($corner) eq ""} {
+      set note "# The clock is ideal in this database, so the budgets count from the clock edge."
+    } else {
+      set note "# The mean clock arrival at the registers is [format %.1f $mean($corner)] ps at $corner.\n"
+      append note "# Budgets count from $reference($corner), the register clock pin nearest it."
+    }
+    puts "handoff_sdc: $mode at $corner budgets count from [expr {$reference($corner) eq "" ? "the clock edge" : $reference($corner)}]"
+    set body [string map [list "#@reference" $note] $text($corner)]
+    set target $view_dir/ime_top_${mode}_$corner.sdc
+    set channel [open $target.partial w]
+    puts $channel "# Rankweil-IME $mode mode at the $corner corner, for chip integration"
+    puts $channel "# Generated by flow/handoff_sdc.tcl from constraints/ime_$mode.sdc on $database"
     puts $channel "# Parasitics at $corner $parasitics($corner)"
+    puts $channel ""
+    puts $channel "# Units of the kit's Liberty"
+    puts $channel "set_units -time $time_unit -capacitance $cap_unit"
+    puts $channel ""
+    puts -nonewline $channel $body
+    close $channel
+    file rename -force $target.partial $target
+    puts "handoff_sdc: wrote $target"
   }
-  puts $channel ""
-  puts $channel "# Units of the kit's Liberty"
-  puts $channel "set_units -time $time_unit -capacitance $cap_unit"
-  puts $channel ""
-  puts -nonewline $channel $body
-  close $channel
-  file rename -force $target.partial $target
-  puts "handoff_sdc: wrote $target"
 }

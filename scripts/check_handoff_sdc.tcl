@@ -194,7 +194,7 @@ proc run_check {} {
   set session_dir $out_dir/handoff_sdc_$corner
   file mkdir $session_dir
   foreach mode $modes {
-    set path $handoff_dir/ime_top_$mode.sdc
+    set path $handoff_dir/ime_top_${mode}_$corner.sdc
     if {![file exists $path]} {
       error "no hand-off SDC $path"
     }
@@ -224,7 +224,7 @@ proc run_check {} {
   set verdicts {}
   set failures 0
   foreach mode $modes {
-    foreach {source sdc} [list sign-off constraints/ime_$mode.sdc hand-off $handoff_dir/ime_top_$mode.sdc] {
+    foreach {source sdc} [list sign-off constraints/ime_$mode.sdc hand-off $handoff_dir/ime_top_${mode}_$corner.sdc] {
       set ::env(CHECK_MODE) $mode
       set ::env(CHECK_SOURCE) $source
       set ::env(CHECK_SDC) $sdc
