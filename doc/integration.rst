@@ -5,8 +5,8 @@ Rankweil-IME is delivered as one hard block with its own power grid up to M9.
 You connect four streaming ports, the clock, the reset and the scan ports.
 The behaviour at the ports is defined in :doc:`interface`. This page gives
 what you need to place, time, power and test the block at the chip level.
-The figures on it come from run ``signoff-08040e0``, the release run of
-release 1.0.
+The figures on it come from run ``signoff-c26ad1c``, the closing run of
+release 1.1.
 
 Hand-off views
 --------------
@@ -107,19 +107,19 @@ register from the flow's extraction of the same routed block.
      - Mean register arrival
      - Earliest and latest register
    * - slow
-     - 283.7 ps
-     - 247.7 and 344.7 ps
+     - 284.3 ps
+     - 261.8 and 327.9 ps
    * - typical
-     - 208.9 ps
-     - 180.3 and 256.6 ps
+     - 209.7 ps
+     - 193.9 and 245.7 ps
    * - fast
-     - 166.2 ps
-     - 141.9 and 206.2 ps
+     - 167.1 ps
+     - 154.6 and 198.5 ps
 
 The seven SRAMs are clocked from the same tree. Each has a BUFx12 of its own
 beside its clock pin, fed from the level of the tree whose arrival is nearest
-the registers' mean. Their clocks arrive 19.7 to 30.3 ps before that mean at
-the slow corner and 7.9 to 18.3 ps before it at the fast corner, which adds
+the registers' mean. Their clocks arrive 23.3 to 32.2 ps before that mean at
+the slow corner and 10.4 to 19.7 ps before it at the fast corner, which adds
 hold margin at the SRAM inputs. Every port budget in the stand-alone SDC refers to the
 clock pin of one register. Sign-off picks the register nearest the mean at
 each corner on its own, so each corner has its own SDC file, which names that
@@ -175,7 +175,7 @@ drop in your grid adds to the block's figure.
 Power
 -----
 
-Sign-off gives 58.7 mW for the block at the typical corner, on the
+Sign-off gives 58.6 mW for the block at the typical corner, on the
 bench's sustained workload at 1.0 GHz. Of that, 45.9 mW is the SRAMs',
 and it counts two things. The kit's typical Liberty views give each SRAM
 about 2.8 mW at the workload's activity, most of it internal power at the

@@ -505,7 +505,8 @@ nets whose wires add 20 to 31 ps.
 
 After the tree, ``::clock_tree_built`` is set and the constraints are read
 again, so that the port budgets count from the tree's mean arrival. The table
-gives the tree at global route, with parasitics from the global routes, in ps.
+gives the tree of run ``signoff-c26ad1c`` at global route, with parasitics
+from the global routes, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -517,28 +518,29 @@ gives the tree at global route, with parasitics from the global routes, in ps.
      - SRAMs against the mean
      - Clock pin slew, most
    * - Slow
-     - 335
-     - 113
-     - 43
-     - -15 to +4
-     - 53
+     - 327
+     - 64
+     - 35
+     - -28 to -20
+     - 47
    * - Typical
-     - 245
-     - 87
-     - 37
-     - -4 to +4
-     - 49
+     - 239
+     - 52
+     - 32
+     - -20 to -10
+     - 40
    * - Fast
-     - 194
-     - 73
-     - 33
-     - 0 to +9
-     - 48
+     - 189
+     - 47
+     - 31
+     - -16 to -6
+     - 37
 
 The typical corner's slew stays under the specification's 60 ps. The port
 registers stay within the 50 ps of the mean that sign-off allows at 1 GHz,
-with 7 ps to spare at the slow corner. Most of the spread lies between the
-gated groups and the registers behind the second buffers at far leaves.
+with 15 ps to spare at the slow corner. The SRAMs are clocked early, which
+adds hold margin at their inputs. After detailed route, sign-off read 66.0 ps
+of register skew at the slow corner.
 
 Timing repair
 -------------
@@ -562,34 +564,39 @@ five buffers an input, so repair may add buffers up to 40% of the cells.
      - Hold buffers added
    * - Clock tree
      - placement
-     - -18.3 ps
-     - -7.2 ps
-     - 10.6 ps
-     - 121.3 ps
-     - 4,621
+     - 2.3 ps
+     - 5.8 ps
+     - 20.8 ps
+     - 116.1 ps
+     - 1,426
    * - Global route
      - global routes
-     - 10.5 ps
-     - 14.7 ps
-     - 19.3 ps
-     - 131.0 ps
-     - 227
+     - 12.4 ps
+     - 12.0 ps
+     - 33.5 ps
+     - 115.2 ps
+     - 61
    * - Detailed route
      - extracted
-     - 38.2 ps
-     - 4.5 ps
-     - 22.2 ps
-     - 158.4 ps
+     - 25.0 ps
+     - 5.0 ps
+     - 25.9 ps
+     - 136.4 ps
      -
 
-The clock tree's figures come from a fresh session on the legalized block.
-The port budgets there count from another reference register than the one
-that repair used, which leaves the synchronized reset's path into
-``ref_ready`` 18 ps short and some input flops 7 ps short of hold. Repair from
-the global routes reads the constraints on the legalized tree and mends both.
-The detailed route's figures come from OpenRCX with the kit's rules, through a
+The table gives run ``signoff-c26ad1c``. The clock tree's figures come from a
+fresh session on the legalized block, where legalization has taken part of
+the repair margins; repair from the global routes restores them. The
+detailed route's figures come from OpenRCX with the kit's rules, through a
 SPEF that the timer reads for both corners, and are the flow's own estimate,
-not sign-off's.
+not sign-off's, which read +16.7 ps of setup and +6.6 ps of hold.
+
+The hold margin follows the hold slack that endpoints lose between global
+route and sign-off (``scripts/hold_shift.tcl``, run by ``make signoff``). The
+global-route estimate overstates the wire delay of long links, so a scan link
+between clock gates lost 18.4 ps in a trial at a 10 ps margin, and the block
+signed off at +1.1 ps. At 12 ps, the endpoints within 20 ps of hold at global
+route lost 7.3 ps at most in the closing run.
 
 Routing
 -------

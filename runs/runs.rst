@@ -202,3 +202,75 @@ RTL changed between them.
      - 0
      - 5,690
      - :doc:`release-1.0`
+   * - groute-stitch-f262af7
+     - global route with chains stitched by clock gate, a 10 ps hold margin and far-leaf buffers fed from above, then with runs ordered by leaf
+     - +10.4
+     - 0
+     - +10.0
+     - 0
+     - n/a
+     - 5,358
+     - :doc:`release-1.1`
+   * - groute-gatebalance-08040e0
+     - tree and global route on 1.0's placement, eight trials of balancing the gated trees
+     - +11.9
+     - 0
+     - +9.3
+     - 0
+     - n/a
+     - 5,556
+     - :doc:`release-1.1`
+   * - trial-stitch10-f262af7
+     - sign-off with chains by clock gate, a 10 ps hold margin, no gate balancing (FAIL: record)
+     - +29.2
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 5,358
+     - :doc:`release-1.1`
+   * - groute-margin10-12318a7
+     - global route with every change of release 1.1 at a 10 ps hold margin
+     - +11.5
+     - 0
+     - +9.2
+     - 0
+     - n/a
+     - 5,356
+     - :doc:`release-1.1`
+   * - groute-margin12-12318a7
+     - global route with every change of release 1.1 at a 12 ps hold margin
+     - +12.4
+     - 0
+     - +12.0
+     - 0
+     - n/a
+     - 5,377
+     - :doc:`release-1.1`
+   * - record-94f2f7a
+     - sign-off from a fresh clone with ``--record``, SIGNOFF PASS; then the hand-off SDC check failed (1.32 ps)
+     - +16.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,377
+     - :doc:`release-1.1`
+   * - signoff-c26ad1c
+     - sign-off from a fresh clone beside the locked limits, SIGNOFF PASS with the record compared, closing run of release 1.1
+     - +16.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,377
+     - :doc:`release-1.1`
+   * - release-1.1
+     - ``signoff run --release`` on the build of signoff-c26ad1c, SIGNOFF PASS
+     - +16.7
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,377
+     - :doc:`release-1.1`

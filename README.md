@@ -7,56 +7,117 @@ block index to mode decision. It is one flat ASAP7 block with seven SRAMs,
 taken from SystemVerilog RTL through our own Yosys and OpenROAD Tcl flow,
 aimed at 1.0 GHz at the slow corner.
 
-![Routed block](runs/signoff-08040e0.png)
+![Routed block](runs/signoff-c26ad1c.png)
 
-The picture is the routed block with its fill (cells grey, macros blue, pins red): the four reference banks stand along the
+The picture is the routed block of release 1.1 with its fill (cells grey, macros blue, pins red): the four reference banks stand along the
 north edge as two facing pairs, the current buffer at the west end and the
 line buffer at the east end.
 
-The block is signed off. Run `signoff-08040e0` is `make signoff` from a fresh
-clone of commit `08040e0` with an empty `build/`, in a checkout beside the
-locked limits. The sign-off command gave SIGNOFF PASS with 29 checks passed,
-the lock, the goal on the frozen die area and the comparison with the
-recorded figures among them, and every project check passed (the eight own
-checks, the floorplan check, the read-back of the hand-off views and the
-hand-off SDC at both corners). The RTL is frozen (see the specification,
+The block is signed off. Run `signoff-c26ad1c` is `make signoff` from a fresh
+clone of commit `c26ad1c` with an empty `build/`, in a checkout beside the
+locked limits, on 8 threads. The sign-off command gave SIGNOFF PASS with 29 checks
+passed, the lock (now with the bench and its cases), the goal on the frozen
+die area and the comparison with the recorded figures among them, and every
+project check passed (the eight own checks, the floorplan and scan check, the
+read-back of the hand-off views and the hand-off SDC at both corners). The RTL is frozen (see the specification,
 which lists the changes made after freeze and their reasons). Each lane takes
 two block rows a cycle (`ROWS_PER_CYCLE` 2); one row a cycle gives fewer
 cells but cannot meet the 240-cycle average, as the design review shows. The
 SRAM power and timing come from the kit's typical-only fakeram views and the
 specification's power figures, so IR drop and power are estimates.
 
-The table gives run `signoff-08040e0` (records in `runs/`).
+The table gives run `signoff-c26ad1c` for release 1.1 and run
+`signoff-08040e0` for release 1.0 (records in `runs/`). The rows marked 1.1
+are targets of release 1.1.
 
-| Target | Specification | Measured | Status |
-|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C with 5% OCV | 1.0 GHz, slack >= 0 | +22.4 ps (func), +5,714 ps (shift) | met |
-| Hold at FF and every corner | slack >= 0 | +10.5 ps | met |
-| Port budgets, derates, uncertainty | as specified | sdc, constrained, clocks pass | met |
-| Port registers near the mean arrival | within 50 ps | 28.4 ps | met |
-| Clock-pin slew at TT | <= 60 ps | 49.5 ps | met |
-| Routing | no violation, signals M1 to M7 | 0 router violations, no wire above M7 | met |
-| DRC and LVS | clean | 0 violations, LVS pass | met |
-| Static IR drop | <= 2% a rail | 0.72% (5.1 mV), 58.7 mW | met (estimate, see the power note below) |
-| SLVT share | <= 28% of cells | 0.0% (10 of 39,470 cells) | met |
-| Throughput on the sustained workload | <= 240 cycles a block | 135.48 | met |
-| Step loop | 9 cycles | 9 (netlist and RTL assertion) | met |
-| Loop stage balance | spread <= 150 ps | 93.2 ps after route | met |
-| Datapath register fan-out | <= 24 sinks after route | 23 | met |
-| Outline | die 198.342 x 133.650 um, 26,500 to 26,520 um2 | 26,508 um2, 54.09% starting utilization | met, frozen |
-| Size | about 40,000 placed cells, at most 80,000 | 39,470 placed, 32,992 standard cells at synthesis | met |
-| Scan | full scan, 16 chains | 16 chains of 387 or 388, 6,201 scan flops, all shift | met |
-| Bench, coverage, mutants, gate simulation | pass | pass, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 mutants | met |
-| Equivalence, RTL against the final netlist | pass | pass | met |
-| Locked limits | equal to the lock | lock pass | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | met |
+| Target | Specification | Release 1.1 | Release 1.0 | Status |
+|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C with 5% OCV | 1.0 GHz, slack >= 0 | +16.7 ps (func), +5,695 ps (shift) | +22.4 ps, +5,714 ps | met |
+| Hold at FF and every corner | slack >= 0 | +6.6 ps | +10.5 ps | met |
+| Port budgets, derates, uncertainty | as specified | sdc, constrained, clocks pass | pass | met |
+| Port registers near the mean arrival | within 50 ps | 32.4 ps | 28.4 ps | met |
+| Register skew at SS (1.1) | <= 70 ps | 66.0 ps | 97.0 ps | met |
+| Clock-pin slew at TT | <= 60 ps | 45.6 ps | 49.5 ps | met |
+| Hold buffers (1.1) | <= 2,000 | 1,487 (4.1% of cells) | 4,582 (11.6%) | met |
+| Standard-cell power at the workload (1.1) | not above 1.0 | 12.70 mW, 4.56 mW of it clock | 12.74 mW, 4.51 mW clock | met |
+| Routing | no violation, signals M1 to M7 | 0 router violations, no wire above M7 | same | met |
+| DRC and LVS | clean | 0 violations, LVS pass | same | met |
+| Static IR drop | <= 2% a rail | 0.73% (5.1 mV), 58.6 mW | 0.72%, 58.7 mW | met (estimate, see the power note below) |
+| SLVT share | <= 28% of cells | 0.0% (10 of 36,387 cells) | 0.0% (10 of 39,470) | met |
+| Throughput on the sustained workload | <= 240 cycles a block | 135.48 | 135.48 | met |
+| Step loop | 9 cycles | 9 (netlist and RTL assertion) | 9 | met |
+| Loop stage balance | spread <= 150 ps | 84.8 ps after route | 93.2 ps | met |
+| Datapath register fan-out | <= 24 sinks after route | 23 | 23 | met |
+| Outline | die 198.342 x 133.650 um, 26,500 to 26,520 um2 | 26,508 um2, 54.09% starting utilization | same | met, frozen |
+| Size | about 40,000 placed cells, at most 80,000 | 36,387 placed, 32,992 standard cells at synthesis | 39,470 placed | met |
+| Scan | full scan, 16 chains | 16 chains of 387 or 388, 6,201 scan flops, all shift; 187 links between clock gates | 2,648 links between gates | met |
+| Bench, coverage, mutants, gate simulation | pass | pass, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 mutants | same | met |
+| Equivalence, RTL against the final netlist | pass | pass | pass | met |
+| Locked limits, bench and cases | equal to the lock | lock pass | lock pass (limits only) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
 
-Sign-off counts 45.9 mW of the 58.7 mW for the SRAMs: 19.9 mW from the kit's
+Sign-off counts 45.9 mW of the 58.6 mW for the SRAMs: 19.9 mW from the kit's
 typical Liberty views at the workload's activity, plus the specification's
 4 mW for each 256 x 128 SRAM and 2 mW for the 256 x 64, which the sign-off
 command adds to each instance. The two cover the same memories, so the SRAM
 share is larger than either alone and stays an estimate. The standard cells
 take the other 12.7 mW.
+
+## Release 1.1
+
+Release 1.1 is the design at commit `c26ad1c`; the commits after it add only
+records and documents. It changes the flow and the hand-off, and keeps the
+RTL, the bench and its cases of release 1.0. Its release run is the build of run `signoff-c26ad1c`:
+`signoff run signoff/ime.toml --release` on it gave SIGNOFF PASS with 29
+checks passed and nothing open, and `signoff/pending` is empty. The record is
+`runs/release-1.1.rst`, with the trials that chose each change.
+
+Closed in this release:
+
+- Scan chains stitched by clock gate. Within each stripe a chain takes one
+  gate's flops in one run, and after the tree each run is ordered by leaf
+  net. Links between clock gates fell from 2,648 to 187, as many as the
+  stripes' gates require, and `check_floorplan` now checks that and the
+  chain ends.
+- Clock tree. The far-leaf buffers hang one level up, and each clock gate is
+  moved one buffer stage toward the ungated registers' mean where it lies
+  over 10 ps away. Register skew at the slow corner fell from 97.0 to
+  66.0 ps. The SRAM clock pins stand 15.1 to 24.3 ps before the registers'
+  mean at the typical corner, each macro listed in the record.
+- Hold margin and hold buffers. The margin is 12 ps, chosen from the hold
+  slack lost between global route and sign-off (`make hold_shift`). Hold
+  buffers fell from 4,582 to 1,487, placed cells from 39,470 to 36,387 and
+  cell area from 5,690 to 5,377 um2.
+- Power. Standard-cell power fell from 12.74 to 12.70 mW. Its clock part rose
+  from 4.51 to 4.56 mW with the balancing buffers, and the combinational
+  part fell from 3.69 to 3.58 mW.
+- Timing models whose input arcs start at the pin, as tables over the pin's
+  transition from 5 to 150 ps, read back by `check_views` on that basis. The
+  models of release 1.0, which held the BUFx2 driver, fail it.
+- The hand-off SDC comes for each mode at each corner, so each counts from
+  its corner's own reference register; one register for both corners missed
+  by 1.3 ps on this block. `make handoff` stops, and never estimates, when
+  sign-off's parasitics or its record of the database are missing or differ.
+
+Open, each with its figure:
+
+- The hold margin rests on the global-route wire estimate, which overstates
+  the delay of long links. In the closing run a few endpoints lost up to
+  18.6 ps of hold between global route and sign-off, none of them near the
+  margin; the endpoints within 20 ps lost 7.3 ps at most.
+- Setup slack is +16.7 ps, 5.7 ps below release 1.0.
+- Power (58.6 mW) and static drop (0.73%) are estimates, as in 1.0.
+- The ECO branch that moves registers has been signed off only at the trial
+  threshold of 1.0; this release moved none.
+- Mutant survivors 7 and 97, row tags two apart, the 2 of 20,435 equivalence
+  points on random simulation, and the analyses not made (dynamic drop,
+  electromigration, antennas, ATPG) stand as in 1.0.
+
+To rebuild it, check out commit `c26ad1c` (or any later commit of this
+release) beside the locked limits, make `build/` empty, and run `make signoff`
+and then `signoff run signoff/ime.toml --release`. On 8 threads the first
+takes about 90 minutes, most of it detailed route. The views are in
+`build/ime/handoff/`, and `doc/integration.rst` says what each is for.
 
 ## Release 1.0
 
@@ -144,16 +205,18 @@ database.
 | `make cts`, `make groute`, `make droute`, `make eco`, `make fill`, `make gds` | the back-end stages, with the port register ECO after routing |
 | `make check_place`, `make check_floorplan` | the placed-design gate and the floorplan and scan targets |
 | `make own_checks`, `make own_checks_place` | the project's own checks on the final or the placed database |
-| `make handoff` | GDS, abstract LEF, Liberty, netlists, SPEF, stand-alone SDC and the scan chains under `build/ime/handoff/` |
+| `make handoff` | GDS, abstract LEF, Liberty, netlists, SPEF, stand-alone SDC for each mode and corner and the scan chains under `build/ime/handoff/`; it needs the sign-off command's parasitics of the same database |
 | `make handoff_checks` | the read-back of the hand-off views and the comparison of the hand-off SDC with the sign-off constraints |
 | `make hold_skew` | the report of hold buffers and clock skew on the final block |
+| `make hold_shift` | the hold slack each endpoint lost between global route and sign-off |
 | `make signoff` | everything from an empty `build/` to GDS, the sign-off command, the hand-off and every own check |
 | `make ci` | the CI run |
 
 `build/` may be a link to a kept folder. A stage reruns only when the content
 of its inputs changes. `make eco ECO_MOVE_THRESHOLD=20` lowers the port
 register ECO's threshold for one run, which takes its branch that moves
-registers; the default is 40 ps.
+registers; the default is 40 ps. `make signoff SIGNOFF_ARGS=--record` writes
+the run's figures to `runs/signoff.csv` for the comparison of later runs.
 
 ## Layout of the repository
 
