@@ -163,8 +163,9 @@ proc chain_head {chains_name name} {
   return $name
 }
 
-# Print the classes of timing paths with their mean terms
-proc report_classes {by_class total unit} {
+# Print the classes of timing paths with their mean terms, under a heading that says what the table counts
+proc report_classes {by_class total unit heading} {
+  puts "  table: $heading"
   puts [format "  %-28s %-34s %7s %6s %9s %7s %7s %6s %6s %6s %6s" class detail $unit share endpoints \
     launch capture clock hold data slack]
   set class_total {}
@@ -183,7 +184,7 @@ proc report_classes {by_class total unit} {
       [expr {100.0 * [llength $entries] / $total}] [dict size $ends] {*}$means]
   }
   dict for {class count} $class_total {
-    puts [format "  %-63s %7d %5.1f%%" "$class, all" $count [expr {100.0 * $count / $total}]]
+    puts [format "  %-63s %7d %5.1f%%" "$class, all $unit" $count [expr {100.0 * $count / $total}]]
   }
 }
 
@@ -478,7 +479,8 @@ proc run_report {} {
     dict lappend by_class [list [dict get $worst class] [dict get $worst detail]] $worst
   }
   say "hold buffers by the endpoint of their worst hold path ($untimed on no timed path, $multiple also on paths of another class)"
-  report_classes $by_class [llength $hold_insts] buffers
+  report_classes $by_class [llength $hold_insts] buffers \
+    "hold buffers in the final block, each counted once, in the class of the worst hold path through it"
   puts "  means in ps: launch early, capture late, clock = capture less launch with uncertainty and CRPR, hold = library"
   puts "  hold time, data = path from the launch clock pin, slack = data less clock less hold"
 
@@ -696,7 +698,8 @@ proc run_report {} {
     }
   }
   say "endpoints under the margin without hold buffers, by class"
-  report_classes $before_class [llength $rows] endpoints
+  report_classes $before_class [llength $rows] endpoints \
+    [format "endpoints under the %.0f ps hold margin with the hold buffers taken out, each counted once" $hold_margin]
 
   # List the worst endpoints
   say "worst $worst_count hold endpoints without hold buffers (ps)"
