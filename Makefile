@@ -392,16 +392,31 @@ hold_skew:
 	  tail -1 $(CHECK_OUT)/hold_skew_$$corner.txt; \
 	done
 
-# Hold slack moved between global route and sign-off, per endpoint at the fast corner; a report, not a check
+# Hold slack at the fast corner and setup slack at the slow corner moved between global route and sign-off, per
+# endpoint; a report, not a check
 .PHONY: hold_shift
 
 hold_shift:
 	@mkdir -p $(CHECK_OUT)
-	DATABASE=$(BUILD_DIR)/7_groute.odb SPEF=global_route OUT=$(CHECK_OUT)/hold_7_groute.txt $(CHECK_OPENROAD) scripts/hold_shift.tcl \
-	  > $(CHECK_OUT)/hold_shift_7_groute.log 2>&1
-	DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef OUT=$(CHECK_OUT)/hold_final.txt $(CHECK_OPENROAD) scripts/hold_shift.tcl \
-	  > $(CHECK_OUT)/hold_shift_final.log 2>&1
+	DATABASE=$(BUILD_DIR)/7_groute.odb SPEF=global_route OUT=$(CHECK_OUT)/hold_7_groute.txt SETUP_OUT=$(CHECK_OUT)/setup_7_groute.txt \
+	  NUM_THREADS=$(CHECK_THREADS) $(CHECK_OPENROAD) scripts/hold_shift.tcl > $(CHECK_OUT)/hold_shift_7_groute.log 2>&1
+	DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/SS.spef \
+	  OUT=$(CHECK_OUT)/hold_final.txt SETUP_OUT=$(CHECK_OUT)/setup_final.txt NUM_THREADS=$(CHECK_THREADS) \
+	  $(CHECK_OPENROAD) scripts/hold_shift.tcl > $(CHECK_OUT)/hold_shift_final.log 2>&1
 	FROM=$(CHECK_OUT)/hold_7_groute.txt TO=$(CHECK_OUT)/hold_final.txt tclsh scripts/hold_shift.tcl | tee $(CHECK_OUT)/hold_shift.txt
+	CHECK=setup FROM=$(CHECK_OUT)/setup_7_groute.txt TO=$(CHECK_OUT)/setup_final.txt tclsh scripts/hold_shift.tcl | tee $(CHECK_OUT)/setup_shift.txt
+
+# Fit wire RC to sign-off's extraction of the signed-off database, for the table in the physical design document
+# The flow reads the kit's values; see that document for why.
+.PHONY: layer_rc
+
+layer_rc:
+	@test -n "$(RUN)" -a -n "$(DESIGN)" || { echo "layer_rc: set RUN and DESIGN"; exit 1; }
+	sha256sum --quiet -c $(LOG_DIR)/signoff.odb.sha256
+	grep " $(BUILD_DIR)/7_groute.odb$$" $(STAMP_DIR)/droute | sha256sum --quiet -c
+	$(PYTHON) flow/rc_calibrate.py --odb $(BUILD_DIR)/final.odb --groute-odb $(BUILD_DIR)/7_groute.odb \
+	  --spef slow=$(SIGNOFF_DIR)/parasitics/SS.spef --spef fast=$(SIGNOFF_DIR)/parasitics/FF.spef \
+	  --threads $(CHECK_THREADS) --run $(RUN) --design $(DESIGN) --out flow/layer_rc.tcl
 
 # Run every check, go on after a failure, and end with a line for each
 own_checks:

@@ -598,6 +598,291 @@ between clock gates lost 18.4 ps in a trial at a 10 ps margin, and the block
 signed off at +1.1 ps. At 12 ps, the endpoints within 20 ps of hold at global
 route lost 7.3 ps at most in the closing run.
 
+Wire RC calibration
+-------------------
+
+Before extraction the flow estimates wire parasitics from a resistance and
+capacitance per micron for each layer and a resistance for each via cut. The
+kit's values in ``setRC.tcl`` come from a correlation on other designs.
+``flow/rc_calibrate.py`` fits these values to sign-off's extraction of a
+routed block and writes them to ``flow/layer_rc.tcl``, which is generated and
+must be committed together with its generator.
+
+Repair at global route works from ``estimate_parasitics -global_routing``, so
+the values are fitted per micron of global route as that estimate reads it.
+The generator runs the estimate on ``7_groute.odb`` once for each layer, with
+that layer at 1 kOhm/um and 1 fF/um and every other layer and via at nothing,
+and once for each via in the same way. The estimate is linear in these values,
+so each net's totals give its length on that layer, or its via count, pin
+connections included. This needs no copy of the router's rules for pin
+connections, which add 44 mm of M2 to the estimate on this block. Note that
+the estimate's SPEF leaves the capacitance at pin nodes out of its ``*CAP``
+section and writes some resistors twice, so the generator takes each net's
+total from its ``*D_NET`` line and counts a second resistor between the same
+nodes once, as the timer does.
+
+Each via keeps the value fitted to the drawn cuts of ``final.odb``, because a
+via in the estimate is one cut as in the layout. Fitted freely, the
+estimate's via counts trade against its M2 pin connections and some vias come
+out at zero. A non-negative least-squares fit over every signal net then gives
+the layers' resistance and capacitance against sign-off's totals, coupling
+included. The fit is on the error in fF and kOhm, which weights each net by
+the delay that its error causes. Supply nets and the 94 clock trunk nets,
+which have a non-default rule, are left out. A layer or via with less than
+200 um or 200 cuts of signal wire keeps the kit's value (M1, V7 and V8), and
+M8 and M9 keep the resistances that the flow gives them.
+
+The table gives the fit on run ``signoff-c26ad1c`` (design ``c26ad1c``), in
+kOhm/um, fF/um and kOhm a cut. Extracted is the fit to the drawn wires of
+``final.odb``, and global route is the fit that ``flow/layer_rc.tcl`` holds.
+Sign-off extracts once with the kit's rules, so its slow and fast SPEFs are
+identical and one column serves both corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Drawn wire
+     - Global-route wire
+     - Stock R
+     - Extracted R
+     - Global-route R
+     - Stock C
+     - Extracted C
+     - Global-route C
+   * - M2
+     - 61.6 mm
+     - 105.6 mm
+     - 0.0462
+     - 0.0297
+     - 0.0351
+     - 0.185
+     - 0.168
+     - 0.141
+   * - M3
+     - 92.9 mm
+     - 92.8 mm
+     - 0.0363
+     - 0.0313
+     - 0.0327
+     - 0.154
+     - 0.151
+     - 0.143
+   * - M4
+     - 66.2 mm
+     - 56.9 mm
+     - 0.0203
+     - 0.0180
+     - 0.0203
+     - 0.189
+     - 0.185
+     - 0.185
+   * - M5
+     - 19.4 mm
+     - 19.1 mm
+     - 0.0193
+     - 0.0190
+     - 0.0173
+     - 0.172
+     - 0.157
+     - 0.154
+   * - M6
+     - 35.6 mm
+     - 36.1 mm
+     - 0.0119
+     - 0.0119
+     - 0.0145
+     - 0.176
+     - 0.150
+     - 0.151
+   * - M7
+     - 2.5 mm
+     - 2.5 mm
+     - 0.0125
+     - 0.0125
+     - 0.0117
+     - 0.147
+     - 0.176
+     - 0.175
+   * - V1
+     - 103,794 cuts
+     - 196,427 cuts
+     - 0.0172
+     - 0.0175
+     - 0.0175
+     -
+     -
+     -
+   * - V2
+     - 212,266 cuts
+     - 99,639 cuts
+     - 0.0172
+     - 0.0177
+     - 0.0177
+     -
+     -
+     -
+   * - V3
+     - 40,324 cuts
+     - 11,364 cuts
+     - 0.0172
+     - 0.0177
+     - 0.0177
+     -
+     -
+     -
+   * - V4
+     - 9,610 cuts
+     - 4,536 cuts
+     - 0.0118
+     - 0.0122
+     - 0.0122
+     -
+     -
+     -
+   * - V5
+     - 7,986 cuts
+     - 2,040 cuts
+     - 0.0118
+     - 0.0122
+     - 0.0122
+     -
+     -
+     -
+   * - V6
+     - 682 cuts
+     - 146 cuts
+     - 0.0082
+     - 0.0086
+     - 0.0086
+     -
+     -
+     -
+
+The extracted resistances equal the extraction rules' own values to three
+digits and meet the resistance of 95% of the nets within 0.7%. The vias come
+out 2% to 5% above the cut resistance that sign-off sets, because extraction
+also counts each wire's end extension of half its width. Capacitance depends
+on each net's neighbours, so one value per layer leaves a median error of
+10.5% on the drawn wires of the 1,173 nets of 50 um and longer. The clock
+trunks extract at 0.0187 kOhm/um and 0.117 fF/um, since their rule doubles
+the spacing.
+
+The global routes are as long as the drawn routes on nets of over 10 fF, but
+the estimate connects every pin through M2 and V1, so it reads nets under
+1 fF at 1.8 times their drawn length. With the kit's values it overstates the
+capacitance of those nets by 67%, of nets from 1 to 10 fF by 15% and of nets
+over 10 fF by 2.7%. One value per layer cannot correct short and long nets at
+once. The fit brings the nets from 1 to 10 fF to within 1% and the nets under
+1 fF to 37% over, and leaves the long nets 6.6% under. The table compares the
+estimates on the 789 nets with over 10 fF in sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Values
+     - Sum of C
+     - Sum of R
+     - Median R*C ratio
+   * - Stock
+     - +2.7%
+     - +0.7%
+     - 1.019
+   * - Extracted (drawn wire)
+     - -4.5%
+     - -10.6%
+     - 0.861
+   * - Global route
+     - -6.6%
+     - -3.0%
+     - 0.913
+
+The slack shift from global route to sign-off was measured on the same run,
+with ``7_groute.odb`` under each set of values against ``final.odb`` with
+sign-off's SPEF, at the fast corner for hold and at the slow corner for
+setup. A negative shift is slack lost at sign-off. Hold counts the endpoints
+within 20 ps of the 12 ps hold margin at global route, and setup the endpoints
+within 50 ps of zero. Setup has fewer than 100 such endpoints, so its 0.1% and
+1% points equal its worst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Values
+     - Hold endpoints
+     - Hold worst
+     - Hold 0.1%
+     - Hold 1%
+     - Setup endpoints
+     - Setup worst
+   * - Stock
+     - 7,450
+     - -10.8 ps
+     - -8.6 ps
+     - -5.0 ps
+     - 18
+     - -3.4 ps
+   * - Extracted (drawn wire)
+     - 7,504
+     - -13.2 ps
+     - -7.7 ps
+     - -4.8 ps
+     - 15
+     - -7.3 ps
+   * - Global route
+     - 7,646
+     - -14.8 ps
+     - -6.8 ps
+     - -4.3 ps
+     - 13
+     - -13.1 ps
+   * - Global route, M5 and the clock wire at the kit's value
+     - 7,656
+     - -15.5 ps
+     - -7.3 ps
+     - -4.1 ps
+     - 14
+     - -13.7 ps
+   * - Global-route R, the kit's C
+     - 7,453
+     - -13.8 ps
+     - -7.8 ps
+     - -5.2 ps
+     - 17
+     - -3.9 ps
+   * - Extracted R, the kit's C
+     - 7,447
+     - -14.3 ps
+     - -8.1 ps
+     - -5.2 ps
+     - 16
+     - -4.6 ps
+
+The flow's estimates (``set_wire_parasitics`` in ``flow/common.tcl``) still
+read the kit's values, because no fitted set times the block better at global
+route. The fitted capacitances improve the hold 0.1% and 1% points by less
+than 2 ps but lower the worst by 4 ps or more, and the setup endpoints near
+zero, mostly refill port registers and SRAM enables, then lose up to 13.1 ps
+at sign-off against 3.4 ps. Keeping M5, and with it the clock wire, at the
+kit's value left that loss at 13.7 ps, so it comes from the long data nets
+that the fitted capacitances read low, not from the clock latency. The
+fitted resistances with the kit's capacitances are within 1 ps of the kit's
+values on setup and lose 3 ps more on the worst hold endpoint. The hold
+margin therefore stays at 12 ps: with the kit's values the worst endpoint
+near the margin lost 10.8 ps, which leaves 1.2 ps.
+
+To fit the values again after a sign-off run, you name the run and its design
+commit. The target checks that ``final.odb`` is the database that sign-off
+read and that ``7_groute.odb`` is the one that detailed routing read, and
+rewrites ``flow/layer_rc.tcl``::
+
+   make layer_rc RUN=signoff-c26ad1c DESIGN=c26ad1c
+
+It takes about 80 seconds on 4 threads. The generator stops without writing the
+file when a routed net has no entry in the SPEF, a SPEF line cannot be read,
+a database cannot be read or estimated, fewer than 90% of the nets keep their
+pins from global route to sign-off, or a layer with wire is fitted to zero.
+
 Routing
 -------
 

@@ -1,13 +1,16 @@
-# Hold shift between two checkpoints
+# Hold and setup shift between two checkpoints
 #
-#   DATABASE=build/ime/7_groute.odb SPEF=global_route OUT=groute.txt openroad -exit -no_splash scripts/hold_shift.tcl
-#   DATABASE=build/ime/final.odb SPEF=build/signoff/ime/parasitics/FF.spef OUT=final.txt openroad ... (same script)
+#   DATABASE=build/ime/7_groute.odb SPEF=global_route OUT=groute.txt SETUP_OUT=groute_setup.txt \
+#     openroad -exit -no_splash scripts/hold_shift.tcl
+#   DATABASE=build/ime/final.odb SPEF=build/signoff/ime/parasitics/FF.spef SPEF_SLOW=build/signoff/ime/parasitics/SS.spef \
+#     OUT=final.txt SETUP_OUT=final_setup.txt openroad ... (same script)
 #   FROM=groute.txt TO=final.txt tclsh scripts/hold_shift.tcl
+#   CHECK=setup FROM=groute_setup.txt TO=final_setup.txt tclsh scripts/hold_shift.tcl
 #
-# The first two runs list each endpoint's hold slack at the fast corner with the flow's constraints. The third
-# compares the lists on the endpoints that they share.
+# The first two runs list each endpoint's hold slack at the fast corner and its setup slack at the slow corner with
+# the flow's constraints. The others compare two lists on the endpoints that they share.
 
-set window 40.0
+set window 100.0
 
 # Fail with a message
 proc fail {message} {
@@ -43,8 +46,29 @@ proc read_slacks {path} {
 
 # Compare two lists
 if {[info exists ::env(FROM)]} {
+  source flow/settings.tcl
+  set check [expr {[info exists ::env(CHECK)] ? $::env(CHECK) : "hold"}]
+  switch $check {
+    hold {
+      set center $hold_margin
+      set near 20.0
+    }
+    setup {
+      set center 0.0
+      set near 50.0
+    }
+    default {
+      fail "CHECK is hold or setup, not $check"
+    }
+  }
+  if {[info exists ::env(NEAR)]} {
+    set near $::env(NEAR)
+  }
   lassign [read_slacks $::env(FROM)] from_header from
   lassign [read_slacks $::env(TO)] to_header to
+  if {![string match "* $check slack *" $from_header] || ![string match "* $check slack *" $to_header]} {
+    fail "the lists do not both hold $check slack"
+  }
   puts "hold_shift: from $::env(FROM) [string range $from_header 2 end]"
   puts "hold_shift: to   $::env(TO) [string range $to_header 2 end]"
   set shifts {}
@@ -60,21 +84,22 @@ if {[info exists ::env(FROM)]} {
     fail "the lists share no endpoint"
   }
   set shifts [lsort -real -index 1 $shifts]
-  puts [format "hold_shift: %d endpoints under %.0f ps in both lists, %d only in the first" [llength $shifts] $window $lost]
+  puts [format "hold_shift: %s, %d endpoints under %.0f ps in both lists, %d only in the first" $check \
+    [llength $shifts] $window $lost]
 
   # Give the shift of all shared endpoints, and of those that the first list holds near the margin
-  set near [expr {[info exists ::env(NEAR)] ? $::env(NEAR) : 20.0}]
-  foreach {label selection} [list "all" $shifts "first slack under $near ps" \
-      [lmap entry $shifts {expr {[lindex $entry 2] < $near ? $entry : [continue]}}]] {
+  set label [format "first slack within %.0f ps of %.0f ps" $near $center]
+  foreach {label selection} [list "all" $shifts $label \
+      [lmap entry $shifts {expr {abs([lindex $entry 2] - $center) <= $near ? $entry : [continue]}}]] {
     set count [llength $selection]
     if {!$count} {
       fail "no shared endpoint: $label"
     }
     set values [lmap entry $selection {lindex $entry 1}]
     set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
-    puts [format "hold_shift: %s, %d endpoints: shift mean %+.1f ps, worst %+.1f ps, 0.1%% %+.1f ps, 1%% %+.1f ps, 5%% %+.1f ps, best %+.1f ps" \
-      $label $count $mean [lindex $values 0] [lindex $values [expr {$count / 1000}]] [lindex $values [expr {$count / 100}]] \
-      [lindex $values [expr {$count / 20}]] [lindex $values end]]
+    puts [format "hold_shift: %s %s, %d endpoints: shift mean %+.1f ps, worst %+.1f ps, 0.1%% %+.1f ps, 1%% %+.1f ps, 5%% %+.1f ps, best %+.1f ps" \
+      $check $label $count $mean [lindex $values 0] [lindex $values [expr {$count / 1000}]] \
+      [lindex $values [expr {$count / 100}]] [lindex $values [expr {$count / 20}]] [lindex $values end]]
   }
   set values [lmap entry $shifts {lindex $entry 1}]
   foreach {low high} {-100 -10 -10 -5 -5 -2 -2 0 0 2 2 5 5 100} {
@@ -95,35 +120,48 @@ if {[info exists ::env(FROM)]} {
 }
 
 # List one checkpoint's endpoints
-source flow/settings.tcl
-foreach name {DATABASE SPEF OUT} {
+source flow/common.tcl
+foreach name {DATABASE SPEF OUT SETUP_OUT} {
   if {![info exists ::env($name)]} {
     fail "set $name"
   }
 }
-define_corners fast
-foreach lib [concat $corner_libs(fast) $slvt_libs(fast) $macro_libs] {
-  read_liberty $lib
-}
+read_timing_views
 read_db $::env(DATABASE)
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+
+# Estimate from the global routes, or read the extracted parasitics for each corner
+# RC_FILE names other wire values for a trial, read after the flow's own.
 if {$::env(SPEF) eq "global_route"} {
-  source $platform_dir/setRC.tcl
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  set_wire_rc -clock -layer $clock_wire_layer
+  set_wire_parasitics
+  if {[info exists ::env(RC_FILE)]} {
+    source $::env(RC_FILE)
+  }
   estimate_parasitics -global_routing
-} elseif {[file exists $::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  set sources [dict create fast global_route slow global_route]
 } else {
-  fail "no SPEF $::env(SPEF)"
+  if {![info exists ::env(SPEF_SLOW)]} {
+    fail "set SPEF_SLOW"
+  }
+  foreach {corner path} [list fast $::env(SPEF) slow $::env(SPEF_SLOW)] {
+    if {![file exists $path]} {
+      fail "no SPEF $path"
+    }
+    read_spef -corner $corner $path
+  }
+  set sources [dict create fast [file tail $::env(SPEF)] slow [file tail $::env(SPEF_SLOW)]]
 }
-set path_ends [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -slack_max $window]
-set channel [open $::env(OUT) w]
-puts $channel "# [file tail $::env(DATABASE)] with [file tail $::env(SPEF)], fast corner, hold slack in ps"
-foreach path_end $path_ends {
-  puts $channel [format "%s %.2f" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+
+# Write hold at the fast corner and setup at the slow corner
+foreach {check corner delay path} [list hold fast min $::env(OUT) setup slow max $::env(SETUP_OUT)] {
+  set path_ends [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $window]
+  set channel [open $path w]
+  puts $channel "# [file tail $::env(DATABASE)] with [dict get $sources $corner], $corner corner, $check slack in ps"
+  foreach path_end $path_ends {
+    puts $channel [format "%s %.2f" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+  }
+  close $channel
+  puts "hold_shift: [llength $path_ends] $check endpoints under $window ps written to $path"
 }
-close $channel
-puts "hold_shift: [llength $path_ends] endpoints under $window ps written to $::env(OUT)"
