@@ -108,7 +108,7 @@ $(BUILD_DIR)/4_scan.odb: $(STAMP_DIR)/scan
 place: $(BUILD_DIR)/reports/5_place_summary.txt
 
 $(STAMP_DIR)/place: $(BUILD_DIR)/4_scan.odb FORCE
-	$(call stamp,flow/place.tcl flow/stitch.tcl flow/clock_gate.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/4_scan.odb,)
+	$(call stamp,flow/place.tcl flow/stitch.tcl flow/spares.tcl flow/clock_gate.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/4_scan.odb,)
 
 $(BUILD_DIR)/5_place.odb: $(STAMP_DIR)/place
 	$(call run_stage,Global placement,5_place,$(OPENROAD) flow/place.tcl)
@@ -345,7 +345,7 @@ CHECK_PARASITICS ?= spef
 CHECK_SPEF ?= build/signoff/ime/parasitics/SS.spef
 CHECK_OUT = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB)))
 CHECK_OPENROAD := openroad -exit -no_splash -threads $(CHECK_THREADS)
-OWN_CHECKS := scan_shift reset_x reset_x_netlist stage_slack loop_length vt_mix utilization fanout
+OWN_CHECKS := scan_shift reset_x reset_x_netlist stage_slack loop_length vt_mix utilization fanout check_spares
 
 .PHONY: own_checks own_checks_place $(OWN_CHECKS)
 
@@ -376,6 +376,9 @@ vt_mix:
 
 utilization:
 	$(call own_check,utilization,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
+
+check_spares:
+	$(call own_check,check_spares,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl)
 
 fanout:
 	$(call own_check,fanout,DATABASE=$(CHECK_DB) REPORT=$(CHECK_OUT)/fanout.txt $(CHECK_OPENROAD) scripts/fanout.tcl)

@@ -11,6 +11,9 @@ global_placement -timing_driven -density $place_density -pad_left $place_padding
 # Stitch the scan chains by placement
 source flow/stitch.tcl
 
+# Place the spare cell groups
+source flow/spares.tcl
+
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports
 estimate_parasitics -placement

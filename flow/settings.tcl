@@ -129,6 +129,24 @@ set clocked_checkpoints {6_cts 7_groute 8_droute final}
 set place_density 0.66
 set place_padding 1
 
+# Spare cells
+# Groups sit on a lattice at most 30 um apart in each region of standard cells, so that every cell has a whole group
+# within about 21 um plus the group's own width. A group holds what a small fix is built from on metal only: NAND2 and
+# NOR2 for any gate, inverters, AOI22 and OAI22 for a select or a wide term, XOR2 and XNOR2 for a compare or a count
+# bit, a buffer of drive 4 for a load or a repeater, and two scan flops for a state bit or a retimed signal. Inputs
+# are tied low by tie cells that each serve one part, and outputs stay open.
+set spare_pitch 30.0
+set spare_channel_min 6.0
+set spare_row_length 3.0
+set spare_tie_cell {TIELOx1_ASAP7_75t_L L}
+set spare_mix {
+  {NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L
+   NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L}
+  {AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+  {SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
+}
+set spare_prefix spare_
+
 # Clock tree
 # Clock wires are estimated on M5, since the tree's trunks route on M4 to M7, instead of the kit's mean of all layers.
 # The tree builder picks its own sink clusters. Clusters of 20 within 50 um spread the register latencies 33 ps wider.

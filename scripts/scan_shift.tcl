@@ -1,4 +1,5 @@
 # Scan shift simulation
+source flow/settings.tcl
 source scripts/simulation.tcl
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "build/ime/final.odb"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : ""}]
@@ -12,13 +13,24 @@ proc run_check {} {
   set models [write_models $out_dir/models]
 
   # Count the scan flops in the netlist
+  # Spare flops stay out of the chains by design, so they are counted apart.
+  global spare_prefix
   set channel [open $netlist]
-  set scan_flops [regexp -all -line {^\s*SDF[HL]x\d+_ASAP7_75t_S?[LR]\s} [read $channel]]
+  set names [regexp -all -inline -line {^\s*SDF[HL]x\d+_ASAP7_75t_S?[LR]\s+\\?(\S+)} [read $channel]]
   close $channel
+  set scan_flops 0
+  set spare_flops 0
+  foreach {line name} $names {
+    if {[string match ${spare_prefix}* $name]} {
+      incr spare_flops
+    } else {
+      incr scan_flops
+    }
+  }
   if {$scan_flops == 0} {
     error "no scan flops in $netlist"
   }
-  puts "scan_shift: $netlist holds $scan_flops scan flops"
+  puts "scan_shift: $netlist holds $scan_flops scan flops and $spare_flops spare flops outside the chains"
 
   # Compile and shift
   # Icarus cannot model the kit's conditional clock-to-output paths and says so for every flop.
@@ -44,7 +56,7 @@ proc run_check {} {
   if {[llength $lengths]} {
     append figure ", [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
   }
-  return [list [expr {!$failed}] "$figure, $scan_flops scan flops"]
+  return [list [expr {!$failed}] "$figure, $scan_flops scan flops, $spare_flops spare flops left out"]
 }
 
 if {[catch run_check result]} {

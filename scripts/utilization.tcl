@@ -33,6 +33,38 @@ proc areas {block microns} {
   return [list $cells $cell_area $macro_area $physical_area]
 }
 
+# Count the cells of a block by kind: functional, spare, decap, tap and filler
+proc cell_kinds {block microns} {
+  global spare_prefix
+  set kinds {}
+  foreach kind {functional spare decap tap filler} {
+    dict set kinds $kind {0 0.0}
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set name [$master getName]
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      set kind spare
+    } elseif {[string match DECAP* $name]} {
+      set kind decap
+    } elseif {[string match TAPCELL* $name]} {
+      set kind tap
+    } elseif {[string match FILLER* $name]} {
+      set kind filler
+    } elseif {[physical_only $master]} {
+      error "[$inst getName] ($name) has no function and is of no known physical kind"
+    } else {
+      set kind functional
+    }
+    lassign [dict get $kinds $kind] count area
+    dict set kinds $kind [list [incr count] [expr {$area + [$master getWidth] * [$master getHeight] / $microns / $microns}]]
+  }
+  return $kinds
+}
+
 # Measure a database
 # Each database is read on its own, so that two can be compared in one session.
 proc measure {path} {
@@ -50,9 +82,10 @@ proc measure {path} {
     error "$path has no core"
   }
   lassign [areas $block $microns] cells cell_area macro_area physical_area
+  set kinds [cell_kinds $block $microns]
   set box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   odb::dbDatabase_destroy $db
-  return [list $width $height $box $cells $cell_area $macro_area $physical_area]
+  return [list $width $height $box $cells $cell_area $macro_area $physical_area $kinds]
 }
 
 proc run_check {} {
@@ -74,7 +107,8 @@ proc run_check {} {
   }
 
   # Report the routed utilization on the same core
-  lassign [measure $database] width height final_core cells cell_area macro_area physical_area
+  lassign [measure $database] width height final_core cells cell_area macro_area physical_area kinds
+  puts "utilization: [file tail $database] cells by kind: [join [lmap {kind figures} $kinds {format "%s %d (%.1f um2)" $kind {*}$figures}] {, }]"
   set core_area [expr {$width * $height}]
   set final [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
   set filled [expr {100.0 * ($cell_area + $macro_area + $physical_area) / $core_area}]
