@@ -197,7 +197,7 @@ $(eval $(call stage_reports,6_cts))
 groute: $(BUILD_DIR)/reports/7_groute_summary.txt
 
 $(STAMP_DIR)/groute: $(BUILD_DIR)/6_cts.odb FORCE
-	$(call stamp,flow/groute.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/6_cts.odb,)
+	$(call stamp,flow/groute.tcl flow/decap.tcl $(FLOW_COMMON) $(SDC_FILES) $(BUILD_DIR)/6_cts.odb,)
 
 $(BUILD_DIR)/7_groute.odb: $(STAMP_DIR)/groute
 	$(call run_stage,Global route,7_groute,$(OPENROAD) flow/groute.tcl)
@@ -345,7 +345,7 @@ CHECK_PARASITICS ?= spef
 CHECK_SPEF ?= build/signoff/ime/parasitics/SS.spef
 CHECK_OUT = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB)))
 CHECK_OPENROAD := openroad -exit -no_splash -threads $(CHECK_THREADS)
-OWN_CHECKS := scan_shift reset_x reset_x_netlist stage_slack loop_length vt_mix utilization fanout check_spares
+OWN_CHECKS := scan_shift reset_x reset_x_netlist stage_slack loop_length vt_mix utilization fanout check_spares check_decap
 
 .PHONY: own_checks own_checks_place $(OWN_CHECKS)
 
@@ -379,6 +379,9 @@ utilization:
 
 check_spares:
 	$(call own_check,check_spares,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl)
+
+check_decap:
+	$(call own_check,check_decap,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_decap.tcl)
 
 fanout:
 	$(call own_check,fanout,DATABASE=$(CHECK_DB) REPORT=$(CHECK_OUT)/fanout.txt $(CHECK_OPENROAD) scripts/fanout.tcl)
@@ -438,4 +441,5 @@ own_checks:
 
 # Run them on the placed design, with parasitics estimated from placement
 own_checks_place:
-	@$(MAKE) --no-print-directory own_checks CHECK_DB=$(BUILD_DIR)/5_place.odb CHECK_PARASITICS=placement
+	@$(MAKE) --no-print-directory own_checks CHECK_DB=$(BUILD_DIR)/5_place.odb CHECK_PARASITICS=placement \
+	  OWN_CHECKS="$(filter-out check_decap,$(OWN_CHECKS))"

@@ -43,6 +43,9 @@ unset_dont_use [get_lib_cells */$hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent -verbose
 set_dont_use_cells
 
+# Place decaps beside the clock tree, the SRAMs and the worst drop
+source flow/decap.tcl
+
 # Route the repaired nets again
 global_route -start_incremental
 detailed_placement
