@@ -120,7 +120,7 @@ proc run_checks {} {
   global target_pin_channel target_pin_sides target_signal_layers target_supply_layers
   global core_utilization core_aspect_ratio scan_chain_count signal_layers supply_layers supply_pin_layer
   global min_routing_layer max_routing_layer macro_plan pin_sides scan_in_port scan_out_port scan_twins
-  global supply_net ground_net rail_width target_chain_end_reach
+  global supply_net ground_net rail_width target_chain_end_reach spare_prefix
 
   puts "Reading $build_dir/$stage.odb"
   read_db $build_dir/$stage.odb
@@ -384,14 +384,20 @@ proc run_checks {} {
         $tail_reach $scan_out_name $target_chain_end_reach]
   }
   puts "INFO chains: $total_crossings links between clock gates"
+  # Spare flops stay out of the chains by design, so they are counted apart
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
-      incr scan_flops
+      if {[string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops
+      } else {
+        incr scan_flops
+      }
     }
   }
   set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : -1}]
-  judge "chain count" [expr {[llength $lengths] == $target_chains && [dict size $chained] == $scan_flops}] "[llength $lengths] chains hold [dict size $chained] of $scan_flops scan flops"
+  judge "chain count" [expr {[llength $lengths] == $target_chains && [dict size $chained] == $scan_flops}] "[llength $lengths] chains hold [dict size $chained] of $scan_flops scan flops, $spare_flops spare flops left out"
   judge "chain balance" [expr {$spread >= 0 && $spread <= 1}] "lengths differ by $spread"
 }
 
