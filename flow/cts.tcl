@@ -119,7 +119,7 @@ puts "Found [llength $leaves] leaf buffers of the ungated tree"
 # Measure the registers' mean latency at the slow corner
 proc mean_register_latency {} {
   set latencies {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock $::clock_name -clock_pins] {
     set master_name [get_property [get_cells -of_objects $pin] ref_name]
     if {![string match ICG* $master_name] && ![string match fakeram* $master_name]} {
       lappend latencies [get_property $pin arrival_max_rise]
@@ -173,7 +173,7 @@ proc mean_arrival {names} {
 # more buffer beside its clock pin, each a step of 25 to 30 ps at the slow corner. A step that leaves the gate farther
 # from the mean than before is taken back, and the gate is not changed again.
 set register_pins {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock $::clock_name -clock_pins] {
   dict set register_pins [get_full_name $pin] $pin
 }
 set ungated_pins [register_clock_pins [[$block findBTerm $clock_port] getNet]]

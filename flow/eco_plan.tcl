@@ -41,7 +41,7 @@ proc arrival {pin} {
 # Clock gates and SRAMs are no registers of the port budgets' mean.
 proc register_clock_pins {} {
   set pins {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock $::clock_name -clock_pins] {
     set master_name [get_property [get_cells -of_objects $pin] ref_name]
     if {![string match ICG* $master_name] && ![string match fakeram* $master_name]} {
       lappend pins $pin

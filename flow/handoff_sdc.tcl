@@ -223,7 +223,7 @@ proc resolve_session {mode corner} {
   # Record the early and late clock arrival of every register
   set channel [open $session_dir/${mode}_$corner.arrivals w]
   puts $channel [list reference $::reference_pin $::reference_mean $parasitics $time_unit $cap_unit]
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock $::clock_name -clock_pins] {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {[string is double -strict $early] && [string is double -strict $late]} {

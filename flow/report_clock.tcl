@@ -32,7 +32,7 @@ set sram_latency {}
 set worst_slew 0
 set worst_slew_pin ""
 set slew_misses 0
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock $::clock_name -clock_pins] {
   set name [get_full_name $pin]
   set cell [get_cells -of_objects $pin]
 

@@ -3,6 +3,8 @@
 # Design
 set design_top ime_top
 set clock_port clk
+# Registers are found through their clock, so that the spare flops, whose clock pins are tied, stay out of every mean
+set clock_name clk
 set thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 
 # Kit views

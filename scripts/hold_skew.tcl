@@ -316,7 +316,7 @@ proc run_report {} {
   set register_latency {}
   set sram_latency {}
   set clock_early {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock $::clock_name -clock_pins] {
     set name [get_full_name $pin]
     dict set clock_early $name [get_property $pin arrival_min_rise]
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -515,7 +515,7 @@ proc run_report {} {
   say "register clock arrival at the $corner corner, midway between early and late (ps)"
   puts "  all    [spread $values]"
   set late_values {}
-  foreach pin [all_registers -clock_pins] {
+  foreach pin [all_registers -clock $::clock_name -clock_pins] {
     if {[dict exists $register_latency [get_full_name $pin]]} {
       lappend late_values [get_property $pin arrival_max_rise]
     }
