@@ -24,13 +24,46 @@ foreach sdc [list constraints/ime_shift.sdc constraints/ime_func.sdc $flow_sdc] 
 # The sign-off modes' case analysis stays after their SDCs are read, so it is removed to leave scan_en and test_mode free as
 # the flow SDC does. The registers behind clock gates are then clocked and count here.
 unset_case_analysis [get_ports {scan_en test_mode}]
+# A spare flop's clock pin is tied low by design, so it is the one unclocked pin allowed, and only on its tie net.
 set_wire_parasitics
 estimate_parasitics -placement
-if {[check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -multiple_clock -loops -generated_clocks]} {
-  puts "check_place: every endpoint is constrained"
-} else {
-  puts "check_place: FAIL unconstrained endpoints or unclocked registers"
+sta::redirect_string_begin
+set clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -multiple_clock -loops -generated_clocks]
+set report [sta::redirect_string_end]
+set problems {}
+set spare_clocks 0
+set section ""
+foreach line [split $report "\n"] {
+  if {[regexp {^Warning: (.*)$} $line -> section]} {
+    continue
+  }
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    if {[string trim $line] ne ""} {
+      lappend problems $line
+    }
+    continue
+  }
+  set spare_clock 0
+  if {[string match "*unclocked register/latch pins*" $section] && [regexp "^(${spare_prefix}\\S+)/CLK\$" $name -> inst_name]} {
+    set iterm [[$block findInst $inst_name] findITerm CLK]
+    set net [$iterm getNet]
+    set spare_clock [expr {$net ne "NULL" && [string match ${spare_prefix}* [$net getName]]}]
+  }
+  if {$spare_clock} {
+    incr spare_clocks
+  } else {
+    lappend problems "$section: $name"
+  }
+}
+if {!$clean && ![llength $problems] && !$spare_clocks} {
+  lappend problems "check_setup failed with no report"
+}
+if {[llength $problems]} {
+  puts $report
+  puts "check_place: FAIL unconstrained endpoints or unclocked registers ([llength $problems] lines)"
   incr failures
+} else {
+  puts "check_place: every endpoint is constrained, and only the $spare_clocks tied spare flop clock pins are unclocked"
 }
 
 # Fail on illegal macros
