@@ -5,8 +5,8 @@ Rankweil-IME is delivered as one hard block with its own power grid up to M9.
 You connect four streaming ports, the clock, the reset and the scan ports.
 The behaviour at the ports is defined in :doc:`interface`. This page gives
 what you need to place, time, power and test the block at the chip level.
-The figures on it come from run ``signoff-c26ad1c``, the closing run of
-release 1.1.
+The figures on it come from run ``signoff-dd6dabc``, the closing run of
+release 1.2.
 
 Hand-off views
 --------------
@@ -107,20 +107,23 @@ register from the flow's extraction of the same routed block.
      - Mean register arrival
      - Earliest and latest register
    * - slow
-     - 284.3 ps
-     - 261.8 and 327.9 ps
+     - 283.0 ps
+     - 261.2 and 325.9 ps
    * - typical
-     - 209.7 ps
-     - 193.9 and 245.7 ps
+     - 208.6 ps
+     - 193.5 and 243.7 ps
    * - fast
-     - 167.1 ps
-     - 154.6 and 198.5 ps
+     - 166.1 ps
+     - 154.0 and 196.6 ps
 
 The seven SRAMs are clocked from the same tree. Each has a BUFx12 of its own
 beside its clock pin, fed from the level of the tree whose arrival is nearest
-the registers' mean. Their clocks arrive 23.3 to 32.2 ps before that mean at
-the slow corner and 10.4 to 19.7 ps before it at the fast corner, which adds
-hold margin at the SRAM inputs. Every port budget in the stand-alone SDC refers to the
+the registers' mean. With sign-off's parasitics, four of them are clocked
+13.9 to 18.3 ps before that mean at the fast corner and 18.2 to 22.7 ps
+before it at the typical one, which adds hold margin at their inputs;
+``u_line``, ``u_ref_oe`` and ``u_ref_oo`` are clocked 2.2 to 4.5 ps after it
+at either corner, and the block's least hold slack, +0.5 ps at the fast
+corner, is at a write-data input of ``u_ref_oe``. Every port budget in the stand-alone SDC refers to the
 clock pin of one register. Sign-off picks the register nearest the mean at
 each corner on its own, so each corner has its own SDC file, which names that
 corner's register in its comments. Use the slow file in your slow analysis
@@ -188,6 +191,39 @@ standard cells make up the other 12.7 mW. Every figure here is an
 estimate, because the SRAM views are typical-only and have no layout behind
 them. Budget the chip's grid from the specification's figures and your own
 memory views.
+
+Spare cells and decap
+---------------------
+
+The block carries 31 groups of spare cells for a fix on metal only. Each
+group holds three NAND2x1, three NOR2x1, two INVx2, an AOI22x1, an OAI22x1,
+an XOR2x1, an XNOR2x1, a BUFx4f and two SDFHx1 scan flops, with three
+TIELOx1 cells that tie their inputs low. The groups stand on a lattice at
+most 30 um apart: 14 in the south half of the block, three in each channel
+between two SRAMs and two under the line buffer SRAM at the east end, so
+every cell of the block has a whole group within 30 um. Their instances are
+named ``spare_NN_`` and a part and number, and their tie nets ``spare_NN_lo``
+and the part. Their outputs are open, and they are marked do-not-touch in
+the database.
+
+To use a spare in a metal-only change, disconnect the inputs you need from
+the group's tie net and connect them, and its output, to the nets of the
+fix; only the wires and vias change. A spare flop's clock, data, scan input
+and scan enable are tied low as well, so a fix that uses it connects its
+clock pin to the nearest leaf net of the clock tree and its data to the new
+logic. The spare flops are outside the scan chains, and ``ime_top_scan.txt``
+does not list them, so a new state bit is not scanned unless the change also
+links it into a chain. Time the changed block again with both hand-off SDC
+files, since a spare has no hold repair of its own.
+
+The block also carries decap cells (DECAPx1 to DECAPx10, named ``decap_``),
+placed before detailed routing: one within 5 um of every clock buffer and
+clock gate, a band along each SRAM, and the rest where the static drop map
+was worst, 30% of the whitespace in all and never in the 8 um band along
+the block's edge except beside a clock cell. The kit gives decap no
+capacitance, so the block's decap is known only as an area (see the physical
+design document); budget the chip's decap from your own figures. Decap and
+fillers have no Liberty view and no power.
 
 SRAMs
 -----

@@ -422,6 +422,57 @@ mode, its paths to the register resets and the ready gates. Its hold check is
 cut, because in function its release reaches the registers only through the
 synchronizer, and in test mode the tester moves it with the clock stopped.
 
+Spare cells
+-----------
+
+``flow/spares.tcl`` places groups of spare cells right after global
+placement and stitching, so that legalization and every later repair see
+them, and no spare flop joins a chain. It reads the regions of standard cells
+from the macros: the open south half under the SRAMs, the channel between each
+pair of neighbouring SRAMs (the stripes of the reference banks and the ends
+of the current and line buffers), and the room under the line buffer, which
+is shorter than the others. A channel narrower than 6 um is left to its
+neighbours; the one between the two current-buffer SRAMs is 4 um wide and
+holds no rows. Each region gets a lattice of group centres at most 30 um
+apart, which puts every cell within about 21 um of a centre. That gives 14
+groups in the south half, three in each of five channels and two under the
+line buffer, 31 in all.
+
+A group holds the cells a small fix is built from on metal only: three NAND2
+and three NOR2 for any gate, two inverters, an AOI22 and an OAI22 for a
+select or a wide term, an XOR2 and an XNOR2 for a compare or a count bit, a
+BUFx4f for a load or a repeater, and two scan flops for a state bit or a
+retimed signal. All are LVT at drive 1 or more. Three tie-low cells each serve
+one part of the group, so no tie net has more than 14 loads. Every input is
+tied low and every output is open. A spare flop's clock, data, scan input
+and scan enable are tied low too: clocked from the tree it would load a leaf
+net and burn clock power with nothing to hold, so a fix that uses it moves
+its clock pin to the nearest leaf net on metal, with its data. Spare cells
+and their tie nets are marked do-not-touch, so no repair removes, resizes or
+buffers them. The supplies are connected first, because ``global_connect``
+skips a do-not-touch cell.
+
+``scripts/check_spares.tcl`` (``make check_spares``, one of the own checks)
+counts the groups, checks that each holds the whole mix with its inputs on
+a tie cell alone, its outputs open and its mark set, and measures every
+other standard cell's distance to the nearest complete group, taken to the
+group's farthest corner so that all of the group is within reach. It fails
+on a cell beyond 30 um, an incomplete group, a wiring fault or a share of the
+cell area outside 1% to 3%. On the release 1.1 placement with spares it
+passed at 20.9 um; with one group removed it failed at 37.4 um, and with one
+cell removed it failed on the incomplete group. In run ``signoff-dd6dabc``
+the farthest cell is 20.8 um from a whole group, and the 558 spare cells,
+70.1 um2, are 1.29% of the standard-cell area. ``scan_shift`` and
+``check_floorplan`` count the spare flops apart from the chains' flops, and
+sign-off's equivalence, RTL, structure and gate-level checks pass with the
+spares.
+
+Registers are found through clock ``clk`` everywhere in the flow and the
+reports (``all_registers -clock``), because a spare flop's tied clock pin has
+no arrival, and a mean over all registers read -inf. The placed-design gate
+allows an unclocked pin only where it is a spare flop's clock on a spare tie
+net.
+
 Placed timing
 -------------
 
@@ -597,6 +648,94 @@ global-route estimate overstates the wire delay of long links, so a scan link
 between clock gates lost 18.4 ps in a trial at a 10 ps margin, and the block
 signed off at +1.1 ps. At 12 ps, the endpoints within 20 ps of hold at global
 route lost 7.3 ps at most in the closing run.
+
+Decap
+-----
+
+``flow/decap.tcl`` places decap in the global-route stage, after hold repair
+and before the last incremental global route, so detailed routing routes
+around it and the fill after routing stays plain filler. The kit's Liberty
+has no decap cells and gives them no capacitance, so every decap target is
+an area: each master is given its area in um2 as its nominal value, and the
+figures below are areas. Sign-off's power reads Liberty, so it counts the
+decap cells as cells without power, like the taps and fillers.
+
+The script works in three passes, in this order:
+
+#. Clock tree. Every clock buffer, clock inverter and clock gate, found by
+   walking from ``clk`` through buffers, inverters and gates, gets a decap of
+   its own in the nearest free gap within 5 um, measured between the edges of
+   the two cell boxes: a DECAPx4, or the largest that fits. The clock cells
+   switch every cycle and draw the largest peaks.
+#. SRAMs. The SRAMs' supply pins run across each macro on M4, so the rows
+   within 5 um of each macro's halo take decap up to 40% of their whitespace,
+   by ``insert_decap`` on the drop map of ``analyze_power_grid``, which fills
+   the gap under the worst drop first.
+#. Densest logic. A second ``insert_decap`` pass, on a fresh drop map, fills
+   by drop until all decap reaches 30% of the whitespace.
+
+Only clock decaps go into the 8 um band along the core edge, where the port
+buffers and port registers sit and where the port register ECO after routing
+may move registers and add buffers. Any region past half of its whitespace
+gives back its last drop-map decaps, so at least half of each region's
+whitespace stays for legalization after repair. Decap cells are named
+``decap_clock_``, ``decap_sram_`` and ``decap_logic_`` and a number, and are
+FIRM and do-not-touch. ``insert_decap`` treats cells that repair left off the
+site grid as free space and refuses a block that holds decap, which the kit
+classes as filler, so the script plans every decap first, covers all but the
+free gaps with temporary blockages for each pass, and creates the cells at
+the end.
+
+In run ``signoff-dd6dabc`` the block holds 15,894 decap cells of 2,438.9
+um2, 30.0% of its 8,137.0 um2 of whitespace: 1,533 beside the clock cells,
+the farthest 3.55 um away, 5,369 along the SRAMs and 8,992 at the worst drop
+points. By region, from ``check_decap``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Decap cells
+     - Area
+     - Share of the whitespace
+   * - South half
+     - 9,837
+     - 1,518.9 um2
+     - 30.0%
+   * - ``u_cur_even`` to ``u_cur_odd``
+     - 264
+     - 35.0 um2
+     - 9.5%
+   * - ``u_ref_ee`` to ``u_ref_eo``
+     - 968
+     - 151.1 um2
+     - 23.1%
+   * - ``u_ref_eo`` to ``u_ref_oe``
+     - 981
+     - 158.8 um2
+     - 22.7%
+   * - ``u_ref_oe`` to ``u_ref_oo``
+     - 1,846
+     - 265.1 um2
+     - 50.0%
+   * - ``u_ref_oo`` to ``u_line``
+     - 1,404
+     - 225.0 um2
+     - 49.8%
+   * - Below ``u_line``
+     - 594
+     - 85.0 um2
+     - 23.1%
+
+The two channels at the half-way stop are those on either side of
+``u_ref_oo``.
+
+``scripts/check_decap.tcl`` (``make check_decap``, one of the own checks)
+finds the clock cells again from ``clk`` and fails when one of them has no
+decap within 5 um, when the block holds no decap, or when decap takes more
+than half of the whitespace. It failed, as it should, on a copy of the
+release 1.1 global-routed database with decap from which the one decap
+beside an SRAM clock buffer was removed.
 
 Wire RC calibration
 -------------------

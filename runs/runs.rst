@@ -274,3 +274,39 @@ RTL changed between them.
      - 0
      - 5,377
      - :doc:`release-1.1`
+   * - record-a402a97
+     - GDS with spares and decap; stopped at the clock report of the tree, whose mean read -inf with the tied spare flops
+     - +6.1 (global route)
+     - 0
+     - +11.7 (global route)
+     - 0
+     - n/a
+     - 5,440 (global route)
+     - :doc:`release-1.2`
+   * - record-7ac261d
+     - sign-off from a fresh clone with ``--record``, SIGNOFF PASS, every project check passed
+     - +18.8
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 5,449
+     - :doc:`release-1.2`
+   * - signoff-dd6dabc
+     - sign-off from a fresh clone beside the locked limits, closing run of release 1.2
+     - +18.8
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 5,449
+     - :doc:`release-1.2`
+   * - release-1.2
+     - ``signoff run --release`` on the build of signoff-dd6dabc, SIGNOFF PASS
+     - +18.8
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 5,449
+     - :doc:`release-1.2`

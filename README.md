@@ -7,61 +7,121 @@ block index to mode decision. It is one flat ASAP7 block with seven SRAMs,
 taken from SystemVerilog RTL through our own Yosys and OpenROAD Tcl flow,
 aimed at 1.0 GHz at the slow corner.
 
-![Routed block](runs/signoff-c26ad1c.png)
+![Routed block](runs/signoff-dd6dabc.png)
 
-The picture is the routed block of release 1.1 with its fill (cells grey, macros blue, pins red): the four reference banks stand along the
+The picture is the routed block of release 1.2 with its fill (cells grey, macros blue, pins red): the four reference banks stand along the
 north edge as two facing pairs, the current buffer at the west end and the
 line buffer at the east end.
 
-The block is signed off. Run `signoff-c26ad1c` is `make signoff` from a fresh
-clone of commit `c26ad1c` with an empty `build/`, in a checkout beside the
+The block is signed off. Run `signoff-dd6dabc` is `make signoff` from a fresh
+clone of commit `dd6dabc` with an empty `build/`, in a checkout beside the
 locked limits, on 8 threads. The sign-off command gave SIGNOFF PASS with 29 checks
-passed, the lock (now with the bench and its cases), the goal on the frozen
-die area and the comparison with the recorded figures among them, and every
-project check passed (the eight own checks, the floorplan and scan check, the
-read-back of the hand-off views and the hand-off SDC at both corners). The RTL is frozen (see the specification,
+passed, the lock, the goal on the frozen die area and the comparison with
+the recorded figures among them, and every project check passed (the ten own
+checks, the floorplan and scan check, the read-back of the hand-off views and
+the hand-off SDC at both corners). The RTL is frozen (see the specification,
 which lists the changes made after freeze and their reasons). Each lane takes
 two block rows a cycle (`ROWS_PER_CYCLE` 2); one row a cycle gives fewer
 cells but cannot meet the 240-cycle average, as the design review shows. The
 SRAM power and timing come from the kit's typical-only fakeram views and the
 specification's power figures, so IR drop and power are estimates.
 
-The table gives run `signoff-c26ad1c` for release 1.1 and run
-`signoff-08040e0` for release 1.0 (records in `runs/`). The rows marked 1.1
-are targets of release 1.1.
+The table gives run `signoff-dd6dabc` for release 1.2, `signoff-c26ad1c` for
+release 1.1 and `signoff-08040e0` for release 1.0 (records in `runs/`). The
+rows marked 1.1 or 1.2 are targets of that release.
 
-| Target | Specification | Release 1.1 | Release 1.0 | Status |
-|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C with 5% OCV | 1.0 GHz, slack >= 0 | +16.7 ps (func), +5,695 ps (shift) | +22.4 ps, +5,714 ps | met |
-| Hold at FF and every corner | slack >= 0 | +6.6 ps | +10.5 ps | met |
-| Port budgets, derates, uncertainty | as specified | sdc, constrained, clocks pass | pass | met |
-| Port registers near the mean arrival | within 50 ps | 32.4 ps | 28.4 ps | met |
-| Register skew at SS (1.1) | <= 70 ps | 66.0 ps | 97.0 ps | met |
-| Clock-pin slew at TT | <= 60 ps | 45.6 ps | 49.5 ps | met |
-| Hold buffers (1.1) | <= 2,000 | 1,487 (4.1% of cells) | 4,582 (11.6%) | met |
-| Standard-cell power at the workload (1.1) | not above 1.0 | 12.70 mW, 4.56 mW of it clock | 12.74 mW, 4.51 mW clock | met |
-| Routing | no violation, signals M1 to M7 | 0 router violations, no wire above M7 | same | met |
-| DRC and LVS | clean | 0 violations, LVS pass | same | met |
-| Static IR drop | <= 2% a rail | 0.73% (5.1 mV), 58.6 mW | 0.72%, 58.7 mW | met (estimate, see the power note below) |
-| SLVT share | <= 28% of cells | 0.0% (10 of 36,387 cells) | 0.0% (10 of 39,470) | met |
-| Throughput on the sustained workload | <= 240 cycles a block | 135.48 | 135.48 | met |
-| Step loop | 9 cycles | 9 (netlist and RTL assertion) | 9 | met |
-| Loop stage balance | spread <= 150 ps | 84.8 ps after route | 93.2 ps | met |
-| Datapath register fan-out | <= 24 sinks after route | 23 | 23 | met |
-| Outline | die 198.342 x 133.650 um, 26,500 to 26,520 um2 | 26,508 um2, 54.09% starting utilization | same | met, frozen |
-| Size | about 40,000 placed cells, at most 80,000 | 36,387 placed, 32,992 standard cells at synthesis | 39,470 placed | met |
-| Scan | full scan, 16 chains | 16 chains of 387 or 388, 6,201 scan flops, all shift; 187 links between clock gates | 2,648 links between gates | met |
-| Bench, coverage, mutants, gate simulation | pass | pass, 99.8% lines, 99.2% branches, 29 of 30 and 19 of 20 mutants | same | met |
-| Equivalence, RTL against the final netlist | pass | pass | pass | met |
-| Locked limits, bench and cases | equal to the lock | lock pass | lock pass (limits only) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
+| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | Status |
+|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C with 5% OCV | 1.0 GHz, slack >= 0 | +18.8 ps (func), +5,706 ps (shift) | +16.7 ps, +5,695 ps | +22.4 ps, +5,714 ps | met |
+| Hold at FF and every corner | slack >= 0 | +0.5 ps | +6.6 ps | +10.5 ps | met, thin (see open items) |
+| Port budgets, derates, uncertainty | as specified | sdc, constrained, clocks pass | pass | pass | met |
+| Port registers near the mean arrival | within 50 ps | 32.6 ps | 32.4 ps | 28.4 ps | met |
+| Register skew at SS (1.1) | <= 70 ps | 64.7 ps | 66.0 ps | 97.0 ps | met |
+| Clock-pin slew at TT | <= 60 ps | 47.1 ps | 45.6 ps | 49.5 ps | met |
+| Hold buffers (1.1) | <= 2,000 | 1,511 | 1,487 | 4,582 | met |
+| Standard-cell power at the workload (1.1, 1.2) | 1.1: not above 1.0; 1.2: not above 12.70 mW by more than the spares' leakage | 12.7048 mW with 0.0006 mW of spares (functional 12.7042) | 12.7039 mW | 12.74 mW | met at 0.01 mW; 0.33 uW over at full precision (open) |
+| Spare cells (1.2) | every cell within 30 um of a whole group; 1% to 3% of cell area | 31 groups, 558 cells, 70.1 um2; 20.8 um; 1.29% | none | none | met |
+| Decap (1.2) | a decap within 5 um of every clock buffer and gate; placed before routing | 1,533 of 1,533, farthest 3.55 um; 15,894 cells, 2,438.9 um2, 30.0% of the whitespace | none | none | met |
+| Routing | no violation, signals M1 to M7 | 0 router violations, no wire above M7 | same | same | met |
+| DRC and LVS | clean | 0 violations, LVS pass | same | same | met |
+| Static IR drop | <= 2% a rail | 0.73% (5.1 mV), 58.6 mW | 0.73%, 58.6 mW | 0.72%, 58.7 mW | met (estimate, see the power note below) |
+| SLVT share | <= 28% of cells | 0.0% | 0.0% | 0.0% | met |
+| Throughput on the sustained workload | <= 240 cycles a block | 135.48 | 135.48 | 135.48 | met |
+| Step loop | 9 cycles | 9 (netlist and RTL assertion) | 9 | 9 | met |
+| Loop stage balance | spread <= 150 ps | 88.4 ps after route | 84.8 ps | 93.2 ps | met |
+| Datapath register fan-out | <= 24 sinks after route | 23 | 23 | 23 | met |
+| Outline | die 198.342 x 133.650 um, 26,500 to 26,520 um2 | 26,508 um2, 54.09% starting utilization | same | same | met, frozen |
+| Size | about 40,000 placed cells, at most 80,000 | 36,413 functional, 558 spare, 15,894 decap, 4,155 tap and 208,821 filler cells; 32,992 standard cells at synthesis | 36,387 placed | 39,470 placed | met |
+| Scan | full scan, 16 chains | 16 chains of 387 or 388, 6,201 scan flops, all shift; 187 links between clock gates; 62 spare flops outside | same, no spares | 2,648 links between gates | met |
+| Bench, coverage, mutants, gate simulation | pass | pass | pass | pass | met |
+| Equivalence, RTL against the final netlist | pass | pass, with the spares | pass | pass | met |
+| Locked limits, bench and cases | equal to the lock | lock pass | lock pass | lock pass (limits only) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
 
 Sign-off counts 45.9 mW of the 58.6 mW for the SRAMs: 19.9 mW from the kit's
 typical Liberty views at the workload's activity, plus the specification's
 4 mW for each 256 x 128 SRAM and 2 mW for the 256 x 64, which the sign-off
 command adds to each instance. The two cover the same memories, so the SRAM
 share is larger than either alone and stays an estimate. The standard cells
-take the other 12.7 mW.
+take the other 12.7 mW. The decap cells have no Liberty view, and sign-off
+counts them with zero power.
+
+## Release 1.2
+
+Release 1.2 is the design at commit `dd6dabc`; the commits after it add only
+records and documents. It changes the flow only, and keeps the RTL, the bench
+and its cases of release 1.1 and the die area. Its release run is the build
+of run `signoff-dd6dabc`: `signoff run signoff/ime.toml --release` on it gave
+SIGNOFF PASS with 29 checks passed and nothing open, and `signoff/pending` is
+empty. The record is `runs/release-1.2.rst`,
+with the trials that chose each change.
+
+Closed in this release:
+
+- Spare cells. 31 groups of 18 cells (NAND2, NOR2, inverters, AOI22, OAI22,
+  XOR2, XNOR2, a BUFx4f, two scan flops and three tie-low cells) stand on a
+  30 um lattice in the south half, the channels between SRAMs and under the
+  line buffer, placed after global placement, tied low, open at the output
+  and do-not-touch. Every cell has a whole group within 20.8 um, and the
+  spares are 1.29% of the cell area (`make check_spares`, an own check).
+  The spare flops stay out of the chains, with their clocks tied.
+- Decap before routing. Every clock buffer and clock gate has a decap within
+  5 um (1,533 of 1,533), the SRAM edges and the worst drop points take the
+  rest up to 30% of the whitespace, with half of each region left free
+  (`make check_decap`, an own check). Routing, DRC and LVS stay clean.
+- Wire RC. `make layer_rc` fits the layer and via RC to sign-off's
+  extraction and writes `flow/layer_rc.tcl`. No fitted set timed the block
+  better than the kit's values at global route (setup near zero read up to
+  13 ps optimistic), so the flow keeps the kit's values and the 12 ps hold
+  margin; `doc/physical.rst` gives the table and the five comparisons.
+  `make hold_shift` now reports setup at slow beside hold at fast.
+- `hold_skew`'s class tables say what they count.
+- Setup rose from +16.7 to +18.8 ps, and register skew fell from 66.0 to
+  64.7 ps.
+
+Open, each with its figure:
+
+- Hold at sign-off is +0.5 ps, at `u_ref_oe.u_macro/wd_in[59]`. Near-margin
+  endpoints lost up to 13.1 ps between global route and sign-off (1.1:
+  10.8 ps on the same measure), most at SRAM write-data inputs that feed two
+  facing SRAMs, and the `u_ref_oe` and `u_ref_oo` clocks now arrive 4 ps
+  after the registers' mean instead of 18 ps before it. The 12 ps margin was
+  not raised in this release.
+- Standard-cell power rose by 0.95 uW, 0.33 uW more than the spares'
+  0.62 uW of leakage: met at the bar's precision of 0.01 mW, not at full
+  precision.
+- The flow's own extraction after routing reads hold at -2.1 ps where
+  sign-off reads +0.5 ps.
+- Decap has no capacitance in the kit, so its benefit is not quantified, and
+  dynamic drop is not analysed.
+- The open items of release 1.1 below stand.
+
+To rebuild it, check out commit `dd6dabc` (or any later commit of this
+release) beside the locked limits, make `build/` empty, and run `make signoff`
+and then `signoff run signoff/ime.toml --release`. On 8 threads the first
+took 71 minutes (4,254 s) in the closing run, 29 of them in detailed route,
+and the release run about 10 more. The views are in
+`build/ime/handoff/`, and `doc/integration.rst` says what each is for.
 
 ## Release 1.1
 
@@ -208,7 +268,9 @@ database.
 | `make handoff` | GDS, abstract LEF, Liberty, netlists, SPEF, stand-alone SDC for each mode and corner and the scan chains under `build/ime/handoff/`; it needs the sign-off command's parasitics of the same database |
 | `make handoff_checks` | the read-back of the hand-off views and the comparison of the hand-off SDC with the sign-off constraints |
 | `make hold_skew` | the report of hold buffers and clock skew on the final block |
-| `make hold_shift` | the hold slack each endpoint lost between global route and sign-off |
+| `make hold_shift` | the hold slack (fast) and setup slack (slow) each endpoint lost between global route and sign-off |
+| `make check_spares`, `make check_decap` | the spare cell and decap checks, also among the own checks |
+| `make layer_rc RUN=... DESIGN=...` | the fit of the wire RC to a signed-off build's extraction, into `flow/layer_rc.tcl` |
 | `make signoff` | everything from an empty `build/` to GDS, the sign-off command, the hand-off and every own check |
 | `make ci` | the CI run |
 
