@@ -6,7 +6,19 @@ SHELL := /bin/bash
 
 NUM_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
-BUILD_DIR ?= build/ime
+
+# Speed grade: GRADE=1250 builds and signs off the 1.25 GHz grade, with a build folder, a sign-off configuration and
+# checks of its own. Without it, the 1.0 GHz grade, which is the released design.
+GRADE ?=
+ifeq ($(GRADE),)
+DESIGN_NAME := ime
+else ifeq ($(GRADE),1250)
+DESIGN_NAME := ime_$(GRADE)
+else
+$(error GRADE is $(GRADE); the grades are 1250 and, without GRADE, 1000)
+endif
+export GRADE
+BUILD_DIR ?= build/$(DESIGN_NAME)
 DESIGN_JSON ?= design.json
 YOSYS ?= yosys
 OPENROAD ?= openroad -exit -no_splash
@@ -16,9 +28,9 @@ export NUM_THREADS FLOW_HOME BUILD_DIR PYTHON_EXE
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 TOOL_VERSIONS := $(shell $(YOSYS) -V; openroad -version)
-FLOW_COMMON := flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/settings.tcl flow/common.tcl constraints/ime_grade.tcl
 # The flow's stages read only the flow constraints, so the sign-off modes and the model's constraints rerun none of them
-SDC_FILES := constraints/ime_flow.sdc constraints/ime_interfaces.sdc
+SDC_FILES := constraints/ime_flow.sdc constraints/ime_interfaces.sdc constraints/ime_grade.tcl
 LOG_DIR := $(BUILD_DIR)/logs
 STAMP_DIR := $(BUILD_DIR)/stamps
 
@@ -53,7 +65,7 @@ endef
 synth: $(BUILD_DIR)/1_synth.v
 
 $(STAMP_DIR)/synth: FORCE
-	$(call stamp,flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES),)
+	$(call stamp,flow/synth.tcl flow/settings.tcl constraints/ime_grade.tcl $(DESIGN_JSON) $(RTL_FILES),)
 
 $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	$(call run_stage,Synthesis,1_synth,RTL_FILES="$(RTL_FILES)" OUT_DIR=$(BUILD_DIR) $(YOSYS) -c flow/synth.tcl)
@@ -63,7 +75,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 synth_rows1: $(BUILD_DIR)/synth_rows1/1_synth.v
 
 $(STAMP_DIR)/synth_rows1: FORCE
-	$(call stamp,flow/synth.tcl flow/settings.tcl $(DESIGN_JSON) $(RTL_FILES),ROWS_PER_CYCLE=1)
+	$(call stamp,flow/synth.tcl flow/settings.tcl constraints/ime_grade.tcl $(DESIGN_JSON) $(RTL_FILES),ROWS_PER_CYCLE=1)
 
 $(BUILD_DIR)/synth_rows1/1_synth.v: $(STAMP_DIR)/synth_rows1
 	$(call run_stage,Synthesis at ROWS_PER_CYCLE=1,synth_rows1,ROWS_PER_CYCLE=1 RTL_FILES="$(RTL_FILES)" OUT_DIR=$(BUILD_DIR)/synth_rows1 $(YOSYS) -c flow/synth.tcl)
@@ -152,17 +164,21 @@ final_image: $(BUILD_DIR)/final.odb
 # Continuous integration: bench, mutants and coverage, then the flow through global placement
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/ime.toml
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 
-.PHONY: ci ci_function ci_early
+.PHONY: ci ci_function ci_early ci_grade
 
-ci: ci_function place check_place check_floorplan ci_early
+ci: ci_function place check_place check_floorplan ci_early ci_grade
 
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci_early: $(BUILD_DIR)/5_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.odb --out build/signoff/ci_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.odb --out build/signoff/ci_early_$(DESIGN_NAME)
+
+# The 1.25 GHz grade through global placement, its gate and the early sign-off run
+ci_grade:
+	$(MAKE) --no-print-directory place check_place check_floorplan ci_early GRADE=1250 BUILD_DIR=build/ime_1250
 
 # Timing, area and clock reports of a checkpoint, at every corner and at the typical one for clock slew
 define stage_reports
@@ -269,7 +285,7 @@ $(BUILD_DIR)/reports/final_power.rpt: $(STAMP_DIR)/final_ir
 # ---------------------------------------------------------------------------
 # Sign-off: the sign-off command, then the project's own checks
 
-SIGNOFF_DIR := build/signoff/ime
+SIGNOFF_DIR := build/signoff/$(DESIGN_NAME)
 SIGNOFF_THREADS ?= $(NUM_THREADS)
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -282,7 +298,7 @@ signoff_command: $(BUILD_DIR)/final.gds $(foreach stage,6_cts 7_groute 8_droute,
 	@rm -f $(LOG_DIR)/signoff.odb.sha256
 	@sha256sum $(BUILD_DIR)/final.odb > $(LOG_DIR)/signoff.odb.sha256.new
 	@echo "signoff: $(LOG_DIR)/signoff.log"
-	@start=$$(date +%s); signoff run signoff/ime.toml --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOG_DIR)/signoff.log 2>&1; \
+	@start=$$(date +%s); signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOG_DIR)/signoff.log 2>&1; \
 	echo $$? > $(LOG_DIR)/signoff.status; \
 	mv $(LOG_DIR)/signoff.odb.sha256.new $(LOG_DIR)/signoff.odb.sha256; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$(cat $(LOG_DIR)/signoff.status)"; \
@@ -324,8 +340,8 @@ check_views:
 	$(call own_check,check_views,DATABASE=$(BUILD_DIR)/final.odb SPEF_DIR=$(SIGNOFF_DIR)/parasitics OUT_DIR=$(CHECK_DIR)/views CHECK_THREADS=$(CHECK_THREADS) $(PYTHON) scripts/check_views.py)
 
 check_handoff_sdc:
-	$(call own_check,check_handoff_sdc_slow,CORNER=slow DATABASE=$(BUILD_DIR)/final.odb HANDOFF_DIR=$(BUILD_DIR)/handoff OUT_DIR=$(CHECK_DIR)/handoff_sdc $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl)
-	$(call own_check,check_handoff_sdc_fast,CORNER=fast DATABASE=$(BUILD_DIR)/final.odb HANDOFF_DIR=$(BUILD_DIR)/handoff OUT_DIR=$(CHECK_DIR)/handoff_sdc $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl)
+	$(call own_check,check_handoff_sdc_slow,CORNER=slow SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef DATABASE=$(BUILD_DIR)/final.odb HANDOFF_DIR=$(BUILD_DIR)/handoff OUT_DIR=$(CHECK_DIR)/handoff_sdc $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl)
+	$(call own_check,check_handoff_sdc_fast,CORNER=fast SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef DATABASE=$(BUILD_DIR)/final.odb HANDOFF_DIR=$(BUILD_DIR)/handoff OUT_DIR=$(CHECK_DIR)/handoff_sdc $(CHECK_OPENROAD) scripts/check_handoff_sdc.tcl)
 
 # Per-stage slack and fan-out reports of the final block, from the own checks with sign-off's parasitics
 .PHONY: handoff_reports
@@ -338,11 +354,11 @@ handoff_reports:
 # ---------------------------------------------------------------------------
 # Own checks: the targets that the sign-off command does not measure
 
-CHECK_DIR := build/checks
+CHECK_DIR := $(if $(GRADE),$(BUILD_DIR)/checks,build/checks)
 CHECK_THREADS := 4
 CHECK_DB ?= $(BUILD_DIR)/final.odb
 CHECK_PARASITICS ?= spef
-CHECK_SPEF ?= build/signoff/ime/parasitics/SS.spef
+CHECK_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
 CHECK_OUT = $(CHECK_DIR)/$(basename $(notdir $(CHECK_DB)))
 CHECK_OPENROAD := openroad -exit -no_splash -threads $(CHECK_THREADS)
 OWN_CHECKS := scan_shift reset_x reset_x_netlist stage_slack loop_length vt_mix utilization fanout check_spares check_decap
@@ -375,7 +391,7 @@ vt_mix:
 	$(call own_check,vt_mix,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/vt_mix.tcl)
 
 utilization:
-	$(call own_check,utilization,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
+	$(call own_check,utilization,SYNTHESIZED=$(BUILD_DIR)/1_synth.v FLOORPLAN=$(BUILD_DIR)/2_floorplan.odb DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
 
 check_spares:
 	$(call own_check,check_spares,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl)

@@ -1,7 +1,8 @@
 # Functional mode
 
-# Core clock
-set period 1000
+# Core clock, at the grade's period
+source constraints/ime_grade.tcl
+set period $grade_period
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]

@@ -18,32 +18,41 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Budgets as shares of the grade's period, in functional and in shift mode alike
+# The neighbours run on the same clock, so each port keeps the specification's share at every grade: 65% for the
+# refill port, 45% for the current pixels and commands, and 40% for the results.
+source constraints/ime_grade.tcl
+set ref_budget [expr {65 * $grade_period / 100}]
+set cur_budget [expr {45 * $grade_period / 100}]
+set cmd_budget [expr {45 * $grade_period / 100}]
+set result_budget [expr {40 * $grade_period / 100}]
+
 # Reference refill port, north
 set ref_inputs [get_ports {ref_valid ref_first ref_row_start ref_row_tag[*] ref_data[*]}]
-set_input_delay {*}$outside -max 650 $ref_inputs
+set_input_delay {*}$outside -max $ref_budget $ref_inputs
 set_input_delay {*}$outside -min 0 $ref_inputs
-set_output_delay {*}$outside -max 650 [get_ports ref_ready]
+set_output_delay {*}$outside -max $ref_budget [get_ports ref_ready]
 set_output_delay {*}$outside -min 0 [get_ports ref_ready]
 
 # Current pixels, west
 set cur_inputs [get_ports {cur_valid cur_first cur_row_start cur_row_tag[*] cur_data[*]}]
-set_input_delay {*}$outside -max 450 $cur_inputs
+set_input_delay {*}$outside -max $cur_budget $cur_inputs
 set_input_delay {*}$outside -min 0 $cur_inputs
-set_output_delay {*}$outside -max 450 [get_ports cur_ready]
+set_output_delay {*}$outside -max $cur_budget [get_ports cur_ready]
 set_output_delay {*}$outside -min 0 [get_ports cur_ready]
 
 # Command stream, west
 set cmd_inputs [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay {*}$outside -max 450 $cmd_inputs
+set_input_delay {*}$outside -max $cmd_budget $cmd_inputs
 set_input_delay {*}$outside -min 0 $cmd_inputs
-set_output_delay {*}$outside -max 450 [get_ports cmd_ready]
+set_output_delay {*}$outside -max $cmd_budget [get_ports cmd_ready]
 set_output_delay {*}$outside -min 0 [get_ports cmd_ready]
 
 # Results to mode decision, east
 set result_outputs [get_ports {result_valid result_data[*]}]
-set_input_delay {*}$outside -max 400 [get_ports result_ready]
+set_input_delay {*}$outside -max $result_budget [get_ports result_ready]
 set_input_delay {*}$outside -min 0 [get_ports result_ready]
-set_output_delay {*}$outside -max 400 $result_outputs
+set_output_delay {*}$outside -max $result_budget $result_outputs
 set_output_delay {*}$outside -min 0 $result_outputs
 
 # Scan ports, south

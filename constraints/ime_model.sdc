@@ -1,7 +1,8 @@
 # Timing model constraints
 
-# Core clock, ideal inside the model's arcs
-set period 1000
+# Core clock, ideal inside the model's arcs, at the grade's period
+source constraints/ime_grade.tcl
+set period $grade_period
 create_clock -name clk -period $period [get_ports clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [get_clocks clk]

@@ -14,5 +14,6 @@ set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
 # Interfaces
-# The functional ports keep their budgets in ps, so they are met with ease at the shift period but never unconstrained.
+# The functional ports keep the grade's functional budgets in ps, so they are met with ease at the shift period but
+# never unconstrained.
 source constraints/ime_interfaces.sdc

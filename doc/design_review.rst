@@ -5,7 +5,8 @@ The plan was reviewed before design work against the requirements alone. Each
 finding below is a concrete case that breaks the plan, with the fix that the
 specification now carries and the test or run that must show the fix holds.
 Severity S means the block would miss a requirement or compute a wrong
-result. Minor means a corner case or an unspecified outcome.
+result. Minor means a corner case or an unspecified outcome. Rows G1 to G4
+review the plan's 1.25 GHz grade of the released block.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +204,43 @@ the fix column.
        reset are not available. The RTL and the model already did this.
      - Bench run ``reset``, scoreboard on the first and second rows after
        the reset
+   * - G1
+     - The refill input path took 301 ps (350 ps budget, +18.8 ps slack) on
+       release 1.2. At 0.8 ns with a 520 ps budget 250 ps remain, -51 ps.
+       Under the absolute 650 ps only 120 ps remain, -181 ps, because the
+       route across the die does not shrink. SLVT on the inserted cells does
+       not obviously recover 51 ps. ``ref_ready`` loses 70 ps the same way.
+     - S
+     - The grade assumes a full two-entry valid/ready relay slice on the
+       chip's refill route, stated in the integration notes, so the budget
+       stays at 65% of the period. The 301 ps is where repair stopped at
+       1.0 GHz, not the least the path can take, so its parts are read at
+       placement and global route and fixed at their cause. Three missed
+       attempts list the grade as not signed off.
+     - Placed and global-route timing of every port class at 0.8 ns
+       (``scripts/path_classes.tcl``, trials ``trial-1250-a`` to
+       ``trial-1250-f``), and the grade's sign-off run
+   * - G2
+     - Power rises from 38.7 to 49.0 mW on the same straps (1.27 times the
+       current), so static drop stays under 2% only if the released drop is
+       under 1.58%.
+     - S as reported, none in fact
+     - The released drop is 0.73% (5.1 mV), about 0.93% scaled. Figure added
+       to the plan, grid unchanged.
+     - The grade's sign-off IR check with 5.0 and 2.5 mW per SRAM
+   * - G3
+     - Repair to 12 ps with up to 13.1 ps of shift leaves a path at -1.1 ps.
+       A Vt swap after hold repair shortens fast paths further.
+     - minor
+     - The grade starts at a 20 ps margin, chooses it again from its own
+       shift, repairs hold after the last Vt swap and reads the loop stages
+       after hold repair.
+     - ``make hold_shift GRADE=1250`` on the grade's record run, and its
+       sign-off hold at the fast corner
+   * - G4
+     - Every port budget moves with the period, but the plan named only the
+       refill data for the integration notes.
+     - minor
+     - The notes list every changed budget: ``ref_*`` 130 ps, ``cur_*`` and
+       ``cmd_*`` 90 ps, ``result_*`` 80 ps, readies included.
+     - Integration notes, section on the 1.25 GHz grade

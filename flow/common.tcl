@@ -84,3 +84,44 @@ proc estimate_stage_parasitics {name} {
     estimate_parasitics -placement
   }
 }
+
+# Repair hold at both corners with LVT cells and the delay cells
+# Where a grade gives scan inputs or input port paths a margin of their own, classes are repaired from the largest
+# margin down, and each pass cuts the hold checks of the classes whose margin is smaller than its own.
+proc repair_hold {} {
+  global hold_margin scan_hold_margin port_hold_margin port_hold_cells port_hold_step data_input_ports hold_cells
+  global repair_buffer_percent
+  set_dont_use_cells
+  unset_dont_use [get_lib_cells */$hold_cells]
+  if {$scan_hold_margin == $hold_margin && $port_hold_margin == $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent -verbose
+  } else {
+    set classes [list [list -to [get_pins -hierarchical */SI]] $scan_hold_margin \
+      [list -from [get_ports $data_input_ports]] $port_hold_margin]
+    foreach margin [lsort -real -decreasing -unique [list $hold_margin $scan_hold_margin $port_hold_margin]] {
+      set cut {}
+      foreach {selection class_margin} $classes {
+        if {$class_margin < $margin} {
+          set_false_path -hold {*}$selection
+          lappend cut $selection
+        }
+      }
+      # The pass at the input ports' margin, below every other, repairs only them: first with the delay cells to one
+      # fine step short of the margin, then with the fine cell alone
+      set port_pass [expr {$margin == $port_hold_margin && $port_hold_margin < min($hold_margin, $scan_hold_margin)}]
+      if {$port_pass} {
+        set coarse [expr {$margin - $port_hold_step}]
+        puts [format "Hold repair to %.1f ps, %d classes cut" $coarse [llength $cut]]
+        repair_timing -hold -hold_margin $coarse -max_buffer_percent $repair_buffer_percent -verbose
+        set_dont_use [get_lib_cells */$hold_cells]
+        unset_dont_use [get_lib_cells */$port_hold_cells]
+      }
+      puts [format "Hold repair to %.1f ps, %d classes cut%s" $margin [llength $cut] [expr {$port_pass ? ", with $port_hold_cells" : ""}]]
+      repair_timing -hold -hold_margin $margin -max_buffer_percent $repair_buffer_percent -verbose
+      foreach selection $cut {
+        unset_path_exceptions -hold {*}$selection
+      }
+    }
+  }
+  set_dont_use_cells
+}

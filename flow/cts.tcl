@@ -327,10 +327,7 @@ set_dont_use_cells free
 repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $repair_buffer_percent -verbose
 
 # Repair hold at both corners with LVT cells and the delay cells
-set_dont_use_cells
-unset_dont_use [get_lib_cells */$hold_cells]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent -verbose
-set_dont_use_cells
+repair_hold
 
 # Legalize
 detailed_placement

@@ -15,7 +15,7 @@ proc refuse {message} {
 # The sign-off recipe records the sum of the database that it read. A file date cannot tell, because a checkout or a
 # copy gives every file a new date.
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/final.odb"}]
-set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "build/signoff/ime/parasitics"}]
+set spef_dir [expr {[info exists ::env(SPEF_DIR)] ? $::env(SPEF_DIR) : "build/signoff/$signoff_name/parasitics"}]
 set signoff_sum [expr {[info exists ::env(SIGNOFF_SUM)] ? $::env(SIGNOFF_SUM) : "$build_dir/logs/signoff.odb.sha256"}]
 set spef $spef_dir/[dict get {slow SS fast FF} $corner].spef
 if {![file exists $database]} {

@@ -3,8 +3,8 @@ source flow/common.tcl
 set view_dir $build_dir/handoff
 set session_dir $build_dir/handoff_sdc
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/final.odb"}]
-set spef(slow) [expr {[info exists ::env(SPEF_SLOW)] ? $::env(SPEF_SLOW) : "build/signoff/ime/parasitics/SS.spef"}]
-set spef(fast) [expr {[info exists ::env(SPEF_FAST)] ? $::env(SPEF_FAST) : "build/signoff/ime/parasitics/FF.spef"}]
+set spef(slow) [expr {[info exists ::env(SPEF_SLOW)] ? $::env(SPEF_SLOW) : "build/signoff/$signoff_name/parasitics/SS.spef"}]
+set spef(fast) [expr {[info exists ::env(SPEF_FAST)] ? $::env(SPEF_FAST) : "build/signoff/$signoff_name/parasitics/FF.spef"}]
 set signoff_sum [expr {[info exists ::env(SIGNOFF_SUM)] ? $::env(SIGNOFF_SUM) : "$build_dir/logs/signoff.odb.sha256"}]
 set modes {func shift}
 

@@ -7,6 +7,11 @@ set clock_port clk
 set clock_name clk
 set thread_count [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 
+# Speed grade: the clock frequency in MHz and the period in ps, from the make variable GRADE
+# Each grade has a sign-off configuration and limits of its own.
+source constraints/ime_grade.tcl
+set signoff_name [expr {$grade_mhz == 1000 ? "ime" : "ime_$grade_mhz"}]
+
 # Kit views
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -49,7 +54,7 @@ set typical_libs [lmap lib [concat $corner_libs(slow) $slvt_libs(slow)] {string 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # Synthesis
-set abc_delay_ps 1000
+set abc_delay_ps $grade_period
 set abc_driver_cell BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
@@ -112,7 +117,8 @@ set strap_pitch(M8) 10.8
 set strap_offset(M8) 2.5
 set via_stack_columns 2
 set slow_voltage 0.63
-set macro_power_mw {fakeram_256x128 4.0 fakeram_256x64 2.0}
+# SRAM power for the drop estimates, scaled with the access rate at the faster grade
+set macro_power_mw [dict get {1000 {fakeram_256x128 4.0 fakeram_256x64 2.0} 1250 {fakeram_256x128 5.0 fakeram_256x64 2.5}} $grade_mhz]
 
 # Scan
 set scan_chain_count 16
@@ -175,7 +181,24 @@ set setup_margin 10
 # stitched by clock gate), mostly on long links whose wire delay the global-route estimate overstates. 12 ps keeps
 # about 3 ps for nearly all of them. A scan link whose flops share a leaf net rarely needs a hold buffer, since its
 # clock-to-QN still covers the margin.
-set hold_margin 12
+# The 1250 MHz grade started at 20 ps, above the 13.1 ps of shift that release 1.2 measured (run signoff-dd6dabc),
+# and gives each class of endpoint a margin above its own worst shift on release 1.2, for endpoints within 20 ps of
+# the margin at global route. Scan inputs lost 7.5 ps and keep 12 ps: at 20 ps they took 3,602 hold buffers on trial
+# trial-1250-a, against 285 on release 1.2. Input port registers lost 5.1 ps and take 10 ps: their hold buffers cost
+# about 2.4 times their fast-corner delay at the slow corner, where the refill inputs have no more to spare. SRAM
+# inputs lost 13.1 ps and other endpoints 11.2 ps, and take 16 ps: at 20 ps, trial trial-1250-e held 2,387 hold
+# buffers, over the bar of 2,000. The grade's own shift, from make hold_shift, stands in the release record.
+set hold_margin [dict get {1000 12 1250 16} $grade_mhz]
+set scan_hold_margin [dict get {1000 12 1250 12} $grade_mhz]
+set port_hold_margin [dict get {1000 12 1250 10} $grade_mhz]
+# Input port paths end their repair with the HB2 delay cell alone. On trial trial-1250-d the refill inputs needed
+# about 49 ps at the fast corner, and the repair's own pick, HB4, gave 35 ps a step, so two steps cost 166 ps at the
+# slow corner, where 156 ps was left. HB2 alone (trial-1250-e) met both checks, with four cells on a path. So the
+# delay cells repair to one HB2 step, 15 ps, short of the margin, and HB2 takes the rest.
+set port_hold_cells HB2xp67_ASAP7_75t_L
+set port_hold_step 15
+set data_input_ports {ref_valid ref_first ref_row_start ref_row_tag* ref_data* cur_valid cur_first cur_row_start
+  cur_row_tag* cur_data* cmd_valid cmd_data* result_ready}
 set repair_buffer_percent 40
 set hold_cells HB*_ASAP7_75t_L
 

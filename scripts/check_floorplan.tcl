@@ -50,11 +50,12 @@ proc um {value} {
 
 # Read the top layers from the specification's limits
 proc limit_layer {key} {
-  set channel [open signoff/ime.limits.toml]
+  set path signoff/$::signoff_name.limits.toml
+  set channel [open $path]
   set text [read $channel]
   close $channel
   if {![regexp -line "^$key = \"(M\[0-9\])\"" $text -> layer]} {
-    error "no $key in signoff/ime.limits.toml"
+    error "no $key in $path"
   }
   return $layer
 }

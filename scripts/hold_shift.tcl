@@ -88,9 +88,20 @@ if {[info exists ::env(FROM)]} {
     [llength $shifts] $window $lost]
 
   # Give the shift of all shared endpoints, and of those that the first list holds near the margin
+  # For hold, each class of endpoint is also given near its own repair margin: scan inputs near the scan links'
+  # margin, SRAM inputs and other endpoints near the general one.
   set label [format "first slack within %.0f ps of %.0f ps" $near $center]
-  foreach {label selection} [list "all" $shifts $label \
-      [lmap entry $shifts {expr {abs([lindex $entry 2] - $center) <= $near ? $entry : [continue]}}]] {
+  set selections [list "all" $shifts $label \
+    [lmap entry $shifts {expr {abs([lindex $entry 2] - $center) <= $near ? $entry : [continue]}}]]
+  if {$check eq "hold"} {
+    foreach {class pattern class_center} [list "scan inputs" */SI $scan_hold_margin "SRAM inputs" *.u_macro/* $hold_margin] {
+      lappend selections [format "%s, first slack within %.0f ps of %.0f ps" $class $near $class_center] \
+        [lmap entry $shifts {expr {[string match $pattern [lindex $entry 0]] && abs([lindex $entry 2] - $class_center) <= $near ? $entry : [continue]}}]
+    }
+    lappend selections [format "other endpoints, first slack within %.0f ps of %.0f ps" $near $hold_margin] \
+      [lmap entry $shifts {expr {![string match */SI [lindex $entry 0]] && ![string match *.u_macro/* [lindex $entry 0]] && abs([lindex $entry 2] - $hold_margin) <= $near ? $entry : [continue]}}]
+  }
+  foreach {label selection} $selections {
     set count [llength $selection]
     if {!$count} {
       fail "no shared endpoint: $label"
