@@ -255,6 +255,75 @@ is bypassed and ``rst_n`` drives the internal reset directly. In function
 both controls must be low. ``ime_top_scan.txt`` lists each chain's flops in
 shift order and which of them hold an inverted copy of the scan data.
 
+The 1.25 GHz grade
+------------------
+
+The block also comes in a 1.25 GHz grade, built with ``GRADE=1250``: the
+same RTL, die, pins, macros, power grid and floorplan, closed at 0.8 ns at
+the slow corner. Its views are in ``build/ime_1250/handoff/``, with the same
+names as those of the 1.0 GHz grade, and everything above holds for it
+except what this section says. The 1.0 GHz grade stays the released design.
+TODO_GRADE_STATUS
+
+Every port budget keeps its share of the period, so every budget is tighter
+than at 1.0 GHz. Against the 1.0 GHz grade the block's budgets change as
+follows, in both directions (outside is what your chip may take before or
+after the port, inside is what the block takes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside, 1.0 GHz
+     - Outside, 1.25 GHz
+     - Change outside
+     - Inside, 1.25 GHz
+     - Change inside
+   * - ``ref_*`` inputs, ``ref_valid`` and ``ref_ready``
+     - 650 ps
+     - 520 ps
+     - -130 ps
+     - 280 ps
+     - -70 ps
+   * - ``cur_*``, ``cmd_*`` inputs, ``cur_ready`` and ``cmd_ready``
+     - 450 ps
+     - 360 ps
+     - -90 ps
+     - 440 ps
+     - -110 ps
+   * - ``result_*`` outputs and ``result_ready``
+     - 400 ps
+     - 320 ps
+     - -80 ps
+     - 480 ps
+     - -120 ps
+   * - ``scan_in``, ``scan_out`` in function
+     - 400 ps
+     - 320 ps
+     - -80 ps
+     - 480 ps
+     - -120 ps
+   * - ``scan_in``, ``scan_out`` in shift
+     - 4.0 ns
+     - 4.0 ns
+     - none
+     - 6.0 ns
+     - none
+
+The refill budget of 650 ps at 1.0 GHz is mostly the wire across the die
+from the refill source, and that wire does not shrink with the period. At
+1.25 GHz the block assumes that the chip puts a register slice on the refill
+route, so that the route is split into two cycles. That slice must be a full
+two-entry valid/ready relay (a skid buffer): it registers ``ref_valid``, the
+data and ``ref_ready``, and holds a second word while the ready that it
+received is low. Plain flops on the data and on ``ref_ready`` do not work,
+because the sender would then see a ready that is one cycle old: it would
+send a word against a ready that has already fallen, and that word is lost
+or, if the sender holds it, sent twice. The same holds for a slice on any
+other stream whose route needs one.
+
+TODO_GRADE_FIGURES
+
 Not analysed
 ------------
 

@@ -1149,3 +1149,177 @@ it internal power at the clock pins. The sign-off command then adds the
 specification's 4 mW for each 256 x 128 SRAM and 2 mW for the 256 x 64
 (26 mW) to each instance. The power and the static drop are therefore
 estimates.
+
+The 1.25 GHz grade
+------------------
+
+The block has a second grade at 1.25 GHz (0.8 ns), built from the same RTL,
+bench, floorplan, die, pins, macros and power grid. ``GRADE=1250`` on any
+make target selects it: its checkpoints go to ``build/ime_1250/``, its
+sign-off configuration is ``signoff/ime_1250.toml`` with the limits
+``signoff/ime_1250.limits.toml`` (sign-off name ``ime_1250``), and its own
+checks write to ``build/ime_1250/checks/``. Without ``GRADE`` the flow builds
+the 1.0 GHz grade, the released design, as before.
+
+The grade is a setting, not a copy of the constraints.
+``constraints/ime_grade.tcl`` turns the grade into the period, from the
+environment variable ``GRADE`` that make exports and that the grade's
+sign-off configuration sets for each mode. The SDC files take the period from
+it and give each port the specification's share of the period: 65% for the
+refill port, 45% for the current pixels and the commands and 40% for the
+results, the readies included, and the scan ports keep 40% of the clock of
+their mode. The flow's bound on the reference banks' address and enable
+paths is 48% of the period (480 ps at 1.0 GHz, 384 ps at 1.25 GHz).
+Synthesis maps for 1.0 ns at both grades, so both start from the same
+netlist. Mapped for 0.8 ns (trials ``trial-1250-a`` to ``trial-1250-h``), the
+registers ``s9_center_y[1]`` and ``[2]`` drove 25 sinks after route in
+``trial-1250-g``, over the fan-out target of 24 (23 at 1.0 ns), and the only
+paths that gained, the loop stages, kept over 95 ps of slack at 0.8 ns
+either way: 96.7 ps at worst in ``trial-1250-a`` and 113.4 ps in
+``trial-1250-i``, at global route with the functional constraints. The drop estimates take 5.0 mW for
+each 256 x 128 SRAM and 2.5 mW for the 256 x 64, scaled with the access
+rate.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is the base flavour at both grades. SLVT is read at every stage but
+barred everywhere except in setup repair, after the clock tree and again at
+global route, where ``repair_timing`` may swap a cell on a path with
+negative slack against the 10 ps margin to its SLVT twin. There is no
+blanket swap, and the clock tree, the hold repair and the decap use LVT
+only. The swaps therefore land where the paths need them, TODO_SLVT_WHERE. Hold repair follows the last setup repair in both stages, so
+no swap comes after it, and the stage slack of the loop is read after route
+(``make stage_slack``). ``make vt_mix`` counts the share against the 28%
+limit.
+
+Hold margin by class
+~~~~~~~~~~~~~~~~~~~~
+
+The grade started at a hold margin of 20 ps everywhere, above the 13.1 ps
+that near-margin endpoints lost between global route and sign-off on release
+1.2. On trial ``trial-1250-a`` that took 5,393 hold buffers, against the bar
+of 2,000, 3,602 of them on scan links. The shift of release 1.2 differs by
+class of endpoint (``make hold_shift`` now gives each class near its own
+margin), so each class takes a margin above its own worst shift on
+release 1.2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst shift on release 1.2, near the margin
+     - Margin at 1.25 GHz
+   * - Scan inputs
+     - 7.5 ps
+     - 12 ps
+   * - Input port registers
+     - 5.1 ps (all of them)
+     - 10 ps
+   * - SRAM inputs
+     - 13.1 ps
+     - 16 ps
+   * - Other endpoints
+     - 11.2 ps
+     - 16 ps
+
+``repair_hold`` in ``flow/common.tcl`` repairs from the largest margin down.
+Each pass cuts the hold checks of the classes with a smaller margin by a
+false path that it takes back after the pass. The 1.0 GHz grade keeps one
+margin of 12 ps and one pass, as before. The input ports' pass first uses
+the delay cells up to 15 ps short of the port margin and then the HB2 cell
+alone. The repair's own pick, HB4, adds about 35 ps a cell at the fast
+corner and 80 ps at the slow one, where the refill inputs have no room for a
+second one that they do not need. The grade's own shift comes from
+``make hold_shift GRADE=1250`` on its closing run.
+
+The refill input path
+~~~~~~~~~~~~~~~~~~~~~
+
+At 1.0 GHz the refill inputs took 301 ps of the 350 ps that their budget
+left, with +18.8 ps of slack. At 0.8 ns with 520 ps outside, 280 ps are left.
+``scripts/path_classes.tcl`` reads a checkpoint's timing by path class and
+takes the worst refill input apart. On the released flow at 0.8 ns
+(``trial-1250-a``, global route), the path into ``u_stream_ref.port_q[105]`` held 29 ps of
+input buffer, 5 ps of wire, 172 ps of two HB4 hold cells, 34 ps of clock
+that the port register receives before the budget's reference register
+(both derated, with the driver), 19 ps of setup and 30 ps of uncertainty, for
+-8.7 ps. The hold cells set it: the port registers are clocked about 44 ps
+after the reference at the fast corner, where a port input must arrive
+20 ps plus hold and uncertainty after it, and a delay cell costs about 2.4
+times its fast-corner delay at the slow corner. So the fix went to the hold
+repair of the port inputs, and not to the wire, the buffer or SLVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Refill setup, hold at global route
+     - Worst setup, hold
+     - Hold buffers
+     - Skew at slow
+   * - ``trial-1250-a``
+     - the released flow at 0.8 ns, hold margin 20 ps
+     - -8.7 ps, -7.3 ps
+     - -8.7 ps, -7.3 ps
+     - 5,393
+     - 54.6 ps
+   * - ``trial-1250-b``
+     - port register gates aimed 20 ps ahead of the mean
+     - stopped at the tree on a script error; taken into C
+     -
+     -
+     -
+   * - ``trial-1250-c``
+     - B, and scan inputs at 12 ps
+     - +17.5 ps, -2.6 ps
+     - +9.3 ps, -2.6 ps
+     - 2,071
+     - 70.1 ps
+   * - ``trial-1250-d``
+     - C without the aim, input ports at 10 ps
+     - -2.6 ps, -6.0 ps
+     - -2.6 ps, -6.0 ps
+     - 1,971
+     - 54.1 ps
+   * - ``trial-1250-e``
+     - D, with HB2 alone on the input ports
+     - -0.9 ps, +8.0 ps
+     - -0.9 ps, +8.0 ps
+     - 2,387
+     - not read
+   * - ``trial-1250-f``
+     - E, HB4 first to 15 ps short, and 16 ps for SRAM inputs and the rest
+     - -3.4 ps, +11.7 ps
+     - -3.4 ps, +10.5 ps
+     - 1,812
+     - not read
+   * - ``trial-1250-g``
+     - F through sign-off (``make signoff GRADE=1250`` from a fresh clone of
+       commit ``7bdc6d4``)
+     - sign-off: +7.0 ps setup; hold -0.2 ps at ``cur_data[56]``
+     - sign-off: +7.0 ps, -0.2 ps
+     - 1,812
+     - not read
+   * - ``trial-1250-h``
+     - G, with input ports at 15 ps and delay cells stepped down on paths
+       short of setup
+     - +1.4 ps, +14.3 ps
+     - -4.8 ps (the flow's own bound on the bank address), +11.9 ps
+     - 1,978
+     - not read
+   * - ``trial-1250-i``
+     - H, with synthesis mapped for 1.0 ns as at the 1.0 GHz grade
+     - +10.9 ps, +15.8 ps
+     - +3.0 ps (the same bound), +12.0 ps
+     - 1,929
+     - not read
+
+Aiming the port register gates ahead of the mean moved their registers 32 ps
+earlier at the slow corner but only 10 ps at the fast one, since a buffer
+step is mostly cell delay, which is half as long at the fast corner; it cost
+setup one for one, raised the skew at the slow corner to 70.1 ps, and was
+dropped. Trials A to F ran from the working tree before commit ``7bdc6d4``,
+with the global-route stage's parasitic estimate and the flow's constraints,
+on 8 threads; trial F's settings are those of that commit.

@@ -106,9 +106,10 @@ proc repair_hold {} {
           lappend cut $selection
         }
       }
-      # The pass at the input ports' margin, below every other, repairs only them: first with the delay cells to one
-      # fine step short of the margin, then with the fine cell alone
-      set port_pass [expr {$margin == $port_hold_margin && $port_hold_margin < min($hold_margin, $scan_hold_margin)}]
+      # The pass at the input ports' own margin, with the general class above it and scan inputs cut or above it,
+      # repairs only them: first with the delay cells to one fine step short of the margin, then with the fine cell
+      set port_pass [expr {$margin == $port_hold_margin && $port_hold_margin < $hold_margin
+        && $port_hold_margin != $scan_hold_margin}]
       if {$port_pass} {
         set coarse [expr {$margin - $port_hold_step}]
         puts [format "Hold repair to %.1f ps, %d classes cut" $coarse [llength $cut]]
@@ -124,4 +125,66 @@ proc repair_hold {} {
     }
   }
   set_dont_use_cells
+}
+
+# Give back hold delay that setup needs
+# A hold repair adds whole delay cells, so an endpoint can end well above its hold margin with its setup short. For
+# each endpoint whose setup slack at the slow corner is under the setup margin, each delay cell on its worst path
+# steps down through the smaller HB cells while every hold path through it keeps its class's margin at the fast
+# corner and the path's setup slack grows. It returns the number of cells changed.
+proc trim_hold_cells {} {
+  global setup_margin hold_margin scan_hold_margin port_hold_margin data_input_ports
+  set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+  set port_inputs {}
+  foreach port [get_ports $data_input_ports] {
+    dict set port_inputs [get_full_name $port] 1
+  }
+  set ends [find_timing_paths -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  set cells {}
+  foreach end $ends {
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] && [string match HB* [get_property $cell ref_name]] && [get_property $pin direction] eq "output"} {
+        dict set cells [get_full_name $cell] 1
+      }
+    }
+  }
+  set changed 0
+  foreach name [dict keys $cells] {
+    while {1} {
+      set master [get_property [get_cells $name] ref_name]
+      regexp {^(HB\d+xp67)_(.*)$} $master -> size suffix
+      if {![dict exists $smaller $size]} {
+        break
+      }
+      set output [get_pins $name/Y]
+      set setup_before [sta::time_sta_ui [[lindex [find_timing_paths -corner slow -path_delay max -through $output] 0] slack]]
+      replace_cell [get_cells $name] [lindex [get_lib_cells */[dict get $smaller $size]_$suffix] 0]
+      set setup_after [sta::time_sta_ui [[lindex [find_timing_paths -corner slow -path_delay max -through $output] 0] slack]]
+      set keep [expr {$setup_after > $setup_before}]
+      foreach path [find_timing_paths -corner fast -path_delay min -through $output -group_path_count 10000 -endpoint_path_count 1] {
+        set endpoint [get_full_name [$path pin]]
+        set startpoint [get_full_name [get_property $path startpoint]]
+        if {[string match */SI $endpoint]} {
+          set margin $scan_hold_margin
+        } elseif {[dict exists $port_inputs $startpoint]} {
+          set margin $port_hold_margin
+        } else {
+          set margin $hold_margin
+        }
+        if {[sta::time_sta_ui [$path slack]] < $margin} {
+          set keep 0
+          break
+        }
+      }
+      if {!$keep} {
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+        break
+      }
+      incr changed
+    }
+  }
+  return $changed
 }

@@ -40,6 +40,9 @@ repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $repair_buf
 # Repair hold at both corners with LVT cells and the delay cells
 repair_hold
 
+# Give back the hold delay that paths short of setup do not need
+puts "Stepped down [trim_hold_cells] delay cells on paths short of setup"
+
 # Place decaps beside the clock tree, the SRAMs and the worst drop
 source flow/decap.tcl
 

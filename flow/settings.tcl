@@ -54,7 +54,10 @@ set typical_libs [lmap lib [concat $corner_libs(slow) $slvt_libs(slow)] {string 
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
 
 # Synthesis
-set abc_delay_ps $grade_period
+# Both grades map for 1.0 ns. Mapping for the 1.25 GHz grade's 0.8 ns (trials trial-1250-a to trial-1250-g) gave
+# the registers s9_center_y[1] and [2] 25 sinks after route, over the fan-out target of 24, where 1.0 ns gives 23;
+# the loop stages, which alone gain from it, kept over 95 ps of slack at 0.8 ns either way.
+set abc_delay_ps 1000
 set abc_driver_cell BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
@@ -182,15 +185,18 @@ set setup_margin 10
 # about 3 ps for nearly all of them. A scan link whose flops share a leaf net rarely needs a hold buffer, since its
 # clock-to-QN still covers the margin.
 # The 1250 MHz grade started at 20 ps, above the 13.1 ps of shift that release 1.2 measured (run signoff-dd6dabc),
-# and gives each class of endpoint a margin above its own worst shift on release 1.2, for endpoints within 20 ps of
-# the margin at global route. Scan inputs lost 7.5 ps and keep 12 ps: at 20 ps they took 3,602 hold buffers on trial
-# trial-1250-a, against 285 on release 1.2. Input port registers lost 5.1 ps and take 10 ps: their hold buffers cost
-# about 2.4 times their fast-corner delay at the slow corner, where the refill inputs have no more to spare. SRAM
-# inputs lost 13.1 ps and other endpoints 11.2 ps, and take 16 ps: at 20 ps, trial trial-1250-e held 2,387 hold
-# buffers, over the bar of 2,000. The grade's own shift, from make hold_shift, stands in the release record.
+# and gives each class of endpoint a margin above its own worst shift, for endpoints within 20 ps of the margin at
+# global route. Scan inputs lost 7.5 ps on release 1.2 and 9.2 ps on the grade's first routed run (trial-1250-g),
+# and keep 12 ps: at 20 ps they took 3,602 hold buffers on trial trial-1250-a, against 285 on release 1.2. SRAM
+# inputs lost 13.1 and 11.0 ps, other endpoints 11.2 and 10.8 ps, and take 16 ps: at 20 ps, trial trial-1250-e held
+# 2,387 hold buffers, over the bar of 2,000. Input port registers lost 5.1 and 9.3 ps, and the flow reads their hold
+# 4.5 ps better than sign-off does (trial-1250-g), because one session of both corners counts the budgets from one
+# register for both, while sign-off takes the register nearest the fast corner's own mean. They take 15 ps, since
+# their hold cells cost about 2.4 times their fast-corner delay at the slow corner, where the refill inputs have
+# little to spare.
 set hold_margin [dict get {1000 12 1250 16} $grade_mhz]
 set scan_hold_margin [dict get {1000 12 1250 12} $grade_mhz]
-set port_hold_margin [dict get {1000 12 1250 10} $grade_mhz]
+set port_hold_margin [dict get {1000 12 1250 15} $grade_mhz]
 # Input port paths end their repair with the HB2 delay cell alone. On trial trial-1250-d the refill inputs needed
 # about 49 ps at the fast corner, and the repair's own pick, HB4, gave 35 ps a step, so two steps cost 166 ps at the
 # slow corner, where 156 ps was left. HB2 alone (trial-1250-e) met both checks, with four cells on a path. So the

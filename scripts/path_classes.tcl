@@ -79,7 +79,7 @@ foreach {name selection} $classes {
 }
 
 # Take a path apart
-proc path_parts {end budget} {
+proc path_parts {end budget check} {
   set points [get_property $end points]
   set first [get_property [lindex $points 0] arrival]
   set parts [dict create]
@@ -115,7 +115,12 @@ proc path_parts {end budget} {
   set setup [sta::time_sta_ui [$end margin]]
   set required [sta::time_sta_ui [$end data_required_time]]
   set arrival [sta::time_sta_ui [$end data_arrival_time]]
-  set period [expr {$required - $capture - $setup}]
+  # Uncertainty is what the required time holds beyond the capture clock, the check and, for setup, the period
+  if {$check eq "setup"} {
+    set uncertainty [expr {$::grade_period + $capture - $setup - $required}]
+  } else {
+    set uncertainty [expr {$required - $capture - $setup}]
+  }
   set reference [expr {$first - $budget}]
   emit [format "    reference of the budget plus driver: %.1f ps, budget %.1f ps, port pin at %.1f ps" $reference $budget $first]
   foreach kind {"input buffer" "hold buffers" "other buffers" logic wire} {
@@ -124,6 +129,7 @@ proc path_parts {end budget} {
   emit [format "    %-16s %7.1f ps (capture clock %.1f ps against the reference plus driver)" "clock early" \
     [expr {$reference - $capture}] $capture]
   emit [format "    %-16s %7.1f ps" "setup or hold" $setup]
+  emit [format "    %-16s %7.1f ps" "uncertainty" $uncertainty]
   emit [format "    %-16s %7.1f ps" "slack" [sta::time_sta_ui [$end slack]]]
 }
 
@@ -133,6 +139,6 @@ set budget [expr {65 * $grade_period / 100}]
 foreach {corner delay} {slow max fast min} {
   set end [lindex [find_timing_paths -corner $corner -path_delay $delay -group_path_count 1 -from $refill] 0]
   emit "Worst refill input path, $corner corner, [expr {$delay eq "max" ? "setup" : "hold"}]: [get_full_name [$end pin]]"
-  path_parts $end [expr {$delay eq "max" ? $budget : 0}]
+  path_parts $end [expr {$delay eq "max" ? $budget : 0}] [expr {$delay eq "max" ? "setup" : "hold"}]
 }
 close $channel

@@ -36,9 +36,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; functional mode holds scan_en and test_mode low"
 
+# The workload runs the bench's clock at the grade's period
 [power]
 mode = "func"
-workload = "test=workload"
+workload = "test=workload +period_ns=0.8"
 
 # Scan ports have no budget in the specification.
 # In functional mode they are held quiet, so they get the tightest of the functional budgets.

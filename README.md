@@ -256,7 +256,7 @@ make ci
 It runs the bench, coverage and mutants through `signoff run --only`, then the
 flow through global placement with its gate on constraints, macros and
 supplies, the floorplan check, and `signoff run --early` on the placed
-database.
+database, first for the 1.0 GHz grade and then for the 1.25 GHz grade.
 
 | Target | What it does |
 |---|---|
@@ -273,6 +273,7 @@ database.
 | `make layer_rc RUN=... DESIGN=...` | the fit of the wire RC to a signed-off build's extraction, into `flow/layer_rc.tcl` |
 | `make signoff` | everything from an empty `build/` to GDS, the sign-off command, the hand-off and every own check |
 | `make ci` | the CI run |
+| `make ... GRADE=1250` | any target for the 1.25 GHz grade, with its build under `build/ime_1250/`, its sign-off configuration `signoff/ime_1250.toml` and its checks under `build/ime_1250/checks/`; without `GRADE`, the 1.0 GHz grade |
 
 `build/` may be a link to a kept folder. A stage reruns only when the content
 of its inputs changes. `make eco ECO_MOVE_THRESHOLD=20` lowers the port
@@ -286,9 +287,9 @@ the run's figures to `runs/signoff.csv` for the comparison of later runs.
 |---|---|
 | `rtl/` | the RTL, one module a file |
 | `tb/`, `model/`, `tests/` | the bench, the reference model, the case generator and its cases |
-| `constraints/` | SDC by mode (`func`, `shift`) and the flow's own |
+| `constraints/` | SDC by mode (`func`, `shift`) and the flow's own, and the grade that sets their period |
 | `flow/` | one Tcl script a stage and the settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | the sign-off configuration of each grade, the locked limits, the 1.25 GHz grade's limits and the open items |
 | `doc/` | the specification, interface, physical design, verification and design review |
 | `runs/` | the run table, run records, report excerpts and layout pictures |
