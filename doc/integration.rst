@@ -263,7 +263,8 @@ same RTL, die, pins, macros, power grid and floorplan, closed at 0.8 ns at
 the slow corner. Its views are in ``build/ime_1250/handoff/``, with the same
 names as those of the 1.0 GHz grade, and everything above holds for it
 except what this section says. The 1.0 GHz grade stays the released design.
-TODO_GRADE_STATUS
+Its figures below come from run ``signoff-2f3b604``, the grade's closing
+run, which signed it off at 0.8 ns with every project check passing.
 
 Every port budget keeps its share of the period, so every budget is tighter
 than at 1.0 GHz. Against the 1.0 GHz grade the block's budgets change as
@@ -322,7 +323,24 @@ send a word against a ready that has already fallen, and that word is lost
 or, if the sender holds it, sent twice. The same holds for a slice on any
 other stream whose route needs one.
 
-TODO_GRADE_FIGURES
+``clk`` runs at 1.25 GHz in function and at 100 MHz in scan shift. The mean
+clock arrival at the registers is 281.9 ps at the slow corner, 208.4 ps at
+the typical one and 166.5 ps at the fast one, and every port register lies
+within 24.1 ps of it (sign-off's limit at this period is 40 ps). Balance the
+chip clock to that mean, as at 1.0 GHz. The worst setup path at the slow
+corner is a refill input, +15.0 ps, and the least hold slack, +3.6 ps at the
+fast corner, is inside the block, on a scan link. The timing models are
+written at 0.8 ns.
+
+Sign-off gives 73.1 mW for the block at the typical corner on the bench's
+sustained workload at 1.25 GHz, the same workload run with the bench's clock
+at 0.8 ns. Of that, 57.2 mW is the SRAMs': 24.7 mW from the kit's typical
+views at the workload's activity and the specification's 5.0 mW for each
+256 x 128 SRAM and 2.5 mW for the 256 x 64, scaled with the access rate,
+which sign-off adds on top. The standard cells take 15.93 mW, of which
+0.05 mW is leakage at the typical corner, against 12.70 mW at 1.0 GHz. The
+static drop is 0.93% (6.5 mV) on VSS and 0.79% on VDD, on the same grid. As
+at 1.0 GHz, these are estimates.
 
 Not analysed
 ------------

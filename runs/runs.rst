@@ -310,3 +310,111 @@ RTL changed between them.
      - 0
      - 5,449
      - :doc:`release-1.2`
+   * - trial-1250-a
+     - global route, 1.25 GHz grade, the released flow at 0.8 ns
+     - -8.7
+     - -15.2
+     - -7.3
+     - 0
+     - n/a
+     - n/a
+     - :doc:`release-1.3`
+   * - trial-1250-c
+     - global route, 1.25 GHz grade, port gates aimed ahead, scan inputs at 12 ps
+     - +9.3
+     - 0
+     - -2.6
+     - 0
+     - n/a
+     - n/a
+     - :doc:`release-1.3`
+   * - trial-1250-d
+     - global route, 1.25 GHz grade, input ports at 10 ps
+     - -2.6
+     - -2.9
+     - -6.0
+     - 0
+     - n/a
+     - n/a
+     - :doc:`release-1.3`
+   * - trial-1250-e
+     - global route, 1.25 GHz grade, HB2 on the input ports
+     - -0.9
+     - n/a
+     - +8.0
+     - 0
+     - n/a
+     - n/a
+     - :doc:`release-1.3`
+   * - trial-1250-f
+     - global route, 1.25 GHz grade, HB4 then HB2, general margin 16 ps
+     - -3.4
+     - n/a
+     - +10.5
+     - 0
+     - n/a
+     - n/a
+     - :doc:`release-1.3`
+   * - trial-1250-g
+     - sign-off of 7bdc6d4 from a fresh clone, SIGNOFF FAIL (hold, power workload period), fan-out 25
+     - +7.0
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - 5,506
+     - :doc:`release-1.3`
+   * - trial-1250-h
+     - global route, 1.25 GHz grade, input ports at 15 ps, delay cells stepped down
+     - -4.8
+     - n/a
+     - +11.9
+     - 0
+     - n/a
+     - n/a
+     - :doc:`release-1.3`
+   * - trial-1250-i
+     - global route, 1.25 GHz grade, mapped for 1.0 ns
+     - +3.0
+     - 0
+     - +12.0
+     - 0
+     - n/a
+     - n/a
+     - :doc:`release-1.3`
+   * - record-b316c24
+     - 1.25 GHz grade, sign-off from a fresh clone with ``--record``, SIGNOFF PASS, every project check passed
+     - +15.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,483
+     - :doc:`release-1.3`
+   * - signoff-2f3b604
+     - 1.25 GHz grade, sign-off from a fresh clone beside the locked limits, closing run of release 1.3
+     - +15.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,483
+     - :doc:`release-1.3`
+   * - release-1.3
+     - ``signoff run signoff/ime_1250.toml --release`` on the build of signoff-2f3b604
+     - +15.0
+     - 0
+     - +3.6
+     - 0
+     - 0
+     - 5,483
+     - :doc:`release-1.3`
+   * - signoff-2f3b604-1000
+     - 1.0 GHz grade, ``make signoff`` at commit 2f3b604
+     - +18.8
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 5,449
+     - :doc:`release-1.3`

@@ -5,7 +5,8 @@ For every 16x16 block of a 64x64 superblock it scores nine predictors, refines
 the best with four-point diamond steps and sends the vector, its SAD and the
 block index to mode decision. It is one flat ASAP7 block with seven SRAMs,
 taken from SystemVerilog RTL through our own Yosys and OpenROAD Tcl flow,
-aimed at 1.0 GHz at the slow corner.
+aimed at 1.0 GHz at the slow corner, with a second grade at 1.25 GHz
+(release 1.3).
 
 ![Routed block](runs/signoff-dd6dabc.png)
 
@@ -65,6 +66,98 @@ command adds to each instance. The two cover the same memories, so the SRAM
 share is larger than either alone and stays an estimate. The standard cells
 take the other 12.7 mW. The decap cells have no Liberty view, and sign-off
 counts them with zero power.
+
+## Release 1.3
+
+Release 1.3 adds a 1.25 GHz grade of the block: the same frozen RTL, locked
+bench and cases, floorplan, die, pins, macros and power grid, closed at
+0.8 ns. `GRADE=1250` selects it on any make target; its build is
+`build/ime_1250/`, its sign-off configuration `signoff/ime_1250.toml` with the
+limits `signoff/ime_1250.limits.toml` (sign-off name `ime_1250`), which hold
+the grade's targets. The SDC takes the period and the port budgets from the
+grade, so both grades share one set of constraint files. The 1.0 GHz grade
+stays the released design above, with its locked limits and its build. The
+record, with the trials and what failed, is `runs/release-1.3.rst`.
+
+The grade is signed off. Run `signoff-2f3b604` is `make signoff GRADE=1250`
+from a fresh clone of commit `2f3b604` with an empty `build/`, beside the
+locked limits, on 8 threads: the sign-off command gave SIGNOFF PASS with 29
+checks passed, the lock, the goals and the comparison with the grade's
+recorded figures (run `record-b316c24`) among them, and every project check
+passed. Its release run, `signoff run signoff/ime_1250.toml --release` on
+that build, gave SIGNOFF PASS with nothing open, and `signoff/pending` is
+empty. Its routed layout is `runs/signoff-2f3b604.png`.
+
+| Target of the 1.25 GHz grade | Target | `signoff-2f3b604` | Status |
+|---|---|---|---|
+| Setup at SS with 5% OCV, func at 0.8 ns (30 ps uncertainty) | slack >= 0 | +15.0 ps (a refill input); shift +5,758 ps | met |
+| Hold at FF and every corner (10 ps uncertainty) | slack >= 0 | +3.6 ps (a scan link) | met |
+| Port budgets at 65%, 45%, 40% of the period, against the mean | ref 520, cur and cmd 360, result 320 ps | sdc, constrained, clocks pass | met |
+| Port registers near the mean arrival | within 50 ps (sign-off: 5% of the period, 40 ps) | 24.1 ps | met |
+| Register skew at SS | <= 70 ps | 46.6 ps | met |
+| Clock-pin slew at TT | <= 60 ps | 43.7 ps | met |
+| Hold buffers | <= 2,000 | 1,929 | met |
+| Standard-cell power at the workload at 1.25 GHz | <= 16.5 mW, leakage apart | 15.93 mW, of it 0.05 mW leakage (TT) | met |
+| Static IR drop, SRAMs at 5.0 and 2.5 mW | <= 2% a rail | 0.93% (6.5 mV), 73.1 mW | met (estimate) |
+| SLVT share (`vt_mix`) | <= 28% of cells | 0.3% (113 cells) | met |
+| Throughput on the sustained workload | <= 240 cycles a block | 135.48 | met |
+| Step loop | 9 cycles | 9 | met |
+| Loop stage balance | spread <= 150 ps | 106.4 ps | met |
+| Datapath register fan-out | <= 24 sinks after route | 23 | met |
+| Spares and decap (checks of release 1.2) | as in 1.2 | 31 groups, 20.8 um, 1.28%; 1,551 of 1,551 clock cells, 30.0% | met |
+| Routing, DRC and LVS | clean, signals M1 to M7 | 0 violations, LVS pass | met |
+| Outline, size | frozen die; at most 80,000 cells | 26,508 um2; 36,939 functional cells | met |
+| Own and hand-off checks | pass | the ten own checks, floorplan, views, hand-off SDC at slow and fast | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, and with `--release` | met |
+
+Throughput is the same 135.48 cycles a block at both grades, from the bench's
+workload: 7.38 million 16x16 blocks a second at 1.0 GHz and 9.23 million at
+1.25 GHz. What the grade changed, each at its cause:
+
+- The refill inputs. At 1.0 GHz they took 301 ps, where repair stopped. At
+  0.8 ns their parts (`scripts/path_classes.tcl`) showed the hold repair as
+  the cause: the port registers are clocked about 44 ps after the budgets'
+  reference at the fast corner, and whole HB4 cells over-filled that at 2.4
+  times the cost at the slow corner. Input ports now take their own hold
+  margin, their last hold cells are HB2, and `trim_hold_cells` steps delay
+  cells down on paths short of setup. The worst refill input went from
+  -8.7 ps (released flow at 0.8 ns) to +15.0 ps at sign-off.
+- Hold margin by class, from each class's measured shift: scan inputs 12 ps,
+  input ports 15 ps, SRAM inputs and the rest 16 ps. One 20 ps margin took
+  5,393 hold buffers.
+- Synthesis maps for 1.0 ns at both grades: mapped for 0.8 ns, two registers
+  drove 25 sinks.
+- The power workload runs the bench's clock at 0.8 ns.
+
+From commit `2f3b604`, `make signoff` of the 1.0 GHz grade gave SIGNOFF PASS
+with its record compared and every project check passing, and its databases
+are byte-identical to those of `signoff-dd6dabc`: the changes common to both grades moved
+none of them.
+
+Open, each with its figure:
+
+- Hold margins against this grade's own shift (`make hold_shift GRADE=1250`
+  on the closing run): near their margins the worst scan input lost 14.8 ps
+  (margin 12) and the worst general endpoint 17.0 ps (margin 16); the 0.1%
+  points are 7.8 and 12.9 ps. Sign-off hold is +3.6 ps. The margins were not
+  raised: the grade has 71 hold buffers to spare under the 2,000 bar, and at
+  20 ps the scan links alone took 3,602 (`trial-1250-a`).
+- The flow times port inputs' hold 4.5 ps better than sign-off, because one
+  session of both corners counts budgets from one register; the input ports'
+  margin carries it.
+- The grade's power, drop and SRAM timing are estimates, as at 1.0 GHz.
+- The open items of release 1.2 stand for both grades.
+
+To rebuild the grade, check out commit `2f3b604` (or any later commit of
+this release) beside the locked limits, make `build/` empty, and run
+`make signoff GRADE=1250` and then
+`signoff run signoff/ime_1250.toml --release --out build/signoff/release_1250`.
+On 8 threads the first took 86 minutes (5,178 s) in the closing run, 36 of
+them in detailed route, beside other runs for part of it, and the release run
+about 10 more. The views are in `build/ime_1250/handoff/`, and
+`doc/integration.rst` gives what the grade changes for the chip, the refill
+relay slice among it. Releases 1.0, 1.1 and 1.2 rebuild from their own
+commits as their sections say.
 
 ## Release 1.2
 
