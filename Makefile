@@ -18,6 +18,23 @@ else
 $(error GRADE is $(GRADE); the grades are 1250 and, without GRADE, 1000)
 endif
 export GRADE
+
+# Metal-only ECO: ECO=step_limit builds the grade's ECO from its released database, with the patched sources that
+# eco_src writes under build/step_limit/src. make signoff runs it after the grade.
+ECO ?=
+ECO_SRC := build/step_limit/src
+ifneq ($(ECO),)
+ifneq ($(ECO),step_limit)
+$(error ECO is $(ECO); the only ECO is step_limit)
+endif
+ifeq ($(wildcard $(ECO_SRC)/design.json),)
+$(error ECO=$(ECO) needs the patched sources: run make eco_src first)
+endif
+RELEASED_DIR := build/$(DESIGN_NAME)
+DESIGN_NAME := $(DESIGN_NAME)_$(ECO)
+DESIGN_JSON := $(ECO_SRC)/design.json
+endif
+export ECO
 BUILD_DIR ?= build/$(DESIGN_NAME)
 DESIGN_JSON ?= design.json
 YOSYS ?= yosys
@@ -80,6 +97,29 @@ $(STAMP_DIR)/synth_rows1: FORCE
 $(BUILD_DIR)/synth_rows1/1_synth.v: $(STAMP_DIR)/synth_rows1
 	$(call run_stage,Synthesis at ROWS_PER_CYCLE=1,synth_rows1,ROWS_PER_CYCLE=1 RTL_FILES="$(RTL_FILES)" OUT_DIR=$(BUILD_DIR)/synth_rows1 $(YOSYS) -c flow/synth.tcl)
 	@$(call synth_count,$(BUILD_DIR)/synth_rows1/synth_stat.txt)
+
+# ---------------------------------------------------------------------------
+# Patched sources of the ECO: a copy of the frozen RTL, model, cases and bench with eco/step_limit.patch applied.
+# The generator writes the new case and must give every released case unchanged.
+
+.PHONY: eco_src
+
+eco_src: $(ECO_SRC)/design.json
+
+FROZEN_SOURCES := design.json $(sort $(wildcard rtl/*.sv model/*.py tests/*.py tests/*.sv tb/*.sv tests/cases/*/*))
+
+build/step_limit/stamp: FORCE
+	@mkdir -p $(dir $@)
+	@{ sha256sum eco/step_limit.patch eco/sources.py $(FROZEN_SOURCES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+
+$(ECO_SRC)/design.json: build/step_limit/stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tests tb design.json $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < eco/step_limit.patch
+	cd $(ECO_SRC) && $(PYTHON) tests/gen_cases.py step_limit > ../gen_cases.log && $(PYTHON) tests/gen_cases.py --check >> ../gen_cases.log
+	@tail -1 build/step_limit/gen_cases.log
+	$(PYTHON) eco/sources.py $(ECO_SRC)
 
 # ---------------------------------------------------------------------------
 # Floorplan: core size, macros, pins, tracks and taps
@@ -147,8 +187,13 @@ $(BUILD_DIR)/reports/5_place_power.rpt: $(STAMP_DIR)/place_ir
 # ---------------------------------------------------------------------------
 # Checks and pictures of the placed block
 
+ifeq ($(ECO),)
 check_floorplan: $(BUILD_DIR)/5_place.odb
 	STAGE=5_place $(OPENROAD) scripts/check_floorplan.tcl
+else
+check_floorplan: $(BUILD_DIR)/final.odb
+	STAGE=final $(OPENROAD) scripts/check_floorplan.tcl
+endif
 
 check_place: $(BUILD_DIR)/5_place.odb
 	$(call run_stage,Placed design gate,5_place_check,STAGE=5_place $(OPENROAD) flow/check_place.tcl)
@@ -166,15 +211,19 @@ final_image: $(BUILD_DIR)/final.odb
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
 
-.PHONY: ci ci_function ci_early ci_grade
+.PHONY: ci ci_function ci_early ci_grade ci_eco
 
-ci: ci_function place check_place check_floorplan ci_early ci_grade
+ci: ci_function ci_eco place check_place check_floorplan ci_early ci_grade
 
 ci_function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci_early: $(BUILD_DIR)/5_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.odb --out build/signoff/ci_early_$(DESIGN_NAME)
+
+# The step limit ECO's patched sources, bench and mutants; the 1.25 GHz grade's ECO has the same RTL and bench
+ci_eco: eco_src
+	$(SIGNOFF) run signoff/ime_step_limit.toml --only lock,design,bench,mutants --out build/signoff/ci_eco
 
 # The 1.25 GHz grade through global placement, its gate and the early sign-off run
 ci_grade:
@@ -257,11 +306,55 @@ $(BUILD_DIR)/9_eco.odb: $(STAMP_DIR)/eco
 
 fill: $(BUILD_DIR)/final.odb
 
+ifeq ($(ECO),)
 $(STAMP_DIR)/fill: $(BUILD_DIR)/9_eco.odb FORCE
 	$(call stamp,flow/fill.tcl $(FLOW_COMMON) $(BUILD_DIR)/9_eco.odb,)
 
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/fill
 	$(call run_stage,Fill,9_fill,$(OPENROAD) flow/fill.tcl)
+else
+# ---------------------------------------------------------------------------
+# ECO on the released database: the gate-level patch in the spare cells, then the new nets routed in metal below M6
+
+$(STAMP_DIR)/eco_netlist: $(RELEASED_DIR)/final.odb FORCE
+	$(call stamp,eco/netlist.tcl eco/step_limit.tcl flow/clock_gate.tcl $(FLOW_COMMON) $(RELEASED_DIR)/final.odb,)
+
+$(BUILD_DIR)/10_eco_netlist.odb: $(STAMP_DIR)/eco_netlist
+	$(call run_stage,ECO netlist,10_eco_netlist,RELEASED_DB=$(RELEASED_DIR)/final.odb $(OPENROAD) eco/netlist.tcl)
+	@grep -h "^eco: " $(LOG_DIR)/10_eco_netlist.log | grep -v " group "
+
+$(STAMP_DIR)/eco_route: $(BUILD_DIR)/10_eco_netlist.odb FORCE
+	$(call stamp,eco/route.tcl eco/splice.tcl eco/splice.py $(FLOW_COMMON) $(BUILD_DIR)/10_eco_netlist.odb,)
+
+# Route in rounds of up to ten. The first routes every touched net. A held net that blocks a new pin is routed
+# again in the next round. A place where the check of the spliced block finds a new wire too near another gets a
+# guard, and the next round routes only the nets that broke a rule, from the spliced DEF.
+$(BUILD_DIR)/final.odb: $(STAMP_DIR)/eco_route
+	@cd $(BUILD_DIR) && rm -f eco_base.def eco_guards.txt && cp eco_nets.txt eco_reroute.txt && cp eco_nets.txt eco_changed.txt
+	@for round in 1 2 3 4 5 6 7 8 9 10; do \
+	  $(MAKE) --no-print-directory eco_route_round ROUND=$$round || exit 1; \
+	  if [ -s $(BUILD_DIR)/eco_blockers.txt ]; then \
+	    for list in eco_reroute.txt eco_changed.txt; do { echo; cat $(BUILD_DIR)/eco_blockers.txt; } >> $(BUILD_DIR)/$$list; done; \
+	    continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory eco_splice ROUND=$$round || exit 1; \
+	  if [ ! -s $(BUILD_DIR)/eco_guards_new.txt ]; then exit 0; fi; \
+	  { echo; cat $(BUILD_DIR)/eco_guards_new.txt; } >> $(BUILD_DIR)/eco_guards.txt; \
+	  cp $(BUILD_DIR)/eco_reroute_new.txt $(BUILD_DIR)/eco_reroute.txt; \
+	  { echo; cat $(BUILD_DIR)/eco_reroute_new.txt; } >> $(BUILD_DIR)/eco_changed.txt; \
+	  cp $(BUILD_DIR)/final.def $(BUILD_DIR)/eco_base.def; \
+	done; \
+	echo "eco: the routed nets are not clean after ten rounds"; rm -f $@; exit 1
+
+.PHONY: eco_route_round eco_splice
+eco_route_round:
+	$(call run_stage,ECO route round $(ROUND),11_eco_route_$(ROUND),$(OPENROAD) eco/route.tcl)
+	@grep "^eco: \\|Number of violations" $(LOG_DIR)/11_eco_route_$(ROUND).log | tail -3
+
+eco_splice:
+	$(call run_stage,ECO splice and check round $(ROUND),11_eco_splice_$(ROUND),$(OPENROAD) eco/splice.tcl)
+	@grep "^eco: [0-9]" $(LOG_DIR)/11_eco_splice_$(ROUND).log
+endif
 
 gds: $(BUILD_DIR)/final.gds
 
@@ -293,7 +386,7 @@ SIGNOFF_ARGS ?=
 # Run the command and keep its verdict, so that the own checks run after a failing verdict too
 # The sum of the database that sign-off read is kept beside its log, and the hand-off reads parasitics only for that
 # database. A file date cannot tell, because a checkout or a copy gives every file a new date.
-signoff_command: $(BUILD_DIR)/final.gds $(foreach stage,6_cts 7_groute 8_droute,$(BUILD_DIR)/reports/$(stage)_summary.txt)
+signoff_command: $(BUILD_DIR)/final.gds $(if $(ECO),$(BUILD_DIR)/1_synth.v,$(foreach stage,6_cts 7_groute 8_droute,$(BUILD_DIR)/reports/$(stage)_summary.txt))
 	@mkdir -p $(LOG_DIR)
 	@rm -f $(LOG_DIR)/signoff.odb.sha256
 	@sha256sum $(BUILD_DIR)/final.odb > $(LOG_DIR)/signoff.odb.sha256.new
@@ -307,9 +400,26 @@ signoff_command: $(BUILD_DIR)/final.gds $(foreach stage,6_cts 7_groute 8_droute,
 # Each project check is a prerequisite of checks
 checks: check_floorplan own_checks
 
-signoff: signoff_command handoff checks handoff_reports handoff_checks final_image hold_skew hold_shift
+# ECO_SIGNOFF_ARGS are the ECO's own sign-off arguments, such as --record
+ECO_SIGNOFF_ARGS ?=
+
+.PHONY: signoff_grade
+signoff_grade: signoff_command handoff checks handoff_reports handoff_checks final_image hold_skew $(if $(ECO),eco_hold eco_image,hold_shift)
 	@tail -1 $(LOG_DIR)/signoff.log
 	@test "$$(cat $(LOG_DIR)/signoff.status)" = 0
+
+# Sign off the grade, then its ECO, and fail if either fails
+ifeq ($(ECO),)
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff_grade || status=1; \
+	$(MAKE) --no-print-directory eco_src && \
+	  $(MAKE) --no-print-directory signoff_grade ECO=step_limit BUILD_DIR=$(BUILD_DIR)_step_limit \
+	    SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
+	exit $$status
+else
+signoff: signoff_grade
+endif
 
 # ---------------------------------------------------------------------------
 # Hand-off views: GDS, abstract LEF, Liberty at the slow and fast corners, netlists, SPEF and SDC
@@ -327,7 +437,7 @@ handoff: $(BUILD_DIR)/final.gds
 	  if [ -f $(SIGNOFF_DIR)/parasitics/$$corner.spef ]; then cp $(SIGNOFF_DIR)/parasitics/$$corner.spef $(BUILD_DIR)/handoff/ime_top_$$corner.spef; \
 	  else echo "handoff: no $(SIGNOFF_DIR)/parasitics/$$corner.spef, run the sign-off command first"; exit 1; fi; \
 	done
-	$(call run_stage,Hand-off SDC,handoff_sdc,$(OPENROAD) flow/handoff_sdc.tcl)
+	$(call run_stage,Hand-off SDC,handoff_sdc,SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/SS.spef SPEF_FAST=$(SIGNOFF_DIR)/parasitics/FF.spef $(OPENROAD) flow/handoff_sdc.tcl)
 	@grep "budgets count from" $(LOG_DIR)/handoff_sdc.log || true
 	@ls $(BUILD_DIR)/handoff
 
@@ -354,7 +464,7 @@ handoff_reports:
 # ---------------------------------------------------------------------------
 # Own checks: the targets that the sign-off command does not measure
 
-CHECK_DIR := $(if $(GRADE),$(BUILD_DIR)/checks,build/checks)
+CHECK_DIR := $(if $(GRADE)$(ECO),$(BUILD_DIR)/checks,build/checks)
 CHECK_THREADS := 4
 CHECK_DB ?= $(BUILD_DIR)/final.odb
 CHECK_PARASITICS ?= spef
@@ -376,7 +486,7 @@ scan_shift:
 	$(call own_check,scan_shift,DATABASE=$(CHECK_DB) OUT_DIR=$(CHECK_OUT)/scan_shift tclsh scripts/scan_shift.tcl)
 
 reset_x:
-	$(call own_check,reset_x,OUT_DIR=$(CHECK_OUT)/reset_x_rtl tclsh scripts/reset_x.tcl)
+	$(call own_check,reset_x,DESIGN_JSON=$(DESIGN_JSON) OUT_DIR=$(CHECK_OUT)/reset_x_rtl tclsh scripts/reset_x.tcl)
 
 reset_x_netlist:
 	$(call own_check,reset_x_netlist,DATABASE=$(CHECK_DB) OUT_DIR=$(CHECK_OUT)/reset_x tclsh scripts/reset_x.tcl)
@@ -391,10 +501,10 @@ vt_mix:
 	$(call own_check,vt_mix,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/vt_mix.tcl)
 
 utilization:
-	$(call own_check,utilization,SYNTHESIZED=$(BUILD_DIR)/1_synth.v FLOORPLAN=$(BUILD_DIR)/2_floorplan.odb DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
+	$(call own_check,utilization,SYNTHESIZED=$(BUILD_DIR)/1_synth.v FLOORPLAN=$(or $(RELEASED_DIR),$(BUILD_DIR))/2_floorplan.odb DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/utilization.tcl)
 
 check_spares:
-	$(call own_check,check_spares,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_spares.tcl)
+	$(call own_check,check_spares,DATABASE=$(CHECK_DB) $(if $(ECO),ECO_START=$(RELEASED_DIR)/final.odb) $(CHECK_OPENROAD) scripts/check_spares.tcl)
 
 check_decap:
 	$(call own_check,check_decap,DATABASE=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_decap.tcl)
@@ -409,7 +519,8 @@ hold_skew:
 	@mkdir -p $(CHECK_OUT)
 	for corner in fast typical; do \
 	  spef=$$(case $$corner in fast) echo FF;; typical) echo TT;; esac); \
-	  DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_DIR)/parasitics/$$spef.spef CORNER=$$corner $(CHECK_OPENROAD) scripts/hold_skew.tcl \
+	  DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_DIR)/parasitics/$$spef.spef CORNER=$$corner \
+	    REFERENCE=$(or $(RELEASED_DIR),$(BUILD_DIR))/5_place.odb $(CHECK_OPENROAD) scripts/hold_skew.tcl \
 	    > $(CHECK_OUT)/hold_skew_$$corner.txt 2>&1 || exit 1; \
 	  tail -1 $(CHECK_OUT)/hold_skew_$$corner.txt; \
 	done
@@ -427,6 +538,27 @@ hold_shift:
 	  $(CHECK_OPENROAD) scripts/hold_shift.tcl > $(CHECK_OUT)/hold_shift_final.log 2>&1
 	FROM=$(CHECK_OUT)/hold_7_groute.txt TO=$(CHECK_OUT)/hold_final.txt tclsh scripts/hold_shift.tcl | tee $(CHECK_OUT)/hold_shift.txt
 	CHECK=setup FROM=$(CHECK_OUT)/setup_7_groute.txt TO=$(CHECK_OUT)/setup_final.txt tclsh scripts/hold_shift.tcl | tee $(CHECK_OUT)/setup_shift.txt
+
+# Picture of the ECO's nets and spare cells
+.PHONY: eco_image
+
+eco_image: $(BUILD_DIR)/final.odb
+	@mkdir -p $(BUILD_DIR)/images
+	$(PYTHON_EXE) eco/image.py --def $(BUILD_DIR)/final.def --nets $(BUILD_DIR)/eco_changed.txt \
+	  --spares $(BUILD_DIR)/reports/eco_spares.txt --png $(BUILD_DIR)/images/eco.png \
+	  --lef $$(echo 'source flow/settings.tcl; puts "$$tech_lef [join $$cell_lefs] [join $$slvt_lef] [join $$macro_lefs]"' | tclsh)
+
+# Hold slack that the ECO moved against the released database, per endpoint near zero; a report, not a check
+.PHONY: eco_hold
+
+RELEASED_CHECK_OUT = $(if $(GRADE),$(RELEASED_DIR)/checks,build/checks)/final
+
+eco_hold:
+	@mkdir -p $(CHECK_OUT)
+	DATABASE=$(CHECK_DB) SPEF=$(SIGNOFF_DIR)/parasitics/FF.spef SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/SS.spef \
+	  OUT=$(CHECK_OUT)/hold_final.txt SETUP_OUT=$(CHECK_OUT)/setup_final.txt NUM_THREADS=$(CHECK_THREADS) \
+	  $(CHECK_OPENROAD) scripts/hold_shift.tcl > $(CHECK_OUT)/hold_shift_final.log 2>&1
+	FROM=$(RELEASED_CHECK_OUT)/hold_final.txt TO=$(CHECK_OUT)/hold_final.txt tclsh eco/hold_moved.tcl | tee $(CHECK_OUT)/eco_hold.txt
 
 # Fit wire RC to sign-off's extraction of the signed-off database, for the table in the physical design document
 # The flow reads the kit's values; see that document for why.

@@ -6,7 +6,8 @@ finding below is a concrete case that breaks the plan, with the fix that the
 specification now carries and the test or run that must show the fix holds.
 Severity S means the block would miss a requirement or compute a wrong
 result. Minor means a corner case or an unspecified outcome. Rows G1 to G4
-review the plan's 1.25 GHz grade of the released block.
+review the plan's 1.25 GHz grade of the released block, and rows E1 and E2
+its metal-only ECO that adds the step limit.
 
 .. list-table::
    :header-rows: 1
@@ -244,3 +245,29 @@ the fix column.
      - The notes list every changed budget: ``ref_*`` 130 ps, ``cur_*`` and
        ``cmd_*`` 90 ps, ``result_*`` 80 ps, readies included.
      - Integration notes, section on the 1.25 GHz grade
+   * - E1
+     - The ``[frozen]`` table of the step limit ECO kept ``base_layers``,
+       ``pins``, ``pin_order``, ``outline`` and ``clock_tree``, none of which
+       compares wires. The clock tree routes on M4 to M7, and the router moves
+       clock trunks, so a route that shifts one M6 segment of a trunk passes
+       the frozen, routing and floorplan checks while the M6 and V5 masks
+       would have to be remade.
+     - S
+     - Both ECO configurations set ``layers = ["M6", "M7", "M8", "M9",
+       "V5", "V6", "V7", "V8", "V9"]`` under ``[frozen]``, with ``start`` at
+       the grade's released ``final.odb``. The ECO routes only its own nets,
+       on M2 to M5, with every other wire held as a special wire.
+     - Sign-off's ``frozen`` check of ``ime_step_limit`` and
+       ``ime_1250_step_limit``
+   * - E2
+     - The chains hold 388 (nine) or 387 (seven) flops, and the scan check
+       accepts lengths within one of each other. The three shadow flops near
+       the decoder have one nearest chain, which would reach 389 to 391 and
+       fail the check, and a spare flop placed inside a gated run adds links
+       between clock gates.
+     - minor
+     - The six flops go into six different chains of 387, at a link where a
+       chain enters or leaves a run of ungated flops, next to the ungated
+       flop. The scan checks count a spare flop that drives a net as a scan
+       flop.
+     - ``scan_shift`` and ``check_floorplan`` on the ECO databases

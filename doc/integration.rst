@@ -342,6 +342,36 @@ which sign-off adds on top. The standard cells take 15.93 mW, of which
 static drop is 0.93% (6.5 mV) on VSS and 0.79% on VDD, on the same grid. As
 at 1.0 GHz, these are estimates.
 
+Step limit ECO
+--------------
+
+Each grade has a metal-only ECO that adds the configuration field
+``step_limit`` (bits 18 to 16 of the configuration word, see
+:doc:`interface`). Its builds are ``build/ime_step_limit/`` for the 1.0 GHz
+grade and ``build/ime_1250_step_limit/`` for the 1.25 GHz grade, each with its
+own ``handoff/`` folder of the same views. For the chip it changes this:
+
+* Function. A stream that sends 0 in bits 18 to 16 gets the released results,
+  and the released builds ignore the field, so one driver serves every
+  build. With the ECO, a preset that sends 1 to 7 ends each block's diamond
+  refinement after at most that many steps.
+* Masks. Only the cells' placement is shared with the released database. The
+  ECO reroutes its own nets on M2 to M5 with the vias from V1 to V4 and
+  touches M1 only where it reaches a pin, so M6 to M9 and V5 to V9 stay as
+  released, as do the base layers.
+* Pins and outline are unchanged, so the abstract LEF keeps every pin, and
+  the block drops into the same place in the chip floorplan.
+* Timing. The ports' budgets and arcs stay within the released ones, and the
+  step loop gains one XOR2. Use the ECO build's Liberty views for the ECO's
+  masks.
+* Scan. Six spare flops join six chains, so a chain that held 387 flops now
+  holds 388. Take the ECO build's ``ime_top_scan.txt`` for the test program.
+  The chains' polarity follows their length, as before.
+* Spares. The ECO used spare cells of a few groups near the command decoder
+  and the step control. The whole groups that remain are listed by
+  ``make check_spares ECO=step_limit``, with the reach that they still
+  give.
+
 Not analysed
 ------------
 

@@ -157,7 +157,9 @@ or two words.
    * - 1
      - configuration
      - ``scale`` in bits 7 to 0 (unsigned Q4 early-termination scale),
-       ``last_column`` in bits 15 to 8 (frame width in blocks minus one)
+       ``last_column`` in bits 15 to 8 (frame width in blocks minus one),
+       ``step_limit`` in bits 18 to 16 (most diamond steps, 0 for eight;
+       ECO builds only, see below)
    * - 2
      - superblock header
      - ``sb_x`` in bits 7 to 0, ``sb_y`` in bits 15 to 8 (superblock column
@@ -205,6 +207,15 @@ Configuration is held in shadow registers. A configuration word takes effect
 at the next superblock header that the decoder reads, and the superblocks
 before that header keep the values they started with. After reset ``scale`` is
 0, which disables early termination, and ``last_column`` is 255.
+
+``step_limit`` lets a faster encoder preset end the diamond refinement early.
+A value of 1 to 7 allows at most that many steps, and 0 allows eight, which is
+the released behaviour. It waits in its shadow register like ``scale`` and is
+0 after reset. The field exists only in the step limit ECO of each grade
+(sign-off configurations ``ime_step_limit`` and ``ime_1250_step_limit``). The
+released databases of release 1.2 (1.0 GHz) and 1.3 (1.25 GHz) ignore bits 18
+to 16 of a configuration word, so send 0 there to get the same results from
+every build.
 
 Reference stream
 ----------------
@@ -354,7 +365,8 @@ The search ends at the first of these:
   16 times the best SAD is smaller than the zero SAD times ``scale``,
   computed at full width so that nothing is rounded
 * a step in which the center wins
-* the end of the eighth step
+* the end of the eighth step, or in an ECO build the end of step
+  ``step_limit`` when it is 1 to 7
 
 The result holds the final center, its SAD and the number of steps run,
 including a last step in which the center won.

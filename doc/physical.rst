@@ -467,6 +467,15 @@ the farthest cell is 20.8 um from a whole group, and the 558 spare cells,
 sign-off's equivalence, RTL, structure and gate-level checks pass with the
 spares.
 
+On an ECO's database the check runs with ``ECO_START`` naming the released
+database. It lists by group the spare cells that the ECO used, fails on a
+used spare with an input still tied or open or its output open, and on a
+spare that is not in the start database at the same place with the same
+master. Instead of holding the 30 um reach, it reports the reach of the
+whole groups that remain. It passed on the ECO's netlist database and
+failed on copies with one used input tied again, one output's load
+removed, one input left open and one spare moved by a site.
+
 Registers are found through clock ``clk`` everywhere in the flow and the
 reports (``all_registers -clock``), because a spare flop's tied clock pin has
 no arrival, and a mean over all registers read -inf. The placed-design gate
@@ -1330,3 +1339,79 @@ setup one for one, raised the skew at the slow corner to 70.1 ps, and was
 dropped. Trials A to F ran from the working tree before commit ``7bdc6d4``,
 with the global-route stage's parasitic estimate and the flow's constraints,
 on 8 threads; trial F's settings are those of that commit.
+
+Step limit ECO
+--------------
+
+The step limit is added to each grade's released database in metal only, by
+one script that runs on either grade. Its stages live in ``eco/`` and write
+under ``build/ime_step_limit/`` or ``build/ime_1250_step_limit/``. ``make
+signoff`` builds the grade's released database first and then runs them, so
+you get both from one commit.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+``eco/netlist.tcl`` reads the released ``final.odb`` and applies
+``eco/step_limit.tcl``. No tool maps an RTL change onto spare cells, so the
+patch is written by hand in their terms, and sign-off's equivalence check
+proves it against the resynthesized patched RTL before anything is routed.
+The script takes every gate from the group nearest its loads, by query:
+
+* The shadow register is three spare flops near the command decoder. Each
+  flop's D comes from the group's AOI22 or OAI22 as a mux between the
+  configuration bit and its own QN. Two NAND2 and two inverters make the
+  load and hold selects from ``take_config`` and ``reset_n``, so that both
+  are low in reset and the register clears.
+* The limit minus one is formed from the shadow register's QN outputs by an
+  XNOR2, a NOR2 and an XOR2, and the header register takes it at each
+  header through a mux like the shadow register's. Its three flops stand
+  near the step control's ``s9_center_steps`` registers.
+* Three XOR2 or XNOR2 gates compare the step count with the header
+  register, and the released OR4 that tested the count against 8 now takes
+  these three differences and a tie-low. Its output net, which feeds
+  ``search_go`` and ``search_done``, keeps its wiring, and the step loop
+  gains one XOR2 in place of an inverter.
+
+The logic signals that the patch reads are outputs of synthesized cells,
+found from the data inputs of the decoder's configuration and header
+registers. Both grades come from one synthesized netlist, so these names
+hold in either database. Repair buffered most of them, and the script takes
+the copy nearest each new input. A copy is taken only when its wiring lies
+below M6, and the script stops if any net that it touches is wired above M5
+in the released database.
+
+Each new flop takes its clock from the nearest ungated leaf net whose
+wiring lies below M6, and joins a scan chain by metal. Seven chains hold
+387 flops and nine hold 388, so the six flops go into six different chains
+of 387. A flop goes in at a link between an ungated flop and a gated one,
+next to the ungated flop, so the count of links between clock gates stays
+as it was. The chains with such links lie far from the flops, so a link
+that leaves the flop's group gets a spare BUFx4f at each end: one at the
+link, driven by the link's hold buffer, and one at the flop. Buffers, not
+inverters, keep each chain's polarity. Scan enable comes from the nearest
+copy of ``scan_en``.
+
+Routing with every other wire held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed router moves neighbours and clock trunks when it repairs a
+region, whatever the wire type, and the clock tree routes on M4 to M7, so
+letting it reroute near the ECO would change the M6 and M7 masks.
+``eco/route.tcl`` therefore routes in a scratch session read from the
+patched DEF. Every routed net that the ECO leaves alone is turned into a
+special net whose shapes are special wires, which the router keeps as they
+are. The touched nets stay regular and are routed on M2 to M5. The router
+keeps the plain spacing to a special wire but not every rule: in a first
+trial it broke the corner-to-corner spacing of M2 and M3 (rules M2.S.6 and
+M3.S.6) 48 times against held wires while reporting none. So each round
+ends with the router's own check (``drt::check_drc``) on the spliced block,
+where every net is regular again. Each violation that involves a new wire
+becomes a routing obstruction on its layer in the next round, which the
+router keeps its spacing from. A held net that blocks a new pin, so that a
+short is left, is freed and routed again in the next round, provided its
+own wiring lies below M6. make runs up to ten rounds and stops with an
+error if the new wires are not clean by then. ``eco/splice.py`` then replaces the touched
+nets' entries in the patched DEF with their routed ones, and
+``eco/splice.tcl`` reads the result as ``final.odb``. Fill and the cells
+stay as released, and the GDS is streamed by the flow's own stage.

@@ -305,3 +305,27 @@ test, and keeps this outline. These changes were made after freeze.
    * - Row tags, row-start flags and the stream alignment after reset
      - Review case R16, which adds four input ports
 
+
+Step limit ECO
+--------------
+
+After the base layers of both grades were taped out, a metal-only ECO added
+the configuration field ``step_limit`` in bits 18 to 16 of the configuration
+word, so that a faster encoder preset can end the diamond refinement after
+fewer steps. The value 0 means eight steps, as before, and 1 to 7 mean at most
+that many. It is 0 after reset, waits in a shadow register and takes effect at
+the next superblock header that the decoder reads, like ``scale``. The
+result's step count gives the steps run. :doc:`interface` defines the field.
+
+The released RTL, bench and cases are unchanged. The ECO's RTL, model, case
+generator and bench are the patch ``eco/step_limit.patch``, which make applies
+to a copy of these sources. Its registers are the 3-bit shadow register
+``pending_step_limit`` and the 3-bit header register ``header_step_stop``. The
+header register takes the limit minus one, modulo 8, which is the step count
+at which the limit ends the search, and the test ``s9_center_steps[2:0] ==
+header_step_stop`` replaces the test of ``steps_next`` against 8. A limit of 0
+gives 7, so the search still ends after eight steps. Keeping the subtraction
+ahead of the header register leaves the step loop one XOR deeper than before
+instead of an adder and a compare deeper. The released databases ignore bits
+18 to 16. The ECO is built from spare cells and routed in metal below M6 only,
+as :doc:`physical` describes.

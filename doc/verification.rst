@@ -530,3 +530,203 @@ database at 100 MHz with ``scan_en`` and ``test_mode`` high. It shifts a
 random pattern through each of the 16 chains, finds each chain's length and
 polarity, and fails unless every chain holds the balanced number of flops and
 the chains together hold every scan flop of the netlist.
+
+Step limit ECO
+--------------
+
+The ECO that adds ``step_limit`` (configuration bits 18 to 16) changes the
+model, the case generator and the testbench together with the RTL. make
+applies its source patch from eco/ to a copy of the sources in
+build/step_limit/src/, and signoff/ime_step_limit.toml runs the bench of that
+copy. In the model the limit waits in the shadow configuration with the scale
+and ``last_column``, and each superblock takes it at its header. A reset
+returns it to 0, which allows eight steps.
+
+Two cases in one run
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command allows at most twelve runs, and the released bench
+already has twelve. The patched bench therefore accepts a list of cases.
+``+test=config,step_limit`` runs ``config`` to its normal end, then loads
+``step_limit`` and runs it from its own power-on reset. ``rst_n`` falls at the
+same point in the cycle as at the start of the simulation, and every counter
+and check starts again, so each case behaves as in a run of its own.
+``BENCH PASS`` is printed only after the last case, and a failure in the first
+case ends the run before the second starts. A run that names one case behaves
+exactly as on the released bench.
+
+The runs start from the project root while the cases lie in the patched copy,
+so each run of the ECO adds ``+cases=build/step_limit/src/tests/cases/``.
+Without it the bench reads tests/cases/.
+
+``step_limit`` shares a run with ``config`` because both test configuration
+words and ``config`` is one of the shortest runs. The twelve runs take about
+2.5 s of simulation together, and the combined run about 0.3 s of it. Note
+that the second case starts with the SRAMs and the datapath registers holding
+what the first case left, where a run of its own starts with them unknown.
+
+The ``step_limit`` case
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The case sends a 256 by 256 frame A and a 192 by 64 frame B, with two resets
+of the block alone. Every block moves near one of the vectors (14,14),
+(-14,14) and (14,-14), chosen so that its left, top and top-right neighbours
+move near the other two. Its collocated vector lies 10 pixels from its motion
+and its other predictors lie farther, so at scale 0 its search usually starts
+at the collocated vector and runs longer than any limit. Each superblock runs
+at the limit below. A word placed before block k's packet stands between the
+packets of blocks k-1 and k.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Superblock
+     - Limit
+     - Set by the word
+   * - A (0,0)
+     - 5
+     - before the header
+   * - A (1,0)
+     - 2
+     - before block 7's packet in (0,0)
+   * - A (2,0)
+     - 7
+     - after the last packet of (1,0)
+   * - A (3,0)
+     - 1
+     - right after the header of (2,0)
+   * - A (0,1)
+     - 6
+     - before the header
+   * - A (1,1)
+     - 3
+     - before block 12's packet in (0,1)
+   * - A (2,1)
+     - 4
+     - before block 4's packet in (1,1)
+   * - A (0,2)
+     - 0
+     - none, the reset value
+   * - A (1,2)
+     - 3, scale 4
+     - before block 10's packet in (0,2)
+   * - A (2,2)
+     - 4
+     - before block 5's packet in (1,2)
+   * - A (3,2)
+     - 0
+     - before block 15's packet in (2,2)
+   * - A (0,3)
+     - 7
+     - before block 1's packet in (3,2)
+   * - A (1,3)
+     - 5, scale 5
+     - before block 8's packet in (0,3)
+   * - A (2,3)
+     - 1
+     - before block 3's packet in (1,3)
+   * - A (3,3)
+     - 6
+     - before block 6's packet in (2,3)
+   * - B (0,0)
+     - 2
+     - after the last packet of frame A, taken in the first cycle after the
+       second reset
+   * - B (1,0)
+     - 4
+     - before block 9's packet in (0,0)
+   * - B (2,0)
+     - 3
+     - before block 14's packet in (1,0)
+
+A word of limit 2 stands before block 2's packet in A (2,1) when the first
+reset comes, so the superblock that it was sent for is never searched. The
+resets are these, with times after an edge of the 1 ns clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset starts after
+     - ``rst_n`` falls
+     - Low edges
+     - ``rst_n`` rises
+     - Streams align at
+   * - the first word of block 5's temporal packet in A (2,1), which is held
+       until blocks 0 to 3 have given their results
+     - 0.781 ns
+     - 4
+     - 0.234 ns
+     - row 2 of frame A, tag 3, no row dropped
+   * - the last command word of frame A, which is held until A (3,3) has given
+       12 results, while frame B's configuration word, first stripe and first
+       current word are held until the reset
+     - 0.391 ns
+     - 3
+     - 0.703 ns
+     - frame B, tag 1, no row dropped
+
+No configuration word lies between the first reset and the header of row 2,
+so row 2 is searched at the reset values. The bench checks that every input
+ready is high in the first cycle after the second reset, while it offers frame
+B's configuration word, so the block takes that word in that cycle.
+
+The generator checks these goals and stops if one is missed. The variants are
+computed with the model, and only the results that the bench sees whatever the
+reset timing are compared (100 of the first period and 124 of the second).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Reported
+   * - At least 4 searches are ended by each limit from 0 to 7 after a move,
+       so they would have gone on.
+     - 16, 30, 26, 31, 23, 17, 13 and 5
+   * - At least two searches meet the limit with a center win, and two with
+       early termination, in the step at which the limit ends them.
+     - 21 and 3
+   * - The results of a superblock change if its limit took effect one header
+       early (in the superblock before), or allowed one step more or one step
+       less. Limit 0 counts as eight steps, so its variants allow seven and
+       nine.
+     - 51 variants
+   * - At least 4 results of A (0,2) change if the first reset kept the
+       waiting limit of 2.
+     - 14
+   * - At least 4 results of B (0,0) change if the block ignored the word
+       taken in the first cycle after the second reset.
+     - 13
+
+The case fails on the released RTL, where the first block of A (0,0) runs
+eight steps instead of five. It also fails on four faulty versions of the
+ECO's RTL: the limit taken straight from the shadow register (block 5 of
+A (0,0) ends after two steps, under the limit meant for A (1,0)), the limit
+one step short, one step long, and the shadow register without reset (A (0,2)
+ends after two steps). Seventeen single faults in the new logic (each bit of
+either register stuck at 0 or 1, one of the two tests left at eight steps, a
+register loaded on the wrong enable, and a reset value of 7) each fail
+``step_limit``. The existing cases pass on the ECO's RTL unchanged.
+
+With the ECO's RTL and cases, signoff/ime_step_limit.toml gives these figures
+for the function checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Measured
+   * - Runs passing
+     - 12 of 12
+   * - ``cycles_per_block``
+     - 135.48, against 240
+   * - Line coverage
+     - 99.78% (901 of 903)
+   * - Branch coverage
+     - 99.17% (358 of 361)
+   * - Mutants caught, all modules
+     - 29 of 30
+   * - Mutants caught, control logic
+     - 19 of 20
+
+The draw holds no mutant of the new registers, and the two survivors are the
+mutants 7 and 97 of the released design, described under Mutants.

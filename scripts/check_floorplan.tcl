@@ -299,15 +299,22 @@ proc run_checks {} {
 
   # Signal wires and pins within the signal layers
   set high_signal 0
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getName] ni $target_signal_layers} {
-          incr high_signal
+      $paths begin $wire
+      while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {![$shape isVia] && [$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] ni $target_signal_layers} {
+            incr high_signal
+          }
         }
       }
     }
@@ -385,12 +392,12 @@ proc run_checks {} {
         $tail_reach $scan_out_name $target_chain_end_reach]
   }
   puts "INFO chains: $total_crossings links between clock gates"
-  # Spare flops stay out of the chains by design, so they are counted apart
+  # Unused spare flops stay out of the chains, so they are counted apart; a spare that an ECO uses drives QN
   set scan_flops 0
   set spare_flops 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] in [dict values $scan_twins]} {
-      if {[string match ${spare_prefix}* [$inst getName]]} {
+      if {[string match ${spare_prefix}* [$inst getName]] && [[$inst findITerm QN] getNet] eq "NULL"} {
         incr spare_flops
       } else {
         incr scan_flops

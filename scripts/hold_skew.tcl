@@ -644,6 +644,10 @@ proc run_report {} {
   # Only the design in memory changes. Each buffer's nets are joined, keeping the one that holds a port. The SPEF and
   # the global routes know no joined net, so the wires are estimated from placement, as repair after the tree saw them.
   say "taking the [llength $hold_insts] hold buffers out to time hold before repair"
+  # A spare cell that an ECO joined to a hold buffer's net is marked do-not-touch, so the marks go first.
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+  }
   foreach inst $hold_insts {
     set input_net NULL
     set output_net NULL

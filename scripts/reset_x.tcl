@@ -5,21 +5,22 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : ""}]
 set case_dir [expr {[info exists ::env(CASE)] ? $::env(CASE) : "tests/cases/threshold"}]
 set result_limit [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : 0}]
 set out_dir [expr {[info exists ::env(OUT_DIR)] ? $::env(OUT_DIR) : "build/checks/reset_x"}]
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
 
 proc run_check {} {
-  global database netlist case_dir result_limit out_dir
+  global database netlist case_dir result_limit out_dir design_json
   file mkdir $out_dir
   set models [write_models $out_dir/models]
 
   # Simulate the RTL, or a netlist when a netlist or database is given
   if {$netlist eq "" && $database eq ""} {
-    set channel [open design.json]
+    set channel [open $design_json]
     set text [read $channel]
     close $channel
     if {![regexp {"files":\s*\[([^\]]*)\]} $text -> listed]} {
-      error "no RTL files in design.json"
+      error "no RTL files in $design_json"
     }
-    set sources [regexp -all -inline {rtl/[A-Za-z0-9_]+\.sv} $listed]
+    set sources [regexp -all -inline {[A-Za-z0-9_./]*rtl/[A-Za-z0-9_]+\.sv} $listed]
     set design RTL
   } else {
     set sources [list [netlist_of $database $netlist $out_dir]]

@@ -13,15 +13,16 @@ proc run_check {} {
   set models [write_models $out_dir/models]
 
   # Count the scan flops in the netlist
-  # Spare flops stay out of the chains by design, so they are counted apart.
+  # An unused spare flop stays out of the chains, so it is counted apart. A spare that an ECO uses drives a net from
+  # QN and joins a chain.
   global spare_prefix
   set channel [open $netlist]
-  set names [regexp -all -inline -line {^\s*SDF[HL]x\d+_ASAP7_75t_S?[LR]\s+\\?(\S+)} [read $channel]]
+  set instances [regexp -all -inline {\n\s*SDF[HL]x\d+_ASAP7_75t_S?[LR]\s+\\?(\S+)\s+\(([^;]*)\);} [read $channel]]
   close $channel
   set scan_flops 0
   set spare_flops 0
-  foreach {line name} $names {
-    if {[string match ${spare_prefix}* $name]} {
+  foreach {text name pins} $instances {
+    if {[string match ${spare_prefix}* $name] && ![string match *.QN(* $pins]} {
       incr spare_flops
     } else {
       incr scan_flops
