@@ -359,8 +359,9 @@ own ``handoff/`` folder of the same views. For the chip it changes this:
   ECO reroutes its own nets on M2 to M5 with the vias from V1 to V4 and
   touches M1 only where it reaches a pin, so M6 to M9 and V5 to V9 stay as
   released, as do the base layers.
-* Pins and outline are unchanged, so the abstract LEF keeps every pin, and
-  the block drops into the same place in the chip floorplan.
+* Pins and outline are unchanged, so the abstract LEF holds the same lines
+  as the released one, with the supply pins listed first, and the block
+  drops into the same place in the chip floorplan.
 * Timing. The ports' budgets and arcs stay within the released ones, and the
   step loop gains one XOR2. Use the ECO build's Liberty views for the ECO's
   masks.

@@ -1406,11 +1406,17 @@ keeps the plain spacing to a special wire but not every rule: in a first
 trial it broke the corner-to-corner spacing of M2 and M3 (rules M2.S.6 and
 M3.S.6) 48 times against held wires while reporting none. So each round
 ends with the router's own check (``drt::check_drc``) on the spliced block,
-where every net is regular again. Each violation that involves a new wire
-becomes a routing obstruction on its layer in the next round, which the
-router keeps its spacing from. A held net that blocks a new pin, so that a
-short is left, is freed and routed again in the next round, provided its
-own wiring lies below M6. make runs up to ten rounds and stops with an
+where every net is regular again. The check runs in four strips of the
+die, since the whole die at once took 26 GB. Each violation that involves a
+new wire becomes a routing obstruction on its layer, which the router keeps
+its spacing from, and the next round routes only the nets that broke a rule,
+from the last round's spliced DEF, with every other net held. A held net
+that blocks a new pin, so that a short is left, is freed and routed again in
+the next round, provided its own wiring lies below M6, and so is a held
+signal net at a violation that comes back; a clock net is never freed. The
+two end-of-line kinds (``Lef58EolKeepOut`` and ``Lef58SpacingEndOfLine``) are
+not guarded, because the released blocks hold some 330 of them and pass
+sign-off's routing check. make runs up to ten rounds and stops with an
 error if the new wires are not clean by then. ``eco/splice.py`` then replaces the touched
 nets' entries in the patched DEF with their routed ones, and
 ``eco/splice.tcl`` reads the result as ``final.odb``. Fill and the cells

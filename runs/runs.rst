@@ -418,3 +418,21 @@ RTL changed between them.
      - 0
      - 5,449
      - :doc:`release-1.3`
+   * - trial-1.4-1000
+     - step limit ECO on the 1.0 GHz grade's released database, trial build in the working tree, ``signoff run signoff/ime_step_limit.toml``: 29 passed, ``record`` not yet written
+     - +18.8
+     - 0
+     - +0.5
+     - n/a
+     - 0
+     - 5,449
+     - :doc:`release-1.4`
+   * - trial-1.4-1250
+     - step limit ECO on the 1.25 GHz grade's released database, trial build in the working tree, ``signoff run signoff/ime_1250_step_limit.toml``: 28 passed, ``electrical`` (5 slew misses) and ``record`` fail
+     - +12.3
+     - 0
+     - +3.5
+     - n/a
+     - 0
+     - 5,483
+     - :doc:`release-1.4`

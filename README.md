@@ -67,6 +67,95 @@ share is larger than either alone and stays an estimate. The standard cells
 take the other 12.7 mW. The decap cells have no Liberty view, and sign-off
 counts them with zero power.
 
+## Release 1.4
+
+Release 1.4 adds the configuration field `step_limit` (bits 18 to 16 of the
+configuration word) to both grades by a metal-only ECO through the spare
+cells of release 1.2. A faster encoder preset sends 1 to 7 to end each
+block's diamond refinement after at most that many steps; 0, the reset value,
+keeps eight. The released grades do not change: their RTL, bench, cases,
+flow scripts, limits and builds stay as they are, and make still rebuilds
+their databases byte for byte. The ECO's RTL, model, case generator, new case
+`step_limit` and bench are the patch `eco/step_limit.patch`, which
+`make eco_src` applies to a copy under `build/step_limit/src/`. One ECO script
+(`eco/`) runs on either grade's released `final.odb`: it builds the shadow
+and header registers and the compare from spare cells chosen by query,
+reuses the released OR4 of the old eight-step test, joins the six new flops
+to six scan chains of 387, and routes the touched nets on M2 to M5 with every
+other net held. Its sign-off configurations are `signoff/ime_step_limit.toml`
+and `signoff/ime_1250_step_limit.toml`, with the grades' limits and a
+`[frozen]` table on the released database that holds the base layers, pins,
+outline, clock tree and the M6 to M9 and V5 to V9 masks. The record, with the
+rounds that failed, is `runs/release-1.4.rst`.
+
+The ECO is not signed off yet. The figures below come from two trial
+builds, `trial-1.4-1000` and `trial-1.4-1250`, made in the working tree on
+the grades' released databases while the routing rounds were being written,
+each signed off with `signoff run signoff/NAME.toml`. Their netlist patches
+are those of commit `e9dd673`, but their routing rounds ran partly by make and
+partly by hand, with the round logic changing between rounds, so they are
+not a build of one commit; `runs/release-1.4.rst` gives each round. No
+`--record` run, closing run from a fresh clone or release run has been made,
+so `record` is the one failing check of the 1.0 GHz ECO.
+
+![The ECO's nets](runs/trial-1.4-1000-eco.png)
+
+The picture shows the 1.0 GHz ECO's 82 touched nets by layer (M2 green, M3
+orange, M4 red, M5 purple) and its spare cells in black: the shadow register
+near the command decoder, the header register and compare near the step
+control, and the scan links to the six chains, with a spare buffer at each
+end of a long link.
+
+| Target | Limit | 1.0 GHz ECO | 1.25 GHz ECO | Status |
+|---|---|---|---|---|
+| Metal only (`frozen`) | 0 cells added, removed, resized or moved; M6 to M9 and V5 to V9 unchanged | 0, 0, 0, 0; 82 nets rerouted; 15 of 15 items | 0, 0, 0, 0; 79 nets rerouted; 15 of 15 | met in both trials |
+| Setup at SS, func | slack >= 0 | +18.8 ps (released +18.8) | +12.3 ps (released +15.0) | met |
+| Hold at every corner | slack >= 0, by routing or spare buffers | +0.48 ps (released +0.47) | +3.5 ps (released +3.6) | met |
+| Hold at `u_ref_oe.u_macro/wd_in[59]` | not moved | +0.47 to +0.48 ps | not the grade's worst | met |
+| Slew and capacitance (`electrical`) | as the grade | pass | 5 pins over 0.32 ns at SS (worst 0.44 ns) | open at 1.25 GHz |
+| Port registers near the mean, SS | sign-off: 50 ps (1.25 GHz: 40 ps) | 32.5 ps | 23.0 ps | met |
+| Register skew at SS | <= 70 ps | 64.7 ps | 47.3 ps | met |
+| Clock-pin slew at TT | <= 60 ps | 47.1 ps | 43.8 ps | met |
+| Loop stage spread | <= 150 ps | 103.0 ps (released 88.4) | 105.9 ps (released 106.4) | met |
+| Step loop | 9 cycles | 9 | 9 | met |
+| Datapath fan-out | <= 24 | 23 | 23 | met |
+| Hold buffers, SLVT | unchanged | 1,511; 0.0% | 1,929; 0.3% | met |
+| Decap | as in 1.2 | 1,533 of 1,533 clock cells | 1,551 of 1,551 | met |
+| Static IR drop | <= 2% | 0.73% | 0.93% | met (estimate) |
+| Standard-cell power at the workload | stated against the released figure | 12.7258 mW (released 12.7048) | 15.9495 mW (released 15.9254) | stated |
+| Throughput, `step_limit` 0 | <= 240 cycles a block | 135.48 | 135.48 | met |
+| Scan | full scan, lengths within one | 16 chains of 387 or 388, 6,207 scan flops | same | met |
+| Spares | used spares wired, reach reported | 34 used in 11 groups, 20 whole, 37.0 um | 32 in 8 groups, 23 whole, 36.1 um | reported |
+| Masks changed | M1 to M5, V1 to V4 only | M1 to M5, V1 to V4 (`eco/mask_diff.py`) | same | met |
+| Routing, DRC, LVS | clean | pass; DRC passed on 62 of the 88 windows that hold ECO wiring (sign-off's draw and seeds 11, 12) | pass; windows not yet counted | met on the windows checked |
+| Own and hand-off checks | pass | the ten own checks, floorplan, views, hand-off SDC at slow and fast | same | met |
+| Sign-off | SIGNOFF PASS | 29 passed; `record` not yet written | 28 passed; `electrical` and `record` fail | open |
+
+Open, each with its figure and cause:
+
+- The 1.25 GHz ECO breaks the slew limit on five pins at the slow corner
+  (worst 0.44 ns at `spare_23_1_2/A2`, against 0.32 ns). The shadow
+  register's data inputs tap the decoder's data nets at their nearest copy,
+  whose driver stands far away at this grade's placement, and one scan link
+  into a header flop runs 340 um. A buffer from a spare group near each
+  distant driver is the fix to try, on both grades with the script
+  unchanged between them.
+- The record, closing and release runs of both ECOs, from fresh clones.
+- DRC beyond sign-off's draw: of the 88 windows of 10 um that hold the
+  1.0 GHz ECO's wiring, sign-off's run and two runs with `--seed` 11 and 12
+  checked 62 and found nothing; the other 26, and the 1.25 GHz ECO's
+  windows, are still to be drawn.
+- The cycles a block of the sustained workload at `step_limit` 4 and 2.
+- Further mutant draws (`--seed` 2 and 3) left survivors in released logic
+  (`ime_step_control.sv` lines 149 and 530, `ime_ref_cache.sv` line 91),
+  none in the ECO's logic.
+
+To build an ECO, run `make signoff` (or `make signoff GRADE=1250`): it builds
+the grade's released database, signs it off, then applies and signs off the
+ECO into `build/ime_step_limit/` (`build/ime_1250_step_limit/`).
+`make eco_src` and `make signoff_grade ECO=step_limit` run the ECO alone on
+an existing released database.
+
 ## Release 1.3
 
 Release 1.3 adds a 1.25 GHz grade of the block: the same frozen RTL, locked
@@ -346,10 +435,11 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the bench, coverage and mutants through `signoff run --only`, then the
-flow through global placement with its gate on constraints, macros and
-supplies, the floorplan check, and `signoff run --early` on the placed
-database, first for the 1.0 GHz grade and then for the 1.25 GHz grade.
+It runs the bench, coverage and mutants through `signoff run --only`, the
+step limit ECO's patched sources with their bench and mutants, then the flow
+through global placement with its gate on constraints, macros and supplies,
+the floorplan check, and `signoff run --early` on the placed database, first
+for the 1.0 GHz grade and then for the 1.25 GHz grade.
 
 | Target | What it does |
 |---|---|
@@ -357,6 +447,8 @@ database, first for the 1.0 GHz grade and then for the 1.25 GHz grade.
 | `make synth_rows1` | cell count at one block row a cycle |
 | `make cts`, `make groute`, `make droute`, `make eco`, `make fill`, `make gds` | the back-end stages, with the port register ECO after routing |
 | `make check_place`, `make check_floorplan` | the placed-design gate and the floorplan and scan targets |
+| `make eco_src` | the step limit ECO's patched RTL, model, cases and bench under `build/step_limit/src/` |
+| `make signoff_grade ECO=step_limit` | the ECO on the grade's released database, signed off with every check (add `GRADE=1250` for the faster grade) |
 | `make own_checks`, `make own_checks_place` | the project's own checks on the final or the placed database |
 | `make handoff` | GDS, abstract LEF, Liberty, netlists, SPEF, stand-alone SDC for each mode and corner and the scan chains under `build/ime/handoff/`; it needs the sign-off command's parasitics of the same database |
 | `make handoff_checks` | the read-back of the hand-off views and the comparison of the hand-off SDC with the sign-off constraints |
