@@ -261,8 +261,18 @@ yet run end to end.
      - 19, 4, 3 and 1 nets, 6 then 10 then 2 violations
    * - 7 and on
      - 1 net, clean after round 7
-     - a clock leaf net freed in round 10 was taken back, and the round
-       routed again without it; clean after round 12
+     - 1 to 3 nets a round, clean after round 12
+
+Besides the ECO's own nets, the 1.0 GHz trial routed again the held nets
+``_22985_`` and ``ref_read_data[415]``, which blocked new pins, and the
+1.25 GHz trial ``_15535_`` (a blocked pin), ``_05127_`` and ``net2008`` (a
+violation that came back) and the clock leaf net ``clknet_leaf_97_clk_regs``.
+The clock net was freed in round 10, before the rule that keeps clock nets
+held; it was taken out of round 10 but came back into rounds 11 and 12
+through the list of changed nets, so the 1.25 GHz trial database has it
+routed again on M2 to M5. Its sinks and buffers are unchanged, and
+``frozen``, ``clocks`` and ``slack`` passed on that database. A build by
+make does not free it.
 
 Round 6 of the 1.0 GHz grade and rounds 8 and 10 of the 1.25 GHz grade lost
 their check to a script edited while it ran, and were checked again. Round
@@ -402,12 +412,13 @@ DRC windows
 and places each window that a DRC run cut by the median of its cells' centres;
 two of the 56 cuts of each run fall in one window that way, so a window count
 can be one short. The 1.0 GHz ECO's 82 nets touch 88 windows. Sign-off's own
-run checked 31 of them, and ``signoff run signoff/ime_step_limit.toml
---only drc --seed 11`` and ``--seed 12``, each with its own ``--out``, both
-passed and brought the count to 62 of 88
-(``build/ime_step_limit/reports/eco_drc_windows.txt``). Seeds 13 to 15 were
-started and are not read here. The 1.25 GHz ECO's windows are not yet
-counted.
+run checked 31 of them. ``signoff run signoff/ime_step_limit.toml --only drc
+--seed N``, each with its own ``--out``, for N from 11 to 15, all passed and
+brought the count to 69 of 88 (``runs/trial-1.4-1000-drc-windows.txt``). The
+draw favours windows with more wiring, so each further seed added fewer: the
+19 windows left lie along the channel at column 13 and the top row, beside
+the SRAMs. Seeds 16 to 18 were started and are not read here. The 1.25 GHz ECO's 79 nets touch 69
+windows, of which sign-off's run checked 26.
 
 Checks changed
 --------------
