@@ -413,11 +413,12 @@ and places each window that a DRC run cut by the median of its cells' centres;
 two of the 56 cuts of each run fall in one window that way, so a window count
 can be one short. The 1.0 GHz ECO's 82 nets touch 88 windows. Sign-off's own
 run checked 31 of them. ``signoff run signoff/ime_step_limit.toml --only drc
---seed N``, each with its own ``--out``, for N from 11 to 15, all passed and
-brought the count to 69 of 88 (``runs/trial-1.4-1000-drc-windows.txt``). The
+--seed N``, each with its own ``--out``, for N from 11 to 18, all passed and
+brought the count to 74 of 88 (``runs/trial-1.4-1000-drc-windows.txt``). The
 draw favours windows with more wiring, so each further seed added fewer: the
-19 windows left lie along the channel at column 13 and the top row, beside
-the SRAMs. Seeds 16 to 18 were started and are not read here. The 1.25 GHz ECO's 79 nets touch 69
+five seeds 11 to 15 reached 69, and 16 to 18 five more. The 14 windows left
+lie mostly along the channel at column 13 and the top row, beside the
+SRAMs. The 1.25 GHz ECO's 79 nets touch 69
 windows, of which sign-off's run checked 26.
 
 Checks changed

@@ -128,7 +128,7 @@ end of a long link.
 | Scan | full scan, lengths within one | 16 chains of 387 or 388, 6,207 scan flops | same | met |
 | Spares | used spares wired, reach reported | 34 used in 11 groups, 20 whole, 37.0 um | 32 in 8 groups, 23 whole, 36.1 um | reported |
 | Masks changed | M1 to M5, V1 to V4 only | M1 to M5, V1 to V4 (`eco/mask_diff.py`) | same | met |
-| Routing, DRC, LVS | clean | pass; DRC passed on 69 of the 88 windows that hold ECO wiring (sign-off's draw and seeds 11 to 15) | pass; 26 of 69 windows (sign-off's draw) | met on the windows checked |
+| Routing, DRC, LVS | clean | pass; DRC passed on 74 of the 88 windows that hold ECO wiring (sign-off's draw and seeds 11 to 18) | pass; 26 of 69 windows (sign-off's draw) | met on the windows checked |
 | Own and hand-off checks | pass | the ten own checks, floorplan, views, hand-off SDC at slow and fast | same | met |
 | Sign-off | SIGNOFF PASS | 29 passed; `record` not yet written | 28 passed; `electrical` and `record` fail | open |
 
@@ -143,8 +143,8 @@ Open, each with its figure and cause:
   unchanged between them.
 - The record, closing and release runs of both ECOs, from fresh clones.
 - DRC beyond sign-off's draw: of the 88 windows of 10 um that hold the
-  1.0 GHz ECO's wiring, sign-off's run and five runs with `--seed` 11 to 15
-  checked 69 and found nothing; the other 19, and 43 of the 1.25 GHz ECO's
+  1.0 GHz ECO's wiring, sign-off's run and eight runs with `--seed` 11 to 18
+  checked 74 and found nothing; the other 14, and 43 of the 1.25 GHz ECO's
   69, are still to be drawn.
 - The cycles a block of the sustained workload at `step_limit` 4 and 2.
 - Further mutant draws (`--seed` 2 and 3) left survivors in released logic
