@@ -355,10 +355,9 @@ own ``handoff/`` folder of the same views. For the chip it changes this:
   and the released builds ignore the field, so one driver serves every
   build. With the ECO, a preset that sends 1 to 7 ends each block's diamond
   refinement after at most that many steps.
-* Masks. Only the cells' placement is shared with the released database. The
-  ECO reroutes its own nets on M2 to M5 with the vias from V1 to V4 and
-  touches M1 only where it reaches a pin, so M6 to M9 and V5 to V9 stay as
-  released, as do the base layers.
+* Masks. The base layers, M6 to M9 and V5 to V9 stay as released. The ECO
+  routes its nets on M2 to M5 with the vias V1 to V4 and touches M1 only
+  where a wire reaches a pin, so only M1 to M5 and V1 to V4 are remade.
 * Pins and outline are unchanged, so the abstract LEF holds the same lines
   as the released one, with the supply pins listed first, and the block
   drops into the same place in the chip floorplan.
