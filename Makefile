@@ -326,12 +326,13 @@ $(BUILD_DIR)/10_eco_netlist.odb: $(STAMP_DIR)/eco_netlist
 $(STAMP_DIR)/eco_route: $(BUILD_DIR)/10_eco_netlist.odb FORCE
 	$(call stamp,eco/route.tcl eco/splice.tcl eco/splice.py $(FLOW_COMMON) $(BUILD_DIR)/10_eco_netlist.odb,)
 
-# Route in rounds of up to ten. The first routes every touched net. A held net that blocks a new pin is routed
-# again in the next round. A place where the check of the spliced block finds a new wire too near another gets a
+# Route in rounds of up to ECO_ROUNDS (a trial of the 1.25 GHz grade took twelve). The first routes every touched
+# net. A held net that blocks a new pin is routed again in the next round. A place where the check of the spliced block finds a new wire too near another gets a
 # guard, and the next round routes only the nets that broke a rule, from the spliced DEF.
+ECO_ROUNDS := 14
 $(BUILD_DIR)/final.odb: $(STAMP_DIR)/eco_route
 	@cd $(BUILD_DIR) && rm -f eco_base.def eco_guards.txt && cp eco_nets.txt eco_reroute.txt && cp eco_nets.txt eco_changed.txt
-	@for round in 1 2 3 4 5 6 7 8 9 10; do \
+	@for round in $(shell seq 1 $(ECO_ROUNDS)); do \
 	  $(MAKE) --no-print-directory eco_route_round ROUND=$$round || exit 1; \
 	  if [ -s $(BUILD_DIR)/eco_blockers.txt ]; then \
 	    for list in eco_reroute.txt eco_changed.txt; do { echo; cat $(BUILD_DIR)/eco_blockers.txt; } >> $(BUILD_DIR)/$$list; done; \
@@ -344,7 +345,7 @@ $(BUILD_DIR)/final.odb: $(STAMP_DIR)/eco_route
 	  { echo; cat $(BUILD_DIR)/eco_reroute_new.txt; } >> $(BUILD_DIR)/eco_changed.txt; \
 	  cp $(BUILD_DIR)/final.def $(BUILD_DIR)/eco_base.def; \
 	done; \
-	echo "eco: the routed nets are not clean after ten rounds"; rm -f $@; exit 1
+	echo "eco: the routed nets are not clean after $(ECO_ROUNDS) rounds"; rm -f $@; exit 1
 
 .PHONY: eco_route_round eco_splice
 eco_route_round:

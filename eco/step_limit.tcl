@@ -7,7 +7,11 @@ source eco/wire_layers.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set eco_prefix eco_step_limit
-set scan_drive_distance 30.0
+# A spare cell's input that lies farther than drive_distance from the net it taps gets a spare buffer beside the
+# tap, and no spare buffer drives a wire longer than repeat_distance: the 1.25 GHz grade's first trial missed the
+# slew limit on taps 118 and 123 um long and on a buffered scan link of 181 um, and met it on links of 106 um.
+set drive_distance 30.0
+set repeat_distance 100.0
 
 # The ECO remakes only these masks, so every net that it touches must lie on them in the released database
 set eco_layers {M1 M2 M3 M4 M5 V0 V1 V2 V3 V4}
@@ -112,12 +116,17 @@ proc take_spare {masters point role} {
   if {$best eq ""} {
     error "eco: no unused $masters is left"
   }
-  set master $best_master
-  set inst [lindex $spare_free($best,$master) 0]
-  set spare_free($best,$master) [lrange $spare_free($best,$master) 1 end]
+  return [use_spare $best $best_master $role [format "%.1f um from the loads" $best_distance]]
+}
+
+# Take the next unused spare of a master from a group
+proc use_spare {group master role note} {
+  global spare_free spare_used
+  set inst [lindex $spare_free($group,$master) 0]
+  set spare_free($group,$master) [lrange $spare_free($group,$master) 1 end]
   $inst setDoNotTouch 0
-  lappend spare_used [list [$inst getName] $best $master $role]
-  puts [format "eco: %-24s %-22s group %s, %.1f um from the loads" [$inst getName] $master $best $best_distance]
+  lappend spare_used [list [$inst getName] $group $master $role]
+  puts [format "eco: %-24s %-22s group %s, %s" [$inst getName] $master $group $note]
   return $inst
 }
 
@@ -179,6 +188,11 @@ proc signal_copies {net} {
 }
 
 proc nearest_copy {signal point} {
+  return [lindex [nearest_tap $signal $point] 0]
+}
+
+# Give the copy of a signal nearest a point, and the location of its pin nearest that point
+proc nearest_tap {signal point} {
   global anchors
   set anchor [dict get $anchors $signal]
   lassign $anchor inst_name pin
@@ -196,13 +210,61 @@ proc nearest_copy {signal point} {
       if {$best eq "" || $distance < $best_distance} {
         set best $copy
         set best_distance $distance
+        set best_point [eco_point $iterm]
       }
     }
   }
   if {$best eq ""} {
     error "eco: every copy of $signal is wired above M5"
   }
-  return $best
+  return [list $best $best_point]
+}
+
+# Carry a net from one point toward another through spare buffers, none of which drives more than repeat_distance
+# Each buffer comes from the group with an unused buffer within repeat_distance that lies nearest the far end.
+# Returns the net to connect at the far end.
+proc repeat_toward {net from to role name} {
+  global repeat_distance spare_free group_centre
+  set master BUFx4f_ASAP7_75t_L
+  set index 0
+  while {[set left [eco_distance $from $to]] > $repeat_distance} {
+    set best ""
+    foreach group [lsort [array names group_centre]] {
+      if {![info exists spare_free($group,$master)] || ![llength $spare_free($group,$master)]} {
+        continue
+      }
+      set reach [eco_distance $from $group_centre($group)]
+      set rest [eco_distance $group_centre($group) $to]
+      if {$reach <= $repeat_distance && $rest < $left - 20.0 && ($best eq "" || $rest < $best_rest)} {
+        set best $group
+        set best_rest $rest
+        set best_reach $reach
+      }
+    }
+    if {$best eq ""} {
+      error [format "eco: no spare buffer serves %s between %.1f %.1f and %.1f %.1f um" $role {*}$from {*}$to]
+    }
+    set buffer [use_spare $best $master "$role, repeater [incr index]" \
+      [format "%.1f um on from the last driver, %.1f um left" $best_reach $best_rest]]
+    eco_connect $buffer A $net
+    set net [eco_output $buffer ${name}_repeat_$index]
+    set from [eco_point $buffer]
+  }
+  return $net
+}
+
+# Tap a signal for a load at a point
+# A tap farther than drive_distance from the nearest copy starts with a spare buffer beside that copy, so that the
+# copy's driver sees only a short stub.
+proc tap {signal point role name} {
+  global drive_distance
+  lassign [nearest_tap $signal $point] net at
+  if {[eco_distance $at $point] <= $drive_distance} {
+    return $net
+  }
+  set buffer [take_spare BUFx4f_ASAP7_75t_L $at "$role, buffer at the tap"]
+  eco_connect $buffer A $net
+  return [repeat_toward [eco_output $buffer $name] [eco_point $buffer] $point $role $name]
 }
 
 # Turn the anchor table into a dictionary of lists
@@ -256,7 +318,7 @@ foreach bit {0 1 2} data {data16 data17_n data18_n} {
     eco_connect $mux B1 $hold
     set shadow_polarity($bit) true
   }
-  eco_connect $mux A2 [nearest_copy $data [eco_point $mux]]
+  eco_connect $mux A2 [tap $data [eco_point $mux] "shadow bit $bit data" data_tap_$bit]
   eco_connect $mux B2 $q
   eco_connect $flop D [eco_output $mux pending_step_limit_${bit}_next]
   set shadow_q($bit) $q
@@ -550,25 +612,30 @@ proc nearest_scan_enable {point} {
 
 # Insert each flop into its link
 # A link that reaches far from the flop's group starts with a spare buffer at the link and ends with one at the
-# flop, so that neither the hold buffer nor the flop drives the long wire. Buffers alone keep each chain's
-# polarity, which the scan test expects from the chain's length.
+# flop, with more between them where the way is longer than repeat_distance, so that neither the hold buffer nor
+# the flop drives the long wire. Buffers alone keep each chain's polarity, which the scan test expects from the
+# chain's length.
 foreach flop $new_flops chain $assignment {
   lassign $link_choice($flop,$chain) cost before after distance
   set link [[$after findITerm SI] getNet]
   set scan_in $link
-  set far [expr {[eco_distance [eco_point $flop] [eco_point $after]] > $scan_drive_distance}]
+  set far [expr {[eco_distance [eco_point $flop] [eco_point $after]] > $drive_distance}]
   if {$far} {
-    set repeater [take_spare BUFx4f_ASAP7_75t_L [eco_point $after] "scan link into [$flop getName]"]
+    set role "scan link into [$flop getName]"
+    set repeater [take_spare BUFx4f_ASAP7_75t_L [eco_point $after] $role]
     eco_connect $repeater A $link
-    set scan_in [eco_output $repeater scan_in_$chain]
+    set scan_in [repeat_toward [eco_output $repeater scan_in_$chain] [eco_point $repeater] [eco_point $flop] \
+      $role scan_in_$chain]
   }
   eco_connect $flop SI $scan_in
   eco_connect $flop SE [nearest_scan_enable [eco_point $flop]]
   set scan_out [[$flop findITerm QN] getNet]
   if {$far} {
-    set driver [take_spare BUFx4f_ASAP7_75t_L [eco_point $flop] "scan link out of [$flop getName]"]
+    set role "scan link out of [$flop getName]"
+    set driver [take_spare BUFx4f_ASAP7_75t_L [eco_point $flop] $role]
     eco_connect $driver A $scan_out
-    set scan_out [eco_output $driver scan_out_$chain]
+    set scan_out [repeat_toward [eco_output $driver scan_out_$chain] [eco_point $driver] [eco_point $after] \
+      $role scan_out_$chain]
   }
   [$after findITerm SI] disconnect
   [$after findITerm SI] connect $scan_out
