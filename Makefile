@@ -121,6 +121,11 @@ $(ECO_SRC)/design.json: build/step_limit/stamp
 	@tail -1 build/step_limit/gen_cases.log
 	$(PYTHON) eco/sources.py $(ECO_SRC)
 
+# Cycles per block of the sustained workload at step_limit 0, 4 and 2 on the patched RTL: a figure, not a target
+.PHONY: eco_workload
+eco_workload: eco_src
+	$(PYTHON) eco/workload_steps.py 0 4 2 | tee build/step_limit/workload_steps.txt
+
 # ---------------------------------------------------------------------------
 # Floorplan: core size, macros, pins, tracks and taps
 
@@ -405,7 +410,7 @@ checks: check_floorplan own_checks
 ECO_SIGNOFF_ARGS ?=
 
 .PHONY: signoff_grade
-signoff_grade: signoff_command handoff checks handoff_reports handoff_checks final_image hold_skew $(if $(ECO),eco_hold eco_image,hold_shift)
+signoff_grade: signoff_command handoff checks handoff_reports handoff_checks final_image hold_skew $(if $(ECO),eco_hold eco_image eco_workload,hold_shift)
 	@tail -1 $(LOG_DIR)/signoff.log
 	@test "$$(cat $(LOG_DIR)/signoff.status)" = 0
 
