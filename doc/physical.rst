@@ -1379,7 +1379,11 @@ registers. Both grades come from one synthesized netlist, so these names
 hold in either database. Repair buffered most of them, and the script takes
 the copy nearest each new input. A copy is taken only when its wiring lies
 below M6, and the script stops if any net that it touches is wired above M5
-in the released database.
+in the released database. Where the nearest copy still lies more than 30 um
+from the new input, the tap starts at a spare BUFx4f beside that copy, so
+that the copy's driver sees one short wire and the long one has a driver of
+its own. This came from the first 1.25 GHz trial, whose taps of 118 and
+123 um broke the slew limit at the slow corner.
 
 Each new flop takes its clock from the nearest ungated leaf net whose
 wiring lies below M6, and joins a scan chain by metal. Seven chains hold
@@ -1388,7 +1392,11 @@ of 387. A flop goes in at a link between an ungated flop and a gated one,
 next to the ungated flop, so the count of links between clock gates stays
 as it was. The chains with such links lie far from the flops, so a link
 that leaves the flop's group gets a spare BUFx4f at each end: one at the
-link, driven by the link's hold buffer, and one at the flop. Buffers, not
+link, driven by the link's hold buffer, and one at the flop. No spare
+buffer drives more than 100 um: where a leg is longer, a repeater comes from
+the group that has a free buffer within 100 um and lies nearest the far end,
+and so on until the far end is in reach (a link of 181 um broke the slew
+limit in the first 1.25 GHz trial; links of 106 um met it). Buffers, not
 inverters, keep each chain's polarity. Scan enable comes from the nearest
 copy of ``scan_en``.
 
@@ -1416,7 +1424,7 @@ the next round, provided its own wiring lies below M6, and so is a held
 signal net at a violation that comes back; a clock net is never freed. The
 two end-of-line kinds (``Lef58EolKeepOut`` and ``Lef58SpacingEndOfLine``) are
 not guarded, because the released blocks hold some 330 of them and pass
-sign-off's routing check. make runs up to ten rounds and stops with an
+sign-off's routing check. make runs up to fourteen rounds and stops with an
 error if the new wires are not clean by then. ``eco/splice.py`` then replaces the touched
 nets' entries in the patched DEF with their routed ones, and
 ``eco/splice.tcl`` reads the result as ``final.odb``. Fill and the cells

@@ -55,8 +55,9 @@ if {[file exists $build_dir/eco_guards.txt]} {
   close $channel
 }
 
-# The released blocks hold some 330 end-of-line violations of these kinds and pass sign-off's routing check, so
-# the ECO is held to the kinds that they do not break
+# The released blocks hold some 330 end-of-line violations of these kinds within one net and a few between two, and
+# pass sign-off's routing check, so one within a net is not guarded. One between an ECO net and another is: sign-off's
+# routing check failed the first 1.25 GHz record build on such a one, which this check had found and let pass.
 set stock_kinds {Lef58EolKeepOut Lef58SpacingEndOfLine}
 # The check runs in four strips, since the whole die at once takes 26 GB.
 set die [$block getDieArea]
@@ -75,7 +76,7 @@ foreach violation [lrange [split [string map {"violation type:" "\x01"} $text] "
   set kind [string trim [lindex [split $violation "\n"] 0]]
   set nets [lmap source [regexp -all -inline {net:\S+} $violation] {string range $source 4 end}]
   set ours [lmap name $nets {expr {[info exists routed($name)] ? $name : [continue]}}]
-  if {![llength $ours] || $kind in $stock_kinds} {
+  if {![llength $ours] || ($kind in $stock_kinds && [llength [lsort -unique $nets]] < 2)} {
     continue
   }
   lappend reroute {*}$ours

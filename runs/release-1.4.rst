@@ -17,13 +17,17 @@ commit and the release run are still to be made for both grades.
 Gate-level patch
 ----------------
 
-The patch uses 34 spare cells on the 1.0 GHz grade and 32 on the 1.25 GHz
-grade. The logic is the same on both. The groups near the command decoder
-are 11 and 23 on both grades; near the step control they are 26 and 27 on
-the 1.0 GHz grade and 26 and 29 on the 1.25 GHz grade, because the script
-takes the nearest group by query and the grades' placements differ. The
-table is the 1.0 GHz grade's (``build/ime_step_limit/reports/eco_spares.txt``,
-written by ``eco/netlist.tcl``).
+The patch uses 41 spare cells on each grade: 24 for the logic, the same on
+both, and 17 BUFx4f on long wires. At 1.0 GHz one buffer starts a data tap
+and 16 carry the scan links; at 1.25 GHz three start or repeat data taps and
+14 carry the scan links. The groups near the command decoder are 11 and 23
+on both grades; near the step control they are 26 and 27 on the 1.0 GHz
+grade and 26 and 29 on the 1.25 GHz grade, because the script takes the
+nearest group by query and the grades' placements differ. The table is the
+1.0 GHz grade's, from the record build ``record-fcb1981-1000``
+(``build/ime_step_limit/reports/eco_spares.txt``, written by
+``eco/netlist.tcl``); the 1.25 GHz grade's is
+``runs/record-fcb1981-1250-eco-spares.txt``.
 
 .. list-table::
    :header-rows: 1
@@ -72,6 +76,10 @@ written by ``eco/netlist.tcl``).
      - 23
      - OAI22x1
      - shadow bit 2 load
+   * - ``spare_11_1_5``
+     - 11
+     - BUFx4f
+     - shadow bit 2 data, buffer at the tap
    * - ``spare_26_2_1``
      - 26
      - SDFHx1
@@ -132,26 +140,42 @@ written by ``eco/netlist.tcl``).
      - 01
      - BUFx4f
      - scan link into spare_11_2_1
-   * - ``spare_11_1_5``
-     - 11
+   * - ``spare_07_1_5``
+     - 07
+     - BUFx4f
+     - scan link into spare_11_2_1, repeater 1
+   * - ``spare_10_1_5``
+     - 10
      - BUFx4f
      - scan link out of spare_11_2_1
+   * - ``spare_04_1_5``
+     - 04
+     - BUFx4f
+     - scan link out of spare_11_2_1, repeater 1
    * - ``spare_08_1_5``
      - 08
      - BUFx4f
      - scan link into spare_11_2_2
-   * - ``spare_10_1_5``
-     - 10
+   * - ``spare_09_1_5``
+     - 09
      - BUFx4f
      - scan link out of spare_11_2_2
    * - ``spare_15_1_5``
      - 15
      - BUFx4f
      - scan link into spare_23_2_1
+   * - ``spare_21_1_5``
+     - 21
+     - BUFx4f
+     - scan link into spare_23_2_1, repeater 1
    * - ``spare_23_1_5``
      - 23
      - BUFx4f
      - scan link out of spare_23_2_1
+   * - ``spare_18_1_5``
+     - 18
+     - BUFx4f
+     - scan link out of spare_23_2_1, repeater 1
    * - ``spare_17_1_5``
      - 17
      - BUFx4f
@@ -160,6 +184,10 @@ written by ``eco/netlist.tcl``).
      - 26
      - BUFx4f
      - scan link out of spare_26_2_1
+   * - ``spare_20_1_5``
+     - 20
+     - BUFx4f
+     - scan link out of spare_26_2_1, repeater 1
    * - ``spare_25_1_5``
      - 25
      - BUFx4f
@@ -168,6 +196,10 @@ written by ``eco/netlist.tcl``).
      - 29
      - BUFx4f
      - scan link out of spare_26_2_2
+   * - ``spare_24_1_5``
+     - 24
+     - BUFx4f
+     - scan link out of spare_26_2_2, repeater 1
 
 The released OR4 ``_41384_``, which tested the step count against 8, keeps
 its place and output net ``_16940_``. Its inputs now take a tie-low of group
@@ -231,6 +263,25 @@ C. Guards. Each round ends with the router's own check (``drt::check_drc``)
    clock net never, and violations of the two end-of-line kinds are not
    guarded, since the released blocks hold some 330 of them and pass
    sign-off's routing check.
+
+D. Slew at 1.25 GHz. The first 1.25 GHz trial (below) broke the slew limit
+   at the slow corner on taps of 118 and 123 um and on a scan link of
+   181 um, while links of 106 um met it. Commit ``1facf94`` starts a tap
+   that lies more than 30 um from the nearest copy of its signal at a spare
+   BUFx4f beside that copy, and lets no spare buffer drive more than 100 um:
+   each repeater comes from the group with a free buffer within 100 um that
+   lies nearest the far end. It also allows 14 routing rounds. The netlist
+   stage then used 41 spare cells on each grade (94 nets at 1.0 GHz, 93 at
+   1.25 GHz). A trial of this script on the 1.25 GHz released database,
+   ``trial-1.4-1250-b`` (a clone of ``1facf94`` on 8 threads), came out
+   clean after seven routing rounds (46 violations after the first, then 9,
+   8 and fewer), and ``signoff run --only electrical,timing`` passed
+   ``electrical`` 13 of 13, with setup at +8.6 ps and hold at +3.5 ps.
+   Its worst setup path ran from the decoder's ``take_header`` through two
+   of its repair buffers, the second driving 26 loads, to
+   ``u_cmd_decoder.header_last_column[3]``: the ECO's header selects tap
+   that net. It met the limit and was left. The record builds below are
+   this script, run by make from a fresh clone.
 
 The trial builds
 ----------------
