@@ -1422,9 +1422,11 @@ from the last round's spliced DEF, with every other net held. A held net
 that blocks a new pin, so that a short is left, is freed and routed again in
 the next round, provided its own wiring lies below M6, and so is a held
 signal net at a violation that comes back; a clock net is never freed. The
-two end-of-line kinds (``Lef58EolKeepOut`` and ``Lef58SpacingEndOfLine``) are
-not guarded, because the released blocks hold some 330 of them and pass
-sign-off's routing check. make runs up to fourteen rounds and stops with an
+two end-of-line kinds (``Lef58EolKeepOut`` and ``Lef58SpacingEndOfLine``)
+are not guarded within one net, because the released blocks hold some 330
+such and pass sign-off's routing check; one between an ECO net and another
+net is guarded like any other kind, since sign-off's check failed both
+record builds of ``fcb1981`` on one such place. make runs up to fourteen rounds and stops with an
 error if the new wires are not clean by then. ``eco/splice.py`` then replaces the touched
 nets' entries in the patched DEF with their routed ones, and
 ``eco/splice.tcl`` reads the result as ``final.odb``. Fill and the cells

@@ -9,10 +9,11 @@ own RTL, model, case generator, case and bench are the patch
 ``eco/step_limit.patch``. Its gate-level patch, routing, splice and checks
 are the scripts in ``eco/``, run by ``make signoff`` after the grade.
 
-This record gives the trial builds of this session, from the working tree,
-and the rounds that failed. The ECO is not yet signed off: the record run
-with ``--record``, the closing run from a fresh clone of the recording
-commit and the release run are still to be made for both grades.
+This record gives the trial builds, the record builds of commit ``fcb1981``
+and the rounds that failed. The ECO is not yet signed off: both record
+builds failed sign-off's ``routing`` check on one end-of-line spacing each
+(round E below), and the record, closing and release runs are still to be
+made for both grades from a commit with the fix.
 
 Gate-level patch
 ----------------
@@ -282,6 +283,25 @@ D. Slew at 1.25 GHz. The first 1.25 GHz trial (below) broke the slew limit
    ``u_cmd_decoder.header_last_column[3]``: the ECO's header selects tap
    that net. It met the limit and was left. The record builds below are
    this script, run by make from a fresh clone.
+E. End-of-line spacing between two nets. The record builds of ``fcb1981``
+   (below) failed sign-off's ``routing`` check on one place each: 3
+   ``Lef58EolKeepOut`` markers and 1 ``Lef58SpacingEndOfLine`` on M3 between
+   the ECO's net ``eco_step_limit_pending_step_limit_0`` (the shadow
+   register's bit 0) and a held net, ``_11863_`` at (157.04, 34.17) um at
+   1.0 GHz and ``net2679`` at (177.13, 58.51) um at 1.25 GHz. The check at
+   the end of the last round had found the same markers on both builds and
+   let them pass, since round C's logic skips every end-of-line violation.
+   On the 1.25 GHz build that check held 335 end-of-line markers within one
+   net, all in released wiring but one on an ECO net, and 11 between two
+   nets, 4 of them the place above; sign-off's check had passed the
+   released blocks with theirs. Commit ``b1ae088`` therefore still skips an
+   end-of-line violation within one net, and guards one between an ECO net
+   and another net like any other kind. Trial builds of ``b1ae088`` on both
+   grades, each from a copy of its record build with the netlist stage
+   kept, had not ended when this was written: the 1.25 GHz one had 54, 10 and
+   then 7 violations at the checks of its first four rounds (46, 9 and 8
+   without the change), the 1.0 GHz one 55 after round 2 (51 without). They
+   have no result here.
 
 The trial builds
 ----------------
@@ -350,8 +370,74 @@ spare buffer near each distant driver is the next attempt, run on both
 grades. ``runs/trial-1.4-verdict.txt`` holds every verdict line and the own
 checks of both trials.
 
+The record builds of ``fcb1981``
+--------------------------------
+
+``record-fcb1981-1000`` is ``make signoff ECO_SIGNOFF_ARGS=--record`` and
+``record-fcb1981-1250`` is ``make signoff GRADE=1250
+ECO_SIGNOFF_ARGS=--record``, each from a fresh clone of ``fcb1981`` with an
+empty ``build/``, on 8 threads, run side by side. The machine had lost every
+earlier build, so each rebuilt its grade from synthesis: about 2 h 25 min to the
+grade's verdict and the start of the ECO. Each grade gave SIGNOFF PASS with
+28 checks passed (``lock`` N/A, since those clones had no locked limits
+beside them until the ECO's sign-off started). make then ran the ECO's
+rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 1.0 GHz: nets routed, then what was left
+     - 1.25 GHz: nets routed, then what was left
+   * - 1
+     - 94, two pins blocked by ``_22985_`` and ``ref_read_data[415]``
+     - 93, 46 violations at the check
+   * - 2
+     - 96 with the two freed, 51 violations at the check
+     - 24, one pin blocked by ``_15535_``
+   * - 3
+     - 31, 14 violations
+     - 25, 9 violations
+   * - 4
+     - 18, 9 violations
+     - 10, 8 violations
+   * - 5
+     - 11, 3 violations
+     - 12, 5 violations
+   * - 6
+     - 3, two pins blocked by ``_05386_`` and ``net1765``
+     - 3, 1 violation
+   * - 7
+     - 5, 1 violation
+     - 2, clean
+   * - 8
+     - 1, clean
+     -
+
+A round took 4 to 22 minutes and the check after it about 5; the ECO took
+2 h 05 min at 1.0 GHz and 1 h 35 min at 1.25 GHz to its GDS. The 1.25 GHz
+rounds are the same, violation for violation, as those of the earlier trial
+of ``1facf94`` (round D), so the flow repeated.
+
+Sign-off of the ECOs (``runs/record-fcb1981-verdict.txt`` holds every
+verdict line)::
+
+   record-fcb1981-1000: SIGNOFF FAIL ime_step_limit (not signed off): 28 passed; failed: routing
+   record-fcb1981-1250: SIGNOFF FAIL ime_1250_step_limit (not signed off): 28 passed; failed: routing
+
+``routing`` failed on the end-of-line place of round E. Everything else
+passed, ``lock`` (63 locked files), ``frozen`` (15 of 15, ``nets_rerouted``
+107 and 101), ``electrical`` (13 of 13 on both grades), ``slack``,
+``equiv``, ``gatesim``, ``mutants`` (29 of 30), ``drc`` and ``lvs`` among
+them. ``--record`` wrote the figures of both ECOs into the clones'
+``runs/signoff.csv``; they are not committed, since the builds failed.
+
 Timing before and after
 -----------------------
+
+The first table gives the trial builds ``trial-1.4-1000`` and
+``trial-1.4-1250``, the second the record builds of ``fcb1981``, whose
+script adds the tap buffers and repeaters of round D.
 
 .. list-table::
    :header-rows: 1
@@ -392,6 +478,47 @@ Timing before and after
      - 73.12 mW
      - 73.15 mW
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``record-fcb1981-1000``
+     - ``record-fcb1981-1250``
+   * - Setup, SS, func (released)
+     - +18.8 ps (+18.8)
+     - +8.6 ps (+15.0)
+   * - Hold, every corner (released)
+     - +0.41 ps (+0.47)
+     - +3.5 ps (+3.6)
+   * - Loop stage spread (released)
+     - 104.7 ps (88.4), ``s1_addr`` 310.1 ps to ``s5_tree1`` 414.8 ps
+     - not run
+   * - Register skew, SS (sign-off)
+     - 64.6 ps
+     - 47.1 ps
+   * - Port registers from the mean (sign-off, worst corner)
+     - 32.5 ps
+     - 23.8 ps
+   * - Clock-pin slew, TT
+     - 47.2 ps
+     - 43.8 ps
+   * - Standard-cell power at the workload (released)
+     - 12.7279 mW (12.7048), of it 0.0167 mW in used spares
+     - 15.9505 mW (15.9254), of it 0.0161 mW in used spares
+   * - Total power (sign-off)
+     - 58.66 mW
+     - 73.15 mW
+
+At 1.25 GHz the worst setup path was read on the trial of round D, whose
+rounds and setup slack the record build repeated; it was not read again on
+the record build. It runs from the decoder's ``take_header`` through two of
+its repair buffers, the second driving 26 loads, to
+``u_cmd_decoder.header_last_column[3]``; the header register's load selects
+of the ECO tap that net. Setup fell from +15.0 to
++8.6 ps and stays met, so it was left. The loop stage spread and the own
+checks of the 1.25 GHz record build were not run, since its make was stopped
+once its sign-off had failed.
+
 The step loop's compare path, ``s9_center_steps`` to ``issue_count``, had
 320 ps of setup slack at 1.0 GHz and 161 ps at 1.25 GHz and now passes
 through one XOR2 and the released OR4 instead of an inverter and the OR4;
@@ -424,6 +551,34 @@ by 0.05 ps or more, the most any lost was 1.2 ps
 (``u_lane_right.s6_tree2_first/SI``), and the worst hold slack stays at
 +3.5 ps. Hold buffers are 1,511 and 1,929, as released.
 
+The sustained workload with a step limit
+----------------------------------------
+
+``eco/workload_steps.py`` (``make eco_workload``) writes the bench's
+workload case again with ``step_limit`` set in its configuration word, runs
+the patched bench on it with Verilator (the bench checks every result
+against the model) and prints the cycles a block. Run ``record-fcb1981-1000``
+gave::
+
+   workload_steps: step_limit 0: 135.48 cycles per block, 192 blocks, 2.43 steps a block in the model, bench passed
+   workload_steps: step_limit 4: 132.63 cycles per block, 192 blocks, 2.26 steps a block in the model, bench passed
+   workload_steps: step_limit 2: 121.46 cycles per block, 192 blocks, 1.64 steps a block in the model, bench passed
+   workload_steps: PASS
+
+Limit 0 rewrites the workload case byte for byte. The figures are not a
+target. The script was seen to fail on the released RTL with limit 4
+("result 2 of period 0 differs"), since the released design ignores the
+field.
+
+On ``record-fcb1981-1000``, 417 of the 4,280 endpoints within 20 ps of zero
+moved by 0.05 ps or more. ``u_ref_oe.u_macro/wd_in[59]`` went from +0.47 to
++0.41 ps, the grade's worst hold slack, still met; the SRAM data pins near
+it moved by the same -0.06 ps. The most any lost was 4.4 ps (4.1 in the trial) at
+``u_result_port.data_q[47]/D`` (17.55 to 13.17 ps), then
+``s9_center_steps[0]/SI`` and ``s4_diff_mask[1]/D`` (-1.3 ps each). The
+ECO's own endpoints start at +32.2 ps (``spare_26_2_1/D``). Hold buffers
+stay 1,511. The 1.25 GHz record build's report was not made.
+
 Masks and views
 ---------------
 
@@ -455,6 +610,26 @@ M5 and V1 to V4; M1 changes only where a new wire reaches a pin. The
 The abstract LEF of the 1.0 GHz ECO holds the same lines as the released
 one; only the order of its pins differs, since the ECO's database is read
 from a DEF, which lists the supply pins first.
+
+On the record builds of ``fcb1981``, ``frozen`` passed 15 of 15 again,
+with the four cell counts at 0 and ``nets_rerouted`` at 107 (1.0 GHz) and
+101 (1.25 GHz); the tap buffers and repeaters of round D account for most
+of the rise. ``eco/mask_diff.py`` on ``record-fcb1981-1000`` found the
+same 9 of 42 layers changed, M1 to M5 and V1 to V4
+(``build/ime_step_limit/reports/eco_masks.txt``)::
+
+   # layer           added        um2  removed        um2
+     M1 19/0            92      0.017       56      0.010
+     M2 20/0          1122     16.787      518      4.305
+     V1 21/0           228      0.074      190      0.062
+     V2 25/0          2226      0.721      904      0.293
+     M3 30/0          1653     25.823      535      5.065
+     V3 35/0          1198      0.518      270      0.117
+     M4 40/0           635     22.982      147     12.629
+     V4 45/0           143      0.082       19      0.011
+     M5 50/0            71      2.828        9      1.124
+
+It was not run on the 1.25 GHz record build.
 
 DRC windows
 -----------
@@ -500,7 +675,13 @@ Checks changed
 Not done
 --------
 
-- The record, closing and release runs of both ECOs.
-- The 1.25 GHz ECO's slew misses.
-- DRC on every window with ECO wiring.
-- The cycles a block of the sustained workload at ``step_limit`` 4 and 2.
+- A build of the ECO that passes sign-off's ``routing`` check: the record
+  builds of ``fcb1981`` failed it on one end-of-line place each (round E).
+  The fix is ``b1ae088``; its trial builds had not ended.
+- The record, closing and release runs of both ECOs, from a commit with that
+  fix.
+- The own and hand-off checks of the 1.25 GHz record build, stopped after
+  its sign-off failed.
+- DRC on every window with ECO wiring: the ``--seed`` runs were made on the
+  trial builds only (above), and are to be made again on the builds that
+  are signed off.

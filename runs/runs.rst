@@ -436,3 +436,21 @@ RTL changed between them.
      - 0
      - 5,483
      - :doc:`release-1.4`
+   * - record-fcb1981-1000
+     - ``make signoff ECO_SIGNOFF_ARGS=--record`` from a fresh clone of ``fcb1981``: grade SIGNOFF PASS (28 passed); ECO 28 passed, ``routing`` fails (one end-of-line place on M3)
+     - +18.8
+     - 0
+     - +0.4
+     - n/a
+     - 0
+     - 5,449
+     - :doc:`release-1.4`
+   * - record-fcb1981-1250
+     - ``make signoff GRADE=1250 ECO_SIGNOFF_ARGS=--record`` from a fresh clone of ``fcb1981``: grade SIGNOFF PASS (28 passed); ECO 28 passed, ``routing`` fails (one end-of-line place on M3)
+     - +8.6
+     - 0
+     - +3.5
+     - n/a
+     - 0
+     - 5,483
+     - :doc:`release-1.4`

@@ -89,64 +89,84 @@ and `signoff/ime_1250_step_limit.toml`, with the grades' limits and a
 outline, clock tree and the M6 to M9 and V5 to V9 masks. The record, with the
 rounds that failed, is `runs/release-1.4.rst`.
 
-The ECO is not signed off yet. The figures below come from two trial
-builds, `trial-1.4-1000` and `trial-1.4-1250`, made in the working tree on
-the grades' released databases while the routing rounds were being written,
-each signed off with `signoff run signoff/NAME.toml`. Their netlist patches
-are those of commit `e9dd673`, but their routing rounds ran partly by make and
-partly by hand, with the round logic changing between rounds, so they are
-not a build of one commit; `runs/release-1.4.rst` gives each round. No
-`--record` run, closing run from a fresh clone or release run has been made,
-so `record` is the one failing check of the 1.0 GHz ECO.
+The ECO is not signed off yet. The builds below are the record builds of
+commit `fcb1981`: `record-fcb1981-1000` is `make signoff
+ECO_SIGNOFF_ARGS=--record` and `record-fcb1981-1250` is `make signoff
+GRADE=1250 ECO_SIGNOFF_ARGS=--record`, each from a fresh clone with an empty
+`build/` on 8 threads, on a machine that had lost every earlier build. Each
+rebuilt its grade's released database and signed it off (SIGNOFF PASS, 28
+passed, `lock` N/A: that clone had no locked limits beside it), then applied
+the ECO (41 spare cells; 8 routing rounds at 1.0 GHz, 7 at 1.25 GHz) and
+signed off the ECO with the locked limits beside it. Both ECOs passed 28
+checks, `lock`, `frozen`, `electrical`, `slack`, `equiv`, `gatesim`, `drc` and
+`lvs` among them, and failed `routing` on one place each: an end-of-line
+spacing on M3 (`Lef58EolKeepOut` and `Lef58SpacingEndOfLine`, 4 markers)
+between the ECO's net `eco_step_limit_pending_step_limit_0` and a held net,
+`_11863_` at (157.04, 34.17) um on the 1.0 GHz grade and `net2679` at
+(177.13, 58.51) um on the 1.25 GHz grade. The check that ends each routing
+round had found both and let them pass, because it skipped every end-of-line
+violation: the released blocks hold some 330 of them within one net, which
+sign-off passes. Commit `b1ae088` guards an end-of-line violation between an
+ECO net and another net like any other. Its trial builds on both grades,
+from copies of the record builds with the netlist stage kept, had not ended
+when this was written: the 1.25 GHz one had 54, 10 and then 7 violations at
+the checks of its first four rounds, the 1.0 GHz one 55 after round 2. They
+have no result here. The figures that `--record`
+wrote for the two failing builds are not committed, so `runs/signoff.csv`
+holds no row of either ECO yet. `runs/record-fcb1981-verdict.txt` holds every
+verdict line of the four sign-off runs.
 
-![The ECO's nets](runs/trial-1.4-1000-eco.png)
+![The ECO's nets](runs/record-fcb1981-1000-eco.png)
 
-The picture shows the 1.0 GHz ECO's 82 touched nets by layer (M2 green, M3
+The picture shows the 1.0 GHz ECO's 107 touched nets of `record-fcb1981-1000` by layer (M2 green, M3
 orange, M4 red, M5 purple) and its spare cells in black: the shadow register
 near the command decoder, the header register and compare near the step
-control, and the scan links to the six chains, with a spare buffer at each
-end of a long link.
+control, and the scan links to the six chains, with spare buffers along the
+long links.
 
-| Target | Limit | 1.0 GHz ECO | 1.25 GHz ECO | Status |
+| Target | Limit | 1.0 GHz ECO (`record-fcb1981-1000`) | 1.25 GHz ECO (`record-fcb1981-1250`) | Status |
 |---|---|---|---|---|
-| Metal only (`frozen`) | 0 cells added, removed, resized or moved; M6 to M9 and V5 to V9 unchanged | 0, 0, 0, 0; 82 nets rerouted; 15 of 15 items | 0, 0, 0, 0; 79 nets rerouted; 15 of 15 | met in both trials |
-| Setup at SS, func | slack >= 0 | +18.8 ps (released +18.8) | +12.3 ps (released +15.0) | met |
-| Hold at every corner | slack >= 0, by routing or spare buffers | +0.48 ps (released +0.47) | +3.5 ps (released +3.6) | met |
-| Hold at `u_ref_oe.u_macro/wd_in[59]` | not moved | +0.47 to +0.48 ps | not the grade's worst | met |
-| Slew and capacitance (`electrical`) | as the grade | pass | 5 pins over 0.32 ns at SS (worst 0.44 ns) | open at 1.25 GHz |
-| Port registers near the mean, SS | sign-off: 50 ps (1.25 GHz: 40 ps) | 32.5 ps | 23.0 ps | met |
-| Register skew at SS | <= 70 ps | 64.7 ps | 47.3 ps | met |
-| Clock-pin slew at TT | <= 60 ps | 47.1 ps | 43.8 ps | met |
-| Loop stage spread | <= 150 ps | 103.0 ps (released 88.4) | 105.9 ps (released 106.4) | met |
-| Step loop | 9 cycles | 9 | 9 | met |
-| Datapath fan-out | <= 24 | 23 | 23 | met |
-| Hold buffers, SLVT | unchanged | 1,511; 0.0% | 1,929; 0.3% | met |
-| Decap | as in 1.2 | 1,533 of 1,533 clock cells | 1,551 of 1,551 | met |
+| Metal only (`frozen`) | 0 cells added, removed, resized or moved; M6 to M9 and V5 to V9 unchanged | 0, 0, 0, 0; 107 nets rerouted; 15 of 15 items | 0, 0, 0, 0; 101 nets rerouted; 15 of 15 | met |
+| Setup at SS, func | slack >= 0 | +18.8 ps (released +18.8) | +8.6 ps (released +15.0) | met |
+| Hold at every corner | slack >= 0, by routing or spare buffers | +0.41 ps (released +0.47) | +3.5 ps (released +3.6) | met |
+| Hold at `u_ref_oe.u_macro/wd_in[59]` | reported | +0.47 to +0.41 ps (the neighbouring `wd_in` pins moved alike) | not the grade's worst | reported |
+| Slew and capacitance (`electrical`) | as the grade | 13 of 13 | 13 of 13 (the first trial's 5 slew misses are gone) | met |
+| Port registers near the mean | sign-off: 50 ps (1.25 GHz: 40 ps) | 32.5 ps | 23.8 ps | met |
+| Register skew at SS (sign-off) | <= 70 ps | 64.6 ps | 47.1 ps | met |
+| Clock-pin slew at TT | <= 60 ps | 47.2 ps | 43.8 ps | met |
+| Loop stage spread | <= 150 ps | 104.7 ps (released 88.4) | not run | met at 1.0 GHz |
+| Step loop | 9 cycles | 9 | not run | met at 1.0 GHz |
+| Datapath fan-out | <= 24 | 23 | not run | met at 1.0 GHz |
+| Hold buffers, SLVT | unchanged | 1,511 hold buffers (as released); SLVT 0.0% | not run | met at 1.0 GHz |
+| Decap | as in 1.2 | 1,533 of 1,533 clock cells | not run | met at 1.0 GHz |
 | Static IR drop | <= 2% | 0.73% | 0.93% | met (estimate) |
-| Standard-cell power at the workload | stated against the released figure | 12.7258 mW (released 12.7048) | 15.9495 mW (released 15.9254) | stated |
+| Standard-cell power at the workload | stated against the released figure | 12.7279 mW (released 12.7048), of it 0.0167 mW in the used spares | not run; sign-off's total 73.15 mW (released 73.12) | stated |
 | Throughput, `step_limit` 0 | <= 240 cycles a block | 135.48 | 135.48 | met |
-| Scan | full scan, lengths within one | 16 chains of 387 or 388, 6,207 scan flops | same | met |
-| Spares | used spares wired, reach reported | 34 used in 11 groups, 20 whole, 37.0 um | 32 in 8 groups, 23 whole, 36.1 um | reported |
-| Masks changed | M1 to M5, V1 to V4 only | M1 to M5, V1 to V4 (`eco/mask_diff.py`) | same | met |
-| Routing, DRC, LVS | clean | pass; DRC passed on 74 of the 88 windows that hold ECO wiring (sign-off's draw and seeds 11 to 18) | pass; 26 of 69 windows (sign-off's draw) | met on the windows checked |
-| Own and hand-off checks | pass | the ten own checks, floorplan, views, hand-off SDC at slow and fast | same | met |
-| Sign-off | SIGNOFF PASS | 29 passed; `record` not yet written | 28 passed; `electrical` and `record` fail | open |
+| Workload at `step_limit` 4 and 2 (`eco/workload_steps.py`) | a figure | 132.63 and 121.46 cycles a block (135.48 at 0); 2.26 and 1.64 steps a block in the model (2.43) | same RTL | stated |
+| Scan | full scan, lengths within one | `scan_shift` PASS: 16 chains of 387 or 388, 6,207 scan flops | not run | met at 1.0 GHz |
+| Spares | used spares wired, reach reported | 41 used in 18 groups; 13 groups whole, every cell within 56.5 um of one | 41 used (`runs/record-fcb1981-1250-eco-spares.txt`); check not run | reported |
+| Masks changed | M1 to M5, V1 to V4 only | M1 to M5, V1 to V4 (`eco/mask_diff.py`, 9 of 42 layers) | not run | met at 1.0 GHz |
+| Routing | no violation | 1 end-of-line place on M3 (4 markers) | 1 end-of-line place on M3 (4 markers) | open |
+| DRC, LVS | clean | DRC 0 on sign-off's 56 windows, LVS pass | same | met on the windows checked |
+| Bench, coverage, mutants, gate simulation, equivalence | pass | pass; 99.78% lines, 99.17% branches; 29 of 30 mutants | same | met |
+| Own and hand-off checks | pass | the ten own checks, floorplan, views, hand-off SDC at slow and fast | stopped after the routing failure | open at 1.25 GHz |
+| Sign-off | SIGNOFF PASS | 28 passed; `routing` fails | 28 passed; `routing` fails | open |
 
 Open, each with its figure and cause:
 
-- The 1.25 GHz ECO breaks the slew limit on five pins at the slow corner
-  (worst 0.44 ns at `spare_23_1_2/A2`, against 0.32 ns). The shadow
-  register's data inputs tap the decoder's data nets at their nearest copy,
-  whose driver stands far away at this grade's placement, and one scan link
-  into a header flop runs 340 um. A buffer from a spare group near each
-  distant driver is the fix to try, on both grades with the script
-  unchanged between them.
-- The record, closing and release runs of both ECOs, from fresh clones.
-- DRC beyond sign-off's draw: of the 88 windows of 10 um that hold the
-  1.0 GHz ECO's wiring, sign-off's run and eight runs with `--seed` 11 to 18
-  checked 74 and found nothing; the other 14, and 43 of the 1.25 GHz ECO's
-  69, are still to be drawn.
-- The cycles a block of the sustained workload at `step_limit` 4 and 2.
+- `routing` on both ECOs: one end-of-line spacing each, named above. The
+  fix is in `b1ae088`; the next step is its record builds, then the closing
+  and release runs, each from a fresh clone. Budget about 6 hours a grade:
+  the record build `record-fcb1981-1000` took 5 h 37 min (20,217 s, every
+  check included) and `record-fcb1981-1250` 4 h 28 min to its ECO's verdict,
+  the two side by side on 8 threads each.
+- The 1.25 GHz ECO's own and hand-off checks, stopped after its sign-off
+  failed, since the next build replaces it.
+- DRC beyond sign-off's draw: the seeds of `--only drc` are to be run on the
+  record builds of `b1ae088`, until every 10 um window with ECO wiring has
+  been checked. On the builds of `fcb1981` no further window was drawn: two
+  seed runs on the 1.25 GHz ECO were stopped unfinished once its sign-off
+  had failed.
 - Further mutant draws (`--seed` 2 and 3) left survivors in released logic
   (`ime_step_control.sv` lines 149 and 530, `ime_ref_cache.sv` line 91),
   none in the ECO's logic.
