@@ -436,23 +436,66 @@ until its next row start:
 * the command port drops temporal words and headers without ``row_start``
   until a header with ``row_start``, and takes configuration words meanwhile
 
-A stream that has reached its row start keeps that word and the words after
-it, and its ready stays low once its buffer is full, until all three streams
-have reached theirs. The block then compares the three row tags.
+While it aligns, a port reads the markers of each word before it takes it,
+so it takes at most one word in three cycles. A port that finds its row
+start leaves that word with the sender and keeps its ready low. The one
+exception is the first cycle after reset, in which every ready is high: a
+row-start word offered in that cycle is taken and held, and its port takes
+nothing more until the streams are aligned. Once all three streams stand at
+their row starts, the block compares the three row tags. It reads each tag
+as a distance from the reference stream's tag, modulo 4: 1 and 2 are that
+many rows ahead of the reference stream, and 3 is one row behind it.
 
-* If they are equal, the search resumes with that row. Its first superblock
-  takes the two stripes and the current pixels that start with the held
-  words.
-* Otherwise each stream whose tag is one less, modulo 4, than another
-  stream's tag drops its held word and the rest of that row, up to its next
-  row start, and the comparison is made again. The command port still takes
-  the configuration words of a dropped row, so the shadow registers hold the
-  values that the sender set last.
+* If the tags are equal, the search resumes with that row. Its first
+  superblock takes the two stripes and the current pixels that start with
+  the row-start words.
+* Otherwise the streams furthest behind drop their row-start word and the
+  rest of that row, up to their next row start, and the comparison is made
+  again. The command port still takes the configuration words of a dropped
+  row, so the shadow registers hold the values that the sender set last.
 
-Before a reset each stream runs at most one superblock ahead of the search,
-so the three next row starts are never more than one row apart, and the
-second comparison always finds equal tags. Tags that differ by two are
-outside this specification.
+This reading is correct because of how far each stream can run ahead of the
+search. Let superblock s be the first whose last search read has not
+happened when the reset comes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - The port takes the first word of superblock j only after
+     - Next row start at the reset
+   * - Reference
+     - the last search read of superblock j-1 (its stripes)
+     - that of superblock s or s+1
+   * - Current pixels
+     - the last search read of superblock j-2
+     - that of superblock s, s+1 or s+2
+   * - Command
+     - the end of superblock j-2 (its header)
+     - that of superblock s, s+1 or s+2
+
+Here the next row start of a superblock is its own row if it starts a row,
+and the row after it otherwise. Superblocks s to s+2 hold at most three row
+starts, so the three next row starts lie within two rows, and the reference
+stream's lies at most one row past either other's. Two rows apart is reached
+only where each of superblocks s to s+2 starts a row, as in a frame one
+superblock wide. Because only the streams furthest behind drop, both bounds
+still hold after every drop. A reset during the alignment leaves every
+stream at the row start it had reached, so the bounds hold after it too, and
+each stream drops at most two rows before the tags are equal.
+
+A reset during the alignment moves a stream on only where that stream holds
+a row-start word that it took in the first cycle after the previous reset.
+That word is lost, and the stream goes on to its next row start, one row
+further. The alignment absorbs such a move while the streams stay within the
+bounds above. Resets that come again and again while one sender stops in
+the middle of a row, and the other two wait at their row starts, move those
+two a row further at every second reset. Past the bounds, the tags no longer
+tell the rows apart, and the block can wait for good or pair rows four
+apart (for example after seven such resets with the reference sender
+stopped). The row tags have two bits and the block keeps nothing through a
+reset, so this case is not covered. Give the senders time to reach their
+row starts between resets.
 
 Because the superblock row above the first row searched after reset was not
 searched since reset, the top and top-right predictors of that row's block
