@@ -48,7 +48,9 @@ either, and the clock is propagated through the block's own tree, so the
 arcs include the insertion delay. Clock-to-output arcs are tables over the
 output load. The models are written from sign-off's parasitics, and
 ``make handoff`` stops when those are missing or were extracted from
-another database.
+another database. The models are nominal. They carry none of sign-off's
+derates (5% on cells and nets, 10% on the SRAMs), so derate their arcs in
+your chip timing as you derate your own cells.
 
 ``scripts/check_views.py`` reads the LEF, both models and the netlist back
 after every run and checks their ports against the RTL top, the LEF against
@@ -246,14 +248,18 @@ its readies fall and rise two edges after ``rst_n`` and never change between
 clock edges. Words that a port accepted before its ready fell are lost.
 After a reset the block drops words on each stream until all three reach the
 start of one superblock row, which the row tags identify, so you need not
-stop or restart the senders when you reset the block alone.
+stop or restart the senders when you reset the block alone. Send a
+configuration word before every row-start header if you do, and see "Reset
+of the block alone" in the interface for resets that come while the streams
+align.
 
 Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 387 or 388
 flops. Shift with ``test_mode`` and ``scan_en`` high, and capture with
 ``scan_en`` low and ``test_mode`` high. In test mode the reset synchronizer
 is bypassed and ``rst_n`` drives the internal reset directly. In function
 both controls must be low. ``ime_top_scan.txt`` lists each chain's flops in
-shift order and which of them hold an inverted copy of the scan data.
+shift order and which of them hold an inverted copy of the scan data. Reset
+the block after a scan test and before functional traffic.
 
 The 1.25 GHz grade
 ------------------

@@ -23,13 +23,15 @@ the synchronizer is bypassed and ``rst_n`` drives the internal reset directly.
 
 While the synchronized reset is asserted:
 
-* ``ref_ready``, ``cur_ready`` and ``cmd_ready`` are low. Each is its ready
-  flop ANDed with the synchronized reset, so they fall right after the edge
-  at which the synchronized reset asserts.
-* Every control register returns to its reset value at the next rising edge,
-  so ``result_valid`` is low from that edge on. A result taken at that edge
-  or earlier has been delivered. Memory contents are not cleared and are
-  never read before they are written again.
+* ``ref_ready``, ``cur_ready``, ``cmd_ready`` and ``result_valid`` are low.
+  Each is its flop ANDed with the synchronized reset, so they fall right
+  after the edge at which the synchronized reset asserts. A result taken at
+  that edge or earlier has been delivered, and the waiting result is
+  dropped.
+* Every control register returns to its reset value at the next rising edge.
+  Memory contents are not cleared. They are never read before they are
+  written again, as long as ``last_column`` is the frame's (see "Reset of
+  the block alone").
 
 Words accepted before the readies fall, up to and including the edge at which
 the synchronized reset asserts, are lost.
@@ -37,8 +39,8 @@ the synchronized reset asserts, are lost.
 The first cycle after reset ends is the cycle that follows the edge at which
 the synchronized reset is released. In that cycle all three input readies are
 high, and a word offered there is accepted. In test mode there is no
-synchronizer, so the readies follow ``rst_n`` at once and the first edge after
-it rises is the first edge at which a word is accepted.
+synchronizer, so the readies and ``result_valid`` follow ``rst_n`` at once and
+the first edge after it rises is the first edge at which a word is accepted.
 
 Ports
 -----
@@ -129,7 +131,8 @@ ready are both high at the rising edge. The sender must hold valid and the
 data stable until the word is accepted. The block holds ``result_valid`` and
 ``result_data`` stable until ``result_ready`` takes the word. The sender may
 raise valid in any cycle, whatever ready is, and the block never makes ready
-depend on valid in the same cycle. ``result_ready`` is not registered. It
+depend on valid in the same cycle. The block raises ``result_valid`` whatever
+``result_ready`` is. ``result_ready`` is not registered. It
 enables the output register directly.
 
 Pixels and words
@@ -206,7 +209,10 @@ the streams after a reset.
 Configuration is held in shadow registers. A configuration word takes effect
 at the next superblock header that the decoder reads, and the superblocks
 before that header keep the values they started with. After reset ``scale`` is
-0, which disables early termination, and ``last_column`` is 255.
+0, which disables early termination, and ``last_column`` is 255. A reset of
+the block alone does the same, so if you reset the block alone while the
+senders keep sending, send a configuration word before every row-start
+header.
 
 ``step_limit`` lets a faster encoder preset end the diamond refinement early.
 A value of 1 to 7 allows at most that many steps, and 0 allows eight, which is
@@ -441,7 +447,8 @@ so it takes at most one word in three cycles. A port that finds its row
 start leaves that word with the sender and keeps its ready low. The one
 exception is the first cycle after reset, in which every ready is high: a
 row-start word offered in that cycle is taken and held, and its port takes
-nothing more until the streams are aligned. Once all three streams stand at
+nothing more until the streams are aligned. A stream that has reached its
+row start therefore holds at most that one word. Once all three streams stand at
 their row starts, the block compares the three row tags. It reads each tag
 as a distance from the reference stream's tag, modulo 4: 1 and 2 are that
 many rows ahead of the reference stream, and 3 is one row behind it.
@@ -452,7 +459,8 @@ many rows ahead of the reference stream, and 3 is one row behind it.
 * Otherwise the streams furthest behind drop their row-start word and the
   rest of that row, up to their next row start, and the comparison is made
   again. The command port still takes the configuration words of a dropped
-  row, so the shadow registers hold the values that the sender set last.
+  row, so the shadow registers hold the last values that the sender set
+  since the reset.
 
 This reading is correct because of how far each stream can run ahead of the
 search. Let superblock s be the first whose last search read has not
@@ -500,7 +508,7 @@ row starts between resets.
 Because the superblock row above the first row searched after reset was not
 searched since reset, the top and top-right predictors of that row's block
 row 0 are not available. Line-buffer entries written before the reset are
-never read.
+never read, as long as ``last_column`` is the frame's.
 
 Throughput
 ----------

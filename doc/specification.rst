@@ -129,7 +129,8 @@ Search sequence
 ---------------
 
 A block first scores its nine predictors, each in 8 cycles of reads through
-one lane, back to back. A diamond step then scores the four points around the
+one lane, back to back, and skips a predictor that equals an earlier one
+after clamping, because the earlier one wins the tie. A diamond step then scores the four points around the
 center in one pass over the 18 reference rows from y-1 to y+16, two rows a
 cycle (one from each row parity), so in 9 cycles of reads. Each lane takes the
 rows of its own point. A step needs the 18 pixels from x-1 to x+16 of each row.
@@ -202,7 +203,8 @@ Throughput
 At 4K and 60 frames a second against two references, the engine searches
 240 x 135 blocks x 60 x 2, or 3.89 million blocks a second. At 1.0 GHz that
 is 257 cycles a block. The specification asks for an average of at most 240
-on the sustained workload, which leaves about 7% for frame gaps.
+on the sustained workload, which leaves about 7% for frame gaps. The
+figures below are upper bounds, since a block skips repeated predictors.
 
 .. list-table::
    :header-rows: 1
@@ -210,7 +212,7 @@ on the sustained workload, which leaves about 7% for frame gaps.
    * - Phase
      - Cycles
    * - nine predictors
-     - 72 of reads and 9 of loop latency
+     - at most 72 of reads and 9 of loop latency
    * - one diamond step
      - 9 of reads and 9 of loop latency
    * - second pass (x a multiple of 16)
