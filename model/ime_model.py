@@ -260,30 +260,32 @@ class Engine:
         self.alignment = None
 
     def align(self, commands, references, currents):
-        """Drops each stream to its next row start, then drops the rows behind until the tags agree."""
-        command = self.command_row_start(commands, 0)
-        reference = pixel_row_start(references, 0, "reference")
-        current = pixel_row_start(currents, 0, "current")
-        dropped = (0, 0, 0)
-        for comparison in range(2):
-            tags = (field(commands[command], 21, 2), references[reference].tag, currents[current].tag)
+        """Drops each stream to its next row start, then drops the streams furthest behind until the tags agree."""
+        positions = [self.command_row_start(commands, 0), pixel_row_start(references, 0, "reference"),
+                     pixel_row_start(currents, 0, "current")]
+        dropped = [0, 0, 0]
+        while True:
+            tags = (field(commands[positions[0]], 21, 2), references[positions[1]].tag, currents[positions[2]].tag)
             if len(set(tags)) == 1:
-                self.alignment = Alignment(command, reference, current, tags[0], dropped)
+                self.alignment = Alignment(*positions, tags[0], tuple(dropped))
                 return self.alignment
-            if any((first - second) % 4 == 2 for first in tags for second in tags):
-                raise StimulusError(f"row tags {tags} differ by two")
-            if comparison == 1:
-                raise StimulusError(f"row tags {tags} still differ after a row was dropped")
 
-            # Drop the rest of the row on each stream that is behind
-            behind = tuple(int(any((other - tag) % 4 == 1 for other in tags)) for tag in tags)
-            if behind[0]:
-                command = self.command_row_start(commands, command + 1)
-            if behind[1]:
-                reference = pixel_row_start(references, reference + 1, "reference")
-            if behind[2]:
-                current = pixel_row_start(currents, current + 1, "current")
-            dropped = behind
+            # Read each tag as rows ahead of the reference stream, 3 being one row behind
+            rows = [(tag - tags[1] + 1) % 4 - 1 for tag in tags]
+            if max(rows) - min(rows) > 2:
+                raise StimulusError(f"row tags {tags} put the streams three rows apart")
+
+            # Drop the rest of the row on each stream furthest behind
+            for stream, row in enumerate(rows):
+                if row != min(rows):
+                    continue
+                dropped[stream] += 1
+                if stream == 0:
+                    positions[0] = self.command_row_start(commands, positions[0] + 1)
+                elif stream == 1:
+                    positions[1] = pixel_row_start(references, positions[1] + 1, "reference")
+                else:
+                    positions[2] = pixel_row_start(currents, positions[2] + 1, "current")
 
     def command_row_start(self, commands, position):
         """Finds the next header with row start, taking configuration words on the way.

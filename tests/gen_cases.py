@@ -409,7 +409,7 @@ class Case:
         for period, reset in enumerate(self.starting_resets()):
             result_end += len(self.results[period])
             alignment = self.alignments[period]
-            dropped = sum(bit << stream for stream, bit in enumerate(alignment.dropped_rows))
+            dropped = sum(int(count > 0) << stream for stream, count in enumerate(alignment.dropped_rows))
             record = [result_end, *endings[period], reset.fall, reset.rise, reset.edges, *reset.start,
                       alignment.command, alignment.reference, alignment.current, alignment.row_tag, dropped]
             plan += record + [0] * (model.PERIOD_FIELDS - len(record))
