@@ -1382,6 +1382,176 @@ def testmode_goals(case):
     return "after the second reset the reference stream drops frame 3"
 
 
+# Repeated resets while the streams align
+
+# In the realign runs the reference sender stops this many words past where it stood when
+# the period started, waits some cycles more, and its next word starts the next reset. The
+# other two senders drop fewer words than that to their row starts, so they wait there
+# whatever the drop rate. After the second reset the wait is long enough for a port to drop
+# all of row 2 at one word in three cycles, which a port that holds its row start must not do.
+LAG_WORDS = 64
+LAG_DELAYS = (50, 3 * 4 * model.SUPERBLOCK_WORDS + 100)
+
+# The first reset of the realign runs comes in the packet of this block of superblock (2,1),
+# while the current-pixel sender is held this many words into superblock (3,1).
+INTERRUPTED_BLOCK = 8
+CURRENT_AHEAD = 200
+
+# The fourth reset follows this word of row 2's first stripe, which the reference port drops
+# only once all three streams wait at their row starts.
+DROPPED_WORD = 16
+
+# Reset timing of the realign runs: fall and rise in 256ths of a period, and low edges
+REALIGN_TIMING = ((200, 60, 3), (16, 240, 4), (128, 128, 5), (90, 30, 3))
+
+
+def lagging_superblocks(seed):
+    """A 256 by 256 frame with a configuration word before every row start."""
+    rng = Random(seed)
+    frame, superblocks = moving_frame(rng, 256, 256, near_base(rng))
+    for superblock in superblocks:
+        if superblock.row_start:
+            configure(superblock, 1, frame.last_column)
+    return superblocks
+
+
+def case_realign(name, seed, count):
+    """Three or four resets while the reference sender lags in superblock row 1.
+
+    The first reset comes in the middle of row 1, with the last stripe of the row still with
+    its sender. The command and current-pixel streams then wait at row 2 while the reference
+    stream drops that stripe slowly, and two more resets follow. A row-start word that a port
+    takes in the first cycle after a reset is lost at the next one, so after the third reset
+    the command and current-pixel streams drop row 2 and the reference stream, a row behind,
+    drops it too. The fourth reset comes while the reference port drops row 2 for its tag.
+    """
+    streams = build_streams(lagging_superblocks(seed), 1, Random(seed + 1))
+    places = streams.places
+    case = Case(name, f"{count} resets while the reference sender lags", seed, streams)
+    timing = iter(REALIGN_TIMING)
+
+    # Reset in superblock (2,1) with row 1's last stripe and current pixels held back
+    interrupted = places[6]
+    trigger = interrupted.header + 1 + 2 * INTERRUPTED_BLOCK
+    reference = places[7].reference
+    current = places[7].current + CURRENT_AHEAD
+    before = streams.results_through(0, places[5].header) + INTERRUPTED_BLOCK
+    case.holds += [Hold(COMMAND_STREAM, trigger, 0, before),
+                   Hold(REFERENCE_STREAM, reference, 0, UNTIL_RESET),
+                   Hold(CURRENT_STREAM, current, 0, UNTIL_RESET)]
+    spread = ((trigger + 1, trigger + 3), (places[6].reference, reference), (current, current))
+    case.resets.append(Reset(TRIGGER_COMMAND_WORD, trigger, (trigger + 1, reference, current), spread,
+                             interrupted.header, *next(timing)))
+
+    # Reset twice more while the reference stream drops row 1's last stripe
+    row_2 = places[8]
+    starts = ((row_2.header, row_2.current), (row_2.header + 1, row_2.current + 1))
+    for period, (command, current) in enumerate(starts, 1):
+        trigger = reference + LAG_WORDS
+        reference = trigger + 1
+        case.holds.append(Hold(REFERENCE_STREAM, trigger, period, 0, LAG_DELAYS[period - 1]))
+        spread = ((command, command), (reference, reference + 2), (current, current))
+        case.resets.append(Reset(TRIGGER_REFERENCE_WORD, trigger, (command, reference, current), spread, -1,
+                                 *next(timing)))
+
+    # Reset while the reference port drops row 2 for its tag
+    if count == 4:
+        row_3 = places[12]
+        trigger = row_2.reference + DROPPED_WORD
+        spread = ((row_3.header, row_3.header), (trigger + 1, trigger + 3), (row_3.current, row_3.current))
+        case.resets.append(Reset(TRIGGER_REFERENCE_WORD, trigger, (row_3.header, trigger + 1, row_3.current),
+                                 spread, -1, *next(timing)))
+    case.goals = realign_goals
+    return case
+
+
+def replaced_rows(case, period, row, other):
+    """Counts the period's results that change when a row's stripes carry the pixels of another row."""
+    streams = case.streams
+    starts = [place.reference for place in streams.places if place.superblock.row_start] + [len(streams.references)]
+    first, last = starts[row], starts[row + 1]
+    source = starts[other]
+    references = list(streams.references)
+    for index in range(first, last):
+        references[index] = dataclasses.replace(references[index], data=streams.references[source + index - first].data)
+    start = case.starting_resets()[period].start
+    results = model.run_from(streams.commands, references, streams.currents, start)[0]
+    return sum(a.pack() != b.pack() for a, b in zip(results, case.results[period]))
+
+
+def realign_goals(case):
+    """Checks each alignment and that the last row comes from its own stripes."""
+    places = case.streams.places
+    row_2 = (places[8].header, places[8].reference, places[8].current, 3, (0, 0, 0))
+    row_3 = (places[12].header, places[12].reference, places[12].current, 0, (0, 1, 0))
+    expected = [row_2, row_2, row_3] + [row_3[:4] + ((0, 0, 0),)] * (len(case.resets) - 3)
+    for period, alignment in enumerate(case.alignments[1:], 1):
+        found = (alignment.command, alignment.reference, alignment.current, alignment.row_tag, alignment.dropped_rows)
+        require(case, found == expected[period - 1], f"period {period} aligns at {found}")
+        require(case, (len(case.results[period]) == 0) == (period < len(case.resets)),
+                f"period {period} gives {len(case.results[period])} results")
+
+    # The row-start words taken after the second reset must matter
+    streams = case.streams
+    kept = case.resets[2].start[0] - 1, case.resets[2].start[1], case.resets[2].start[2] - 1
+    kept_alignment = model.run_from(streams.commands, streams.references, streams.currents, kept)[1]
+    require(case, kept_alignment.command == places[8].header, "keeping the row-start words changes nothing")
+
+    # The last period must read row 3's own stripes
+    changed = replaced_rows(case, len(case.resets), 3, 2)
+    count = len(case.results[-1])
+    require(case, changed >= count // 2, f"{changed} of {count} results change with row 2's stripes")
+    return (f"aligns at row 2 twice, then at row 3 with the reference stream dropping row 2, "
+            f"{changed} of {count} results change with row 2's stripes")
+
+
+def case_narrow():
+    """A frame one superblock wide, in which the current-pixel stream stands two rows ahead after a reset.
+
+    Superblock 3 is searched and its results are taken while the command and reference senders
+    hold back superblock 4, and the block takes the current pixels of superblocks 4 and 5. The
+    reset then leaves the next row starts at 4, 4 and 6, and the reference and command streams
+    drop two rows.
+    """
+    seed = 0xE00E
+    rng = Random(seed)
+    frame, superblocks = moving_frame(rng, 64, 640, near_base(rng))
+    for superblock in superblocks:
+        configure(superblock, 1, frame.last_column)
+    streams = build_streams(superblocks, 2, Random(seed + 1))
+    places = streams.places
+    case = Case("narrow", "reset with the current pixels two rows ahead", seed, streams)
+
+    # Reset at superblock 4's configuration word, after the current pixels of 4 and 5
+    ahead = places[4]
+    searched = streams.results_through(0, places[3].header)
+    case.holds += [Hold(COMMAND_STREAM, ahead.command, 0, searched, NARROW_DELAY),
+                   Hold(COMMAND_STREAM, ahead.header, 0, UNTIL_RESET),
+                   Hold(REFERENCE_STREAM, ahead.reference, 0, UNTIL_RESET)]
+    current = places[6].current
+    spread = ((ahead.header, ahead.header), (ahead.reference, ahead.reference), (places[5].current + 1, current))
+    case.resets.append(Reset(TRIGGER_COMMAND_WORD, ahead.command, (ahead.header, ahead.reference, current), spread,
+                             places[3].header, fall=170, rise=100, edges=4))
+    case.goals = narrow_goals
+    return case
+
+
+# The narrow run offers superblock 4's configuration word this many cycles after the last
+# result of superblock 3, by which time the current pixels of superblock 5 are in.
+NARROW_DELAY = 500
+
+
+def narrow_goals(case):
+    places = case.streams.places
+    alignment = case.alignments[1]
+    found = (alignment.command, alignment.reference, alignment.current, alignment.row_tag, alignment.dropped_rows)
+    require(case, found == (places[6].header, places[6].reference, places[6].current, 0, (2, 2, 0)),
+            f"the reset aligns at {found}")
+    changed = replaced_rows(case, 1, 6, 4)
+    require(case, changed >= 8, f"{changed} results change with row 4's stripes")
+    return f"aligns at row 6 after the reference and command streams drop two rows, {changed} results change with row 4's stripes"
+
+
 BUILDERS = {
     "workload": case_workload,
     "clamp": case_clamp,
@@ -1395,6 +1565,9 @@ BUILDERS = {
     "partial": case_partial,
     "reset": case_reset,
     "testmode": case_testmode,
+    "realign3": lambda: case_realign("realign3", 0xD00D, 3),
+    "realign4": lambda: case_realign("realign4", 0xD44D, 4),
+    "narrow": case_narrow,
 }
 
 
