@@ -1402,7 +1402,7 @@ CURRENT_AHEAD = 200
 DROPPED_WORD = 16
 
 # Reset timing of the realign runs: fall and rise in 256ths of a period, and low edges
-REALIGN_TIMING = ((200, 60, 3), (16, 240, 4), (128, 128, 5), (90, 30, 3))
+REALIGN_TIMING = ((200, 60, 3), (20, 236, 4), (128, 128, 5), (90, 30, 3))
 
 
 def lagging_superblocks(seed):
@@ -1501,7 +1501,8 @@ def realign_goals(case):
     changed = replaced_rows(case, len(case.resets), 3, 2)
     count = len(case.results[-1])
     require(case, changed >= count // 2, f"{changed} of {count} results change with row 2's stripes")
-    return (f"aligns at row 2 twice, then at row 3 with the reference stream dropping row 2, "
+    later = ", then at row 3 again without a drop" if len(case.resets) > 3 else ""
+    return (f"aligns at row 2 twice, then at row 3 with the reference stream dropping row 2{later}, "
             f"{changed} of {count} results change with row 2's stripes")
 
 
