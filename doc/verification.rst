@@ -20,16 +20,18 @@ model/ime_model.py reads the three input streams exactly as the block sees
 them and returns every result word: vector, SAD, block index, steps,
 ``sb_x`` and ``sb_y``. It starts from the words at which the senders stand
 when a reset ends. It drops each stream to its next row start, taking
-configuration words on the way, compares the three row tags and drops a
-further row from each stream whose tag is one behind. The command stream
-takes the configuration words of that row too. The model then decodes command
+configuration words on the way, and compares the three row tags. It reads
+each tag against the reference stream's, modulo 4, as one or two rows ahead
+or (for 3) one row behind, drops the rest of a row from the streams furthest
+behind and compares again, until the tags agree. The command stream takes
+the configuration words of a dropped row too. The model then decodes command
 packets and configuration shadows, rebuilds each reference window from its
 stripes, and runs the predictor and diamond search of the specification.
 
 The model raises an error on a stream that the specification does not allow,
 so that a case cannot rest on undefined behaviour. Examples are a line-buffer
-entry that would be read before it was written, row tags that differ by two,
-and a stripe or current superblock whose row start or tag differs from its
+entry that would be read before it was written, row tags that put two
+streams three rows apart, and a stripe or current superblock whose row start or tag differs from its
 header's.
 
 To recompute the results of case folders from their streams, run:
@@ -200,10 +202,31 @@ checks when the outputs change.
        (below)
      - reset synchronizer bypass, every input ready high at the first edge
        after ``rst_n`` rises, a stream one row behind
+   * - ``realign3``
+     - a 256 by 256 frame with a configuration word before every row start,
+       and three resets (below). The first comes in superblock (2,1), and
+       in the next two the reference sender lags in row 1's last stripe
+       while the other two wait at row 2.
+     - ports that leave their row-start word with the sender, take it in
+       the first cycle after a reset and lose it at the next reset, and a
+       reference stream one row behind that drops a row
+   * - ``realign4``
+     - the frame and resets of ``realign3`` with other pictures, and a
+       fourth reset while the reference port drops row 2 for its tag
+     - a reset during the drop for the tag, row-start words taken in the
+       first cycle after the last reset, a row searched at the reset
+       configuration because its configuration word came before the reset
+   * - ``narrow``
+     - a 64 by 640 frame, so every superblock starts a row, with one reset
+       after the block has taken the current pixels of superblocks 4 and 5
+       while superblock 4's header and first stripe are held back
+     - a current-pixel stream two rows ahead of the other two, which drop
+       two rows each, and results from the aligned row's own stripes
 
 Every run starts with the power-on reset. ``rst_n`` falls 0.25 ns before the
 first edge, stays low for four edges and rises 0.5 ns after the fourth. The
-runs ``reset`` and ``testmode`` add these resets. Each one starts after the
+runs ``reset``, ``testmode``, ``realign3``, ``realign4`` and ``narrow`` add
+these resets. Each one starts after the
 edge that takes the named word, words are counted from 0, and the times are
 after an edge of the 1 ns clock.
 
@@ -247,6 +270,44 @@ after an edge of the 1 ns clock.
      - 3
      - 0.898 ns
      - the fourth frame, tag 2. The reference stream drops the third frame.
+   * - ``realign3``, ``realign4``
+     - the first word of block 8's temporal packet in superblock (2,1),
+       which is held until blocks 0 to 7 have given their results, while
+       row 1's last stripe and word 200 of superblock (3,1)'s current
+       pixels are held until the reset
+     - 0.781 ns
+     - 3
+     - 0.234 ns
+     - row 2, tag 3, no row dropped, cut short by the next reset
+   * - ``realign3``, ``realign4``
+     - word 64 of row 1's last stripe, which is held for 50 cycles once the
+       reference sender reaches it
+     - 0.078 ns
+     - 4
+     - 0.922 ns
+     - row 2, tag 3, no row dropped, cut short by the next reset
+   * - ``realign3``, ``realign4``
+     - word 129 of the same stripe, which is held for 3,172 cycles
+     - 0.500 ns
+     - 5
+     - 0.500 ns
+     - row 3, tag 0. The reference stream drops row 2. In ``realign4`` the
+       next reset cuts this short.
+   * - ``realign4``
+     - word 16 of row 2's first stripe, which the reference port takes only
+       while it drops row 2 for its tag
+     - 0.352 ns
+     - 3
+     - 0.117 ns
+     - row 3, tag 0, no row dropped
+   * - ``narrow``
+     - superblock 4's configuration word, which is held until 500 cycles
+       after superblock 3's last result, while superblock 4's header and
+       first stripe are held until the reset
+     - 0.664 ns
+     - 4
+     - 0.391 ns
+     - row 6, tag 0. The reference and command streams drop rows 4 and 5.
 
 In the ``reset`` run, block row 0 of frame A's row 2 moves like the
 line-buffer entries that the first reset leaves behind, and row 3 moves like
@@ -259,6 +320,30 @@ reset. A second word (scale 12) stands before block 8's temporal packet in
 superblock (1,0) of frame B. The command stream drops that row for its tag,
 and the port must still take the word, so frame B's row 1 is searched at
 scale 12.
+
+In the realign runs every sender runs at full rate, and the holds put each
+stream at a known word when each reset ends. After the first reset the
+command and current-pixel streams drop 49 and 56 words to row 2 and wait
+there, with their row-start words still at the senders, while the
+reference stream drops at least 64 words of row 1's last stripe. The second
+reset finds the two senders at their row starts, and the block takes both
+words in the first cycle after it. The reference sender then waits 3,172
+cycles, long enough for a port to drop all 1,024 current words of row 2 at
+one word in three cycles, which a port that holds its row start must not do.
+The third reset loses the two held words, so those streams drop row 2 and
+wait at row 3, and the reference stream, a row behind, drops row 2. In
+``realign4`` the reference port is dropping row 2 when the fourth reset
+comes. The other two senders stand at row 3, the block takes their words in
+the first cycle after the reset, and the streams align at row 3 without a
+drop. Row 3's configuration word was taken before that reset, so
+``realign4`` searches row 3 at the reset values (scale 0).
+
+In the ``narrow`` run superblock 3 has been searched and its results taken
+when the reset comes. The block holds the current pixels of superblocks 4
+and 5, so the next row starts are 4 for the reference and command streams
+and 6 for the current-pixel stream, whose tag reads two rows ahead. The
+other two streams drop rows 4 and 5, and the command port takes the
+configuration words before their headers.
 
 Among the goals that the generator checks are these.
 
@@ -289,11 +374,49 @@ Among the goals that the generator checks are these.
        the command port ignored it. The generator reports 7.
    * - ``testmode``
      - The reference stream drops the third frame after the second reset.
+   * - ``realign3``, ``realign4``
+     - The streams align as in the table above. They would align at row 2
+       after the third reset if the ports kept the row-start words taken
+       after the second. All 64 results of row 3 change if its stripes
+       carried row 2's pixels.
+   * - ``narrow``
+     - The streams align as in the table above. At least 8 results change
+       if row 6's stripes carried row 4's pixels. The generator reports 18.
 
-For every reset the generator also checks that no row start and no
-configuration word lies among the words at which a sender may stand when the
-reset ends. The outcome therefore does not depend on how many words the block
-takes in the edges before its readies fall.
+For every reset the generator also checks that no configuration word lies
+among the words at which a sender may stand when the reset ends, and no row
+start except the last of them. The outcome therefore does not depend on how
+many words the block takes in the edges before its readies fall. A port
+takes a row-start word offered in the first cycle after a reset and loses it
+at the next reset, so where a reset follows, the plan puts a sender that
+waits at its row start at exactly that word.
+
+The runs ``realign3``, ``realign4`` and ``narrow`` follow the alignment rule
+of the interface specification (section "Reset of the block alone"), under
+which a port leaves its row-start word with the sender and only the streams
+furthest behind drop a row. On the RTL of the earlier rule, under which a
+port took its row-start word and the word after it and tags two apart were
+undefined, each of them ends with the line below. In the realign runs the
+bench shows the command and current-pixel senders two words past row 3's
+start when the third reset comes, so those ports had taken row 3's
+row-start words and lost them again. In ``narrow`` no word moves once the
+three streams stand at their row starts. On the RTL of the present rule each
+run passes in about 0.25 s of simulation (38,900, 39,400 and 29,100 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Last line on the RTL of the earlier rule
+   * - ``realign3``
+     - ``BENCH FAIL: watchdog, no transfer for 4001 cycles with 112 of 176
+       results (test realign3, period 3, cycle 23352)``
+   * - ``realign4``
+     - ``BENCH FAIL: watchdog, no transfer for 4001 cycles with 112 of 176
+       results (test realign4, period 3, cycle 23698)``
+   * - ``narrow``
+     - ``BENCH FAIL: watchdog, no transfer for 4001 cycles with 64 of 128
+       results (test narrow, period 1, cycle 16076)``
 
 What the bench checks
 ---------------------
@@ -428,13 +551,14 @@ bench can check.
        stripe (101 words, as the bench prints) before the header frees a
        slot.
    * - R16
-     - ``reset``, ``testmode``
+     - ``reset``, ``testmode``, ``realign3``, ``realign4``, ``narrow``
      - A reset in superblock (2,1), between the two words of block 5's
        temporal packet, after which all streams align at row 2. A reset with
        the reference stream a row ahead, so that the command and current
        streams drop a row and the command port takes the configuration word
        inside it, and one with it a row behind, so that it drops a row
-       itself.
+       itself. Three and four resets while the reference sender lags, and a
+       current-pixel stream two rows ahead of the others.
    * - R17
      - every run, ``rst_n`` timing in ``reset`` and ``testmode``
      - Outputs change only at a rising edge, with ``rst_n`` falling 0.969,
