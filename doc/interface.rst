@@ -212,7 +212,8 @@ before that header keep the values they started with. After reset ``scale`` is
 0, which disables early termination, and ``last_column`` is 255. A reset of
 the block alone does the same, so if you reset the block alone while the
 senders keep sending, send a configuration word before every row-start
-header.
+header. A reset that falls between that word and its header loses the word,
+and that row is searched with the reset values.
 
 ``step_limit`` lets a faster encoder preset end the diamond refinement early.
 A value of 1 to 7 allows at most that many steps, and 0 allows eight, which is

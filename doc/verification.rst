@@ -403,6 +403,13 @@ row-start words and lost them again. In ``narrow`` no word moves once the
 three streams stand at their row starts. On the RTL of the present rule each
 run passes in about 0.25 s of simulation (38,900, 39,400 and 29,100 cycles).
 
+The sign-off command runs at most twelve runs of a bench, and the released
+cases fill them. These three runs therefore stand in each grade's sign-off
+configuration as a second bench of the same top (``[[extra_bench]]``, the
+locked bench with other plusargs). The ``coverage`` and ``mutants`` checks
+run them, and every run must pass there with no mutant on, but the ``bench``
+check, the gate-level simulations and a release run leave them out.
+
 .. list-table::
    :header-rows: 1
 

@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; functional mode holds scan_en and test_mode low"
 
+# Runs of the alignment after resets, beyond the twelve that the bench allows
+[[extra_bench]]
+top = "ime_tb"
+files = ["tb/ime_tb.sv"]
+plusargs = ["+test=realign3", "+test=realign4", "+test=narrow"]
+
 [power]
 mode = "func"
 workload = "test=workload"

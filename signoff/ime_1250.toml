@@ -37,6 +37,12 @@ stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; functional mode holds scan_en and test_mode low"
 
 # The workload runs the bench's clock at the grade's period
+# Runs of the alignment after resets, beyond the twelve that the bench allows
+[[extra_bench]]
+top = "ime_tb"
+files = ["tb/ime_tb.sv"]
+plusargs = ["+test=realign3", "+test=realign4", "+test=narrow"]
+
 [power]
 mode = "func"
 workload = "test=workload +period_ns=0.8"
