@@ -6,8 +6,9 @@ finding below is a concrete case that breaks the plan, with the fix that the
 specification now carries and the test or run that must show the fix holds.
 Severity S means the block would miss a requirement or compute a wrong
 result. Minor means a corner case or an unspecified outcome. Rows G1 to G4
-review the plan's 1.25 GHz grade of the released block, and rows E1 and E2
-its metal-only ECO that adds the step limit.
+review the plan's 1.25 GHz grade of the released block, rows E1 and E2
+its metal-only ECO that adds the step limit, and row A1 the alignment after
+a reset, which failed after release.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +272,22 @@ the fix column.
        flop. The scan checks count a spare flop that drives a net as a scan
        flop.
      - ``scan_shift`` and ``check_floorplan`` on the ECO databases
+   * - A1
+     - R16's alignment dropped a stream only when its tag was one behind
+       another's, and a held port had taken its row-start word. A reset
+       during an alignment, while the reference sender lags, loses the
+       command and current-pixel row starts and moves those streams a row
+       further at each reset, so tags end up two or three apart: the block
+       waits for good or pairs rows four apart. In a frame one superblock
+       wide the current pixels stand two rows ahead of the other streams
+       without any such reset, and the block waits for good.
+     - S
+     - A port reads a word's markers before it takes it and leaves its row
+       start with the sender. Tags are read against the reference stream's,
+       which the slot rules keep within one row behind and two rows ahead
+       of the others, and only the streams furthest behind drop. RTL changed
+       after freeze. A row start taken in the first cycle after a reset is
+       still lost by the next reset, so an unbounded series of resets during
+       alignments stays uncovered (interface, "Reset of the block alone").
+     - Runs ``realign3``, ``realign4`` and ``narrow``, which fail on the
+       RTL of R16's rule
