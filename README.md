@@ -372,7 +372,7 @@ Open, each with its figure:
 - Power (58.6 mW) and static drop (0.73%) are estimates, as in 1.0.
 - The ECO branch that moves registers has been signed off only at the trial
   threshold of 1.0; this release moved none.
-- Mutant survivors 7 and 97, row tags two apart, the 2 of 20,435 equivalence
+- Mutant survivors 7 and 97, the 2 of 20,435 equivalence
   points on random simulation, and the analyses not made (dynamic drop,
   electromigration, antennas, ATPG) stand as in 1.0.
 
@@ -430,8 +430,6 @@ Open, each with its figure:
   threshold; the release moved none.
 - Mutant survivors 7 and 97 cannot be reached by any stream that the
   specification allows.
-- Row tags two apart are outside the specification, and such streams stay
-  held until the next reset.
 - Equivalence of the RTL with the final netlist rests on random simulation
   for 2 of 20,435 compare points (`u_stream_cmd.entry0[63]`, `entry1[63]`).
 - Not analysed: dynamic drop, electromigration, antennas (the kit has no
