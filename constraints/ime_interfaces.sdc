@@ -64,7 +64,8 @@ set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # Test controls, south
-# The tester sets scan_en and test_mode at the clock edge between shift and capture, so they take no budget of their own.
+# The tester sets scan_en and test_mode at the clock edge between shift and capture, so they take no budget here.
+# The shift mode gives scan_en the scan ports' budget, because there it is timed to the clock gates' test enables.
 set_input_delay {*}$outside 0 [get_ports {scan_en test_mode}]
 
 # Asynchronous reset, south

@@ -71,6 +71,12 @@ name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 4.0]
 
+# scan_en is held only at the scan flops in shift, so the clock gates' test enables are timed from it
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # Functional ports keep the grade's budgets in shift mode
 [[timing.port]]
 name = "ref_*"
