@@ -21,9 +21,10 @@ foreach sdc [list constraints/ime_shift.sdc constraints/ime_func.sdc $flow_sdc] 
 }
 
 # Fail on unconstrained endpoints and unclocked registers
-# The sign-off modes' case analysis stays after their SDCs are read, so it is removed to leave scan_en and test_mode free as
-# the flow SDC does. The registers behind clock gates are then clocked and count here.
+# The sign-off modes' case analysis stays after their SDCs are read, so it is removed to leave scan_en, test_mode and the
+# scan flops' enable pins free as the flow SDC does. The registers behind clock gates are then clocked and count here.
 unset_case_analysis [get_ports {scan_en test_mode}]
+unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* && name !~ ${spare_prefix}*"] -filter "name == SE"]
 # A spare flop's clock pin is tied low by design, so it is the one unclocked pin allowed, and only on its tie net.
 set_wire_parasitics
 estimate_parasitics -placement
