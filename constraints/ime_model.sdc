@@ -1,6 +1,7 @@
 # Timing model constraints
 
-# Core clock, ideal inside the model's arcs, at the grade's period
+# Core clock, at the grade's period
+# The hand-off propagates it through the built tree, so the model's arcs include the insertion delay.
 source constraints/ime_grade.tcl
 set period $grade_period
 create_clock -name clk -period $period [get_ports clk]
