@@ -114,8 +114,10 @@ its metal-only ECO that adds the step limit.
        repaired.
      - minor
      - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only
-       the sign-off modes hold them.
-     - Sign-off hold in mode ``shift`` at the fast corner
+       the sign-off modes hold them, and mode ``shift`` holds the scan flops'
+       enable pins instead of ``scan_en``, so that the clock passes the gates.
+     - Sign-off hold in mode ``shift`` at the fast corner, with every scan
+       flop behind a gate timed and no endpoint unconstrained
    * - R12
      - The last word of a stripe counted as loaded at the port, while its
        write waits for a read gap, lets reads in the next nine cycles return

@@ -151,6 +151,9 @@ Timing budgets
    * - ``scan_in``, ``scan_out`` in shift
      - 4.0 ns
      - 6.0 ns
+   * - ``scan_en`` in shift
+     - 4.0 ns
+     - 6.0 ns
 
 Sign-off models every input as driven by BUFx2_ASAP7_75t_L and every output
 as loaded with 5 fF. The timing models leave that driver out, as described
@@ -305,6 +308,12 @@ after the port, inside is what the block takes):
      - 480 ps
      - -120 ps
    * - ``scan_in``, ``scan_out`` in shift
+     - 4.0 ns
+     - 4.0 ns
+     - none
+     - 6.0 ns
+     - none
+   * - ``scan_en`` in shift
      - 4.0 ns
      - 4.0 ns
      - none

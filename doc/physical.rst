@@ -364,7 +364,8 @@ The constraints are in ps and fF. ``constraints/ime_func.sdc`` and
      - held at 0
    * - ``ime_shift.sdc``
      - 10000 ps
-     - held at 1
+     - ``test_mode`` held at 1, ``scan_en`` free and the scan flops' enable
+       pins held at 1
    * - ``ime_flow.sdc``
      - 1000 ps
      - free
@@ -377,6 +378,11 @@ end of the step loop's first stage, to 480 ps of data path. Repair mends only
 negative slack, and in run signoff-db1e084 the path from the stall register
 through the read selects took 600 ps and left stage 1 180 ps below stage 5,
 against the 150 ps that the specification allows between loop stages.
+
+Mode shift holds the scan flops' own enable pins rather than ``scan_en``,
+because OpenSTA passes no clock edge through a clock gate whose test enable
+is constant, and every register behind a gate would go untimed. The spare
+flops, whose enable is tied low, are left out.
 
 Every mode has an uncertainty of 30 ps for setup and 10 ps for hold, a
 BUFx2_ASAP7_75t_L driver on every input and 5 fF on every output. Cells and
@@ -402,7 +408,10 @@ arrival at the registers.
    * - ``scan_in``, ``scan_out``
      - 40% of the period
      - 40% of the period
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en`` in shift
+     - 40% of the period
+     -
+   * - ``scan_en``, ``test_mode`` otherwise
      - 0 ps
      -
    * - ``rst_n``
@@ -412,7 +421,8 @@ arrival at the registers.
 The functional budgets are the specification's. The tester drives and samples
 the scan ports within 40% of the period, which leaves 60% to the first and
 last flop of a chain. ``scan_en`` and ``test_mode`` change only between shift
-and capture, so they take no budget of their own.
+and capture, so they take no budget of their own. In shift ``scan_en`` is
+timed to the clock gates' test enables and takes the scan ports' budget.
 Minimum delays are 0 ps. In shift mode the functional ports keep their budgets
 in ps. They are met with ease at 10 ns, but no endpoint is left unconstrained.
 
