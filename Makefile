@@ -226,9 +226,9 @@ ci_function:
 ci_early: $(BUILD_DIR)/5_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/5_place.odb --out build/signoff/ci_early_$(DESIGN_NAME)
 
-# The step limit ECO's patched sources, bench and mutants; the 1.25 GHz grade's ECO has the same RTL and bench
+# The step limit ECO's patched sources, bench, coverage and mutants; the 1.25 GHz grade's ECO has the same RTL and bench
 ci_eco: eco_src
-	$(SIGNOFF) run signoff/ime_step_limit.toml --only lock,design,bench,mutants --out build/signoff/ci_eco
+	$(SIGNOFF) run signoff/ime_step_limit.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco
 
 # The 1.25 GHz grade through global placement, its gate and the early sign-off run
 ci_grade:

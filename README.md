@@ -457,10 +457,10 @@ make ci
 ```
 
 It runs the bench, coverage and mutants through `signoff run --only`, the
-step limit ECO's patched sources with their bench and mutants, then the flow
-through global placement with its gate on constraints, macros and supplies,
-the floorplan check, and `signoff run --early` on the placed database, first
-for the 1.0 GHz grade and then for the 1.25 GHz grade.
+step limit ECO's patched sources with their bench, coverage and mutants, then
+the flow through global placement with its gate on constraints, macros and
+supplies, the floorplan check, and `signoff run --early` on the placed
+database, first for the 1.0 GHz grade and then for the 1.25 GHz grade.
 
 | Target | What it does |
 |---|---|
