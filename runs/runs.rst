@@ -454,3 +454,12 @@ RTL changed between them.
      - 0
      - 5,483
      - :doc:`release-1.4`
+   * - place-dd8ab6b
+     - global placement, both grades; mode shift timed with the old and the new shift constraints: unconstrained endpoints 8,907 to 0
+     - -10.7
+     - -10.7
+     - -6.3
+     - n/a
+     - n/a
+     - 5,008
+     - :doc:`place-dd8ab6b`
