@@ -10,9 +10,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Hold the chains in shift and test mode high
-# Case analysis goes on the scan flops' own enable pins and not on scan_en, which is also the clock gates' test
-# enable. The timer passes no clock edge through a gate whose test enable is constant, so every register behind a
-# gate would go untimed. The spare flops are left out, because their enable is tied low until an ECO uses them.
+# The case analysis sits on the scan flops' own enable pins, because the timer passes no clock edge through a clock
+# gate whose test enable, scan_en, is constant. The spare flops keep their enable tied low and are left out.
 set scan_enables [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH* && name !~ spare_*"] -filter "name == SE"]
 set_case_analysis 1 $scan_enables
 set_case_analysis 1 [get_ports test_mode]
