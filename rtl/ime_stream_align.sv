@@ -15,7 +15,8 @@ module ime_stream_align (
 );
 
     logic [2:0][1:0] tag;
-    logic [2:0]      behind;
+    logic [2:0][1:0] position;
+    logic [2:0]      lowest;
     logic            compare;
     logic            equal;
 
@@ -26,13 +27,18 @@ module ime_stream_align (
     assign compare = ~aligned & ref_held & cur_held & cmd_held & ~(ref_drop | cur_drop | cmd_drop);
     assign equal   = (tag[0] == tag[1]) & (tag[1] == tag[2]);
 
-    // Find the streams one row behind another
-    // Tags two apart, which the specification excludes, drop nothing and leave the streams held.
-    for (genvar s = 0; s < 3; s++) begin : g_behind
-        assign behind[s] = (tag[s] + 2'd1 == tag[(s + 1) % 3]) | (tag[s] + 2'd1 == tag[(s + 2) % 3]);
+    // Place each stream against the reference stream
+    // The distance modulo 4 is raised by one, so that 3, a row behind, becomes the lowest position.
+    for (genvar s = 0; s < 3; s++) begin : g_position
+        assign position[s] = tag[s] - tag[0] + 2'd1;
     end
 
-    // Align on equal tags, otherwise drop the rows behind
+    // Find the streams furthest behind
+    for (genvar s = 0; s < 3; s++) begin : g_lowest
+        assign lowest[s] = (position[s] <= position[(s + 1) % 3]) & (position[s] <= position[(s + 2) % 3]);
+    end
+
+    // Align on equal tags, otherwise drop the rows furthest behind
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             aligned  <= 1'b0;
@@ -43,9 +49,9 @@ module ime_stream_align (
             if (compare & equal) begin
                 aligned <= 1'b1;
             end
-            ref_drop <= compare & behind[0];
-            cur_drop <= compare & behind[1];
-            cmd_drop <= compare & behind[2];
+            ref_drop <= compare & ~equal & lowest[0];
+            cur_drop <= compare & ~equal & lowest[1];
+            cmd_drop <= compare & ~equal & lowest[2];
         end
     end
 
