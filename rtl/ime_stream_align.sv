@@ -4,27 +4,38 @@ module ime_stream_align (
     input  logic       reset_n,
     input  logic       ref_held,
     input  logic [1:0] ref_tag,
+    input  logic       ref_peeked,
+    input  logic [1:0] ref_peeked_tag,
     input  logic       cur_held,
     input  logic [1:0] cur_tag,
+    input  logic       cur_peeked,
+    input  logic [1:0] cur_peeked_tag,
     input  logic       cmd_held,
     input  logic [1:0] cmd_tag,
+    input  logic       cmd_peeked,
+    input  logic [1:0] cmd_peeked_tag,
     output logic       aligned,
     output logic       ref_drop,
     output logic       cur_drop,
     output logic       cmd_drop
 );
 
+    logic [2:0]      standing;
     logic [2:0][1:0] tag;
     logic [2:0][1:0] position;
     logic [2:0]      lowest;
     logic            compare;
     logic            equal;
 
-    assign tag = {cmd_tag, cur_tag, ref_tag};
+    // Take the row start that a stream holds, else the one waiting at its port
+    assign standing = {cmd_held | cmd_peeked, cur_held | cur_peeked, ref_held | ref_peeked};
+    assign tag[0]   = ref_held ? ref_tag : ref_peeked_tag;
+    assign tag[1]   = cur_held ? cur_tag : cur_peeked_tag;
+    assign tag[2]   = cmd_held ? cmd_tag : cmd_peeked_tag;
 
-    // Compare once every stream holds a row start and no drop is under way
-    // A drop clears its stream's held row start only at the end of its cycle, so that cycle compares nothing.
-    assign compare = ~aligned & ref_held & cur_held & cmd_held & ~(ref_drop | cur_drop | cmd_drop);
+    // Compare once every stream stands at a row start and no drop is under way
+    // A drop ends its stream's row start only at the end of its cycle, so that cycle compares nothing.
+    assign compare = ~aligned & (&standing) & ~(ref_drop | cur_drop | cmd_drop);
     assign equal   = (tag[0] == tag[1]) & (tag[1] == tag[2]);
 
     // Place each stream against the reference stream

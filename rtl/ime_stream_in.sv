@@ -8,6 +8,7 @@ module ime_stream_in #(
     input  logic             scan_en,
     input  logic             in_valid,
     input  logic [WIDTH-1:0] in_data,
+    input  logic [3:0]       in_marks,
     output logic             in_ready,
     output logic             port_ready,
     output logic             port_valid,
@@ -16,6 +17,11 @@ module ime_stream_in #(
     input  logic             port_keep,
     input  logic             flush,
     input  logic             allow,
+    input  logic             aligned,
+    input  logic             hold,
+    input  logic             drop,
+    output logic             peek_held,
+    output logic [1:0]       peek_tag,
     output logic             out_valid,
     output logic [KEPT-1:0]  out_data,
     input  logic             out_pop
@@ -41,6 +47,10 @@ module ime_stream_in #(
     logic             bypass;
     logic             store;
     logic             take;
+    logic             peek_valid;
+    logic [3:0]       peek_marks;
+    logic             peek_start;
+    logic             peek_take;
 
     // Gate the ready with the synchronized reset
     // Only the pin takes the gated ready. The logic inside uses the flop, which the reset holds anyway.
@@ -59,11 +69,12 @@ module ime_stream_in #(
         port_q <= in_data;
     end
 
+    // A row start taken only to drop it never becomes valid in the port flop
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             port_valid_q <= 1'b0;
         end else begin
-            port_valid_q <= in_valid & ready_q;
+            port_valid_q <= in_valid & ready_q & (aligned | ~peek_start);
         end
     end
 
@@ -132,12 +143,38 @@ module ime_stream_in #(
         end
     end
 
+    // Read the markers of a word that waits at the pins
+    // The markers go straight from the pins to flops, so that the refill input keeps its short path to a first flop.
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            peek_valid <= 1'b0;
+        end else begin
+            peek_valid <= in_valid & ~ready_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        peek_marks <= in_marks;
+    end
+
+    assign peek_start = peek_valid & peek_marks[0] & peek_marks[1];
+    assign peek_held  = peek_start & ~ready_q;
+    assign peek_tag   = peek_marks[3:2];
+
+    // Take a peeked word to drop it
+    // A row start stays with the sender until the alignment drops it, and a port that holds the row start it took in
+    // the first cycle after reset takes nothing more.
+    assign peek_take = ~ready_q & peek_valid & ~hold & (~peek_start | drop);
+
     // Raise ready only with room for this word and the one in the port flop
+    // Before the alignment the ready rises for one cycle at a time, after the markers of the word were read.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             ready_q <= 1'b1;
-        end else begin
+        end else if (aligned) begin
             ready_q <= allow & ({1'b0, count_next} + {2'b0, ready_q} <= 3'd1);
+        end else begin
+            ready_q <= peek_take;
         end
     end
 

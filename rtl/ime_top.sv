@@ -47,6 +47,13 @@ module ime_top #(
     logic                cmd_held;
     logic [1:0]          cmd_held_tag;
     logic                cmd_drop;
+    logic                ref_peeked;
+    logic [1:0]          ref_peeked_tag;
+    logic                cur_peeked;
+    logic [1:0]          cur_peeked_tag;
+    logic                cmd_peeked;
+    logic [1:0]          cmd_peeked_tag;
+    logic [3:0]          cmd_marks;
 
     logic                ref_port_ready;
     logic                ref_port_valid;
@@ -172,6 +179,7 @@ module ime_top #(
         .scan_en   (scan_en),
         .in_valid  (ref_valid),
         .in_data   ({ref_row_tag, ref_row_start, ref_first, ref_data}),
+        .in_marks  ({ref_row_tag, ref_row_start, ref_first}),
         .in_ready  (ref_ready),
         .port_ready(ref_port_ready),
         .port_valid(ref_port_valid),
@@ -180,6 +188,11 @@ module ime_top #(
         .port_keep (ref_port_keep),
         .flush     (ref_drop),
         .allow     (ref_allow),
+        .aligned   (aligned),
+        .hold      (ref_held),
+        .drop      (ref_drop),
+        .peek_held (ref_peeked),
+        .peek_tag  (ref_peeked_tag),
         .out_valid (ref_out_valid),
         .out_data  (ref_out_data),
         .out_pop   (ref_out_pop)
@@ -195,6 +208,7 @@ module ime_top #(
         .scan_en   (scan_en),
         .in_valid  (cur_valid),
         .in_data   ({cur_row_tag, cur_row_start, cur_first, cur_data}),
+        .in_marks  ({cur_row_tag, cur_row_start, cur_first}),
         .in_ready  (cur_ready),
         .port_ready(cur_port_ready),
         .port_valid(cur_port_valid),
@@ -203,12 +217,20 @@ module ime_top #(
         .port_keep (cur_port_keep),
         .flush     (cur_drop),
         .allow     (cur_allow),
+        .aligned   (aligned),
+        .hold      (cur_held),
+        .drop      (cur_drop),
+        .peek_held (cur_peeked),
+        .peek_tag  (cur_peeked_tag),
         .out_valid (cur_out_valid),
         .out_data  (cur_out_data),
         .out_pop   (cur_out_pop)
     );
 
     // Command port
+    // A header stands in for the first word of a superblock, and its row start bit for the row-start marker.
+    assign cmd_marks = {cmd_data[22:21], cmd_data[16], cmd_data[63:60] == 4'd2};
+
     ime_stream_in #(
         .WIDTH(64)
     ) u_stream_cmd (
@@ -217,6 +239,7 @@ module ime_top #(
         .scan_en   (scan_en),
         .in_valid  (cmd_valid),
         .in_data   (cmd_data),
+        .in_marks  (cmd_marks),
         .in_ready  (cmd_ready),
         .port_ready(),
         .port_valid(),
@@ -225,6 +248,11 @@ module ime_top #(
         .port_keep (cmd_port_keep),
         .flush     (1'b0),
         .allow     (1'b1),
+        .aligned   (aligned),
+        .hold      (cmd_held),
+        .drop      (cmd_drop),
+        .peek_held (cmd_peeked),
+        .peek_tag  (cmd_peeked_tag),
         .out_valid (cmd_out_valid),
         .out_data  (cmd_out_data),
         .out_pop   (cmd_out_pop)
@@ -259,18 +287,24 @@ module ime_top #(
 
     // Alignment of the three streams after reset
     ime_stream_align u_stream_align (
-        .clk     (clk),
-        .reset_n (reset_n),
-        .ref_held(ref_held),
-        .ref_tag (ref_held_tag),
-        .cur_held(cur_held),
-        .cur_tag (cur_held_tag),
-        .cmd_held(cmd_held),
-        .cmd_tag (cmd_held_tag),
-        .aligned (aligned),
-        .ref_drop(ref_drop),
-        .cur_drop(cur_drop),
-        .cmd_drop(cmd_drop)
+        .clk           (clk),
+        .reset_n       (reset_n),
+        .ref_held      (ref_held),
+        .ref_tag       (ref_held_tag),
+        .ref_peeked    (ref_peeked),
+        .ref_peeked_tag(ref_peeked_tag),
+        .cur_held      (cur_held),
+        .cur_tag       (cur_held_tag),
+        .cur_peeked    (cur_peeked),
+        .cur_peeked_tag(cur_peeked_tag),
+        .cmd_held      (cmd_held),
+        .cmd_tag       (cmd_held_tag),
+        .cmd_peeked    (cmd_peeked),
+        .cmd_peeked_tag(cmd_peeked_tag),
+        .aligned       (aligned),
+        .ref_drop      (ref_drop),
+        .cur_drop      (cur_drop),
+        .cmd_drop      (cmd_drop)
     );
 
     // Reference window
