@@ -211,10 +211,10 @@ index 3886895..f3a4a6e 100644
      always_ff @(posedge clk) begin
          if (block_start) begin
 diff --git a/rtl/ime_top.sv b/rtl/ime_top.sv
-index 4c4dbc1..ec32b86 100644
+index 5295d66..2ac354a 100644
 --- a/rtl/ime_top.sv
 +++ b/rtl/ime_top.sv
-@@ -83,6 +83,7 @@ module ime_top #(
+@@ -90,6 +90,7 @@ module ime_top #(
      logic [23:0]         header_global;
      logic [7:0]          header_scale;
      logic [7:0]          header_last_column;
@@ -222,7 +222,7 @@ index 4c4dbc1..ec32b86 100644
      logic                header_pop;
      logic                temporal_valid;
      logic [71:0]         temporal_vectors;
-@@ -251,6 +252,7 @@ module ime_top #(
+@@ -279,6 +280,7 @@ module ime_top #(
          .header_global     (header_global),
          .header_scale      (header_scale),
          .header_last_column(header_last_column),
@@ -230,7 +230,7 @@ index 4c4dbc1..ec32b86 100644
          .header_pop        (header_pop),
          .temporal_valid    (temporal_valid),
          .temporal_vectors  (temporal_vectors),
-@@ -527,6 +529,7 @@ module ime_top #(
+@@ -561,6 +563,7 @@ module ime_top #(
          .header_columns  (header_columns),
          .header_global   (header_global),
          .header_scale    (header_scale),
