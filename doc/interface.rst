@@ -448,7 +448,7 @@ so it takes at most one word in three cycles. A port that finds its row
 start leaves that word with the sender and keeps its ready low. The one
 exception is the first cycle after reset, in which every ready is high: a
 row-start word offered in that cycle is taken and held, and its port takes
-nothing more until the streams are aligned. A stream that has reached its
+nothing more until the streams are aligned or the alignment drops that row. A stream that has reached its
 row start therefore holds at most that one word. Once all three streams stand at
 their row starts, the block compares the three row tags. It reads each tag
 as a distance from the reference stream's tag, modulo 4: 1 and 2 are that
