@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 13a8d23..12d748e 100644
+index 13a8d23..447a168 100644
 --- a/design.json
 +++ b/design.json
 @@ -41,18 +41,18 @@
@@ -27,14 +27,14 @@ index 13a8d23..12d748e 100644
 +      "+test=rowstart +cases=build/step_limit/src/tests/cases/",
 +      "+test=backpressure +cases=build/step_limit/src/tests/cases/",
 +      "+test=config,step_limit +cases=build/step_limit/src/tests/cases/",
-+      "+test=partial +cases=build/step_limit/src/tests/cases/",
-+      "+test=reset +cases=build/step_limit/src/tests/cases/",
-+      "+test=testmode +cases=build/step_limit/src/tests/cases/"
++      "+test=partial,narrow +cases=build/step_limit/src/tests/cases/",
++      "+test=reset,realign3 +cases=build/step_limit/src/tests/cases/",
++      "+test=testmode,realign4 +cases=build/step_limit/src/tests/cases/"
      ]
    },
    "spec": "doc/specification.rst",
 diff --git a/model/ime_model.py b/model/ime_model.py
-index 53e72c7..3f8b011 100644
+index 0d15a57..949a123 100644
 --- a/model/ime_model.py
 +++ b/model/ime_model.py
 @@ -43,6 +43,11 @@ def median3(first, second, third):
@@ -90,7 +90,7 @@ index 53e72c7..3f8b011 100644
          points = []
          chosen = None
          for offset in POINT_OFFSETS:
-@@ -295,7 +305,7 @@ class Engine:
+@@ -297,7 +307,7 @@ class Engine:
          for index in range(position, len(commands)):
              kind = field(commands[index], 60, 4)
              if kind == TYPE_CONFIG:
@@ -99,7 +99,7 @@ index 53e72c7..3f8b011 100644
              elif kind == TYPE_HEADER and field(commands[index], 16, 1):
                  return index
          raise StimulusError("command stream ends before its next row start")
-@@ -306,7 +316,7 @@ class Engine:
+@@ -308,7 +318,7 @@ class Engine:
          for word in commands:
              kind = field(word, 60, 4)
              if kind == TYPE_CONFIG:
@@ -108,7 +108,7 @@ index 53e72c7..3f8b011 100644
                  continue
              if kind == TYPE_HEADER:
                  header = decode_header(word)
-@@ -418,11 +428,11 @@ class Engine:
+@@ -420,11 +430,11 @@ class Engine:
  
                  # Search and record
                  center, sad, scored, winner, zero_sad, steps, ending = search_block(
@@ -122,7 +122,7 @@ index 53e72c7..3f8b011 100644
                                               zero_sad, steps, ending))
  
          # Keep block row 3 and block column 3
-@@ -434,6 +444,9 @@ class Engine:
+@@ -436,6 +446,9 @@ class Engine:
          self.previous_header = header
          return results
  
@@ -353,7 +353,7 @@ index cc1db9d..e3b1fb5 100644
  
  endmodule
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index 7669aec..d0c1e11 100755
+index c9886a1..bff1e7e 100755
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -434,8 +434,8 @@ def hex_text(note, lines):
@@ -367,8 +367,8 @@ index 7669aec..d0c1e11 100755
  
  
  # Case summaries
-@@ -1382,6 +1382,244 @@ def testmode_goals(case):
-     return "after the second reset the reference stream drops frame 3"
+@@ -1553,6 +1553,244 @@ def narrow_goals(case):
+     return f"aligns at row 6 after the reference and command streams drop two rows, {changed} results change with row 4's stripes"
  
  
 +# Step limit
@@ -612,15 +612,15 @@ index 7669aec..d0c1e11 100755
  BUILDERS = {
      "workload": case_workload,
      "clamp": case_clamp,
-@@ -1395,6 +1633,7 @@ BUILDERS = {
-     "partial": case_partial,
-     "reset": case_reset,
-     "testmode": case_testmode,
+@@ -1569,6 +1807,7 @@ BUILDERS = {
+     "realign3": lambda: case_realign("realign3", 0xD00D, 3),
+     "realign4": lambda: case_realign("realign4", 0xD44D, 4),
+     "narrow": case_narrow,
 +    "step_limit": case_step_limit,
  }
  
  
-@@ -1407,7 +1646,7 @@ def explain(name, sb_x, sb_y, index):
+@@ -1581,7 +1820,7 @@ def explain(name, sb_x, sb_y, index):
              continue
          print(f"trace {number}: superblock ({header.sb_x},{header.sb_y}) block ({trace.row},{trace.column}), "
                f"row start {int(header.row_start)}, rows {header.rows}, columns {header.columns}, "
