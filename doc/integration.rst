@@ -46,7 +46,8 @@ and looks the arc up at the transition that it computes. Beyond 150 ps the
 timer extrapolates from the last two points. The clock pin has no driver
 either, and the clock is propagated through the block's own tree, so the
 arcs include the insertion delay. Clock-to-output arcs are tables over the
-output load. The models are written from sign-off's parasitics, and
+whole load on the port's net, which your timer takes as your load plus the
+pin's own capacitance, the wire inside the block. The models are written from sign-off's parasitics, and
 ``make handoff`` stops when those are missing or were extracted from
 another database. The models are nominal. They carry none of sign-off's
 derates (5% on cells and nets, 10% on the SRAMs), so derate their arcs in

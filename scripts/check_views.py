@@ -629,6 +629,10 @@ def model_arcs(view, pins, templates, units, clock, block):
                 fail(f"{view}: unexpected {timing_type} arc on {name} from {related}")
                 continue
             kind = kinds[timing_type]
+
+            # Index an output arc by the whole load on the port's net
+            # A timer adds the pin's own capacitance, which holds the wire inside the block, to the load outside it.
+            own_load = float(pin.simple.get("capacitance", 0.0)) * units[1] if kind == "clock-to-output" else 0.0
             tables = {"setup": ("rise_constraint", "fall_constraint"), "hold": ("rise_constraint", "fall_constraint"),
                       "clock-to-output": ("cell_rise", "cell_fall")}[kind]
 
@@ -648,7 +652,7 @@ def model_arcs(view, pins, templates, units, clock, block):
                         "related_pin_transition": clock["slew"],
                         "input_net_transition": clock["slew"],
                         "constrained_pin_transition": measured["slew"] if measured else transition,
-                        "total_output_net_capacitance": measured["load"] if measured else 0.0,
+                        "total_output_net_capacitance": (measured["load"] if measured else 0.0) + own_load,
                     }
                     try:
                         value = table_value(table[0], templates, units, conditions)
