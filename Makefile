@@ -322,10 +322,13 @@ else
 # ECO on the released database: the gate-level patch in the spare cells, then the new nets routed in metal below M6
 
 $(STAMP_DIR)/eco_netlist: $(RELEASED_DIR)/final.odb FORCE
-	$(call stamp,eco/netlist.tcl eco/step_limit.tcl flow/clock_gate.tcl $(FLOW_COMMON) $(RELEASED_DIR)/final.odb,)
+	$(call stamp,eco/netlist.tcl eco/step_limit.tcl eco/anchors.py flow/clock_gate.tcl $(FLOW_COMMON) $(RELEASED_DIR)/1_synth.v $(RELEASED_DIR)/final.odb,)
 
+# The tapped signals are found by function in the grade's synthesized netlist, whose cell names follow the RTL
 $(BUILD_DIR)/10_eco_netlist.odb: $(STAMP_DIR)/eco_netlist
-	$(call run_stage,ECO netlist,10_eco_netlist,RELEASED_DB=$(RELEASED_DIR)/final.odb $(OPENROAD) eco/netlist.tcl)
+	@mkdir -p $(LOG_DIR)
+	$(PYTHON) eco/anchors.py $(RELEASED_DIR)/1_synth.v $(BUILD_DIR)/eco_anchors.txt | tee $(LOG_DIR)/10_eco_anchors.log
+	$(call run_stage,ECO netlist,10_eco_netlist,RELEASED_DB=$(RELEASED_DIR)/final.odb ECO_ANCHORS=$(BUILD_DIR)/eco_anchors.txt $(OPENROAD) eco/netlist.tcl)
 	@grep -h "^eco: " $(LOG_DIR)/10_eco_netlist.log | grep -v " group "
 
 $(STAMP_DIR)/eco_route: $(BUILD_DIR)/10_eco_netlist.odb FORCE

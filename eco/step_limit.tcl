@@ -17,22 +17,24 @@ set repeat_distance 100.0
 set eco_layers {M1 M2 M3 M4 M5 V0 V1 V2 V3 V4}
 
 # Signals of the released logic that the patch reads
-# Each is the output of a synthesized cell, found from the data inputs of the registers that use it: the
-# configuration and header registers of the command decoder. A name ending in _n is the complement.
-set anchors {
-  take_config   _39592_ Y
-  take_config_n _39593_ Y
-  reset_n       _39609_ Y
-  take_header   _39600_ Y
-  take_header_n _39601_ Y
-  data16        _39576_ Y
-  data17_n      _39755_ Y
-  data18_n      _40024_ Y
+# eco/anchors.py finds the synthesized cell that drives each by its function. A name ending in _n is the complement.
+# eight_steps_n is the released compare with eight steps, an OR4 that only the step control's search_go and
+# search_done read.
+set anchors {}
+set old_compare_cell ""
+set channel [open $::env(ECO_ANCHORS)]
+while {[gets $channel line] >= 0} {
+  lassign $line signal inst_name pin
+  if {$signal eq "eight_steps_n"} {
+    set old_compare_cell $inst_name
+  } elseif {[llength $line] == 3} {
+    lappend anchors $signal $inst_name $pin
+  }
 }
-
-# The released compare with eight steps drives this net, and only the step control's search_go and search_done
-# read it
-set old_compare_cell _41384_
+close $channel
+if {$old_compare_cell eq "" || [llength $anchors] != 24} {
+  error "eco: $::env(ECO_ANCHORS) does not name the eight signals and the compare"
+}
 set step_flops {}
 foreach bit {0 1 2} {
   lappend step_flops "u_step_control.s9_center_steps\\\[$bit\\\]\$_SDFFE_PP0P_"
