@@ -82,7 +82,7 @@ def simulate(instances, ports, functions, generator):
     for name, (master, pins) in instances.items():
         if master in functions:
             drivers[pins.get(functions[master][0])] = name
-    for port in ports:
+    for port in sorted(ports):
         values[port] = generator.getrandbits(WIDTH)
     values["1'b0"] = 0
     values["1'b1"] = MASK

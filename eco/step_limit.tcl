@@ -171,7 +171,7 @@ proc eco_touch {net} {
 
 # Find the copy of a signal nearest a point
 # Repair buffered most signals after synthesis, so the net that the anchor drives and every net below it through
-# buffers carry the same value. The nearest copy keeps the new wire short.
+# buffers and hold buffers carry the same value. The nearest copy keeps the new wire short.
 proc signal_copies {net} {
   set copies [list $net]
   foreach iterm [$net getITerms] {
@@ -179,7 +179,7 @@ proc signal_copies {net} {
       continue
     }
     set inst [$iterm getInst]
-    if {[regexp {^BUF} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend copies {*}[signal_copies $output]
