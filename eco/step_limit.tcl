@@ -343,17 +343,15 @@ set step_true {}
 foreach cell $step_cells {
   set complement [[$cell findITerm QN] getNet]
   lappend step_n $complement
-  set inverter ""
-  foreach iterm [$complement getITerms] {
-    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
-      set inverter [$iterm getInst]
-      break
+  set true ""
+  foreach copy [signal_copies $complement] {
+    foreach iterm [$copy getITerms] {
+      if {$true eq "" && [$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+        set true [[[$iterm getInst] findITerm Y] getNet]
+      }
     }
   }
-  if {$inverter eq ""} {
-    error "eco: no inverter gives the true value of [$cell getName]"
-  }
-  lappend step_true [[$inverter findITerm Y] getNet]
+  lappend step_true $true
 }
 
 # Give a two-input gate of two nets
@@ -365,8 +363,10 @@ proc eco_gate {masters a b name point role} {
 }
 
 # Each difference is an XOR of the two complements, or an XNOR of the true count bit and the complement
+# A count bit whose true value no inverter gives takes an XOR alone.
 foreach bit {0 1 2} {
-  set gate [take_spare {XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L} $step_point "bit $bit differs"]
+  set masters [expr {[lindex $step_true $bit] eq "" ? "XOR2x1_ASAP7_75t_L" : "XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L"}]
+  set gate [take_spare $masters $step_point "bit $bit differs"]
   set count [expr {[string match XOR* [[$gate getMaster] getName]] ? [lindex $step_n $bit] : [lindex $step_true $bit]}]
   eco_connect $gate A $count
   eco_connect $gate B $header_q($bit)
