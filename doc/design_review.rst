@@ -263,13 +263,14 @@ the fix column.
      - Sign-off's ``frozen`` check of ``ime_step_limit`` and
        ``ime_1250_step_limit``
    * - E2
-     - The chains hold 388 (nine) or 387 (seven) flops, and the scan check
+     - The chains hold 388 (nine) or 387 (seven) flops in release 1.2, and the scan check
        accepts lengths within one of each other. The three shadow flops near
        the decoder have one nearest chain, which would reach 389 to 391 and
        fail the check, and a spare flop placed inside a gated run adds links
        between clock gates.
      - minor
-     - The six flops go into six different chains of 387, at a link where a
+     - The six flops go into six different chains of the shorter length
+       (387 in release 1.2, 388 in 1.5), at a link where a
        chain enters or leaves a run of ungated flops, next to the ungated
        flop. The scan checks count a spare flop that drives a net as a scan
        flop.

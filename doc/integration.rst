@@ -257,7 +257,7 @@ configuration word before every row-start header if you do, and see "Reset
 of the block alone" in the interface for resets that come while the streams
 align.
 
-Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 387 or 388
+Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 388 or 389
 flops. Shift with ``test_mode`` and ``scan_en`` high, and capture with
 ``scan_en`` low and ``test_mode`` high. In test mode the reset synchronizer
 is bypassed and ``rst_n`` drives the internal reset directly. In function
@@ -380,8 +380,8 @@ own ``handoff/`` folder of the same views. For the chip it changes this:
 * Timing. The ports' budgets and arcs stay within the released ones, and the
   step loop gains one XOR2. Use the ECO build's Liberty views for the ECO's
   masks.
-* Scan. Six spare flops join six chains, so a chain that held 387 flops now
-  holds 388. Take the ECO build's ``ime_top_scan.txt`` for the test program.
+* Scan. Six spare flops join six chains, so a chain that held 388 flops now
+  holds 389. Take the ECO build's ``ime_top_scan.txt`` for the test program.
   The chains' polarity follows their length, as before.
 * Spares. The ECO used spare cells of a few groups near the command decoder
   and the step control. The whole groups that remain are listed by

@@ -339,11 +339,11 @@ alone and had 2,648 of its 6,185 links between clock gates.
    * - Quantity
      - Value
    * - Scan flops
-     - 6,201 (SDFHx1)
+     - 6,216 (SDFHx1)
    * - Flops without scan
      - 2 (reset synchronizer)
    * - Chains
-     - 16, of 387 or 388 flops
+     - 16, of 388 or 389 flops
 
 Constraints
 -----------
@@ -1383,10 +1383,13 @@ The script takes every gate from the group nearest its loads, by query:
   ``search_go`` and ``search_done``, keeps its wiring, and the step loop
   gains one XOR2 in place of an inverter.
 
-The logic signals that the patch reads are outputs of synthesized cells,
-found from the data inputs of the decoder's configuration and header
-registers. Both grades come from one synthesized netlist, so these names
-hold in either database. Repair buffered most of them, and the script takes
+The logic signals that the patch reads are outputs of synthesized cells.
+``eco/anchors.py`` finds each by its function: it simulates the grade's
+synthesized netlist on 256 random states of the registers and ports and
+compares every net with the signal's definition in the RTL (the decoder's
+configuration and header takes, three bits of the command word, the
+synchronized reset and the test of eight steps), preferring a gate to a
+buffer. Repair buffered most of them, and hold buffers too, and the script takes
 the copy nearest each new input. A copy is taken only when its wiring lies
 below M6, and the script stops if any net that it touches is wired above M5
 in the released database. Where the nearest copy still lies more than 30 um
@@ -1396,9 +1399,9 @@ its own. This came from the first 1.25 GHz trial, whose taps of 118 and
 123 um broke the slew limit at the slow corner.
 
 Each new flop takes its clock from the nearest ungated leaf net whose
-wiring lies below M6, and joins a scan chain by metal. Seven chains hold
-387 flops and nine hold 388, so the six flops go into six different chains
-of 387. A flop goes in at a link between an ungated flop and a gated one,
+wiring lies below M6, and joins a scan chain by metal. Eight chains hold
+388 flops and eight hold 389, so the six flops go into six different chains
+of 388. A flop goes in at a link between an ungated flop and a gated one,
 next to the ungated flop, so the count of links between clock gates stays
 as it was. The chains with such links lie far from the flops, so a link
 that leaves the flop's group gets a spare BUFx4f at each end: one at the

@@ -306,12 +306,17 @@ test, and keeps this outline. These changes were made after freeze.
      - Review case R17
    * - Row tags, row-start flags and the stream alignment after reset
      - Review case R16, which adds four input ports
+   * - Ports read a word's markers before they take it while the streams
+       align, tags are read against the reference stream's, and only the
+       streams furthest behind drop
+     - Review case A1 and the failing runs ``realign3``, ``realign4`` and
+       ``narrow``. Both grades were laid out again, with the same outline
 
 
 Step limit ECO
 --------------
 
-After the base layers of both grades were taped out, a metal-only ECO added
+With the base layers of both grades frozen, a metal-only ECO added
 the configuration field ``step_limit`` in bits 18 to 16 of the configuration
 word, so that a faster encoder preset can end the diamond refinement after
 fewer steps. The value 0 means eight steps, as before, and 1 to 7 mean at most

@@ -463,3 +463,39 @@ RTL changed between them.
      - n/a
      - 5,008
      - :doc:`place-dd8ab6b`
+   * - trial-groute-bba47df-1000
+     - global route, 1.0 GHz grade, RTL of the alignment mend before its merge
+     - +11.4
+     - 0
+     - +12.0
+     - 0
+     - n/a
+     - n/a
+     - :doc:`release-1.5`
+   * - trial-groute-bba47df-1250
+     - global route, 1.25 GHz grade, same RTL; the worst path is the flow's own bound on the bank address pins
+     - -17.3
+     - -17.3
+     - +12.0
+     - 0
+     - n/a
+     - n/a
+     - :doc:`release-1.5`
+   * - record-ad35608-1000
+     - ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of ``ad35608``: SIGNOFF PASS (28 passed); ``check_views`` failed on ``ref_ready`` until ``df24b50``; the ECO stopped at its netlist stage
+     - +33.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 5,480
+     - :doc:`release-1.5`
+   * - record-ad35608-1250
+     - the same with ``GRADE=1250``: SIGNOFF PASS (28 passed), every own and hand-off check passed; the ECO stopped at its netlist stage
+     - +9.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,495
+     - :doc:`release-1.5`

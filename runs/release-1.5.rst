@@ -1,0 +1,238 @@
+Release 1.5
+===========
+
+Release 1.5 mends the alignment of the three input streams after a reset of
+the block alone, times mode shift through the clock gates, and runs coverage
+of the step limit patch in CI. The RTL change needs new base layers, so both
+grades are laid out again from the same outline, floorplan, flow and limits,
+and the step limit ECO of release 1.4 now runs on the new databases.
+
+Alignment after a reset
+-----------------------
+
+Three runs, written from the interface specification, show the fault. Each
+ends on the RTL of release 1.4 with the bench's watchdog:
+
+.. code-block:: text
+
+   realign3  BENCH FAIL: watchdog, no transfer for 4001 cycles with 112 of 176 results (test realign3, period 3, cycle 23352)
+   realign4  BENCH FAIL: watchdog, no transfer for 4001 cycles with 112 of 176 results (test realign4, period 3, cycle 23698)
+   narrow    BENCH FAIL: watchdog, no transfer for 4001 cycles with 64 of 128 results (test narrow, period 1, cycle 16076)
+
+Two causes lay behind them. The aligner dropped a stream only when its tag
+was exactly one behind another's, so tags two apart held every stream and
+tags three apart read as one behind. And a port that reached its row start
+had already taken that word and the one after it, so a reset during an
+alignment lost them, and the held streams moved one row further at each
+reset while a stream still dropping kept its place. In a frame one
+superblock wide the current-pixel port holds two superblocks, so its next
+row start stood two rows past the others' without any such reset.
+
+The fix, in ``ime_stream_in`` and ``ime_stream_align``:
+
+- While the streams align, a port samples the markers of the waiting word
+  straight from the pins (valid, first, row start and tag, or for commands a
+  header with ``row_start``) and raises its ready for one cycle only once the
+  word proved not to be a row start. A row start stays with the sender. A
+  port drops one word in three cycles this way.
+- The aligner reads each tag against the reference stream's, as one or two
+  rows ahead or one behind, and drops only the streams furthest behind. The
+  slot rules keep the reference stream within one row behind and two rows
+  ahead of the others, and the rule keeps both bounds through every drop.
+- After alignment the ports run exactly as before.
+
+A row start that a port takes in the first cycle after a reset, where every
+ready is high, is still lost by a following reset. A series of resets while
+one sender stops inside a row can therefore still move the other streams out
+of the bounds, after seven resets with the reference sender stopped. The
+interface says so, and no run covers it: the bench takes at most five
+resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - ``realign3``, ``realign4``, ``narrow``
+     - watchdog, as above
+     - pass (38,894, 39,426 and 29,079 cycles)
+   * - the twelve released runs
+     - pass
+     - pass; one cycle later after power-on, ``reset`` 37,895 to 44,185 and
+       ``testmode`` 12,772 to 17,994 cycles because a drop takes three cycles
+       a word, ``stall`` +255 cycles as the bench's random draws move
+   * - workload, cycles a block
+     - 135.48
+     - 135.48
+   * - standard cells at synthesis
+     - 32,992
+     - 33,111 (15 more flops)
+   * - mutants (``ci_function``)
+     - survivors 7 and 97
+     - survivors 7 and 97
+
+The sign-off command allows twelve runs of a bench, and the released cases
+fill them. The three new runs stand as a second bench of the same top in
+each grade's configuration (``[[extra_bench]]``), which ``coverage`` and
+``mutants`` run. The ``bench`` check, the gate-level simulations and a
+release run leave them out. The step limit ECO's bench takes lists of cases,
+so there they join the runs ``reset``, ``testmode`` and ``partial``.
+
+Shift mode
+----------
+
+Mode shift held ``scan_en`` at 1, which is also the test enable of the 43
+clock gates, and OpenSTA passes no clock edge through a gate with a constant
+test enable. The project's own timing sessions and the hand-off SDC of mode
+shift therefore left every flop behind a gate untimed (run
+:doc:`place-dd8ab6b`: 8,907 unconstrained endpoints, 0 after). The sign-off
+command times them in its own way. Shift now holds the scan flops' enable
+pins and ``test_mode``, and ``scan_en`` is an input with the scan ports'
+4.0 ns budget.
+
+Trials at global route
+----------------------
+
+Both grades went to global route on commit ``bba47df``, the RTL of the fix
+before the merge, from empty build folders on 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (slow)
+     - Hold (fast)
+     - Cells
+     - Time
+   * - trial-groute-bba47df-1000
+     - +11.4 ps
+     - +12.0 ps
+     - 53,218
+     - 395 s
+   * - trial-groute-bba47df-1250
+     - -17.3 ps
+     - +12.0 ps
+     - 53,610
+     - 453 s
+
+The 1.25 GHz figure is the flow's own bound on the reference banks' address
+pins, 48% of the period in data path, from ``u_step_control.pred_mode``,
+which sign-off times against the clock. No path through the new port logic
+was among the worst; ``ref_ready`` stood at +11.8 ps.
+
+Record builds
+-------------
+
+``record-ad35608-1000`` and ``record-ad35608-1250`` are ``make signoff
+SIGNOFF_ARGS=--record ECO_SIGNOFF_ARGS=--record`` (with ``GRADE=1250`` for
+the second) from fresh clones of commit ``ad35608`` beside the locked
+limits, with empty build folders, on 8 threads each, side by side. Each grade
+took 51 and 54 minutes to its sign-off verdict, 25 of them in detailed
+route. Both passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS ime: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ime_1250: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2, ``signoff-dd6dabc``
+     - 1.5, 1.0 GHz
+     - 1.3, ``signoff-2f3b604``
+     - 1.5, 1.25 GHz
+   * - Setup, slow, func
+     - +18.8 ps
+     - +33.0 ps
+     - +15.0 ps
+     - +9.6 ps
+   * - Setup, slow, shift
+     - +5,706 ps
+     - +5,117 ps
+     - +5,758 ps
+     - +5,254 ps
+   * - Hold, fast
+     - +0.5 ps
+     - +4.0 ps
+     - +3.6 ps
+     - +5.6 ps
+   * - Register skew, slow (flow, after detailed route)
+     - 64.7 ps
+     - 82.0 ps
+     - n/a
+     - 79.6 ps
+   * - Port registers from the mean, slow (sign-off)
+     - 32.6 ps
+     - 46.1 ps
+     - 24.1 ps
+     - 28.8 ps
+   * - Stage spread
+     - 88.4 ps
+     - 140.7 ps
+     - 106.4 ps
+     - 102.8 ps
+   * - Standard-cell power
+     - 12.7048 mW
+     - 12.7134 mW
+     - 15.93 mW
+     - 16.1195 mW
+   * - Functional cells
+     - 36,413
+     - 36,765
+     - 36,939
+     - 37,031
+   * - Cell area (sign-off)
+     - 5,449.3 um2
+     - 5,480.2 um2
+     - 5,483 um2
+     - 5,495.1 um2
+
+The 1.0 GHz grade's worst setup path is now the new marker flop of the
+reference port (``ref_row_tag[1]`` to ``u_stream_ref.peek_marks[3]``), at
++33.0 ps. Shift setup is now timed to the clock gates' test enables from
+``scan_en``, which the old constraints held constant.
+
+``check_views`` failed at 1.0 GHz, on the clock-to-output arc of
+``ref_ready``:
+
+.. code-block:: text
+
+   check_views: fail: slow ref_* clock-to-output: 2 of 2 points of 2 arcs outside 1% or 1 ps, worst ref_ready rise: model 494.50 ps, block 503.67 ps, difference -9.17 ps
+
+The port's driver sits farther from the pin than before, and the model
+carries that wire as the pin's capacitance (3.1066 fF). The check evaluated
+the arc at the load outside alone (5 fF), while OpenSTA indexes it by the
+whole net load:
+
+.. code-block:: text
+
+   Table is indexed by
+     total_output_net_capacitance = 8.107
+
+At that load the model gives 502.56 ps against the block's 503.67 ps. The
+check now adds the pin's capacitance, passes on the same build (``ref_ready``
+-1.11 ps, ``cur_ready`` -0.37 ps where it read -1.55 ps), and fails on a
+copy of the slow model with the ``ref_ready`` rise table raised by 7 ps
+(+5.89 ps, outside 1%).
+
+The step limit ECO then stopped at its netlist stage on both grades:
+
+.. code-block:: text
+
+   Error: netlist.tcl, 7 eco: every copy of take_config_n is wired above M5
+
+The ECO named the eight synthesized cells that drive its taps, and the new
+RTL's netlist gives those names to other cells. ``eco/anchors.py`` now finds
+each tap by its function: it simulates the grade's synthesized netlist on
+256 random register and port states and compares every net with the
+signal's definition in the RTL. On the netlist of release 1.2 it returns the
+nine cells that release 1.4 named; on this one, nine others. Two further
+stops followed and were mended: hold repair had put a hold buffer on
+``scan_en`` in front of every scan enable, which the search for a signal's
+copies did not follow, and at 1.25 GHz no inverter took the step count's
+true value from its flop, so that bit now takes an XOR of the complements.
+The ECO then ran from the same build folders, at commit ``de2eb4b`` on the
+1.0 GHz grade and ``a9d08b3`` on the 1.25 GHz grade.
