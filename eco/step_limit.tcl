@@ -258,10 +258,13 @@ proc repeat_toward {net from to role name} {
 # Tap a signal for a load at a point
 # A tap farther than drive_distance from the nearest copy starts with a spare buffer beside that copy, so that the
 # copy's driver sees only a short stub.
-proc tap {signal point role name} {
+proc tap {signal point role name {reach ""}} {
   global drive_distance
+  if {$reach eq ""} {
+    set reach $drive_distance
+  }
   lassign [nearest_tap $signal $point] net at
-  if {[eco_distance $at $point] <= $drive_distance} {
+  if {[eco_distance $at $point] <= $reach} {
     return $net
   }
   set buffer [take_spare BUFx4f_ASAP7_75t_L $at "$role, buffer at the tap"]
@@ -288,12 +291,15 @@ puts [format "eco: decoder registers at %.1f %.1f um, step registers at %.1f %.1
 # Load controls of the shadow register
 # load = take_config and reset_n, hold = not take_config and reset_n; both are low in reset, which clears it.
 set load_n_gate [take_spare NAND2x1_ASAP7_75t_L $decoder_point "shadow load, inverted"]
+# The synchronized reset reaches both gates through one spare buffer, because its copies near the decoder already
+# drive long nets, and an ECO wire on one of them took 17 of its pins over the slew limit on the 1.0 GHz grade.
+set shadow_reset [tap reset_n $decoder_point "shadow reset" shadow_reset 0.0]
 eco_connect $load_n_gate A [nearest_copy take_config [eco_point $load_n_gate]]
-eco_connect $load_n_gate B [nearest_copy reset_n [eco_point $load_n_gate]]
+eco_connect $load_n_gate B $shadow_reset
 set load_n [eco_output $load_n_gate load_n]
 set hold_n_gate [take_spare NAND2x1_ASAP7_75t_L $decoder_point "shadow hold, inverted"]
 eco_connect $hold_n_gate A [nearest_copy take_config_n [eco_point $hold_n_gate]]
-eco_connect $hold_n_gate B [nearest_copy reset_n [eco_point $hold_n_gate]]
+eco_connect $hold_n_gate B $shadow_reset
 set hold_n [eco_output $hold_n_gate hold_n]
 set load_gate [take_spare INVx2_ASAP7_75t_L $decoder_point "shadow load"]
 eco_connect $load_gate A $load_n
@@ -421,16 +427,22 @@ set borrow [eco_gate NOR2x1_ASAP7_75t_L [shadow_bit 1 true] [shadow_bit 0 true] 
 set stop_n(2) [eco_gate [expr {$shadow_polarity(2) eq "inverted" ? "XOR2x1_ASAP7_75t_L" : "XNOR2x1_ASAP7_75t_L"}] \
   $shadow_q(2) $borrow step_stop_n_2 $decoder_point "limit minus one, bit 2"]
 
+# Take the header load and hold through a spare buffer each
+# The copies of take_header near the step control drive the decoder's header registers through weak buffers, and an
+# ECO wire of 25 fF on one of them took the 1.25 GHz grade 11.5 ps below zero at those registers.
+set header_load [tap take_header $step_point "header load" header_load 0.0]
+set header_hold [tap take_header_n $step_point "header hold" header_hold 0.0]
+
 # Load the header register from the subtraction
 foreach bit {0 1 2} {
   set flop $header($bit)
   set mux [take_spare {AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L} [eco_point $flop] "header bit $bit load"]
   if {[string match AOI* [[$mux getMaster] getName]]} {
-    eco_connect $mux A1 [nearest_copy take_header [eco_point $mux]]
-    eco_connect $mux B1 [nearest_copy take_header_n [eco_point $mux]]
+    eco_connect $mux A1 $header_load
+    eco_connect $mux B1 $header_hold
   } else {
-    eco_connect $mux A1 [nearest_copy take_header_n [eco_point $mux]]
-    eco_connect $mux B1 [nearest_copy take_header [eco_point $mux]]
+    eco_connect $mux A1 $header_hold
+    eco_connect $mux B1 $header_load
   }
   eco_connect $mux A2 $stop_n($bit)
   eco_connect $mux B2 $header_q($bit)
