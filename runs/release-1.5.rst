@@ -236,3 +236,54 @@ copies did not follow, and at 1.25 GHz no inverter took the step count's
 true value from its flop, so that bit now takes an XOR of the complements.
 The ECO then ran from the same build folders, at commit ``de2eb4b`` on the
 1.0 GHz grade and ``a9d08b3`` on the 1.25 GHz grade.
+
+The rows of ``runs/signoff.csv`` come from a second ``signoff run
+signoff/NAME.toml --record`` on each record build, because the first write,
+in the clone, was discarded with the clone's working tree before it was
+copied. Both runs gave SIGNOFF PASS with the same figures as the builds'
+own sign-off (setup 0.033036 and 0.009598 ns, hold 0.004005 and
+0.005599 ns).
+
+Step limit ECO on the new databases
+-----------------------------------
+
+The first ECO builds, from the record builds' folders, routed clean in 7
+rounds (1.0 GHz, at ``de2eb4b``) and 5 rounds (1.25 GHz, at ``a9d08b3``):
+the guard on end-of-line spacing between an ECO net and another net, which
+no build had run before, left ``routing`` passing on both. Sign-off failed
+on both:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ime_step_limit (not signed off): 27 passed; failed: frozen, electrical
+   SIGNOFF FAIL ime_1250_step_limit (not signed off): 27 passed; failed: frozen, slack
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Sign-off's line
+     - Cause and fix
+   * - ``frozen``, both grades
+     - ``clock_tree | 3 changes: spare_13_2_1 ..., spare_29_2_1 ..., spare_29_2_2``
+       and ``listed | 3 frozen.except names that match no change``
+     - The ``[frozen]`` tables named the six spare flops that the ECO
+       clocked on the databases of release 1.2. They now name the six that
+       it clocks on these, the same on both grades.
+   * - ``electrical``, 1.0 GHz
+     - ``slew/func/SS | 17 pins over; worst spare_11_0_1/B 0.5032 ns (at
+       most 0.32)``
+     - The shadow register's two gates took the synchronized reset from a
+       copy that already drove a long net. They now take it through one
+       spare buffer beside that copy.
+   * - ``slack``, 1.25 GHz
+     - ``setup/func/SS | -0.011523 ns ..., u_stream_cmd.count[0]$_SDFF_PN0_/QN
+       to u_cmd_decoder.header_last_column[6]$_DFFE_PP_/D; 12 of 13368
+       endpoints miss``
+     - The header register's three gates tapped ``take_header`` near the
+       step control, and the wire loaded the buffer in front of the
+       decoder's header registers with 26.3 fF. The load and hold signals
+       now go through one spare buffer each.
+
+The 1.0 GHz ECO's setup was +33.1 ps and hold +4.0 ps, as the grade's. The
+second builds run from commit ``e73590a``.

@@ -499,3 +499,21 @@ RTL changed between them.
      - 0
      - 5,495
      - :doc:`release-1.5`
+   * - eco-de2eb4b-1000
+     - step limit ECO on ``record-ad35608-1000``'s database, 7 routing rounds: 27 passed; ``frozen`` (flops not listed) and ``electrical`` (17 reset pins over the slew limit) fail
+     - +33.1
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - 5,480
+     - :doc:`release-1.5`
+   * - eco-a9d08b3-1250
+     - step limit ECO on ``record-ad35608-1250``'s database, 5 routing rounds: 27 passed; ``frozen`` (flops not listed) and ``slack`` (header registers) fail
+     - -11.5
+     - n/a
+     - +5.6
+     - n/a
+     - 0
+     - 5,495
+     - :doc:`release-1.5`
