@@ -502,9 +502,9 @@ the middle of a row, and the other two wait at their row starts, move those
 two a row further at every second reset. Past the bounds, the tags no longer
 tell the rows apart, and the block can wait for good or pair rows four
 apart (for example after seven such resets with the reference sender
-stopped). The row tags have two bits and the block keeps nothing through a
-reset, so this case is not covered. Give the senders time to reach their
-row starts between resets.
+stopped). The row tags have two bits, the block keeps nothing through a
+reset, and every ready is high in the first cycle after reset, so this case
+is not covered.
 
 Because the superblock row above the first row searched after reset was not
 searched since reset, the top and top-right predictors of that row's block

@@ -5,60 +5,58 @@ For every 16x16 block of a 64x64 superblock it scores nine predictors, refines
 the best with four-point diamond steps and sends the vector, its SAD and the
 block index to mode decision. It is one flat ASAP7 block with seven SRAMs,
 taken from SystemVerilog RTL through our own Yosys and OpenROAD Tcl flow,
-aimed at 1.0 GHz at the slow corner, with a second grade at 1.25 GHz
-(release 1.3) and a metal-only ECO of both grades that adds a step limit
-(release 1.4, not yet signed off).
+aimed at 1.0 GHz at the slow corner, with a second grade at 1.25 GHz and a
+metal-only ECO of both grades that adds a step limit.
 
-![Routed block](runs/signoff-dd6dabc.png)
+![Routed block](runs/record-ad35608-1000.png)
 
-The picture is the routed block of release 1.2 with its fill (cells grey, macros blue, pins red): the four reference banks stand along the
-north edge as two facing pairs, the current buffer at the west end and the
-line buffer at the east end.
+The picture is the routed 1.0 GHz block of release 1.5 (cells grey, macros
+blue, pins red): the four reference banks stand along the north edge as two
+facing pairs, the current buffer at the west end and the line buffer at the
+east end.
 
-The block is signed off. Run `signoff-dd6dabc` is `make signoff` from a fresh
-clone of commit `dd6dabc` with an empty `build/`, in a checkout beside the
-locked limits, on 8 threads. The sign-off command gave SIGNOFF PASS with 29 checks
-passed, the lock, the goal on the frozen die area and the comparison with
-the recorded figures among them, and every project check passed (the ten own
-checks, the floorplan and scan check, the read-back of the hand-off views and
-the hand-off SDC at both corners). The RTL is frozen (see the specification,
-which lists the changes made after freeze and their reasons). Each lane takes
-two block rows a cycle (`ROWS_PER_CYCLE` 2); one row a cycle gives fewer
-cells but cannot meet the 240-cycle average, as the design review shows. The
-SRAM power and timing come from the kit's typical-only fakeram views and the
-specification's power figures, so IR drop and power are estimates.
+Release 1.5 is the current design. It mends the alignment of the input
+streams after a reset of the block alone (an RTL change after freeze), times
+mode shift through the clock gates, and lays both grades out again on the
+frozen outline. Its record builds, `record-ad35608-1000` and
+`record-ad35608-1250`, are `make signoff SIGNOFF_ARGS=--record` (with
+`GRADE=1250` for the second) from fresh clones of commit `ad35608` with an
+empty `build/`, beside the locked limits, on 8 threads, side by side. The
+sign-off command gave SIGNOFF PASS with 28 checks passed for both grades,
+`lock` among them; `record` wrote the figures to `runs/signoff.csv` and so
+compared nothing. The closing and release runs, which compare against these
+figures from a fresh clone of the recording commit, are still to be made.
+The open items below say what misses. The SRAM power and timing come from
+the kit's typical-only fakeram views and the specification's power figures,
+so IR drop and power are estimates.
 
-The table gives run `signoff-dd6dabc` for release 1.2, `signoff-c26ad1c` for
-release 1.1 and `signoff-08040e0` for release 1.0 (records in `runs/`). The
-rows marked 1.1 or 1.2 are targets of that release.
-
-| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | Status |
-|---|---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C with 5% OCV | 1.0 GHz, slack >= 0 | +18.8 ps (func), +5,706 ps (shift) | +16.7 ps, +5,695 ps | +22.4 ps, +5,714 ps | met |
-| Hold at FF and every corner | slack >= 0 | +0.5 ps | +6.6 ps | +10.5 ps | met, thin (see open items) |
-| Port budgets, derates, uncertainty | as specified | sdc, constrained, clocks pass | pass | pass | met |
-| Port registers near the mean arrival | within 50 ps | 32.6 ps | 32.4 ps | 28.4 ps | met |
-| Register skew at SS (1.1) | <= 70 ps | 64.7 ps | 66.0 ps | 97.0 ps | met |
-| Clock-pin slew at TT | <= 60 ps | 47.1 ps | 45.6 ps | 49.5 ps | met |
-| Hold buffers (1.1) | <= 2,000 | 1,511 | 1,487 | 4,582 | met |
-| Standard-cell power at the workload (1.1, 1.2) | 1.1: not above 1.0; 1.2: not above 12.70 mW by more than the spares' leakage | 12.7048 mW with 0.0006 mW of spares (functional 12.7042) | 12.7039 mW | 12.74 mW | met at 0.01 mW; 0.33 uW over at full precision (open) |
-| Spare cells (1.2) | every cell within 30 um of a whole group; 1% to 3% of cell area | 31 groups, 558 cells, 70.1 um2; 20.8 um; 1.29% | none | none | met |
-| Decap (1.2) | a decap within 5 um of every clock buffer and gate; placed before routing | 1,533 of 1,533, farthest 3.55 um; 15,894 cells, 2,438.9 um2, 30.0% of the whitespace | none | none | met |
-| Routing | no violation, signals M1 to M7 | 0 router violations, no wire above M7 | same | same | met |
-| DRC and LVS | clean | 0 violations, LVS pass | same | same | met |
-| Static IR drop | <= 2% a rail | 0.73% (5.1 mV), 58.6 mW | 0.73%, 58.6 mW | 0.72%, 58.7 mW | met (estimate, see the power note below) |
-| SLVT share | <= 28% of cells | 0.0% | 0.0% | 0.0% | met |
-| Throughput on the sustained workload | <= 240 cycles a block | 135.48 | 135.48 | 135.48 | met |
-| Step loop | 9 cycles | 9 (netlist and RTL assertion) | 9 | 9 | met |
-| Loop stage balance | spread <= 150 ps | 88.4 ps after route | 84.8 ps | 93.2 ps | met |
-| Datapath register fan-out | <= 24 sinks after route | 23 | 23 | 23 | met |
-| Outline | die 198.342 x 133.650 um, 26,500 to 26,520 um2 | 26,508 um2, 54.09% starting utilization | same | same | met, frozen |
-| Size | about 40,000 placed cells, at most 80,000 | 36,413 functional, 558 spare, 15,894 decap, 4,155 tap and 208,821 filler cells; 32,992 standard cells at synthesis | 36,387 placed | 39,470 placed | met |
-| Scan | full scan, 16 chains | 16 chains of 387 or 388, 6,201 scan flops, all shift; 187 links between clock gates; 62 spare flops outside | same, no spares | 2,648 links between gates | met |
-| Bench, coverage, mutants, gate simulation | pass | pass | pass | pass | met |
-| Equivalence, RTL against the final netlist | pass | pass, with the spares | pass | pass | met |
-| Locked limits, bench and cases | equal to the lock | lock pass | lock pass | lock pass (limits only) | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
+| Target | Specification | 1.0 GHz (`record-ad35608-1000`) | 1.25 GHz (`record-ad35608-1250`) | Status |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, func | slack >= 0 at 1.0 ns (0.8 ns) | +33.0 ps (`ref_row_tag[1]` to a port flop) | +9.6 ps (`ref_data[119]` to a port flop) | met |
+| Setup at SS, shift at 10 ns | slack >= 0 | +5,117 ps (`scan_en` to a clock gate) | +5,254 ps | met |
+| Hold at FF and every corner, both modes | slack >= 0 | +4.0 ps | +5.6 ps | met |
+| Port registers near the mean arrival | sign-off: 50 ps (40 ps) | 46.1 ps | 28.8 ps | met |
+| Register skew at SS (1.1; flow's clock report after detailed route) | <= 70 ps | 82.0 ps | 79.6 ps | missed (open) |
+| Clock-pin slew at TT | <= 60 ps | 36.7 ps | 35.9 ps | met |
+| Hold buffers (1.1) | <= 2,000 | 1,727 | 1,855 | met |
+| Standard-cell power at the workload (`scripts/cell_power.py`) | 1.0 GHz: 1.2's 12.70 mW plus the spares' leakage; 1.25 GHz: <= 16.5 mW, leakage apart | 12.7134 mW | 16.1195 mW, 16.07 leakage apart | 1.0 GHz missed by 0.01 mW (open); 1.25 GHz met |
+| Spare cells (1.2) | a whole group within 30 um of every cell; 1% to 3% of cell area | 31 groups, 20.8 um, 1.28% | 31 groups, 21.0 um, 1.27% | met |
+| Decap (1.2) | a decap within 5 um of every clock buffer and gate | 1,538 of 1,538, 30.0% of the whitespace | 1,570 of 1,570, 30.0% | met |
+| Routing | no violation, signals M1 to M7 | 0 violations, no wire above M7 | same | met |
+| DRC and LVS | clean | 0 violations, LVS pass | same | met |
+| Static IR drop | <= 2% a rail | 0.74% (5.2 mV), 58.6 mW | 0.91% (6.4 mV), 73.3 mW | met (estimate) |
+| SLVT share | <= 28% of cells | 0.0% | 0.2% | met |
+| Throughput on the sustained workload | <= 240 cycles a block | 135.48 | 135.48 | met |
+| Step loop | 9 cycles | 9 | 9 | met |
+| Loop stage balance | spread <= 150 ps | 140.7 ps | 102.8 ps | met |
+| Datapath register fan-out | <= 24 sinks after route | 21 | 21 | met |
+| Outline | die 198.342 x 133.650 um, frozen | 26,508 um2, 54.15% starting utilization | same | met |
+| Size | at most 80,000 placed cells | 36,765 functional, 558 spare, 15,895 decap, 4,155 tap cells; 33,111 standard cells at synthesis | 37,031 functional, 558 spare, 16,021 decap, 4,155 tap cells; same netlist | met |
+| Scan | full scan, 16 chains | 16 chains of 388 or 389, 6,216 scan flops, all shift (`scan_shift`) | same | met |
+| Bench, coverage, mutants, gate simulation, equivalence | pass | pass; 99.78% lines, 99.18% branches, 29 of 30 and 19 of 20 mutants | same | met |
+| Alignment after resets (`realign3`, `realign4`, `narrow`) | pass | pass, under `coverage` and `mutants` (see below) | same | met |
+| Own checks and hand-off checks | pass | the ten own checks, floorplan, hand-off SDC at slow and fast; views pass on the corrected check (`df24b50`) | the ten own checks, floorplan, views, hand-off SDC | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | met (record builds) |
 
 Sign-off counts 45.9 mW of the 58.6 mW for the SRAMs: 19.9 mW from the kit's
 typical Liberty views at the workload's activity, plus the specification's
@@ -67,6 +65,72 @@ command adds to each instance. The two cover the same memories, so the SRAM
 share is larger than either alone and stays an estimate. The standard cells
 take the other 12.7 mW. The decap cells have no Liberty view, and sign-off
 counts them with zero power.
+
+The RTL is frozen, and the specification lists the changes made after freeze
+with their reasons. Each lane takes two block rows a cycle
+(`ROWS_PER_CYCLE` 2); one row a cycle gives fewer cells but cannot meet the
+240-cycle average, as the design review shows.
+
+## Release 1.5
+
+Release 1.5 changes the RTL after freeze for one fault and keeps the outline,
+floorplan, flow, limits and targets of releases 1.2 and 1.3. The record is
+`runs/release-1.5.rst`.
+
+- Alignment after a reset of the block alone. A reset during an alignment,
+  while one sender lagged, lost the other streams' row-start words and moved
+  them a row further at each reset, and in a frame one superblock wide the
+  current pixels stood two rows ahead. The block then waited for good or
+  paired rows four apart. A port now reads a word's markers before it takes
+  it and leaves its row start with the sender, the aligner reads the tags
+  against the reference stream's, and only the streams furthest behind drop.
+  The runs `realign3`, `realign4` and `narrow` end on the bench's watchdog on
+  the RTL of release 1.4 and pass on this one. The interface, section "Reset
+  of the block alone", gives the bounds on each stream and the one case left
+  uncovered. Synthesis grew from 32,992 to 33,111 standard cells.
+- Mode shift. Case analysis now holds the scan flops' enable pins and
+  `test_mode`, not `scan_en`, which is also the clock gates' test enable, so
+  every flop behind a gate is timed in the project's own timing sessions
+  and in the hand-off SDC of mode shift: 8,907 unconstrained endpoints at
+  placement became 0 (run `place-dd8ab6b`), and the hand-off SDC check now
+  compares 859 shift-mode port slacks where it compared 25. Shift slack is
+  +5,117 ps at 1.0 GHz, on `scan_en` into a clock gate.
+- CI runs coverage on the step limit ECO's patched sources as well.
+- `check_views` indexes a clock-to-output arc by the whole load on the port's
+  net, the pin's own capacitance included, as a timer does.
+- The step limit ECO finds its taps by their function in the synthesized
+  netlist (`eco/anchors.py`), since the new netlist renamed the cells that
+  release 1.4 named.
+
+The bench allows twelve runs and the released cases fill them, so the three
+new runs stand as a second bench of the same top in each grade's sign-off
+configuration. `coverage` and `mutants` run them, and every run must pass
+there; the `bench` check, the gate-level simulations and a release run leave
+them out.
+
+Open, each with its figure and cause:
+
+- Register skew at the slow corner is 82.0 ps (1.0 GHz) and 79.6 ps
+  (1.25 GHz) after detailed route, against release 1.1's 70 ps. Sign-off's
+  own clock checks pass. At 1.0 GHz the latest registers are the ungated
+  control registers of the command and current-pixel ports and of the
+  current buffer's port (read pointers, counts, `port_valid_q`, the new
+  marker flops and the ready flops), which the tree reaches through its west
+  leaves; `u_stream_cmd.port_valid_q` stands 46.1 ps after the mean
+  (sign-off allows 50). Their leaves were not yet balanced.
+- Standard-cell power at 1.0 GHz is 12.7134 mW, 0.0128 mW over release 1.2's
+  bar of 12.70 mW plus the spares' leakage. The 15 flops and the logic that
+  the mend adds are the likely cause; no breakdown was made.
+- The closing runs from a fresh clone of the recording commit, which compare
+  these figures, and the release runs, are still to be made.
+- In the record build, `check_views` failed at 1.0 GHz on `ref_ready`: the
+  model's arc read 9.17 ps short at the load outside alone. OpenSTA indexes
+  the arc by the whole net load (`report_dcalc`: 8.107 fF for 5 fF outside),
+  and at that load the model is 1.11 ps short, within the check's 1%. The
+  check was corrected in `df24b50`, passes on the same build, and fails on
+  a model 7 ps off.
+- Hold is +4.0 ps at 1.0 GHz and the stage spread 140.7 ps of 150.
+- Mutant survivors 7 and 97 stand as before.
 
 ## Release 1.4
 
@@ -270,6 +334,46 @@ relay slice among it. Releases 1.0, 1.1 and 1.2 rebuild from their own
 commits as their sections say.
 
 ## Release 1.2
+
+Release 1.2 was signed off by run `signoff-dd6dabc`, `make signoff` from a
+fresh clone of commit `dd6dabc` with an empty `build/`, in a checkout beside
+the locked limits, on 8 threads. The sign-off command gave SIGNOFF PASS with
+29 checks passed, the lock, the goal on the frozen die area and the
+comparison with the recorded figures among them, and every project check
+passed (the ten own checks, the floorplan and scan check, the read-back of
+the hand-off views and the hand-off SDC at both corners).
+
+The table gives run `signoff-dd6dabc` for release 1.2, `signoff-c26ad1c` for
+release 1.1 and `signoff-08040e0` for release 1.0 (records in `runs/`). The
+rows marked 1.1 or 1.2 are targets of that release.
+
+| Target | Specification | Release 1.2 | Release 1.1 | Release 1.0 | Status |
+|---|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C with 5% OCV | 1.0 GHz, slack >= 0 | +18.8 ps (func), +5,706 ps (shift) | +16.7 ps, +5,695 ps | +22.4 ps, +5,714 ps | met |
+| Hold at FF and every corner | slack >= 0 | +0.5 ps | +6.6 ps | +10.5 ps | met, thin (see open items) |
+| Port budgets, derates, uncertainty | as specified | sdc, constrained, clocks pass | pass | pass | met |
+| Port registers near the mean arrival | within 50 ps | 32.6 ps | 32.4 ps | 28.4 ps | met |
+| Register skew at SS (1.1) | <= 70 ps | 64.7 ps | 66.0 ps | 97.0 ps | met |
+| Clock-pin slew at TT | <= 60 ps | 47.1 ps | 45.6 ps | 49.5 ps | met |
+| Hold buffers (1.1) | <= 2,000 | 1,511 | 1,487 | 4,582 | met |
+| Standard-cell power at the workload (1.1, 1.2) | 1.1: not above 1.0; 1.2: not above 12.70 mW by more than the spares' leakage | 12.7048 mW with 0.0006 mW of spares (functional 12.7042) | 12.7039 mW | 12.74 mW | met at 0.01 mW; 0.33 uW over at full precision (open) |
+| Spare cells (1.2) | every cell within 30 um of a whole group; 1% to 3% of cell area | 31 groups, 558 cells, 70.1 um2; 20.8 um; 1.29% | none | none | met |
+| Decap (1.2) | a decap within 5 um of every clock buffer and gate; placed before routing | 1,533 of 1,533, farthest 3.55 um; 15,894 cells, 2,438.9 um2, 30.0% of the whitespace | none | none | met |
+| Routing | no violation, signals M1 to M7 | 0 router violations, no wire above M7 | same | same | met |
+| DRC and LVS | clean | 0 violations, LVS pass | same | same | met |
+| Static IR drop | <= 2% a rail | 0.73% (5.1 mV), 58.6 mW | 0.73%, 58.6 mW | 0.72%, 58.7 mW | met (estimate, see the power note below) |
+| SLVT share | <= 28% of cells | 0.0% | 0.0% | 0.0% | met |
+| Throughput on the sustained workload | <= 240 cycles a block | 135.48 | 135.48 | 135.48 | met |
+| Step loop | 9 cycles | 9 (netlist and RTL assertion) | 9 | 9 | met |
+| Loop stage balance | spread <= 150 ps | 88.4 ps after route | 84.8 ps | 93.2 ps | met |
+| Datapath register fan-out | <= 24 sinks after route | 23 | 23 | 23 | met |
+| Outline | die 198.342 x 133.650 um, 26,500 to 26,520 um2 | 26,508 um2, 54.09% starting utilization | same | same | met, frozen |
+| Size | about 40,000 placed cells, at most 80,000 | 36,413 functional, 558 spare, 15,894 decap, 4,155 tap and 208,821 filler cells; 32,992 standard cells at synthesis | 36,387 placed | 39,470 placed | met |
+| Scan | full scan, 16 chains | 16 chains of 387 or 388, 6,201 scan flops, all shift; 187 links between clock gates; 62 spare flops outside | same, no spares | 2,648 links between gates | met |
+| Bench, coverage, mutants, gate simulation | pass | pass | pass | pass | met |
+| Equivalence, RTL against the final netlist | pass | pass, with the spares | pass | pass | met |
+| Locked limits, bench and cases | equal to the lock | lock pass | lock pass | lock pass (limits only) | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | met |
 
 Release 1.2 is the design at commit `dd6dabc`; the commits after it add only
 records and documents. It changes the flow only, and keeps the RTL, the bench
