@@ -193,8 +193,27 @@ proc nearest_copy {signal point} {
   return [lindex [nearest_tap $signal $point] 0]
 }
 
+# Count the buffers between the anchor and each copy
+proc copy_depths {net {depth 0}} {
+  set depths [list $net $depth]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend depths {*}[copy_depths $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  return $depths
+}
+
 # Give the copy of a signal nearest a point, and the location of its pin nearest that point
-proc nearest_tap {signal point} {
+# With most_buffers, only copies that many buffers or fewer from the anchor count.
+proc nearest_tap {signal point {most_buffers ""}} {
   global anchors
   set anchor [dict get $anchors $signal]
   lassign $anchor inst_name pin
@@ -203,7 +222,10 @@ proc nearest_tap {signal point} {
     error "eco: $inst_name/$pin drives no net"
   }
   set best ""
-  foreach copy [signal_copies $net] {
+  foreach {copy depth} [copy_depths $net] {
+    if {$most_buffers ne "" && $depth > $most_buffers} {
+      continue
+    }
     if {![wiring_below $copy $::eco_layers]} {
       continue
     }
@@ -258,12 +280,12 @@ proc repeat_toward {net from to role name} {
 # Tap a signal for a load at a point
 # A tap farther than drive_distance from the nearest copy starts with a spare buffer beside that copy, so that the
 # copy's driver sees only a short stub.
-proc tap {signal point role name {reach ""}} {
+proc tap {signal point role name {reach ""} {most_buffers ""}} {
   global drive_distance
   if {$reach eq ""} {
     set reach $drive_distance
   }
-  lassign [nearest_tap $signal $point] net at
+  lassign [nearest_tap $signal $point $most_buffers] net at
   if {[eco_distance $at $point] <= $reach} {
     return $net
   }
@@ -427,11 +449,12 @@ set borrow [eco_gate NOR2x1_ASAP7_75t_L [shadow_bit 1 true] [shadow_bit 0 true] 
 set stop_n(2) [eco_gate [expr {$shadow_polarity(2) eq "inverted" ? "XOR2x1_ASAP7_75t_L" : "XNOR2x1_ASAP7_75t_L"}] \
   $shadow_q(2) $borrow step_stop_n_2 $decoder_point "limit minus one, bit 2"]
 
-# Take the header load and hold through a spare buffer each
-# The copies of take_header near the step control drive the decoder's header registers through weak buffers, and an
-# ECO wire of 25 fF on one of them took the 1.25 GHz grade 11.5 ps below zero at those registers.
-set header_load [tap take_header $step_point "header load" header_load 0.0]
-set header_hold [tap take_header_n $step_point "header hold" header_hold 0.0]
+# Take the header load and hold through a spare buffer each, from a copy at most one buffer from its gate
+# The copies of take_header near the step control come late, through weak buffers that also drive the decoder's
+# header registers. On the 1.25 GHz grade an ECO wire on one of them took those registers 11.5 ps below zero, and a
+# buffer on the latest copy left the new header register 12.9 ps below zero.
+set header_load [tap take_header $step_point "header load" header_load 0.0 1]
+set header_hold [tap take_header_n $step_point "header hold" header_hold 0.0 1]
 
 # Load the header register from the subtraction
 foreach bit {0 1 2} {
