@@ -449,12 +449,15 @@ set borrow [eco_gate NOR2x1_ASAP7_75t_L [shadow_bit 1 true] [shadow_bit 0 true] 
 set stop_n(2) [eco_gate [expr {$shadow_polarity(2) eq "inverted" ? "XOR2x1_ASAP7_75t_L" : "XNOR2x1_ASAP7_75t_L"}] \
   $shadow_q(2) $borrow step_stop_n_2 $decoder_point "limit minus one, bit 2"]
 
-# Take the header load and hold through a spare buffer each, from a copy at most one buffer from its gate
+# Take the header load through a spare buffer from a copy at most one buffer from its gate, and invert it for the hold
 # The copies of take_header near the step control come late, through weak buffers that also drive the decoder's
 # header registers. On the 1.25 GHz grade an ECO wire on one of them took those registers 11.5 ps below zero, and a
-# buffer on the latest copy left the new header register 12.9 ps below zero.
+# buffer on the latest copy left the new header register 12.9 ps below zero. The inverter spares a buffer, which
+# the scan links need.
 set header_load [tap take_header $step_point "header load" header_load 0.0 1]
-set header_hold [tap take_header_n $step_point "header hold" header_hold 0.0 1]
+set hold_inverter [take_spare INVx2_ASAP7_75t_L $step_point "header hold"]
+eco_connect $hold_inverter A $header_load
+set header_hold [eco_output $hold_inverter header_hold]
 
 # Load the header register from the subtraction
 foreach bit {0 1 2} {
