@@ -294,6 +294,15 @@ proc tap {signal point role name {reach ""} {most_buffers ""}} {
   return [repeat_toward [eco_output $buffer $name] [eco_point $buffer] $point $role $name]
 }
 
+# Tap a signal through a spare inverter beside its copy, which gives the complement
+# The spare buffers are kept for the scan links, whose long legs need them.
+proc inverted_tap {signal point role name {most_buffers ""}} {
+  lassign [nearest_tap $signal $point $most_buffers] net at
+  set inverter [take_spare INVx2_ASAP7_75t_L $at "$role, inverter at the tap"]
+  eco_connect $inverter A $net
+  return [eco_output $inverter $name]
+}
+
 # Turn the anchor table into a dictionary of lists
 set anchor_table $anchors
 set anchors {}
@@ -313,9 +322,11 @@ puts [format "eco: decoder registers at %.1f %.1f um, step registers at %.1f %.1
 # Load controls of the shadow register
 # load = take_config and reset_n, hold = not take_config and reset_n; both are low in reset, which clears it.
 set load_n_gate [take_spare NAND2x1_ASAP7_75t_L $decoder_point "shadow load, inverted"]
-# The synchronized reset reaches both gates through one spare buffer, because its copies near the decoder already
+# The synchronized reset reaches both gates through two spare inverters, because its copies near the decoder already
 # drive long nets, and an ECO wire on one of them took 17 of its pins over the slew limit on the 1.0 GHz grade.
-set shadow_reset [tap reset_n $decoder_point "shadow reset" shadow_reset 0.0]
+set shadow_reset_inverter [take_spare INVx2_ASAP7_75t_L $decoder_point "shadow reset"]
+eco_connect $shadow_reset_inverter A [inverted_tap reset_n $decoder_point "shadow reset" shadow_reset_n]
+set shadow_reset [eco_output $shadow_reset_inverter shadow_reset]
 eco_connect $load_n_gate A [nearest_copy take_config [eco_point $load_n_gate]]
 eco_connect $load_n_gate B $shadow_reset
 set load_n [eco_output $load_n_gate load_n]
@@ -449,15 +460,15 @@ set borrow [eco_gate NOR2x1_ASAP7_75t_L [shadow_bit 1 true] [shadow_bit 0 true] 
 set stop_n(2) [eco_gate [expr {$shadow_polarity(2) eq "inverted" ? "XOR2x1_ASAP7_75t_L" : "XNOR2x1_ASAP7_75t_L"}] \
   $shadow_q(2) $borrow step_stop_n_2 $decoder_point "limit minus one, bit 2"]
 
-# Take the header load through a spare buffer from a copy at most one buffer from its gate, and invert it for the hold
+# Take the header hold through a spare inverter beside a copy of take_header at most one buffer from its gate, and
+# invert it again for the load
 # The copies of take_header near the step control come late, through weak buffers that also drive the decoder's
 # header registers. On the 1.25 GHz grade an ECO wire on one of them took those registers 11.5 ps below zero, and a
-# buffer on the latest copy left the new header register 12.9 ps below zero. The inverter spares a buffer, which
-# the scan links need.
-set header_load [tap take_header $step_point "header load" header_load 0.0 1]
-set hold_inverter [take_spare INVx2_ASAP7_75t_L $step_point "header hold"]
-eco_connect $hold_inverter A $header_load
-set header_hold [eco_output $hold_inverter header_hold]
+# buffer on the latest copy left the new header register 12.9 ps below zero.
+set header_hold [inverted_tap take_header $step_point "header hold" header_hold 1]
+set load_inverter [take_spare INVx2_ASAP7_75t_L $step_point "header load"]
+eco_connect $load_inverter A $header_hold
+set header_load [eco_output $load_inverter header_load]
 
 # Load the header register from the subtraction
 foreach bit {0 1 2} {
