@@ -285,5 +285,27 @@ on both:
        decoder's header registers with 26.3 fF. The load and hold signals
        now go through one spare buffer each.
 
-The 1.0 GHz ECO's setup was +33.1 ps and hold +4.0 ps, as the grade's. The
-second builds run from commit ``e73590a``.
+The 1.0 GHz ECO's setup was +33.1 ps and hold +4.0 ps, as the grade's.
+
+The second builds, at ``e73590a``, tapped the reset and the header load and
+hold through a spare buffer each. The 1.25 GHz ECO routed clean in 3 rounds
+and passed ``frozen`` and ``electrical``, but missed setup at its own header
+register:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ime_1250_step_limit (not signed off): 28 passed; failed: slack
+   setup/func/SS | -0.012949 ns (at least 0), u_stream_cmd.count[0]$_SDFF_PN0_/QN to spare_29_2_1/D; 3 of 13368 endpoints miss
+
+The buffer sat on the copy of ``take_header`` nearest the step control,
+which comes two weak buffers after the gate (0.98 ns into the 0.8 ns cycle
+plus the launch clock, against 0.70 ns at the gate's own output). The ECO
+now takes the header load from a copy at most one buffer from its gate. With
+a spare buffer there, the 1.25 GHz grade ran out of spare buffers for a scan
+link (``no spare buffer serves scan link into spare_29_2_2 between 78.6 60.3
+and 187.4 57.9 um``), so the taps of the reset and of ``take_header`` now go
+through spare inverters beside their copies, with a second inverter at the
+loads. The third builds run from commit ``5113ae8``: 44 spare cells and 96
+nets at 1.0 GHz, 50 and 107 at 1.25 GHz. The 1.0 GHz build was stopped in
+its sixth routing round for these changes, so that both grades' ECOs come
+from one script.

@@ -517,3 +517,12 @@ RTL changed between them.
      - 0
      - 5,495
      - :doc:`release-1.5`
+   * - eco-e73590a-1250
+     - step limit ECO on ``record-ad35608-1250``'s database with buffered taps, 3 routing rounds: 28 passed; ``slack`` fails at the ECO's header register
+     - -12.9
+     - n/a
+     - +5.3
+     - n/a
+     - 0
+     - n/a
+     - :doc:`release-1.5`
