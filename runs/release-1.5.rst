@@ -309,3 +309,32 @@ loads. The third builds run from commit ``5113ae8``: 44 spare cells and 96
 nets at 1.0 GHz, 50 and 107 at 1.25 GHz. The 1.0 GHz build was stopped in
 its sixth routing round for these changes, so that both grades' ECOs come
 from one script.
+
+The third 1.25 GHz build routed clean in 5 rounds and failed again:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ime_1250_step_limit (not signed off): 27 passed; failed: slack, electrical
+   setup/func/SS | -0.012259 ns (at least 0), u_stream_cmd.count[0]$_SDFF_PN0_/QN to spare_29_2_2/D; 15 of 13368 endpoints miss
+   slew/func/SS | 4 pins over; worst spare_29_0_7/A 0.5692 ns (at most 0.32), spare_29_1_1/B1 0.5692 ns (at most 0.32)
+
+On this grade the nearest pin of an early copy of ``take_header`` lies near
+spare group 1, at the far side of the block from the step control, so the
+inverter at the tap (``spare_01_0_8``) drives the whole way to group 29
+alone. On the 1.0 GHz grade the same inverter stands in group 29 beside its
+loads. The next step is to repeat that leg with spare inverters, which are
+plentiful, as the scan links are repeated with buffers.
+
+The third 1.0 GHz build routed clean in 7 rounds, with setup +31.8 ps, hold
++4.0 ps and ``frozen`` passing, and failed ``electrical``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ime_step_limit (not signed off): 28 passed; failed: electrical
+   slew/func/SS | 4 pins over; worst _40260_/B 0.3656 ns (at most 0.32), _40319_/A1 0.3655 ns (at most 0.32)
+
+The reset's inverter at the tap came from spare group 1, because group 11's
+inverters near the decoder were taken, so a long wire hung on the tapped
+copy of the synchronized reset and slowed its released loads. Both grades'
+ECOs therefore need the tap's inverter beside the copy and the long leg
+repeated, and neither is signed off on the new databases.

@@ -526,3 +526,21 @@ RTL changed between them.
      - 0
      - n/a
      - :doc:`release-1.5`
+   * - eco-5113ae8-1250
+     - step limit ECO on ``record-ad35608-1250``'s database with taps through spare inverters, 5 routing rounds: 27 passed; ``slack`` and ``electrical`` fail on the long leg of the header hold
+     - -12.3
+     - n/a
+     - +5.5
+     - n/a
+     - 0
+     - n/a
+     - :doc:`release-1.5`
+   * - eco-5113ae8-1000
+     - step limit ECO on ``record-ad35608-1000``'s database with taps through spare inverters, 7 routing rounds: 28 passed; ``electrical`` fails on the reset's tap
+     - +31.8
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - 5,480
+     - :doc:`release-1.5`
