@@ -6,7 +6,7 @@ the best with four-point diamond steps and sends the vector, its SAD and the
 block index to mode decision. It is one flat ASAP7 block with seven SRAMs,
 taken from SystemVerilog RTL through our own Yosys and OpenROAD Tcl flow,
 aimed at 1.0 GHz at the slow corner, with a second grade at 1.25 GHz and a
-metal-only ECO of both grades that adds a step limit.
+metal-only ECO of both grades that adds a step limit (not yet signed off).
 
 ![Routed block](runs/record-ad35608-1000.png)
 
@@ -131,115 +131,77 @@ Open, each with its figure and cause:
   a model 7 ps off.
 - Hold is +4.0 ps at 1.0 GHz and the stage spread 140.7 ps of 150.
 - Mutant survivors 7 and 97 stand as before.
+- The step limit ECO is not signed off on the new databases (see Release
+  1.4).
 
 ## Release 1.4
 
 Release 1.4 adds the configuration field `step_limit` (bits 18 to 16 of the
 configuration word) to both grades by a metal-only ECO through the spare
-cells of release 1.2. A faster encoder preset sends 1 to 7 to end each
-block's diamond refinement after at most that many steps; 0, the reset value,
-keeps eight. The released grades do not change: their RTL, bench, cases,
-flow scripts, limits and builds stay as they are, and make still rebuilds
-their databases byte for byte. The ECO's RTL, model, case generator, new case
-`step_limit` and bench are the patch `eco/step_limit.patch`, which
-`make eco_src` applies to a copy under `build/step_limit/src/`. One ECO script
-(`eco/`) runs on either grade's released `final.odb`: it builds the shadow
-and header registers and the compare from spare cells chosen by query,
-reuses the released OR4 of the old eight-step test, joins the six new flops
-to six scan chains of 387, and routes the touched nets on M2 to M5 with every
-other net held. Its sign-off configurations are `signoff/ime_step_limit.toml`
-and `signoff/ime_1250_step_limit.toml`, with the grades' limits and a
-`[frozen]` table on the released database that holds the base layers, pins,
-outline, clock tree and the M6 to M9 and V5 to V9 masks. The record, with the
-rounds that failed, is `runs/release-1.4.rst`.
+cells. A faster encoder preset sends 1 to 7 to end each block's diamond
+refinement after at most that many steps; 0, the reset value, keeps eight.
+The ECO now runs on the databases of release 1.5: their RTL, bench, cases,
+flow scripts and limits stay as they are, and make rebuilds them. The ECO's
+RTL, model, case generator, new case `step_limit` and bench are the patch
+`eco/step_limit.patch`, which `make eco_src` applies to a copy under
+`build/step_limit/src/`. One ECO script (`eco/`) runs on either grade's
+`final.odb`: it finds the signals that it taps by their function in the
+grade's synthesized netlist (`eco/anchors.py`), builds the shadow and header
+registers and the compare from spare cells chosen by query, reuses the
+released OR4 of the old eight-step test, joins the six new flops to six scan
+chains of 388, and routes the touched nets on M2 to M5 with every other net
+held. Its sign-off configurations are `signoff/ime_step_limit.toml` and
+`signoff/ime_1250_step_limit.toml`, with the grades' limits and a
+`[frozen]` table on the grade's database that holds the base layers, pins,
+outline, clock tree and the M6 to M9 and V5 to V9 masks. The records are
+`runs/release-1.4.rst`, with the rounds that failed on release 1.2's
+databases, and `runs/release-1.5.rst` for the builds on the new ones.
 
-The ECO is not signed off yet. The builds below are the record builds of
-commit `fcb1981`: `record-fcb1981-1000` is `make signoff
-ECO_SIGNOFF_ARGS=--record` and `record-fcb1981-1250` is `make signoff
-GRADE=1250 ECO_SIGNOFF_ARGS=--record`, each from a fresh clone with an empty
-`build/` on 8 threads, on a machine that had lost every earlier build. Each
-rebuilt its grade's released database and signed it off (SIGNOFF PASS, 28
-passed, `lock` N/A: that clone had no locked limits beside it), then applied
-the ECO (41 spare cells; 8 routing rounds at 1.0 GHz, 7 at 1.25 GHz) and
-signed off the ECO with the locked limits beside it. Both ECOs passed 28
-checks, `lock`, `frozen`, `electrical`, `slack`, `equiv`, `gatesim`, `drc` and
-`lvs` among them, and failed `routing` on one place each: an end-of-line
-spacing on M3 (`Lef58EolKeepOut` and `Lef58SpacingEndOfLine`, 4 markers)
-between the ECO's net `eco_step_limit_pending_step_limit_0` and a held net,
-`_11863_` at (157.04, 34.17) um on the 1.0 GHz grade and `net2679` at
-(177.13, 58.51) um on the 1.25 GHz grade. The check that ends each routing
-round had found both and let them pass, because it skipped every end-of-line
-violation: the released blocks hold some 330 of them within one net, which
-sign-off passes. Commit `b1ae088` guards an end-of-line violation between an
-ECO net and another net like any other. Its trial builds on both grades,
-from copies of the record builds with the netlist stage kept, had not ended
-when this was written: the 1.25 GHz one had 54, 10 and then 7 violations at
-the checks of its first four rounds, the 1.0 GHz one 55 after round 2. They
-have no result here. The figures that `--record`
-wrote for the two failing builds are not committed, so `runs/signoff.csv`
-holds no row of either ECO yet. `runs/record-fcb1981-verdict.txt` holds every
-verdict line of the four sign-off runs.
+The ECO is not signed off on the databases of release 1.5. Each of its
+builds there ran from the record builds' folders (`record-ad35608-1000` and
+`-1250`) with `make signoff_grade ECO=step_limit SIGNOFF_ARGS=--record`
+(and `GRADE=1250`), on 8 threads, two side by side. Every build routed
+clean: the check after each routing round now guards an end-of-line spacing
+between an ECO net and another net, which had failed both record builds on
+release 1.2's databases. Each failed on the load that one long tap put on a
+released net, and each failure changed how the ECO taps a signal
+(`runs/release-1.5.rst`):
 
-![The ECO's nets](runs/record-fcb1981-1000-eco.png)
-
-The picture shows the 1.0 GHz ECO's 107 touched nets of `record-fcb1981-1000` by layer (M2 green, M3
-orange, M4 red, M5 purple) and its spare cells in black: the shadow register
-near the command decoder, the header register and compare near the step
-control, and the scan links to the six chains, with spare buffers along the
-long links.
-
-| Target | Limit | 1.0 GHz ECO (`record-fcb1981-1000`) | 1.25 GHz ECO (`record-fcb1981-1250`) | Status |
+| ECO build | Commit | Routing rounds | Verdict | Failed on |
 |---|---|---|---|---|
-| Metal only (`frozen`) | 0 cells added, removed, resized or moved; M6 to M9 and V5 to V9 unchanged | 0, 0, 0, 0; 107 nets rerouted; 15 of 15 items | 0, 0, 0, 0; 101 nets rerouted; 15 of 15 | met |
-| Setup at SS, func | slack >= 0 | +18.8 ps (released +18.8) | +8.6 ps (released +15.0) | met |
-| Hold at every corner | slack >= 0, by routing or spare buffers | +0.41 ps (released +0.47) | +3.5 ps (released +3.6) | met |
-| Hold at `u_ref_oe.u_macro/wd_in[59]` | reported | +0.47 to +0.41 ps (the neighbouring `wd_in` pins moved alike) | not the grade's worst | reported |
-| Slew and capacitance (`electrical`) | as the grade | 13 of 13 | 13 of 13 (the first trial's 5 slew misses are gone) | met |
-| Port registers near the mean | sign-off: 50 ps (1.25 GHz: 40 ps) | 32.5 ps | 23.8 ps | met |
-| Register skew at SS (sign-off) | <= 70 ps | 64.6 ps | 47.1 ps | met |
-| Clock-pin slew at TT | <= 60 ps | 47.2 ps | 43.8 ps | met |
-| Loop stage spread | <= 150 ps | 104.7 ps (released 88.4) | not run | met at 1.0 GHz |
-| Step loop | 9 cycles | 9 | not run | met at 1.0 GHz |
-| Datapath fan-out | <= 24 | 23 | not run | met at 1.0 GHz |
-| Hold buffers, SLVT | unchanged | 1,511 hold buffers (as released); SLVT 0.0% | not run | met at 1.0 GHz |
-| Decap | as in 1.2 | 1,533 of 1,533 clock cells | not run | met at 1.0 GHz |
-| Static IR drop | <= 2% | 0.73% | 0.93% | met (estimate) |
-| Standard-cell power at the workload | stated against the released figure | 12.7279 mW (released 12.7048), of it 0.0167 mW in the used spares | not run; sign-off's total 73.15 mW (released 73.12) | stated |
-| Throughput, `step_limit` 0 | <= 240 cycles a block | 135.48 | 135.48 | met |
-| Workload at `step_limit` 4 and 2 (`eco/workload_steps.py`) | a figure | 132.63 and 121.46 cycles a block (135.48 at 0); 2.26 and 1.64 steps a block in the model (2.43) | same RTL | stated |
-| Scan | full scan, lengths within one | `scan_shift` PASS: 16 chains of 387 or 388, 6,207 scan flops | not run | met at 1.0 GHz |
-| Spares | used spares wired, reach reported | 41 used in 18 groups; 13 groups whole, every cell within 56.5 um of one | 41 used (`runs/record-fcb1981-1250-eco-spares.txt`); check not run | reported |
-| Masks changed | M1 to M5, V1 to V4 only | M1 to M5, V1 to V4 (`eco/mask_diff.py`, 9 of 42 layers) | not run | met at 1.0 GHz |
-| Routing | no violation | 1 end-of-line place on M3 (4 markers) | 1 end-of-line place on M3 (4 markers) | open |
-| DRC, LVS | clean | DRC 0 on sign-off's 56 windows, LVS pass | same | met on the windows checked |
-| Bench, coverage, mutants, gate simulation, equivalence | pass | pass; 99.78% lines, 99.17% branches; 29 of 30 mutants | same | met |
-| Own and hand-off checks | pass | the ten own checks, floorplan, views, hand-off SDC at slow and fast | stopped after the routing failure | open at 1.25 GHz |
-| Sign-off | SIGNOFF PASS | 28 passed; `routing` fails | 28 passed; `routing` fails | open |
+| 1.0 GHz, first | `de2eb4b` | 7 | 27 passed | `frozen` (the six flops were not listed), `electrical` (17 reset pins over the slew limit) |
+| 1.25 GHz, first | `a9d08b3` | 5 | 27 passed | `frozen`, `slack` (-11.5 ps at the decoder's header registers) |
+| 1.25 GHz, second | `e73590a` | 3 | 28 passed | `slack` (-12.9 ps at the ECO's header register) |
+| 1.0 GHz, third | `5113ae8` | 7 | 28 passed | `electrical` (4 pins at 0.366 ns, on the reset's tap) |
+| 1.25 GHz, third | `5113ae8` | 5 | 27 passed | `slack` (-12.3 ps) and `electrical` (4 pins at 0.569 ns), on the long leg of the header hold |
+
+In the third builds the 1.0 GHz ECO kept setup at +31.8 ps and hold at
++4.0 ps, and both passed `frozen`, `routing`, `drc`, `lvs`, `equiv` and
+`gatesim`. The third builds used 44 spare cells for 96 nets (1.0 GHz) and 50
+for 107 nets (1.25 GHz). No ECO row is recorded in `runs/signoff.csv`.
+
+On release 1.2's databases the record builds of commit `fcb1981` had passed
+28 checks on both grades and failed `routing` on one end-of-line place each
+(`runs/release-1.4.rst`, `runs/record-fcb1981-verdict.txt`).
 
 Open, each with its figure and cause:
 
-- `routing` on both ECOs: one end-of-line spacing each, named above. The
-  fix is in `b1ae088`; the next step is its record builds, then the closing
-  and release runs, each from a fresh clone. Budget about 6 hours a grade:
-  the record build `record-fcb1981-1000` took 5 h 37 min (20,217 s, every
-  check included) and `record-fcb1981-1250` 4 h 28 min to its ECO's verdict,
-  the two side by side on 8 threads each.
-- The 1.25 GHz ECO's own and hand-off checks, stopped after its sign-off
-  failed, since the next build replaces it.
-- DRC beyond sign-off's draw: the seeds of `--only drc` are to be run on the
-  record builds of `b1ae088`, until every 10 um window with ECO wiring has
-  been checked. On the builds of `fcb1981` no further window was drawn: two
-  seed runs on the 1.25 GHz ECO were stopped unfinished once its sign-off
-  had failed.
-- Further mutant draws (`--seed` 2 and 3) left survivors in released logic
-  (`ime_step_control.sv` lines 149 and 530, `ime_ref_cache.sv` line 91),
-  none in the ECO's logic.
+- Both ECOs: a tap's inverter must stand beside the tapped copy, and a leg
+  longer than the drive distance needs repeaters. Spare inverters serve,
+  since the scan links use most spare buffers on the 1.25 GHz grade. Then
+  the record, closing and release runs of both ECOs.
+- DRC beyond sign-off's draw on the windows with ECO wiring, the masks that
+  the ECO changes (`eco/mask_diff.py`) and the ECO's own checks are still to
+  be run on a passing build.
+- Further mutant draws (`--seed` 2 and 3) on release 1.2's RTL left
+  survivors in released logic (`ime_step_control.sv` lines 149 and 530,
+  `ime_ref_cache.sv` line 91), none in the ECO's logic.
 
 To build an ECO, run `make signoff` (or `make signoff GRADE=1250`): it builds
-the grade's released database, signs it off, then applies and signs off the
-ECO into `build/ime_step_limit/` (`build/ime_1250_step_limit/`).
-`make eco_src` and `make signoff_grade ECO=step_limit` run the ECO alone on
-an existing released database.
+the grade's database, signs it off, then applies and signs off the ECO into
+`build/ime_step_limit/` (`build/ime_1250_step_limit/`). `make eco_src` and
+`make signoff_grade ECO=step_limit` run the ECO alone on an existing
+database.
 
 ## Release 1.3
 
