@@ -295,12 +295,78 @@ proc tap {signal point role name {reach ""} {most_buffers ""}} {
 }
 
 # Tap a signal through a spare inverter beside its copy, which gives the complement
-# The spare buffers are kept for the scan links, whose long legs need them.
+# The inverter comes from the group nearest a pin of the copy, so that the copy sees a short stub, and legs longer
+# than drive_distance are repeated by spare inverters at most leg_distance apart, with one more inverter at the end
+# where their count would leave the wrong polarity. The spare buffers are kept for the scan links.
+set leg_distance 50.0
 proc inverted_tap {signal point role name {most_buffers ""}} {
-  lassign [nearest_tap $signal $point $most_buffers] net at
-  set inverter [take_spare INVx2_ASAP7_75t_L $at "$role, inverter at the tap"]
-  eco_connect $inverter A $net
-  return [eco_output $inverter $name]
+  global anchors spare_free group_centre drive_distance leg_distance
+  set master INVx2_ASAP7_75t_L
+  lassign [dict get $anchors $signal] inst_name pin
+  set net [[[eco_find_inst $inst_name] findITerm $pin] getNet]
+
+  # Pair a pin of an early copy with the nearest free inverter, then prefer the pair nearest the loads
+  set best ""
+  foreach {copy depth} [copy_depths $net] {
+    if {($most_buffers ne "" && $depth > $most_buffers) || ![wiring_below $copy $::eco_layers]} {
+      continue
+    }
+    foreach iterm [$copy getITerms] {
+      set at [eco_point $iterm]
+      foreach group [lsort [array names group_centre]] {
+        if {![info exists spare_free($group,$master)] || ![llength $spare_free($group,$master)]} {
+          continue
+        }
+        set cost [expr {4.0 * [eco_distance $at $group_centre($group)] + [eco_distance $group_centre($group) $point]}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $copy $group [eco_distance $at $group_centre($group)]]
+          set best_cost $cost
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no spare inverter serves a copy of $signal"
+  }
+  lassign $best copy group stub
+  set inverter [use_spare $group $master "$role, inverter at the tap" [format "%.1f um from the copy" $stub]]
+  eco_connect $inverter A $copy
+  set out [eco_output $inverter $name]
+  set from [eco_point $inverter]
+  set inverted 1
+
+  # Repeat the leg toward the loads
+  set index 0
+  while {[set left [eco_distance $from $point]] > $drive_distance} {
+    set next ""
+    foreach group [lsort [array names group_centre]] {
+      if {![info exists spare_free($group,$master)] || ![llength $spare_free($group,$master)]} {
+        continue
+      }
+      set reach [eco_distance $from $group_centre($group)]
+      set rest [eco_distance $group_centre($group) $point]
+      if {$reach <= $leg_distance && $rest < $left - 10.0 && ($next eq "" || $rest < $next_rest)} {
+        set next $group
+        set next_rest $rest
+        set next_reach $reach
+      }
+    }
+    if {$next eq ""} {
+      error [format "eco: no spare inverter repeats %s between %.1f %.1f and %.1f %.1f um" $role {*}$from {*}$point]
+    }
+    set repeater [use_spare $next $master "$role, repeater [incr index]" \
+      [format "%.1f um on from the last driver, %.1f um left" $next_reach $next_rest]]
+    eco_connect $repeater A $out
+    set out [eco_output $repeater ${name}_repeat_$index]
+    set from [eco_point $repeater]
+    set inverted [expr {!$inverted}]
+  }
+  if {!$inverted} {
+    set last [take_spare $master $from "$role, polarity"]
+    eco_connect $last A $out
+    set out [eco_output $last ${name}_polarity]
+  }
+  return $out
 }
 
 # Turn the anchor table into a dictionary of lists
@@ -324,8 +390,9 @@ puts [format "eco: decoder registers at %.1f %.1f um, step registers at %.1f %.1
 set load_n_gate [take_spare NAND2x1_ASAP7_75t_L $decoder_point "shadow load, inverted"]
 # The synchronized reset reaches both gates through two spare inverters, because its copies near the decoder already
 # drive long nets, and an ECO wire on one of them took 17 of its pins over the slew limit on the 1.0 GHz grade.
+set shadow_reset_n [inverted_tap reset_n $decoder_point "shadow reset" shadow_reset_n]
 set shadow_reset_inverter [take_spare INVx2_ASAP7_75t_L $decoder_point "shadow reset"]
-eco_connect $shadow_reset_inverter A [inverted_tap reset_n $decoder_point "shadow reset" shadow_reset_n]
+eco_connect $shadow_reset_inverter A $shadow_reset_n
 set shadow_reset [eco_output $shadow_reset_inverter shadow_reset]
 eco_connect $load_n_gate A [nearest_copy take_config [eco_point $load_n_gate]]
 eco_connect $load_n_gate B $shadow_reset
