@@ -1396,7 +1396,14 @@ in the released database. Where the nearest copy still lies more than 30 um
 from the new input, the tap starts at a spare BUFx4f beside that copy, so
 that the copy's driver sees one short wire and the long one has a driver of
 its own. This came from the first 1.25 GHz trial, whose taps of 118 and
-123 um broke the slew limit at the slow corner.
+123 um broke the slew limit at the slow corner. The synchronized reset and
+``take_header`` are tapped through a spare inverter from the group nearest
+a pin of the copy, and ``take_header`` only from a copy at most one buffer
+from its gate, because the later copies arrive too late for the header
+register at 1.25 GHz. A leg longer than 30 um from such an inverter is
+repeated by spare inverters at most 50 um apart, and a second inverter at
+the loads gives the other polarity. The spare buffers stay for the scan
+links, which use most of them on the 1.25 GHz grade.
 
 Each new flop takes its clock from the nearest ungated leaf net whose
 wiring lies below M6, and joins a scan chain by metal. Eight chains hold
