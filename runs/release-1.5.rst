@@ -338,3 +338,24 @@ inverters near the decoder were taken, so a long wire hung on the tapped
 copy of the synchronized reset and slowed its released loads. Both grades'
 ECOs therefore need the tap's inverter beside the copy and the long leg
 repeated, and neither is signed off on the new databases.
+
+The fourth builds, at ``aa1ad0c``, put each tap's inverter in the group
+nearest a pin of the copy and repeated long legs with spare inverters. The
+1.0 GHz ECO routed clean in 9 rounds and failed again:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ime_step_limit (not signed off): 27 passed; failed: slack, electrical
+   setup/func/SS | -0.037505 ns (at least 0), u_stream_cmd.count[0]$_SDFF_PN0_/QN to spare_11_2_2/D; 1 of 13368 endpoints miss
+   slew/func/SS | 10 pins over; worst _39889_/A1 0.326 ns (at most 0.32), _39883_/A1 0.326 ns (at most 0.32)
+
+The miss is on the configuration take into the shadow register. The reset's
+tap came from a copy 173 um away through six inverters and took group 11's
+inverters near the decoder, so the shadow's load and hold inverters came
+from group 13, 23 um from their loads. The slew misses lie on released
+loads of a tapped net (0.326 ns against 0.32 ns) and were not traced. The
+1.25 GHz build was stopped
+in its eleventh routing round to land this work. The taps need another
+approach, such as spare NAND2 or NOR2 gates with tied inputs as inverters
+near the decoder, or the shadow register's load gates placed where the
+copies are.

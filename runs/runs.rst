@@ -544,3 +544,21 @@ RTL changed between them.
      - 0
      - 5,480
      - :doc:`release-1.5`
+   * - eco-aa1ad0c-1000
+     - step limit ECO on ``record-ad35608-1000``'s database with repeated inverter taps, 9 routing rounds: 27 passed; ``slack`` (-37.5 ps into the shadow register) and ``electrical`` (10 pins at 0.326 ns) fail
+     - -37.5
+     - n/a
+     - +4.0
+     - n/a
+     - 0
+     - 5,480
+     - :doc:`release-1.5`
+   * - eco-aa1ad0c-1250
+     - the same on ``record-ad35608-1250``'s database, stopped in its eleventh routing round to land
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release-1.5`

@@ -174,6 +174,8 @@ released net, and each failure changed how the ECO taps a signal
 | 1.25 GHz, second | `e73590a` | 3 | 28 passed | `slack` (-12.9 ps at the ECO's header register) |
 | 1.0 GHz, third | `5113ae8` | 7 | 28 passed | `electrical` (4 pins at 0.366 ns, on the reset's tap) |
 | 1.25 GHz, third | `5113ae8` | 5 | 27 passed | `slack` (-12.3 ps) and `electrical` (4 pins at 0.569 ns), on the long leg of the header hold |
+| 1.0 GHz, fourth | `aa1ad0c` | 9 | 27 passed | `slack` (-37.5 ps into the shadow register) and `electrical` (10 pins at 0.326 ns) |
+| 1.25 GHz, fourth | `aa1ad0c` | stopped in round 11 | none | stopped to land this work |
 
 In the third builds the 1.0 GHz ECO kept setup at +31.8 ps and hold at
 +4.0 ps, and both passed `frozen`, `routing`, `drc`, `lvs`, `equiv` and
@@ -186,10 +188,13 @@ On release 1.2's databases the record builds of commit `fcb1981` had passed
 
 Open, each with its figure and cause:
 
-- Both ECOs: a tap's inverter must stand beside the tapped copy, and a leg
-  longer than the drive distance needs repeaters. Spare inverters serve,
-  since the scan links use most spare buffers on the 1.25 GHz grade. Then
-  the record, closing and release runs of both ECOs.
+- Both ECOs: the taps of the reset, `take_config` and `take_header` load
+  released nets or arrive late, whichever spare cells carry them. The
+  fourth builds put each tap's inverter beside the copy and repeated long
+  legs with inverters; the reset's chain then took the decoder's spare
+  inverters and the configuration take missed setup by 37.5 ps at 1.0 GHz.
+  Spare NAND2 and NOR2 gates with tied inputs can serve as inverters near
+  the decoder. Then the record, closing and release runs of both ECOs.
 - DRC beyond sign-off's draw on the windows with ECO wiring, the masks that
   the ECO changes (`eco/mask_diff.py`) and the ECO's own checks are still to
   be run on a passing build.
