@@ -356,6 +356,6 @@ from group 13, 23 um from their loads. The slew misses lie on released
 loads of a tapped net (0.326 ns against 0.32 ns) and were not traced. The
 1.25 GHz build was stopped
 in its eleventh routing round to land this work. The taps need another
-approach, such as spare NAND2 or NOR2 gates with tied inputs as inverters
+approach, such as spare NAND2 or NOR2 gates with their inputs joined as inverters
 near the decoder, or the shadow register's load gates placed where the
 copies are.

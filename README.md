@@ -193,7 +193,7 @@ Open, each with its figure and cause:
   fourth builds put each tap's inverter beside the copy and repeated long
   legs with inverters; the reset's chain then took the decoder's spare
   inverters and the configuration take missed setup by 37.5 ps at 1.0 GHz.
-  Spare NAND2 and NOR2 gates with tied inputs can serve as inverters near
+  Spare NAND2 and NOR2 gates with their inputs joined can serve as inverters near
   the decoder. Then the record, closing and release runs of both ECOs.
 - DRC beyond sign-off's draw on the windows with ECO wiring, the masks that
   the ECO changes (`eco/mask_diff.py`) and the ECO's own checks are still to
