@@ -7,9 +7,10 @@ source eco/wire_layers.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set eco_prefix eco_step_limit
-# A spare cell's input that lies farther than drive_distance from the net it taps gets a spare buffer beside the
-# tap, and no spare buffer drives a wire longer than repeat_distance: the 1.25 GHz grade's first trial missed the
-# slew limit on taps 118 and 123 um long and on a buffered scan link of 181 um, and met it on links of 106 um.
+# A tap's spare inverter that lies farther than drive_distance from its loads is repeated, and a scan link that
+# reaches farther than drive_distance from a new flop is driven by spare buffers, none of which drives a wire longer
+# than repeat_distance: the 1.25 GHz grade's first trial missed the slew limit on taps 118 and 123 um long and on a
+# buffered scan link of 181 um, and met it on links of 106 um.
 set drive_distance 30.0
 set repeat_distance 100.0
 
@@ -132,6 +133,14 @@ proc use_spare {group master role note} {
   return $inst
 }
 
+# Spare inverters: an INVx2, or a NAND2 or NOR2 with its inputs joined, of which each group has three
+set inverter_masters {INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L}
+proc eco_inverter {inst net} {
+  foreach pin [expr {[string match INV* [[$inst getMaster] getName]] ? "A" : "A B"}] {
+    eco_connect $inst $pin $net
+  }
+}
+
 # Connect an input pin, taking it off its tie net
 proc eco_connect {inst pin net} {
   set iterm [$inst findITerm $pin]
@@ -169,9 +178,9 @@ proc eco_touch {net} {
   }
 }
 
-# Find the copy of a signal nearest a point
+# Find the copies of a signal
 # Repair buffered most signals after synthesis, so the net that the anchor drives and every net below it through
-# buffers and hold buffers carry the same value. The nearest copy keeps the new wire short.
+# buffers and hold buffers carry the same value.
 proc signal_copies {net} {
   set copies [list $net]
   foreach iterm [$net getITerms] {
@@ -189,9 +198,6 @@ proc signal_copies {net} {
   return $copies
 }
 
-proc nearest_copy {signal point} {
-  return [lindex [nearest_tap $signal $point] 0]
-}
 
 # Count the buffers between the anchor and each copy
 proc copy_depths {net {depth 0}} {
@@ -209,39 +215,6 @@ proc copy_depths {net {depth 0}} {
     }
   }
   return $depths
-}
-
-# Give the copy of a signal nearest a point, and the location of its pin nearest that point
-# With most_buffers, only copies that many buffers or fewer from the anchor count.
-proc nearest_tap {signal point {most_buffers ""}} {
-  global anchors
-  set anchor [dict get $anchors $signal]
-  lassign $anchor inst_name pin
-  set net [[[eco_find_inst $inst_name] findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "eco: $inst_name/$pin drives no net"
-  }
-  set best ""
-  foreach {copy depth} [copy_depths $net] {
-    if {$most_buffers ne "" && $depth > $most_buffers} {
-      continue
-    }
-    if {![wiring_below $copy $::eco_layers]} {
-      continue
-    }
-    foreach iterm [$copy getITerms] {
-      set distance [eco_distance $point [eco_point $iterm]]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $copy
-        set best_distance $distance
-        set best_point [eco_point $iterm]
-      }
-    }
-  }
-  if {$best eq ""} {
-    error "eco: every copy of $signal is wired above M5"
-  }
-  return [list $best $best_point]
 }
 
 # Carry a net from one point toward another through spare buffers, none of which drives more than repeat_distance
@@ -277,35 +250,30 @@ proc repeat_toward {net from to role name} {
   return $net
 }
 
-# Tap a signal for a load at a point
-# A tap farther than drive_distance from the nearest copy starts with a spare buffer beside that copy, so that the
-# copy's driver sees only a short stub.
-proc tap {signal point role name {reach ""} {most_buffers ""}} {
-  global drive_distance
-  if {$reach eq ""} {
-    set reach $drive_distance
+# Give a group's first unused inverter master, or nothing
+proc group_inverter {group} {
+  global spare_free inverter_masters
+  foreach master $inverter_masters {
+    if {[info exists spare_free($group,$master)] && [llength $spare_free($group,$master)]} {
+      return $master
+    }
   }
-  lassign [nearest_tap $signal $point $most_buffers] net at
-  if {[eco_distance $at $point] <= $reach} {
-    return $net
-  }
-  set buffer [take_spare BUFx4f_ASAP7_75t_L $at "$role, buffer at the tap"]
-  eco_connect $buffer A $net
-  return [repeat_toward [eco_output $buffer $name] [eco_point $buffer] $point $role $name]
+  return ""
 }
 
-# Tap a signal through a spare inverter beside its copy, which gives the complement
+# Tap a signal through a spare inverter beside its copy, which gives the complement, or with polarity same, the
+# signal itself
 # The inverter comes from the group nearest a pin of the copy, so that the copy sees a short stub, and legs longer
 # than drive_distance are repeated by spare inverters at most leg_distance apart, with one more inverter at the end
-# where their count would leave the wrong polarity. The spare buffers are kept for the scan links.
+# where their count would leave the wrong polarity. The spare buffers are kept for the scan links. A group's
+# inverter is its INVx2, or else a NAND2 or NOR2 with its inputs joined.
 set leg_distance 50.0
-proc inverted_tap {signal point role name {most_buffers ""}} {
-  global anchors spare_free group_centre drive_distance leg_distance
-  set master INVx2_ASAP7_75t_L
+# Pair a pin of a copy of a signal with the nearest free inverter, preferring the pair nearest the loads
+# Returns the cost, the copy, the group, the stub's length and the inverter's master, or nothing.
+proc tap_pairing {signal point {most_buffers ""}} {
+  global anchors group_centre
   lassign [dict get $anchors $signal] inst_name pin
   set net [[[eco_find_inst $inst_name] findITerm $pin] getNet]
-
-  # Pair a pin of an early copy with the nearest free inverter, then prefer the pair nearest the loads
   set best ""
   foreach {copy depth} [copy_depths $net] {
     if {($most_buffers ne "" && $depth > $most_buffers) || ![wiring_below $copy $::eco_layers]} {
@@ -314,23 +282,29 @@ proc inverted_tap {signal point role name {most_buffers ""}} {
     foreach iterm [$copy getITerms] {
       set at [eco_point $iterm]
       foreach group [lsort [array names group_centre]] {
-        if {![info exists spare_free($group,$master)] || ![llength $spare_free($group,$master)]} {
+        if {[set master [group_inverter $group]] eq ""} {
           continue
         }
         set cost [expr {4.0 * [eco_distance $at $group_centre($group)] + [eco_distance $group_centre($group) $point]}]
-        if {$best eq "" || $cost < $best_cost} {
-          set best [list $copy $group [eco_distance $at $group_centre($group)]]
-          set best_cost $cost
+        if {$best eq "" || $cost < [lindex $best 0]} {
+          set best [list $cost $copy $group [eco_distance $at $group_centre($group)] $master]
         }
       }
     }
   }
+  return $best
+}
+
+proc inverted_tap {signal point role name {most_buffers ""} {polarity complement}} {
+  global spare_free group_centre drive_distance leg_distance inverter_masters
+  set best [tap_pairing $signal $point $most_buffers]
   if {$best eq ""} {
     error "eco: no spare inverter serves a copy of $signal"
   }
-  lassign $best copy group stub
+  set best [lrange $best 1 end]
+  lassign $best copy group stub master
   set inverter [use_spare $group $master "$role, inverter at the tap" [format "%.1f um from the copy" $stub]]
-  eco_connect $inverter A $copy
+  eco_inverter $inverter $copy
   set out [eco_output $inverter $name]
   set from [eco_point $inverter]
   set inverted 1
@@ -340,7 +314,7 @@ proc inverted_tap {signal point role name {most_buffers ""}} {
   while {[set left [eco_distance $from $point]] > $drive_distance} {
     set next ""
     foreach group [lsort [array names group_centre]] {
-      if {![info exists spare_free($group,$master)] || ![llength $spare_free($group,$master)]} {
+      if {[group_inverter $group] eq ""} {
         continue
       }
       set reach [eco_distance $from $group_centre($group)]
@@ -354,16 +328,16 @@ proc inverted_tap {signal point role name {most_buffers ""}} {
     if {$next eq ""} {
       error [format "eco: no spare inverter repeats %s between %.1f %.1f and %.1f %.1f um" $role {*}$from {*}$point]
     }
-    set repeater [use_spare $next $master "$role, repeater [incr index]" \
+    set repeater [use_spare $next [group_inverter $next] "$role, repeater [incr index]" \
       [format "%.1f um on from the last driver, %.1f um left" $next_reach $next_rest]]
-    eco_connect $repeater A $out
+    eco_inverter $repeater $out
     set out [eco_output $repeater ${name}_repeat_$index]
     set from [eco_point $repeater]
     set inverted [expr {!$inverted}]
   }
-  if {!$inverted} {
-    set last [take_spare $master $from "$role, polarity"]
-    eco_connect $last A $out
+  if {$inverted != ($polarity eq "complement")} {
+    set last [take_spare $inverter_masters $from "$role, polarity"]
+    eco_inverter $last $out
     set out [eco_output $last ${name}_polarity]
   }
   return $out
@@ -385,59 +359,124 @@ set step_cells [lmap name $step_flops {eco_find_inst $name}]
 set step_point [eco_centre $step_cells]
 puts [format "eco: decoder registers at %.1f %.1f um, step registers at %.1f %.1f um" {*}$decoder_point {*}$step_point]
 
-# Load controls of the shadow register
-# load = take_config and reset_n, hold = not take_config and reset_n; both are low in reset, which clears it.
-set load_n_gate [take_spare NAND2x1_ASAP7_75t_L $decoder_point "shadow load, inverted"]
-# The synchronized reset reaches both gates through two spare inverters, because its copies near the decoder already
-# drive long nets, and an ECO wire on one of them took 17 of its pins over the slew limit on the 1.0 GHz grade.
-set shadow_reset_n [inverted_tap reset_n $decoder_point "shadow reset" shadow_reset_n]
-set shadow_reset_inverter [take_spare INVx2_ASAP7_75t_L $decoder_point "shadow reset"]
-eco_connect $shadow_reset_inverter A $shadow_reset_n
-set shadow_reset [eco_output $shadow_reset_inverter shadow_reset]
-eco_connect $load_n_gate A [nearest_copy take_config [eco_point $load_n_gate]]
-eco_connect $load_n_gate B $shadow_reset
-set load_n [eco_output $load_n_gate load_n]
-set hold_n_gate [take_spare NAND2x1_ASAP7_75t_L $decoder_point "shadow hold, inverted"]
-eco_connect $hold_n_gate A [nearest_copy take_config_n [eco_point $hold_n_gate]]
-eco_connect $hold_n_gate B $shadow_reset
-set hold_n [eco_output $hold_n_gate hold_n]
-set load_gate [take_spare INVx2_ASAP7_75t_L $decoder_point "shadow load"]
-eco_connect $load_gate A $load_n
-set load [eco_output $load_gate load]
-set hold_gate [take_spare INVx2_ASAP7_75t_L $decoder_point "shadow hold"]
-eco_connect $hold_gate A $hold_n
-set hold [eco_output $hold_gate hold]
+# Load and clear the shadow register, bits 18 to 16 of the configuration word
+#   s_next = reset_n and (take_config ? data : s)
+# Each bit's AOI22 takes take_config and the data and hold terms, which are formed with the reset ahead of it:
+#   D = AOI22 (take_config, data and reset_n, hold, s), hold = not take_config and reset_n,
+# so each flop stores not s_next and its QN is s. A clear leaves s at 0. Only the active-high reset is needed:
+# data and reset_n is NOR2 (not data, reset), and hold is NOR2 (take_config, reset).
+# Every released signal is tapped through a spare inverter beside its copy, so that a released net gains one pin and
+# a short stub. The copy of take_config that reaches the decoder runs over 110 um from the command port and stands
+# at the slew limit: the aa1ad0c builds loaded it with three gates, took 10 of its pins to 0.326 ns, and missed
+# setup into the shadow register by 37.5 ps on the 1.0 GHz grade. take_config is therefore taken from its complement,
+# which an inverter among the decoder's registers gives.
+foreach bit {0 1 2} {
+  set shadow_mux($bit) [take_spare AOI22x1_ASAP7_75t_L $decoder_point "shadow bit $bit load"]
+  set shadow($bit) [take_spare SDFHx1_ASAP7_75t_L [eco_point $shadow_mux($bit)] "shadow bit $bit"]
+  set shadow_q($bit) [eco_output $shadow($bit) pending_step_limit_$bit]
+  set shadow_polarity($bit) true
+}
+set shadow_point [eco_centre [lmap bit {0 1 2} {set shadow_mux($bit)}]]
 
-# Shadow register, bits 18 to 16 of the configuration word
-# A spare flop gives only QN. With true data the AOI22 stores the complement, so QN is the bit; with inverted data
-# the OAI22 stores the bit, so QN is its complement. shadow_polarity keeps which.
-foreach bit {0 1 2} data {data16 data17_n data18_n} {
-  set flop [take_spare SDFHx1_ASAP7_75t_L $decoder_point "shadow bit $bit"]
-  set shadow($bit) $flop
-  set q [eco_output $flop pending_step_limit_$bit]
-  if {[string match *_n $data]} {
-    set mux [take_spare OAI22x1_ASAP7_75t_L $decoder_point "shadow bit $bit load"]
-    eco_connect $mux A1 $load_n
-    eco_connect $mux B1 $hold_n
-    set shadow_polarity($bit) inverted
-  } else {
-    set mux [take_spare AOI22x1_ASAP7_75t_L $decoder_point "shadow bit $bit load"]
-    eco_connect $mux A1 $load
-    eco_connect $mux B1 $hold
-    set shadow_polarity($bit) true
+# One hold gate a group, and the data terms
+# The reset and take_config are connected once every gate is taken, so that their inverters do not take the
+# gates beside the register.
+set reset_loads {}
+set config_loads {}
+array set shadow_hold {}
+foreach bit {0 1 2} {
+  set mux $shadow_mux($bit)
+  set group [lindex [split [$mux getName] _] 1]
+  if {![info exists shadow_hold($group)]} {
+    set gate [take_spare NOR2x1_ASAP7_75t_L [eco_point $mux] "shadow hold"]
+    lappend config_loads [list $gate A]
+    lappend reset_loads $gate
+    set shadow_hold($group) [eco_output $gate shadow_hold_$group]
   }
-  eco_connect $mux A2 [tap $data [eco_point $mux] "shadow bit $bit data" data_tap_$bit]
-  eco_connect $mux B2 $q
-  eco_connect $flop D [eco_output $mux pending_step_limit_${bit}_next]
-  set shadow_q($bit) $q
+  lappend config_loads [list $mux A1]
+  eco_connect $mux B1 $shadow_hold($group)
+  eco_connect $mux B2 $shadow_q($bit)
+  eco_connect $shadow($bit) D [eco_output $mux pending_step_limit_${bit}_next]
+  set gate [take_spare NOR2x1_ASAP7_75t_L [eco_point $mux] "shadow bit $bit data"]
+  set data_gate($bit) $gate
+  lappend reset_loads $gate
+  eco_connect $mux A2 [eco_output $gate shadow_data_$bit]
 }
 
+# take_config from its complement
+# The taps on the way of take_config and take_header come first, so that they get the groups' INVx2 cells.
+set config_point [eco_centre [lmap load $config_loads {lindex $load 0}]]
+set shadow_config [inverted_tap take_config_n $config_point "shadow load" shadow_config]
+foreach load $config_loads {
+  eco_connect {*}$load $shadow_config
+}
 # Header register, loaded at each header with the step count at which the limit stops the search
 # The register holds the limit minus one, modulo 8, as in the patched RTL, so the step loop compares the step count
-# with a register alone. Its QN gives the complement.
+# with a register alone:
+#   AOI22 (take_header, not stop, not take_header, QN) or OAI22 (not take_header, not stop, take_header, QN)
+# stores stop at a header and keeps the register otherwise, so QN is the complement of the register.
+# Its flops stand beside the step control, whose search decision reads them every cycle: with them beside the gate
+# of take_header, on the 1.25 GHz grade at the far side of the block, the decision missed setup by 108 ps in a
+# placement estimate. take_header and its complement come to them each through a spare inverter from an early copy
+# of the other where one lies near, so that either reaches the gates one inverter after a released copy: with the
+# hold term from one more inverter after the load, the 1.25 GHz grade missed setup by 17.8 ps in the estimate. The second builds took
+# take_header from a late copy and missed setup by 12.9 ps at 1.25 GHz, and the third drove it over 170 um from one
+# inverter.
 foreach bit {0 1 2} {
-  set header($bit) [take_spare SDFHx1_ASAP7_75t_L $step_point "header bit $bit"]
+  set mux [take_spare {AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L} $step_point "header bit $bit load"]
+  set header_mux($bit) $mux
+  set header($bit) [take_spare SDFHx1_ASAP7_75t_L [eco_point $mux] "header bit $bit"]
   set header_q($bit) [eco_output $header($bit) header_step_stop_$bit]
+  eco_connect $mux B2 $header_q($bit)
+  eco_connect $header($bit) D [eco_output $mux header_step_stop_${bit}_next]
+}
+set header_centre [eco_centre [lmap bit {0 1 2} {set header_mux($bit)}]]
+# Where an early copy of only one polarity lies within drive_distance of the gates, the other polarity comes from
+# one more inverter there.
+array set header_pairing {}
+foreach signal {take_header take_header_n} {
+  set header_pairing($signal) [tap_pairing $signal $header_centre 1]
+  set near($signal) [expr {$header_pairing($signal) ne "" &&
+    [eco_distance $group_centre([lindex $header_pairing($signal) 2]) $header_centre] <= $drive_distance}]
+}
+if {$near(take_header_n) || !$near(take_header)} {
+  set header_load [inverted_tap take_header_n $header_centre "header load" header_load 1]
+}
+if {$near(take_header)} {
+  set header_hold [inverted_tap take_header $header_centre "header hold" header_hold 1]
+}
+if {![info exists header_hold]} {
+  set inverter [take_spare $inverter_masters $header_centre "header hold"]
+  eco_inverter $inverter $header_load
+  set header_hold [eco_output $inverter header_hold]
+} elseif {![info exists header_load]} {
+  set inverter [take_spare $inverter_masters $header_centre "header load"]
+  eco_inverter $inverter $header_hold
+  set header_load [eco_output $inverter header_load]
+}
+foreach bit {0 1 2} {
+  set mux $header_mux($bit)
+  if {[string match AOI* [[$mux getMaster] getName]]} {
+    eco_connect $mux A1 $header_load
+    eco_connect $mux B1 $header_hold
+  } else {
+    eco_connect $mux A1 $header_hold
+    eco_connect $mux B1 $header_load
+  }
+}
+
+# The data bits' complements: one inverter from a true bit, two from a complemented one
+foreach bit {0 1 2} data {data16 data17_n data18_n} {
+  set gate $data_gate($bit)
+  set polarity [expr {[string match *_n $data] ? "same" : "complement"}]
+  eco_connect $gate A [inverted_tap $data [eco_point $gate] "shadow bit $bit data" data_tap_$bit "" $polarity]
+}
+
+# The synchronized reset, whose copies near the decoder drive long nets: an ECO wire on one of them took 17 of its
+# pins over the slew limit on the 1.0 GHz grade
+set shadow_reset [inverted_tap reset_n [eco_centre $reset_loads] "shadow reset" shadow_reset]
+foreach gate $reset_loads {
+  eco_connect $gate B $shadow_reset
 }
 
 # Compare the step count with the header register in the released OR4
@@ -527,30 +566,10 @@ set borrow [eco_gate NOR2x1_ASAP7_75t_L [shadow_bit 1 true] [shadow_bit 0 true] 
 set stop_n(2) [eco_gate [expr {$shadow_polarity(2) eq "inverted" ? "XOR2x1_ASAP7_75t_L" : "XNOR2x1_ASAP7_75t_L"}] \
   $shadow_q(2) $borrow step_stop_n_2 $decoder_point "limit minus one, bit 2"]
 
-# Take the header hold through a spare inverter beside a copy of take_header at most one buffer from its gate, and
-# invert it again for the load
-# The copies of take_header near the step control come late, through weak buffers that also drive the decoder's
-# header registers. On the 1.25 GHz grade an ECO wire on one of them took those registers 11.5 ps below zero, and a
-# buffer on the latest copy left the new header register 12.9 ps below zero.
-set header_hold [inverted_tap take_header $step_point "header hold" header_hold 1]
-set load_inverter [take_spare INVx2_ASAP7_75t_L $step_point "header load"]
-eco_connect $load_inverter A $header_hold
-set header_load [eco_output $load_inverter header_load]
 
 # Load the header register from the subtraction
 foreach bit {0 1 2} {
-  set flop $header($bit)
-  set mux [take_spare {AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L} [eco_point $flop] "header bit $bit load"]
-  if {[string match AOI* [[$mux getMaster] getName]]} {
-    eco_connect $mux A1 $header_load
-    eco_connect $mux B1 $header_hold
-  } else {
-    eco_connect $mux A1 $header_hold
-    eco_connect $mux B1 $header_load
-  }
-  eco_connect $mux A2 $stop_n($bit)
-  eco_connect $mux B2 $header_q($bit)
-  eco_connect $flop D [eco_output $mux header_step_stop_${bit}_next]
+  eco_connect $header_mux($bit) A2 $stop_n($bit)
 }
 
 # Clock each new flop from the nearest ungated leaf net
