@@ -1369,14 +1369,22 @@ proves it against the resynthesized patched RTL before anything is routed.
 The script takes every gate from the group nearest its loads, by query:
 
 * The shadow register is three spare flops near the command decoder. Each
-  flop's D comes from the group's AOI22 or OAI22 as a mux between the
-  configuration bit and its own QN. Two NAND2 and two inverters make the
-  load and hold selects from ``take_config`` and ``reset_n``, so that both
-  are low in reset and the register clears.
+  flop's D comes from its group's AOI22, which takes ``take_config``, the
+  data term and the hold term, so that the flop stores the complement of
+  the next value and its QN gives the bit. The data term is a NOR2 of the
+  data bit's complement and the reset, and the hold term, one a group, a
+  NOR2 of ``take_config`` and the reset, so that both are low in reset and
+  the register clears. ``take_config`` thus reaches each flop through one
+  gate for the data and two for the hold, as it reaches the decoder's own
+  configuration registers (two OA21 gates).
 * The limit minus one is formed from the shadow register's QN outputs by an
-  XNOR2, a NOR2 and an XOR2, and the header register takes it at each
-  header through a mux like the shadow register's. Its three flops stand
-  near the step control's ``s9_center_steps`` registers.
+  XOR2, a NOR2 and an XNOR2, and the header register takes it at each
+  header through an AOI22 or OAI22 mux between that value and its own QN,
+  selected by ``take_header`` and its complement. Its three flops stand
+  near the step control's ``s9_center_steps`` registers, because the search
+  decision reads them every cycle: with them beside the gate of
+  ``take_header``, at the far side of the 1.25 GHz grade's block, that
+  decision missed setup by 108 ps in a placement estimate.
 * Three XOR2 or XNOR2 gates compare the step count with the header
   register, and the released OR4 that tested the count against 8 now takes
   these three differences and a tie-low. Its output net, which feeds
@@ -1387,23 +1395,34 @@ The logic signals that the patch reads are outputs of synthesized cells.
 ``eco/anchors.py`` finds each by its function: it simulates the grade's
 synthesized netlist on 256 random states of the registers and ports and
 compares every net with the signal's definition in the RTL (the decoder's
-configuration and header takes, three bits of the command word, the
-synchronized reset and the test of eight steps), preferring a gate to a
-buffer. Repair buffered most of them, and hold buffers too, and the script takes
-the copy nearest each new input. A copy is taken only when its wiring lies
-below M6, and the script stops if any net that it touches is wired above M5
-in the released database. Where the nearest copy still lies more than 30 um
-from the new input, the tap starts at a spare BUFx4f beside that copy, so
-that the copy's driver sees one short wire and the long one has a driver of
-its own. This came from the first 1.25 GHz trial, whose taps of 118 and
-123 um broke the slew limit at the slow corner. The synchronized reset and
-``take_header`` are tapped through a spare inverter from the group nearest
-a pin of the copy, and ``take_header`` only from a copy at most one buffer
-from its gate, because the later copies arrive too late for the header
-register at 1.25 GHz. A leg longer than 30 um from such an inverter is
-repeated by spare inverters at most 50 um apart, and a second inverter at
-the loads gives the other polarity. The spare buffers stay for the scan
-links, which use most of them on the 1.25 GHz grade.
+configuration and header takes and their complements, three bits of the
+command word, the synchronized reset and the test of eight steps),
+preferring a gate to a buffer. Repair buffered most of them, and hold
+buffers too, so each signal has copies: the nets below its gate through
+buffers. A copy is taken only when its wiring lies below M6, and the script
+stops if any net that it touches is wired above M5 in the released
+database.
+
+Every tap of a released signal goes through a spare inverter from the group
+nearest a pin of a copy (the pair is chosen by four times the stub's length
+plus the distance to the loads), so that a released net gains one input pin
+and a short stub. A leg longer than 30 um from that inverter is repeated by
+spare inverters at most 50 um apart, and one more inverter at the end gives
+the polarity asked for. A spare NAND2 or NOR2 with its inputs joined serves
+as an inverter where a group's INVx2 cells are taken, and the taps on the
+way of ``take_config`` and ``take_header`` are made first, so that they get
+the INVx2 cells. The copy of ``take_config`` that reaches the decoder runs
+over 110 um from the command port and stands near the slew limit, so
+``take_config`` is taken from an inverter on its complement, which an
+inverter among the decoder's registers gives. ``take_header`` and its
+complement come each from a copy at most one buffer from its gate, because
+the later copies arrive too late at 1.25 GHz, and where only one polarity
+has such a copy near the header register, one more inverter there gives the
+other. Commit ``1b25682`` made these choices after the builds listed under
+release 1.5 in ``runs/runs.rst``: taps that loaded that copy of
+``take_config`` broke its slew limit, and taps through three gates missed
+setup into the shadow register. The spare buffers stay for the scan links,
+which use most of them on the 1.25 GHz grade.
 
 Each new flop takes its clock from the nearest ungated leaf net whose
 wiring lies below M6, and joins a scan chain by metal. Eight chains hold
