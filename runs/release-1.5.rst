@@ -359,3 +359,132 @@ in its eleventh routing round to land this work. The taps need another
 approach, such as spare NAND2 or NOR2 gates with their inputs joined as inverters
 near the decoder, or the shadow register's load gates placed where the
 copies are.
+
+Fifth builds: the ECO signed off
+--------------------------------
+
+The record builds were made again on a new machine from commit ``6fd93e3``
+(``make signoff`` and ``make signoff GRADE=1250`` in fresh clones, empty
+``build/``, 8 threads, side by side). The flow's inputs are those of ``ad35608``, and these runs
+compared their figures with the record: SIGNOFF PASS with 29 checks passed on each grade,
+``record`` among them (16 of 16 items passed), every own check and the
+hand-off checks passing. They are runs ``signoff-6fd93e3-1000`` and
+``signoff-6fd93e3-1250``.
+
+On these databases the ECO was first judged without routing. For each
+change of ``eco/step_limit.tcl`` the netlist stage ran in seconds, and a
+timing session read the record build's extracted parasitics for every net
+that the ECO leaves alone and the placement estimate for the nets that it
+touches. That showed the causes of the fourth builds' failures:
+
+- The copy of ``take_config`` that reaches the decoder is one net of about
+  115 um from a BUFx5 near the command port to the decoder's registers.
+  The fourth builds hung the shadow register's load gates on it: its worst
+  estimated slew went from 189 to 340 ps, and the decoder's own
+  configuration registers lost 70 ps of slack.
+- The shadow register's load took ``take_config`` through a NAND2 and an
+  inverter, three gates from the flop.
+- The header register, put beside the gate of ``take_header``, lay on the
+  1.25 GHz grade at the far side of the block from the step control, and
+  the step control's ``issue_count`` registers, behind the search decision
+  that reads it, missed setup by 108 ps in the estimate.
+
+Commit ``1b25682`` changed the script accordingly: every released signal is
+tapped through a spare inverter beside its copy; ``take_config`` comes from
+an inverter on its complement, which an inverter among the decoder's
+registers gives; the shadow flop's AOI22 takes it directly, with the data
+and hold terms formed with the reset ahead; the header register stands
+beside the step control, and ``take_header`` and its complement each reach
+it one inverter after an early copy. In the estimate the new registers had
++63 ps (1.0 GHz) and +33 ps (1.25 GHz) of setup slack, no released
+endpoint moved, and no tapped net's estimated slew passed 240 ps.
+
+The fifth builds ran ``make signoff_grade ECO=step_limit`` (and
+``GRADE=1250``) in the clones of the runs above, on 8 threads, side by
+side. Each used 58 spare cells for 117 nets and routed clean in 7 rounds.
+Each sign-off passed every check but ``record``, for which the
+configuration had no row yet. ``signoff run --record`` on the same builds
+then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS ime_step_limit: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ime_1250_step_limit: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz ECO
+     - 1.25 GHz ECO
+   * - Setup at SS, func (sign-off)
+     - +32.4 ps, ``ref_row_tag[1]`` to a marker flop (the grade's +33.0)
+     - +10.5 ps, ``u_stream_cmd.count[0]`` to ``header_last_column[6]`` (the grade's +9.6)
+   * - Setup into the six new flops, own session with sign-off's SS parasitics, no OCV derate
+     - +51.5 ps (shadow), +149.0 ps (header)
+     - +36.8 ps (shadow), +28.0 ps (header)
+   * - Hold at FF, both modes (sign-off)
+     - +4.0 ps, as the grade
+     - +5.5 ps
+   * - Shift setup at SS (sign-off)
+     - +5,116 ps
+     - +5,256 ps
+   * - Worst slew at SS
+     - 0.290 ns of 0.32, a released pin
+     - 0.281 ns of 0.32, the input of a tap's inverter
+   * - ``frozen``
+     - 15 of 15; no cell added, removed, resized or moved; 123 nets rerouted; M6 to M9 and V5 to V9 unchanged
+     - 15 of 15; the same, 129 nets rerouted
+   * - Own checks
+     - 10 of 10; ``check_spares``: 58 spares used in 19 groups, 12 groups whole
+     - 10 of 10; 58 spares used in 22 groups, 9 groups whole
+   * - Hand-off checks
+     - ``check_views`` and the hand-off SDC checks pass
+     - the same
+
+The run without ``--record`` took 618 s of sign-off on the 1.0 GHz build.
+The reset's tap on the 1.0 GHz grade starts at spare group 14, at the far
+side of the block, and crosses it through five inverters, because every
+copy of the synchronized reset near the decoder is wired above M5, which
+the ECO may not change; it met timing with room.
+
+Each build's own ECO reports passed as well. ``eco/hold_moved.tcl`` found
+369 (1.0 GHz) and 535 (1.25 GHz) of the about 4,300 endpoints within 20 ps
+of zero hold slack moved by 0.05 ps or more, and the ECO's worst hold slack
+in the project's session 3.86 ps and 4.62 ps. ``eco/workload_steps.py`` ran
+the workload on the patched RTL at step limits 0, 4 and 2: 135.48, 132.64
+and 121.47 cycles a block, the bench passing each time.
+``eco/mask_diff.py`` found 9 layers changed on each grade, M1 to M5 and V1
+to V4, and the base layers, V0 and M6 to M9 with V5 to V9 unchanged
+(``runs/record-1b25682-masks.txt``). The pictures
+``runs/record-1b25682-1000-eco.png`` and ``runs/record-1b25682-1250-eco.png``
+show the ECO's wiring and spare cells, generated by ``eco/image.py``.
+
+``eco/drc_windows.py`` counts the windows of 10 um that hold the ECO's
+wiring: 108 at 1.0 GHz and 104 at 1.25 GHz. Sign-off's draw, the same in
+both runs of each build, checked 36 and 34 of them. ``signoff run --only drc
+--seed N`` with its own ``--out`` passed for seeds 11 and 12 on the 1.0 GHz
+build and seed 11 on the 1.25 GHz build, which brought the counts to 75 of
+108 and 51 of 104 (``runs/record-1b25682-drc-windows.txt``). The further
+seeds were stopped, to leave the cores to the closing runs; the other
+windows are unchecked.
+
+Closing runs
+------------
+
+Runs ``signoff-a606272-1000`` and ``signoff-a606272-1250`` are ``make
+signoff`` (and ``GRADE=1250``) from fresh clones of commit ``a606272``,
+which records the ECO's figures, with an empty ``build/``, on 8 threads,
+side by side. Each built the grade and then its ECO:
+
+.. code-block:: text
+
+   SIGNOFF PASS ime: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ime_step_limit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ime_1250: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ime_1250_step_limit: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``record`` passed 16 of 16 items in each, the ECOs' setup and hold slack
+equal the record builds' (+32.4 and +4.0 ps; +10.5 and +5.5 ps), and the
+ten own checks, ``check_views`` and the hand-off SDC checks passed for all
+four. The release runs (``signoff run --release``) were not made.

@@ -562,3 +562,57 @@ RTL changed between them.
      - n/a
      - n/a
      - :doc:`release-1.5`
+   * - signoff-6fd93e3-1000
+     - sign-off of the 1.0 GHz grade from a fresh clone of ``6fd93e3`` on a new machine: SIGNOFF PASS, 29 passed, ``record`` compared with ``record-ad35608-1000``
+     - +33.0
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 5,480
+     - :doc:`release-1.5`
+   * - signoff-6fd93e3-1250
+     - the same for the 1.25 GHz grade: SIGNOFF PASS, 29 passed, ``record`` compared with ``record-ad35608-1250``
+     - +9.6
+     - 0
+     - +5.6
+     - 0
+     - 0
+     - 5,495
+     - :doc:`release-1.5`
+   * - record-1b25682-1000
+     - step limit ECO on ``signoff-6fd93e3-1000``'s database, 7 routing rounds: 29 passed but ``record``; SIGNOFF PASS with ``--record`` on the same build
+     - +32.4
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - 5,480
+     - :doc:`release-1.5`
+   * - record-1b25682-1250
+     - step limit ECO on ``signoff-6fd93e3-1250``'s database, 7 routing rounds: the same
+     - +10.5
+     - 0
+     - +5.5
+     - n/a
+     - 0
+     - 5,495
+     - :doc:`release-1.5`
+   * - signoff-a606272-1000
+     - ``make signoff`` from a fresh clone of ``a606272``: grade SIGNOFF PASS (29 passed), ECO SIGNOFF PASS (30 passed, ``record`` compared), every own and hand-off check passed
+     - +32.4
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - 5,480
+     - :doc:`release-1.5`
+   * - signoff-a606272-1250
+     - the same with ``GRADE=1250``: grade 29 passed, ECO 30 passed
+     - +10.5
+     - 0
+     - +5.5
+     - n/a
+     - 0
+     - 5,495
+     - :doc:`release-1.5`

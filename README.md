@@ -6,7 +6,7 @@ the best with four-point diamond steps and sends the vector, its SAD and the
 block index to mode decision. It is one flat ASAP7 block with seven SRAMs,
 taken from SystemVerilog RTL through our own Yosys and OpenROAD Tcl flow,
 aimed at 1.0 GHz at the slow corner, with a second grade at 1.25 GHz and a
-metal-only ECO of both grades that adds a step limit (not yet signed off).
+metal-only ECO of both grades that adds a step limit.
 
 ![Routed block](runs/record-ad35608-1000.png)
 
@@ -24,8 +24,14 @@ frozen outline. Its record builds, `record-ad35608-1000` and
 empty `build/`, beside the locked limits, on 8 threads, side by side. The
 sign-off command gave SIGNOFF PASS with 28 checks passed for both grades,
 `lock` among them; `record` wrote the figures to `runs/signoff.csv` and so
-compared nothing. The closing and release runs, which compare against these
-figures from a fresh clone of the recording commit, are still to be made.
+compared nothing. The closing runs `signoff-6fd93e3-1000` and
+`signoff-6fd93e3-1250`, `make signoff` from fresh clones of commit
+`6fd93e3` with an empty `build/` on a new machine, gave SIGNOFF PASS with
+29 checks passed on each, `record` among them with 16 of 16 items passed against
+these, and every own and hand-off check passed. The closing runs
+`signoff-a606272-1000` and `-1250`, `make signoff` from fresh clones of the
+ECO's recording commit `a606272`, passed the grades again in the same way.
+The release runs (`signoff run --release`) were not made in this work.
 The open items below say what misses. The SRAM power and timing come from
 the kit's typical-only fakeram views and the specification's power figures,
 so IR drop and power are estimates.
@@ -56,7 +62,7 @@ so IR drop and power are estimates.
 | Bench, coverage, mutants, gate simulation, equivalence | pass | pass; 99.78% lines, 99.18% branches, 29 of 30 and 19 of 20 mutants | same | met |
 | Alignment after resets (`realign3`, `realign4`, `narrow`) | pass | pass, under `coverage` and `mutants` (see below) | same | met |
 | Own checks and hand-off checks | pass | the ten own checks, floorplan, hand-off SDC at slow and fast; views pass on the corrected check (`df24b50`) | the ten own checks, floorplan, views, hand-off SDC | met |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | met (record builds) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; 29 with `record` compared (`signoff-6fd93e3-1000`, `signoff-a606272-1000`) | SIGNOFF PASS, 28 passed; 29 with `record` compared | met |
 
 Sign-off counts 45.9 mW of the 58.6 mW for the SRAMs: 19.9 mW from the kit's
 typical Liberty views at the workload's activity, plus the specification's
@@ -119,10 +125,13 @@ Open, each with its figure and cause:
   leaves; `u_stream_cmd.port_valid_q` stands 46.1 ps after the mean
   (sign-off allows 50). Their leaves were not yet balanced.
 - Standard-cell power at 1.0 GHz is 12.7134 mW, 0.0128 mW over release 1.2's
-  bar of 12.70 mW plus the spares' leakage. The 15 flops and the logic that
-  the mend adds are the likely cause; no breakdown was made.
-- The closing runs from a fresh clone of the recording commit, which compare
-  these figures, and the release runs, are still to be made.
+  bar of 12.70 mW plus the spares' leakage. In sign-off's per-instance power
+  table of run `signoff-6fd93e3-1000`, the 15 marker flops that the mend adds
+  draw 0.0181 mW at the workload, more than the excess; the clock tree's
+  buffers draw 4.32 mW and the hold buffers 0.10 mW. Release 1.2's table is not on
+  this machine, so no cell-by-cell comparison was made.
+- The release runs, `signoff run --release`, of both grades and both ECOs
+  were not made.
 - In the record build, `check_views` failed at 1.0 GHz on `ref_ready`: the
   model's arc read 9.17 ps short at the load outside alone. OpenSTA indexes
   the arc by the whole net load (`report_dcalc`: 8.107 fF for 5 fF outside),
@@ -131,8 +140,8 @@ Open, each with its figure and cause:
   a model 7 ps off.
 - Hold is +4.0 ps at 1.0 GHz and the stage spread 140.7 ps of 150.
 - Mutant survivors 7 and 97 stand as before.
-- The step limit ECO is not signed off on the new databases (see Release
-  1.4).
+- The repeated-reset case that the mend leaves uncovered, and the three
+  alignment runs outside the `bench` check, both above.
 
 ## Release 1.4
 
@@ -157,14 +166,35 @@ outline, clock tree and the M6 to M9 and V5 to V9 masks. The records are
 `runs/release-1.4.rst`, with the rounds that failed on release 1.2's
 databases, and `runs/release-1.5.rst` for the builds on the new ones.
 
-The ECO is not signed off on the databases of release 1.5. Each of its
-builds there ran from the record builds' folders (`record-ad35608-1000` and
-`-1250`) with `make signoff_grade ECO=step_limit SIGNOFF_ARGS=--record`
-(and `GRADE=1250`), on 8 threads, two side by side. Every build routed
-clean: the check after each routing round now guards an end-of-line spacing
-between an ECO net and another net, which had failed both record builds on
-release 1.2's databases. Each failed on the load that one long tap put on a
-released net, and each failure changed how the ECO taps a signal
+The ECO is signed off on the databases of release 1.5, on both grades. Its
+record builds, `record-1b25682-1000` and `record-1b25682-1250`, are `make
+signoff_grade ECO=step_limit` (with `GRADE=1250` for the second) on commit
+`1b25682` in the folders of the grades' runs `signoff-6fd93e3-1000` and
+`-1250`, on 8 threads, side by side, followed by `signoff run --record` on
+the same builds: SIGNOFF PASS with 29 checks passed on each. The closing runs
+`signoff-a606272-1000` and `signoff-a606272-1250`, `make signoff` (and
+`GRADE=1250`) from fresh clones of the recording commit `a606272` with an
+empty `build/`, on 8 threads, side by side, built each grade and its ECO and
+gave SIGNOFF PASS with 30 checks passed for each ECO, `record` among them
+with 16 of 16 items passed; every own and hand-off check of the grades and
+ECOs passed, and the ECOs' figures are those of the record.
+
+| Target of the ECO | Target | 1.0 GHz (`record-1b25682-1000`) | 1.25 GHz (`record-1b25682-1250`) | Status |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, func | slack >= 0 | +32.4 ps (the grade's path, +33.0 before) | +10.5 ps (the grade's path, +9.6 before) | met |
+| Setup into the six new flops (own session, sign-off's SS parasitics, no OCV derate) | slack >= 0 | +51.5 ps | +28.0 ps | met |
+| Hold at FF, both modes | slack >= 0 | +4.0 ps | +5.5 ps | met |
+| Shift setup at SS | slack >= 0 | +5,116 ps | +5,256 ps | met |
+| Slew at SS | <= 0.32 ns | 0.290 ns | 0.281 ns | met |
+| Frozen base layers, pins, outline, clock tree, M6 to M9, V5 to V9 | no change but the six flops' clock pins | 0 changes; 0 cells added, removed, resized or moved; 123 nets rerouted | the same; 129 nets rerouted | met |
+| Spare cells used | from the spare groups only | 58 in 19 groups, 117 nets touched | 58 in 22 groups, 117 nets | met |
+| Routing, DRC (sign-off's draw), LVS, equivalence, gate simulation | pass | pass, 7 routing rounds | pass, 7 rounds | met |
+| Bench, coverage, mutants on the patched sources | pass | pass | pass | met |
+| Own and hand-off checks | pass | the ten own checks, views, hand-off SDC at slow and fast | the same | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | met |
+
+The earlier builds on these databases failed, each on the load or the delay
+of one tap, and each failure changed how the ECO taps a signal
 (`runs/release-1.5.rst`):
 
 | ECO build | Commit | Routing rounds | Verdict | Failed on |
@@ -175,12 +205,22 @@ released net, and each failure changed how the ECO taps a signal
 | 1.0 GHz, third | `5113ae8` | 7 | 28 passed | `electrical` (4 pins at 0.366 ns, on the reset's tap) |
 | 1.25 GHz, third | `5113ae8` | 5 | 27 passed | `slack` (-12.3 ps) and `electrical` (4 pins at 0.569 ns), on the long leg of the header hold |
 | 1.0 GHz, fourth | `aa1ad0c` | 9 | 27 passed | `slack` (-37.5 ps into the shadow register) and `electrical` (10 pins at 0.326 ns) |
-| 1.25 GHz, fourth | `aa1ad0c` | stopped in round 11 | none | stopped to land this work |
+| 1.25 GHz, fourth | `aa1ad0c` | stopped in round 11 | none | stopped to land that work |
+| 1.0 GHz, fifth | `1b25682` | 7 | 29 passed, then PASS with `--record` | nothing but the record, not yet written |
+| 1.25 GHz, fifth | `1b25682` | 7 | 29 passed, then PASS with `--record` | the same |
 
-In the third builds the 1.0 GHz ECO kept setup at +31.8 ps and hold at
-+4.0 ps, and both passed `frozen`, `routing`, `drc`, `lvs`, `equiv` and
-`gatesim`. The third builds used 44 spare cells for 96 nets (1.0 GHz) and 50
-for 107 nets (1.25 GHz). No ECO row is recorded in `runs/signoff.csv`.
+The fifth builds were judged first without routing: the ECO's netlist stage
+takes seconds, and a timing session read the record build's extracted
+parasitics for every untouched net and the placement estimate for the
+touched ones. It showed that the fourth builds had loaded the one copy of
+`take_config` that runs about 115 um from the command port to the decoder
+(its estimated slew went from 189 to 340 ps), had reached the shadow
+register through three gates, and, on the 1.25 GHz grade, had put the
+header register far from the step control that reads it every cycle. Since
+`1b25682` every released signal is tapped through a spare inverter beside
+its copy, `take_config` comes from its complement, the shadow flop's gate
+takes it directly, and the header register stands beside the step control
+(`doc/physical.rst`, "Gate-level patch").
 
 On release 1.2's databases the record builds of commit `fcb1981` had passed
 28 checks on both grades and failed `routing` on one end-of-line place each
@@ -188,16 +228,11 @@ On release 1.2's databases the record builds of commit `fcb1981` had passed
 
 Open, each with its figure and cause:
 
-- Both ECOs: the taps of the reset, `take_config` and `take_header` load
-  released nets or arrive late, whichever spare cells carry them. The
-  fourth builds put each tap's inverter beside the copy and repeated long
-  legs with inverters; the reset's chain then took the decoder's spare
-  inverters and the configuration take missed setup by 37.5 ps at 1.0 GHz.
-  Spare NAND2 and NOR2 gates with their inputs joined can serve as inverters near
-  the decoder. Then the record, closing and release runs of both ECOs.
-- DRC beyond sign-off's draw on the windows with ECO wiring, the masks that
-  the ECO changes (`eco/mask_diff.py`) and the ECO's own checks are still to
-  be run on a passing build.
+- DRC on every window with ECO wiring: sign-off's draw and further drawn
+  runs (`--only drc --seed N`, all passing) checked 75 of the 1.0 GHz ECO's
+  108 windows of 10 um and 51 of the 1.25 GHz ECO's 104
+  (`eco/drc_windows.py`, `runs/record-1b25682-drc-windows.txt`); the others
+  are unchecked.
 - Further mutant draws (`--seed` 2 and 3) on release 1.2's RTL left
   survivors in released logic (`ime_step_control.sv` lines 149 and 530,
   `ime_ref_cache.sv` line 91), none in the ECO's logic.
