@@ -133,10 +133,10 @@ index 0d15a57..949a123 100644
          if frame_column not in self.line:
              raise StimulusError(f"line buffer entry {frame_column} read before it was written")
 diff --git a/rtl/ime_cmd_decoder.sv b/rtl/ime_cmd_decoder.sv
-index ede54d0..4389c81 100644
+index 297d604..b4d71f1 100644
 --- a/rtl/ime_cmd_decoder.sv
 +++ b/rtl/ime_cmd_decoder.sv
-@@ -20,6 +20,7 @@ module ime_cmd_decoder (
+@@ -17,6 +17,7 @@ module ime_cmd_decoder (
      output logic [23:0] header_global,
      output logic [7:0]  header_scale,
      output logic [7:0]  header_last_column,
@@ -144,7 +144,7 @@ index ede54d0..4389c81 100644
      input  logic        header_pop,
      output logic        temporal_valid,
      output logic [71:0] temporal_vectors,
-@@ -41,6 +42,7 @@ module ime_cmd_decoder (
+@@ -37,6 +38,7 @@ module ime_cmd_decoder (
      logic       take_temporal2;
      logic [7:0] pending_scale;
      logic [7:0] pending_last_column;
@@ -152,7 +152,7 @@ index ede54d0..4389c81 100644
  
      // Keep the words of known types
      assign port_type = port_data[63:60];
-@@ -74,6 +76,14 @@ module ime_cmd_decoder (
+@@ -66,6 +68,14 @@ module ime_cmd_decoder (
          end
      end
  
@@ -167,7 +167,7 @@ index ede54d0..4389c81 100644
      // Superblock header
      always_ff @(posedge clk) begin
          if (!reset_n) begin
-@@ -97,6 +107,15 @@ module ime_cmd_decoder (
+@@ -89,6 +99,15 @@ module ime_cmd_decoder (
          end
      end
  
@@ -211,10 +211,10 @@ index 3886895..f3a4a6e 100644
      always_ff @(posedge clk) begin
          if (block_start) begin
 diff --git a/rtl/ime_top.sv b/rtl/ime_top.sv
-index 5295d66..2ac354a 100644
+index 507f253..0f1a146 100644
 --- a/rtl/ime_top.sv
 +++ b/rtl/ime_top.sv
-@@ -90,6 +90,7 @@ module ime_top #(
+@@ -84,6 +84,7 @@ module ime_top #(
      logic [23:0]         header_global;
      logic [7:0]          header_scale;
      logic [7:0]          header_last_column;
@@ -222,7 +222,7 @@ index 5295d66..2ac354a 100644
      logic                header_pop;
      logic                temporal_valid;
      logic [71:0]         temporal_vectors;
-@@ -279,6 +280,7 @@ module ime_top #(
+@@ -264,6 +265,7 @@ module ime_top #(
          .header_global     (header_global),
          .header_scale      (header_scale),
          .header_last_column(header_last_column),
@@ -230,7 +230,7 @@ index 5295d66..2ac354a 100644
          .header_pop        (header_pop),
          .temporal_valid    (temporal_valid),
          .temporal_vectors  (temporal_vectors),
-@@ -561,6 +563,7 @@ module ime_top #(
+@@ -530,6 +532,7 @@ module ime_top #(
          .header_columns  (header_columns),
          .header_global   (header_global),
          .header_scale    (header_scale),
@@ -239,7 +239,7 @@ index 5295d66..2ac354a 100644
          .temporal_valid  (temporal_valid),
          .temporal_vectors(temporal_vectors),
 diff --git a/tb/ime_tb.sv b/tb/ime_tb.sv
-index cc1db9d..e3b1fb5 100644
+index 2209597..3a93e9e 100644
 --- a/tb/ime_tb.sv
 +++ b/tb/ime_tb.sv
 @@ -149,6 +149,8 @@ module ime_tb;
@@ -251,7 +251,7 @@ index cc1db9d..e3b1fb5 100644
    int unsigned period;
    int unsigned command_index;
    int unsigned reference_index;
-@@ -214,16 +216,33 @@ module ime_tb;
+@@ -217,16 +219,33 @@ module ime_tb;
      $fatal(1, "bench stopped");
    endtask
  
@@ -290,7 +290,7 @@ index cc1db9d..e3b1fb5 100644
      for (int index = 0; index < PLAN_DEPTH; index++) begin
        plan[index] = '0;
      end
-@@ -620,8 +639,13 @@ module ime_tb;
+@@ -647,8 +666,13 @@ module ime_tb;
      result_ready = chance(result_rate);
    endtask
  
@@ -306,10 +306,10 @@ index cc1db9d..e3b1fb5 100644
      period = 0;
      command_index = 0;
      reference_index = 0;
-@@ -647,6 +671,19 @@ module ime_tb;
-     reset_change_time = 0.0;
+@@ -675,6 +699,19 @@ module ime_tb;
      done = 1'b0;
      drain = 0;
+     first_deadline = 0;
 +    ref_valid = 1'b0;
 +    ref_first = 1'b0;
 +    ref_row_start = 1'b0;
@@ -326,7 +326,7 @@ index cc1db9d..e3b1fb5 100644
      load_case();
  
      // Assert reset before the first edge
-@@ -688,13 +725,23 @@ module ime_tb;
+@@ -716,13 +753,23 @@ module ime_tb;
          if (drain > DRAIN_CYCLES) begin
            $display("bench: all stream words taken, no further result in %0d cycles", DRAIN_CYCLES);
            $display("bench: %0d cycles", cycle);

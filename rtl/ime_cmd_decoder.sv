@@ -8,9 +8,6 @@ module ime_cmd_decoder (
     input  logic [63:0] out_data,
     output logic        out_pop,
     input  logic        aligned,
-    input  logic        drop,
-    output logic        row_held,
-    output logic [1:0]  row_tag,
     output logic        header_valid,
     output logic [7:0]  header_sb_x,
     output logic [7:0]  header_sb_y,
@@ -33,7 +30,6 @@ module ime_cmd_decoder (
 
     logic [3:0] port_type;
     logic [3:0] word_type;
-    logic       word_row_start;
     logic       skip;
     logic       take_config;
     logic       take_header;
@@ -47,14 +43,10 @@ module ime_cmd_decoder (
     assign port_keep = (port_type == TYPE_CONFIG) | (port_type == TYPE_HEADER) | (port_type == TYPE_TEMPORAL1)
                      | (port_type == TYPE_TEMPORAL2);
 
-    // Hold a header with row start until the streams are aligned
-    // Before that, configuration words are taken and every other word is dropped. A drop discards the
-    // held header, and the rest of its row follows it until the next header with row start.
+    // Until the streams are aligned, configuration words are taken and every other word is dropped
+    // The header with row start at which the alignment decides stays with the sender until then.
     assign word_type      = out_data[63:60];
-    assign word_row_start = (word_type == TYPE_HEADER) & out_data[16];
-    assign row_held       = out_valid & ~aligned & word_row_start;
-    assign row_tag        = out_data[22:21];
-    assign skip           = out_valid & ~aligned & (word_type != TYPE_CONFIG) & (~word_row_start | drop);
+    assign skip           = out_valid & ~aligned & (word_type != TYPE_CONFIG);
 
     // Take a word when its register is free
     assign take_config    = out_valid & (word_type == TYPE_CONFIG);

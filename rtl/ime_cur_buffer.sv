@@ -8,15 +8,10 @@ module ime_cur_buffer #(
     input  logic                              port_ready,
     input  logic                              port_valid,
     input  logic                              port_first,
-    input  logic                              port_row_start,
-    input  logic [1:0]                        port_row_tag,
     output logic                              port_keep,
     output logic                              port_start,
     output logic                              allow,
     input  logic                              aligned,
-    input  logic                              drop,
-    output logic                              row_held,
-    output logic [1:0]                        row_tag,
     input  logic                              out_valid,
     input  logic                              out_start,
     input  logic [127:0]                      out_data,
@@ -69,23 +64,18 @@ module ime_cur_buffer #(
     logic [1:0][127:0]                s3_align_row;
 
     // Track superblocks at the port flop
-    // Until the streams are aligned after reset, only a superblock with row start opens. A drop
-    // discards that superblock with the words behind it and returns the slots to their reset state.
-    // The count matters only while a superblock is open, so the drop leaves it.
-    assign port_begin = port_first & ~port_open & (aligned | port_row_start);
+    // Until the streams are aligned after reset, no superblock opens, so the words that the port takes then are
+    // dropped. The first superblock after the alignment starts with the row start, which the port takes only then.
+    assign port_begin = port_first & ~port_open & aligned;
     assign port_start = port_begin;
-    assign port_keep  = ~drop & (port_open | port_begin);
+    assign port_keep  = port_open | port_begin;
 
     always_comb begin
         port_open_next    = port_open;
         port_count_next   = port_count;
         port_pointer_next = port_pointer;
         busy_next         = busy & ~slot_free;
-        if (drop) begin
-            port_open_next    = 1'b0;
-            port_pointer_next = 1'b0;
-            busy_next         = 2'b00;
-        end else if (port_valid & port_open) begin
+        if (port_valid & port_open) begin
             port_count_next = port_count + 8'd1;
             if (port_count == 8'd255) begin
                 port_open_next = 1'b0;
@@ -109,23 +99,6 @@ module ime_cur_buffer #(
             port_count   <= port_count_next;
             port_pointer <= port_pointer_next;
             busy         <= busy_next;
-        end
-    end
-
-    // Hold the row start and its tag for the alignment
-    always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            row_held <= 1'b0;
-        end else if (drop) begin
-            row_held <= 1'b0;
-        end else if (port_valid & port_begin) begin
-            row_held <= 1'b1;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (port_valid & port_begin & ~row_held) begin
-            row_tag <= port_row_tag;
         end
     end
 

@@ -2,16 +2,10 @@
 module ime_stream_align (
     input  logic       clk,
     input  logic       reset_n,
-    input  logic       ref_held,
-    input  logic [1:0] ref_tag,
     input  logic       ref_peeked,
     input  logic [1:0] ref_peeked_tag,
-    input  logic       cur_held,
-    input  logic [1:0] cur_tag,
     input  logic       cur_peeked,
     input  logic [1:0] cur_peeked_tag,
-    input  logic       cmd_held,
-    input  logic [1:0] cmd_tag,
     input  logic       cmd_peeked,
     input  logic [1:0] cmd_peeked_tag,
     output logic       aligned,
@@ -27,11 +21,12 @@ module ime_stream_align (
     logic            compare;
     logic            equal;
 
-    // Take the row start that a stream holds, else the one waiting at its port
-    assign standing = {cmd_held | cmd_peeked, cur_held | cur_peeked, ref_held | ref_peeked};
-    assign tag[0]   = ref_held ? ref_tag : ref_peeked_tag;
-    assign tag[1]   = cur_held ? cur_tag : cur_peeked_tag;
-    assign tag[2]   = cmd_held ? cmd_tag : cmd_peeked_tag;
+    // Read the row start that waits at each port
+    // No port takes a row start before the alignment decides, so each stands at the pins.
+    assign standing = {cmd_peeked, cur_peeked, ref_peeked};
+    assign tag[0]   = ref_peeked_tag;
+    assign tag[1]   = cur_peeked_tag;
+    assign tag[2]   = cmd_peeked_tag;
 
     // Compare once every stream stands at a row start and no drop is under way
     // A drop ends its stream's row start only at the end of its cycle, so that cycle compares nothing.

@@ -15,10 +15,8 @@ module ime_stream_in #(
     output logic [WIDTH-1:0] port_data,
     input  logic [KEPT-1:0]  port_word,
     input  logic             port_keep,
-    input  logic             flush,
     input  logic             allow,
     input  logic             aligned,
-    input  logic             hold,
     input  logic             drop,
     output logic             peek_held,
     output logic [1:0]       peek_tag,
@@ -115,9 +113,7 @@ module ime_stream_in #(
     end
 
     // Count entries and move the pointers
-    // A flush empties the buffer by moving the write pointer to the read pointer, which leaves the
-    // read pointer copies with their reset alone.
-    assign count_next = flush ? 2'd0 : count + {1'b0, store} - {1'b0, take};
+    assign count_next = count + {1'b0, store} - {1'b0, take};
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
@@ -125,9 +121,7 @@ module ime_stream_in #(
             write_pointer <= 1'b0;
         end else begin
             count <= count_next;
-            if (flush) begin
-                write_pointer <= read_pointer[0];
-            end else if (store) begin
+            if (store) begin
                 write_pointer <= ~write_pointer;
             end
         end
@@ -162,15 +156,15 @@ module ime_stream_in #(
     assign peek_tag   = peek_marks[3:2];
 
     // Take a peeked word to drop it
-    // A row start stays with the sender until the alignment drops it, and a port that holds the row start it took in
-    // the first cycle after reset takes nothing more.
-    assign peek_take = ~ready_q & peek_valid & ~hold & (~peek_start | drop);
+    // A row start stays with the sender until the alignment drops it or, once aligned, takes it.
+    assign peek_take = ~ready_q & peek_valid & (~peek_start | drop);
 
     // Raise ready only with room for this word and the one in the port flop
-    // Before the alignment the ready rises for one cycle at a time, after the markers of the word were read.
+    // Before the alignment the ready rises for one cycle at a time, after the markers of the word were read, and it
+    // is low out of reset, so that no port takes a row start before the alignment decides.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
-            ready_q <= 1'b1;
+            ready_q <= 1'b0;
         end else if (aligned) begin
             ready_q <= allow & ({1'b0, count_next} + {2'b0, ready_q} <= 3'd1);
         end else begin

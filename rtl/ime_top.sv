@@ -38,14 +38,8 @@ module ime_top #(
     logic                reset_n;
 
     logic                aligned;
-    logic                ref_held;
-    logic [1:0]          ref_held_tag;
     logic                ref_drop;
-    logic                cur_held;
-    logic [1:0]          cur_held_tag;
     logic                cur_drop;
-    logic                cmd_held;
-    logic [1:0]          cmd_held_tag;
     logic                cmd_drop;
     logic                ref_peeked;
     logic [1:0]          ref_peeked_tag;
@@ -57,7 +51,7 @@ module ime_top #(
 
     logic                ref_port_ready;
     logic                ref_port_valid;
-    logic [131:0]        ref_port_data;
+    logic [128:0]        ref_port_data;
     logic                ref_port_keep;
     logic                ref_port_start;
     logic                ref_allow;
@@ -67,7 +61,7 @@ module ime_top #(
 
     logic                cur_port_ready;
     logic                cur_port_valid;
-    logic [131:0]        cur_port_data;
+    logic [128:0]        cur_port_data;
     logic                cur_port_keep;
     logic                cur_port_start;
     logic                cur_allow;
@@ -171,14 +165,14 @@ module ime_top #(
 
     // Reference refill port
     ime_stream_in #(
-        .WIDTH(132),
+        .WIDTH(129),
         .KEPT (129)
     ) u_stream_ref (
         .clk       (clk),
         .reset_n   (reset_n),
         .scan_en   (scan_en),
         .in_valid  (ref_valid),
-        .in_data   ({ref_row_tag, ref_row_start, ref_first, ref_data}),
+        .in_data   ({ref_first, ref_data}),
         .in_marks  ({ref_row_tag, ref_row_start, ref_first}),
         .in_ready  (ref_ready),
         .port_ready(ref_port_ready),
@@ -186,10 +180,8 @@ module ime_top #(
         .port_data (ref_port_data),
         .port_word ({ref_port_start, ref_port_data[127:0]}),
         .port_keep (ref_port_keep),
-        .flush     (ref_drop),
         .allow     (ref_allow),
         .aligned   (aligned),
-        .hold      (ref_held),
         .drop      (ref_drop),
         .peek_held (ref_peeked),
         .peek_tag  (ref_peeked_tag),
@@ -200,14 +192,14 @@ module ime_top #(
 
     // Current-pixel port
     ime_stream_in #(
-        .WIDTH(132),
+        .WIDTH(129),
         .KEPT (129)
     ) u_stream_cur (
         .clk       (clk),
         .reset_n   (reset_n),
         .scan_en   (scan_en),
         .in_valid  (cur_valid),
-        .in_data   ({cur_row_tag, cur_row_start, cur_first, cur_data}),
+        .in_data   ({cur_first, cur_data}),
         .in_marks  ({cur_row_tag, cur_row_start, cur_first}),
         .in_ready  (cur_ready),
         .port_ready(cur_port_ready),
@@ -215,10 +207,8 @@ module ime_top #(
         .port_data (cur_port_data),
         .port_word ({cur_port_start, cur_port_data[127:0]}),
         .port_keep (cur_port_keep),
-        .flush     (cur_drop),
         .allow     (cur_allow),
         .aligned   (aligned),
-        .hold      (cur_held),
         .drop      (cur_drop),
         .peek_held (cur_peeked),
         .peek_tag  (cur_peeked_tag),
@@ -246,10 +236,8 @@ module ime_top #(
         .port_data (cmd_port_data),
         .port_word (cmd_port_data),
         .port_keep (cmd_port_keep),
-        .flush     (1'b0),
         .allow     (1'b1),
         .aligned   (aligned),
-        .hold      (cmd_held),
         .drop      (cmd_drop),
         .peek_held (cmd_peeked),
         .peek_tag  (cmd_peeked_tag),
@@ -267,9 +255,6 @@ module ime_top #(
         .out_data          (cmd_out_data),
         .out_pop           (cmd_out_pop),
         .aligned           (aligned),
-        .drop              (cmd_drop),
-        .row_held          (cmd_held),
-        .row_tag           (cmd_held_tag),
         .header_valid      (header_valid),
         .header_sb_x       (header_sb_x),
         .header_sb_y       (header_sb_y),
@@ -289,16 +274,10 @@ module ime_top #(
     ime_stream_align u_stream_align (
         .clk           (clk),
         .reset_n       (reset_n),
-        .ref_held      (ref_held),
-        .ref_tag       (ref_held_tag),
         .ref_peeked    (ref_peeked),
         .ref_peeked_tag(ref_peeked_tag),
-        .cur_held      (cur_held),
-        .cur_tag       (cur_held_tag),
         .cur_peeked    (cur_peeked),
         .cur_peeked_tag(cur_peeked_tag),
-        .cmd_held      (cmd_held),
-        .cmd_tag       (cmd_held_tag),
         .cmd_peeked    (cmd_peeked),
         .cmd_peeked_tag(cmd_peeked_tag),
         .aligned       (aligned),
@@ -315,15 +294,10 @@ module ime_top #(
         .port_ready       (ref_port_ready),
         .port_valid       (ref_port_valid),
         .port_first       (ref_port_data[128]),
-        .port_row_start   (ref_port_data[129]),
-        .port_row_tag     (ref_port_data[131:130]),
         .port_keep        (ref_port_keep),
         .port_start       (ref_port_start),
         .allow            (ref_allow),
         .aligned          (aligned),
-        .drop             (ref_drop),
-        .row_held         (ref_held),
-        .row_tag          (ref_held_tag),
         .out_valid        (ref_out_valid),
         .out_start        (ref_out_data[128]),
         .out_data         (ref_out_data[127:0]),
@@ -385,15 +359,10 @@ module ime_top #(
         .port_ready       (cur_port_ready),
         .port_valid       (cur_port_valid),
         .port_first       (cur_port_data[128]),
-        .port_row_start   (cur_port_data[129]),
-        .port_row_tag     (cur_port_data[131:130]),
         .port_keep        (cur_port_keep),
         .port_start       (cur_port_start),
         .allow            (cur_allow),
         .aligned          (aligned),
-        .drop             (cur_drop),
-        .row_held         (cur_held),
-        .row_tag          (cur_held_tag),
         .out_valid        (cur_out_valid),
         .out_start        (cur_out_data[128]),
         .out_data         (cur_out_data[127:0]),

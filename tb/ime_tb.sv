@@ -32,8 +32,8 @@ module ime_tb;
 
   // The first read of a superblock is the zero vector of block 0 at window rows 32 to 47, so
   // the first 32 rows of the first stripe after a reset arrive while the search waits for them.
-  // While the streams align, the reference port holds at most its port flop and skid buffer
-  // past the row start. From word 16 on the refill must take a word a cycle.
+  // While the streams align, the reference port holds at most its row-start word. From word
+  // 16 on the refill must take a word a cycle.
   localparam int ALIGNED_WORDS = 16;
   localparam int UNREAD_WORDS = 128;
 
@@ -174,6 +174,9 @@ module ime_tb;
   realtime reset_change_time;
   bit done;
   int unsigned drain;
+  bit first_words [3];
+  int unsigned first_indices [3];
+  longint unsigned first_deadline;
 
   function automatic int unsigned next_random();
     random_state = random_state ^ (random_state << 13);
@@ -531,9 +534,7 @@ module ime_tb;
         check_readies_low("before the synchronized reset is released");
         return;
       end
-      if (ref_ready !== 1'b1 || cur_ready !== 1'b1 || cmd_ready !== 1'b1) begin
-        fail("an input ready is low in the first cycle after reset");
-      end
+      note_first_words();
       phase = RUNNING;
       force_valid = 1'b0;
       reset_end_cycle = cycle - 1;
@@ -553,6 +554,32 @@ module ime_tb;
     // Retire stream words and results
     take_words(1'b0);
     take_result();
+    check_first_words();
+  endtask
+
+  // Note the words offered in the first cycle after reset
+  // A port that aligns may read a word's markers before it takes it, so a word without a
+  // row-start marker must be taken within three cycles, and a row-start word may wait for
+  // the alignment.
+  task automatic note_first_words();
+    first_words[REFERENCE_STREAM] = ref_valid && !(ref_first && ref_row_start);
+    first_words[CURRENT_STREAM] = cur_valid && !(cur_first && cur_row_start);
+    first_words[COMMAND_STREAM] = cmd_valid && !(cmd_data[63:60] == 4'd2 && cmd_data[16]);
+    first_indices = '{command_index, reference_index, current_index};
+    first_deadline = cycle + 2;
+  endtask
+
+  task automatic check_first_words();
+    int unsigned indices [3];
+    if (cycle != first_deadline) begin
+      return;
+    end
+    indices = '{command_index, reference_index, current_index};
+    for (int stream = 0; stream < 3; stream++) begin
+      if (first_words[stream] && indices[stream] == first_indices[stream]) begin
+        fail({"the ", stream_name(stream), " word offered in the first cycle after reset was not taken within three cycles"});
+      end
+    end
   endtask
 
   // Find whether a hold keeps a stream word back
@@ -647,6 +674,7 @@ module ime_tb;
     reset_change_time = 0.0;
     done = 1'b0;
     drain = 0;
+    first_deadline = 0;
     load_case();
 
     // Assert reset before the first edge
