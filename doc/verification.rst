@@ -207,21 +207,50 @@ checks when the outputs change.
        and three resets (below). The first comes in superblock (2,1), and
        in the next two the reference sender lags in row 1's last stripe
        while the other two wait at row 2.
-     - ports that leave their row-start word with the sender, take it in
-       the first cycle after a reset and lose it at the next reset, and a
-       reference stream one row behind that drops a row
+     - ports that leave their row-start word with the sender in the first
+       cycle after every reset and through a wait of 3,172 cycles, so the
+       command and current streams keep row 2 and the streams align there
+       after each reset without a drop
    * - ``realign4``
-     - the frame and resets of ``realign3`` with other pictures, and a
-       fourth reset while the reference port drops row 2 for its tag
-     - a reset during the drop for the tag, row-start words taken in the
-       first cycle after the last reset, a row searched at the reset
-       configuration because its configuration word came before the reset
+     - the frame and first three resets of ``realign3`` with other
+       pictures, and a fourth reset at word 16 of row 2's first stripe,
+       after the streams have aligned at row 2
+     - a reset early in the refill of the aligned row, after which every
+       stream drops to row 3 and the command port takes row 3's
+       configuration word on the way
    * - ``narrow``
      - a 64 by 640 frame, so every superblock starts a row, with one reset
        after the block has taken the current pixels of superblocks 4 and 5
        while superblock 4's header and first stripe are held back
      - a current-pixel stream two rows ahead of the other two, which drop
        two rows each, and results from the aligned row's own stripes
+   * - ``narrow_resets``
+     - the frame and first reset of ``narrow`` with other pictures. The
+       command sender then offers header 4 at once and the reference
+       sender superblock 4's first stripe 50 cycles later, and a second
+       reset follows the command port's drop of header 4.
+     - header 4 and superblock 6's first current word offered in the first
+       cycle after a reset and left with their senders, a reset while two
+       streams drop rows for a current-pixel stream two rows ahead, and
+       alignment at row 6 after both resets
+   * - ``reference_stops``
+     - a 256 by 448 frame whose streams begin where a reset in row 1 leaves
+       the senders, with the reference sender inside row 1's last stripe
+       and the other two at row 2's row-start words. The reference sender
+       offers one word a period, and each of five resets follows its
+       acceptance, after 50 or 3,172 cycles.
+     - command and current-pixel streams that keep their row start through
+       the power-on reset and five more while the reference sender stops,
+       and alignment at row 2 once it goes on
+   * - ``current_stops``
+     - a 256 by 384 frame with four configuration words before row 1's
+       header, and five resets. The first comes in superblock (2,0) with
+       the current-pixel sender stopped in superblock (3,0) until the last
+       period. Each of the others follows the acceptance of one
+       configuration word, after 50 or 7,880 cycles.
+     - a reference stream that keeps its row start through four resets
+       while the current-pixel sender stops, configuration words taken
+       during the alignment, and alignment at row 1
 
 Every run starts with the power-on reset. ``rst_n`` falls 0.25 ns before the
 first edge, stays low for four edges and rises 0.5 ns after the fourth. The

@@ -1397,9 +1397,9 @@ LAG_DELAYS = (50, 3 * 4 * model.SUPERBLOCK_WORDS + 100)
 INTERRUPTED_BLOCK = 8
 CURRENT_AHEAD = 200
 
-# The fourth reset follows this word of row 2's first stripe, which the reference port drops
-# only once all three streams wait at their row starts.
-DROPPED_WORD = 16
+# The fourth reset follows this word of row 2's first stripe, which the reference port takes
+# once the streams have aligned at row 2.
+REFILL_WORD = 16
 
 # Reset timing of the realign runs: fall and rise in 256ths of a period, and low edges
 REALIGN_TIMING = ((200, 60, 3), (20, 236, 4), (128, 128, 5), (90, 30, 3))
@@ -1420,10 +1420,10 @@ def case_realign(name, seed, count):
 
     The first reset comes in the middle of row 1, with the last stripe of the row still with
     its sender. The command and current-pixel streams then wait at row 2 while the reference
-    stream drops that stripe slowly, and two more resets follow. A row-start word that a port
-    takes in the first cycle after a reset is lost at the next one, so after the third reset
-    the command and current-pixel streams drop row 2 and the reference stream, a row behind,
-    drops it too. The fourth reset comes while the reference port drops row 2 for its tag.
+    stream drops that stripe slowly, and two more resets follow. No port takes a row-start word
+    before the streams align, so the command and current-pixel senders keep row 2's row-start
+    words through every reset, and after the third reset all three streams align at row 2.
+    The fourth reset comes early in row 2's first stripe, and the streams then align at row 3.
     """
     streams = build_streams(lagging_superblocks(seed), 1, Random(seed + 1))
     places = streams.places
@@ -1444,25 +1444,34 @@ def case_realign(name, seed, count):
                              interrupted.header, *next(timing)))
 
     # Reset twice more while the reference stream drops row 1's last stripe
+    # The command and current-pixel senders stand at row 2's row-start words at both resets.
     row_2 = places[8]
-    starts = ((row_2.header, row_2.current), (row_2.header + 1, row_2.current + 1))
-    for period, (command, current) in enumerate(starts, 1):
+    for period in (1, 2):
         trigger = reference + LAG_WORDS
         reference = trigger + 1
         case.holds.append(Hold(REFERENCE_STREAM, trigger, period, 0, LAG_DELAYS[period - 1]))
-        spread = ((command, command), (reference, reference + 2), (current, current))
-        case.resets.append(Reset(TRIGGER_REFERENCE_WORD, trigger, (command, reference, current), spread, -1,
-                                 *next(timing)))
+        spread = ((row_2.header, row_2.header), (reference, reference + 2), (row_2.current, row_2.current))
+        case.resets.append(Reset(TRIGGER_REFERENCE_WORD, trigger, (row_2.header, reference, row_2.current), spread,
+                                 -1, *next(timing)))
 
-    # Reset while the reference port drops row 2 for its tag
+    # Reset early in row 2's first stripe, before its first result
     if count == 4:
         row_3 = places[12]
-        trigger = row_2.reference + DROPPED_WORD
-        spread = ((row_3.header, row_3.header), (trigger + 1, trigger + 3), (row_3.current, row_3.current))
-        case.resets.append(Reset(TRIGGER_REFERENCE_WORD, trigger, (row_3.header, trigger + 1, row_3.current),
+        trigger = row_2.reference + REFILL_WORD
+        spread = ((row_2.header + 1, places[9].header), (trigger + 1, trigger + 3),
+                  (row_2.current + 1, places[10].current))
+        case.resets.append(Reset(TRIGGER_REFERENCE_WORD, trigger, (row_2.header + 1, trigger + 1, row_2.current + 1),
                                  spread, -1, *next(timing)))
     case.goals = realign_goals
     return case
+
+
+def aligned_from(streams, start):
+    """The model's alignment from the given sender positions, counted from the stream starts."""
+    alignment = model.Engine().align(streams.commands[start[0]:], streams.references[start[1]:],
+                                     streams.currents[start[2]:])
+    return dataclasses.replace(alignment, command=alignment.command + start[0],
+                               reference=alignment.reference + start[1], current=alignment.current + start[2])
 
 
 def replaced_rows(case, period, row, other):
@@ -1480,30 +1489,33 @@ def replaced_rows(case, period, row, other):
 
 
 def realign_goals(case):
-    """Checks each alignment and that the last row comes from its own stripes."""
+    """Checks each alignment and that the rows searched after the last reset come from their own stripes."""
     places = case.streams.places
     row_2 = (places[8].header, places[8].reference, places[8].current, 3, (0, 0, 0))
-    row_3 = (places[12].header, places[12].reference, places[12].current, 0, (0, 1, 0))
-    expected = [row_2, row_2, row_3] + [row_3[:4] + ((0, 0, 0),)] * (len(case.resets) - 3)
+    row_3 = (places[12].header, places[12].reference, places[12].current, 0, (0, 0, 0))
+    expected = [row_2, row_2, row_2, row_3][:len(case.resets)]
     for period, alignment in enumerate(case.alignments[1:], 1):
         found = (alignment.command, alignment.reference, alignment.current, alignment.row_tag, alignment.dropped_rows)
         require(case, found == expected[period - 1], f"period {period} aligns at {found}")
         require(case, (len(case.results[period]) == 0) == (period < len(case.resets)),
                 f"period {period} gives {len(case.results[period])} results")
 
-    # The row-start words taken after the second reset must matter
+    # Losing the row-start words at the third reset must move the alignment
     streams = case.streams
-    kept = case.resets[2].start[0] - 1, case.resets[2].start[1], case.resets[2].start[2] - 1
-    kept_alignment = model.run_from(streams.commands, streams.references, streams.currents, kept)[1]
-    require(case, kept_alignment.command == places[8].header, "keeping the row-start words changes nothing")
+    lost = case.resets[2].start[0] + 1, case.resets[2].start[1], case.resets[2].start[2] + 1
+    lost_alignment = aligned_from(streams, lost)
+    require(case, lost_alignment.command == places[12].header and lost_alignment.dropped_rows == (0, 1, 0),
+            "losing the row-start words at the third reset changes nothing")
 
-    # The last period must read row 3's own stripes
-    changed = replaced_rows(case, len(case.resets), 3, 2)
-    count = len(case.results[-1])
-    require(case, changed >= count // 2, f"{changed} of {count} results change with row 2's stripes")
-    later = ", then at row 3 again without a drop" if len(case.resets) > 3 else ""
-    return (f"aligns at row 2 twice, then at row 3 with the reference stream dropping row 2{later}, "
-            f"{changed} of {count} results change with row 2's stripes")
+    # The first row of the last period must read its own stripes
+    row = 2 if len(case.resets) == 3 else 3
+    changed = replaced_rows(case, len(case.resets), row, 5 - row)
+    count = streams.results_through(places[4 * row].header, places[4 * row + 3].header)
+    total = len(case.results[-1])
+    require(case, changed >= count // 2, f"{changed} of {total} results change with row {5 - row}'s stripes")
+    later = ", then at row 3 after the fourth" if len(case.resets) > 3 else ""
+    return (f"aligns at row 2 after each of the first three resets{later}, "
+            f"{changed} of the last period's {total} results change if row {row}'s stripes carry row {5 - row}'s")
 
 
 def case_narrow():
@@ -1553,6 +1565,223 @@ def narrow_goals(case):
     return f"aligns at row 6 after the reference and command streams drop two rows, {changed} results change with row 4's stripes"
 
 
+# Repeated resets with one sender stopped
+
+# The narrow_resets run offers superblock 4's first stripe this many cycles after the first
+# reset, and the streams stay this many cycles at their row starts in the short periods of
+# reference_stops and current_stops.
+WAIT_CYCLES = 50
+
+
+def case_narrow_resets():
+    """Two resets in a frame one superblock wide, the second while the streams align after the first.
+
+    The first reset comes as in the narrow run, with the current pixels of superblocks 4 and 5
+    in the block and the reference sender holding back superblock 4. The command sender then
+    offers header 4, and the reference sender offers superblock 4's first stripe 50 cycles
+    later. The current-pixel stream is two rows ahead, so the other two drop rows, and the
+    second reset follows the command port's drop of header 4. The command sender keeps header 4
+    until then, so the streams stand at rows 4, 4 and 6 and must align at row 6 again.
+    """
+    seed = 0xF00F
+    rng = Random(seed)
+    frame, superblocks = moving_frame(rng, 64, 640, near_base(rng))
+    for superblock in superblocks:
+        configure(superblock, 1, frame.last_column)
+    streams = build_streams(superblocks, 0, Random(seed + 1))
+    places = streams.places
+    case = Case("narrow_resets", "two resets with the current pixels two rows ahead", seed, streams)
+
+    # Reset at superblock 4's configuration word, after the current pixels of 4 and 5
+    ahead = places[4]
+    current = places[6].current
+    searched = streams.results_through(0, places[3].header)
+    case.holds += [Hold(COMMAND_STREAM, ahead.command, 0, searched, NARROW_DELAY),
+                   Hold(COMMAND_STREAM, ahead.header, 0, UNTIL_RESET),
+                   Hold(REFERENCE_STREAM, ahead.reference, 0, UNTIL_RESET)]
+    spread = ((ahead.header, ahead.header), (ahead.reference, ahead.reference), (places[5].current + 1, current))
+    case.resets.append(Reset(TRIGGER_COMMAND_WORD, ahead.command, (ahead.header, ahead.reference, current), spread,
+                             places[3].header, fall=40, rise=200, edges=4))
+
+    # Reset at the drop of header 4, with superblock 4's first stripe offered late
+    case.holds.append(Hold(REFERENCE_STREAM, ahead.reference, 1, 0, WAIT_CYCLES))
+    spread = ((ahead.header + 1, ahead.header + 3), (ahead.reference + 1, ahead.reference + 3), (current, current))
+    case.resets.append(Reset(TRIGGER_COMMAND_WORD, ahead.header, (ahead.header + 1, ahead.reference + 1, current),
+                             spread, -1, fall=220, rise=70, edges=4))
+    case.goals = narrow_resets_goals
+    return case
+
+
+def narrow_resets_goals(case):
+    places = case.streams.places
+    expected = [(places[6].header, places[6].reference, places[6].current, 2, (2, 2, 0)),
+                (places[6].header, places[6].reference, places[6].current, 2, (1, 1, 0))]
+    for period, alignment in enumerate(case.alignments[1:], 1):
+        found = (alignment.command, alignment.reference, alignment.current, alignment.row_tag, alignment.dropped_rows)
+        require(case, found == expected[period - 1], f"period {period} aligns at {found}")
+    require(case, not case.results[1], f"period 1 gives {len(case.results[1])} results")
+
+    # Losing header 4 and superblock 6's first current word at the second reset must move the alignment
+    streams = case.streams
+    lost = places[4].header + 1, places[4].reference, places[6].current + 1
+    lost_alignment = aligned_from(streams, lost)
+    require(case, (lost_alignment.command, lost_alignment.current) == (places[5].header, places[9].current),
+            f"losing the row-start words aligns at command word {lost_alignment.command}")
+    changed = replaced_rows(case, 2, 6, 5)
+    require(case, changed >= 8, f"{changed} results change with row 5's stripes")
+    return (f"aligns at row 6 after both resets, and at rows 5, 5 and 9 if the second lost the row-start words, "
+            f"{changed} results change with row 5's stripes")
+
+
+def stopped_sender_frame(seed, height):
+    """A frame 256 wide with a configuration word before every row start."""
+    rng = Random(seed)
+    frame, superblocks = moving_frame(rng, 256, height, near_base(rng))
+    for superblock in superblocks:
+        if superblock.row_start:
+            configure(superblock, 1, frame.last_column)
+    return superblocks
+
+
+def sliced_streams(streams, command, reference, current):
+    """The streams from the given words on, with the places of the superblocks that remain."""
+    places = [dataclasses.replace(place, command=place.command - command, header=place.header - command,
+                                  reference=place.reference - reference, current=place.current - current)
+              for place in streams.places if place.header >= command]
+    return Streams(streams.commands[command:], streams.references[reference:], streams.currents[current:], places)
+
+
+# The reference_stops run starts with the reference sender at this word of row 1's last stripe.
+STOPPED_WORD = 256
+
+# Periods alternate between a short wait at the row starts and one long enough for a port to
+# drop a whole row of current pixels (1,024 words) at one word in three cycles.
+SHORT_LONG_DELAYS = (WAIT_CYCLES, 3 * 4 * model.SUPERBLOCK_WORDS + 100)
+
+# Reset timing of reference_stops and current_stops: fall and rise in 256ths of a period
+STOPPED_TIMING = ((30, 220), (180, 40), (100, 150), (240, 10), (60, 90))
+
+
+def case_reference_stops():
+    """Five resets while the reference sender stops in superblock row 1.
+
+    The streams begin where the senders stand after a first reset in the middle of row 1,
+    because the bench's plan holds six periods: the reference sender inside row 1's last stripe,
+    the command and current-pixel senders at row 2's row-start words. The reference sender then
+    offers one word a period, and its acceptance starts the next reset, 50 cycles after the
+    period starts or after a wait long enough for a port to drop a whole row. The command and
+    current-pixel senders keep row 2's row-start words through all five resets, and the streams
+    align at row 2 once the reference sender goes on.
+    """
+    seed = 0xF22F
+    full = build_streams(stopped_sender_frame(seed, 448), 0, Random(seed + 1))
+    row_2 = full.places[8]
+    streams = sliced_streams(full, row_2.header, full.places[7].reference + STOPPED_WORD, row_2.current)
+    case = Case("reference_stops", "five resets while the reference sender stops", seed, streams)
+
+    # Offer one reference word a period, whose acceptance starts the next reset
+    for period, delay in enumerate(SHORT_LONG_DELAYS * 2 + SHORT_LONG_DELAYS[:1]):
+        case.holds.append(Hold(REFERENCE_STREAM, period, period, 0, delay))
+        case.holds.append(Hold(REFERENCE_STREAM, period + 1, period, UNTIL_RESET))
+        spread = ((0, 0), (period + 1, period + 1), (0, 0))
+        case.resets.append(Reset(TRIGGER_REFERENCE_WORD, period, (0, period + 1, 0), spread, -1,
+                                 *STOPPED_TIMING[period]))
+    case.goals = stopped_goals
+    case.expectations = {"moved": (1, 0, 1), "row": 0}
+    return case
+
+
+def case_current_stops():
+    """Five resets while the current-pixel sender stops in superblock row 0.
+
+    The first reset comes in superblock (2,0) with the current-pixel sender stopped 200 words
+    into superblock (3,0), and it stays stopped until the fifth reset has ended. Four
+    configuration words stand before row 1's header, and the command sender offers one of them
+    a period, 50 cycles after the period starts or after a wait long enough for a port to drop
+    a whole row of stripes. Its acceptance starts the next reset. The reference sender keeps
+    row 1's row-start word through the resets, so the streams align at row 1. The frame has six
+    rows, because the bench holds at most 16,384 reference words.
+    """
+    seed = 0xF33F
+    superblocks = stopped_sender_frame(seed, 384)
+    for _ in range(3):
+        configure(superblocks[4], 1, 15)
+    streams = build_streams(superblocks, 1, Random(seed + 1))
+    places = streams.places
+    row_1 = places[4]
+    case = Case("current_stops", "five resets while the current-pixel sender stops", seed, streams, watchdog=10000)
+
+    # Reset in superblock (2,0) with row 0's last stripe and the current pixels held back
+    interrupted = places[2]
+    trigger = interrupted.header + 1 + 2 * INTERRUPTED_BLOCK
+    reference = places[3].reference
+    current = places[3].current + CURRENT_AHEAD
+    before = streams.results_through(0, places[1].header) + INTERRUPTED_BLOCK
+    case.holds += [Hold(COMMAND_STREAM, trigger, 0, before),
+                   Hold(REFERENCE_STREAM, reference, 0, UNTIL_RESET)]
+    spread = ((trigger + 1, trigger + 3), (places[2].reference, reference), (current, current))
+    case.resets.append(Reset(TRIGGER_COMMAND_WORD, trigger, (trigger + 1, reference, current), spread,
+                             interrupted.header, *STOPPED_TIMING[0]))
+
+    # Stop the current-pixel sender until the last period
+    for period in range(5):
+        case.holds.append(Hold(CURRENT_STREAM, current, period, UNTIL_RESET))
+
+    # Take one configuration word a period, the first once the reference stream stands at row 1
+    delays = (3 * model.STRIPE_WORDS + 500, WAIT_CYCLES, 3 * 5 * model.STRIPE_WORDS + 200, WAIT_CYCLES)
+    for period, delay in enumerate(delays, 1):
+        word = row_1.command + period - 1
+        case.holds.append(Hold(COMMAND_STREAM, word, period, 0, delay))
+        if period < len(delays):
+            case.holds.append(Hold(COMMAND_STREAM, word + 1, period, UNTIL_RESET))
+        spread = ((word + 1, word + 1), (row_1.reference, row_1.reference), (current, current))
+        case.resets.append(Reset(TRIGGER_COMMAND_WORD, word, (word + 1, row_1.reference, current), spread, -1,
+                                 *STOPPED_TIMING[period]))
+    case.goals = stopped_goals
+    case.expectations = {"moved": (0, 1, 0), "row": 1}
+    return case
+
+
+def stopped_goals(case):
+    """Checks that every period aligns at the first row start and that moving the waiting streams would misread a tag.
+
+    A port that took a row-start word in the first cycle after a reset and lost it at the next
+    would move its stream one row at every second reset. Three such moves in reference_stops,
+    and two in current_stops, bring the row tags past the range that the aligner reads.
+    """
+    places = case.streams.places
+    index = case.expectations["row"]
+    row = [place for place in places if place.superblock.row_start][index]
+    expected = (row.header, row.reference, row.current, 2, (0, 0, 0))
+    for period, alignment in enumerate(case.alignments[1:], 1):
+        found = (alignment.command, alignment.reference, alignment.current, alignment.row_tag, alignment.dropped_rows)
+        require(case, found[:4] == expected[:4], f"period {period} aligns at {found}")
+        require(case, (len(case.results[period]) == 0) == (period < len(case.resets)),
+                f"period {period} gives {len(case.results[period])} results")
+    require(case, case.alignments[-1].dropped_rows == (0, 0, 0), "the last period drops a row")
+
+    # Move the waiting streams on by the rows that the lost row-start words would cost
+    streams = case.streams
+    moved = case.expectations["moved"]
+    moves = 3 if moved == (1, 0, 1) else 2
+    start = list(case.resets[-1].start)
+    for stream, count in enumerate(moved):
+        for _ in range(count * moves):
+            later = [index for index in streams.row_starts(stream) if index > start[stream]]
+            start[stream] = later[0]
+    misread = aligned_from(streams, start)
+    paired = tuple(next(place.superblock.sb_y for place in places if getattr(place, name) == getattr(misread, stream))
+                   for name, stream in (("header", "command"), ("reference", "reference"), ("current", "current")))
+    require(case, len(set(paired)) > 1, f"moved streams would pair rows {paired}")
+
+    # The last period must read its own stripes
+    changed = replaced_rows(case, len(case.resets), index, index + 1)
+    sb_y = row.superblock.sb_y
+    require(case, changed >= 32, f"{changed} results change with row {sb_y + 1}'s stripes")
+    return (f"aligns at row {sb_y} after every reset, the moved streams would pair rows {paired}, "
+            f"{changed} results change with row {sb_y + 1}'s stripes")
+
+
 BUILDERS = {
     "workload": case_workload,
     "clamp": case_clamp,
@@ -1569,6 +1798,9 @@ BUILDERS = {
     "realign3": lambda: case_realign("realign3", 0xD00D, 3),
     "realign4": lambda: case_realign("realign4", 0xD44D, 4),
     "narrow": case_narrow,
+    "narrow_resets": case_narrow_resets,
+    "reference_stops": case_reference_stops,
+    "current_stops": case_current_stops,
 }
 
 
