@@ -283,14 +283,19 @@ the fix column.
        further at each reset, so tags end up two or three apart: the block
        waits for good or pairs rows four apart. In a frame one superblock
        wide the current pixels stand two rows ahead of the other streams
-       without any such reset, and the block waits for good.
+       without any such reset, and the block waits for good. With every
+       ready high in the first cycle after reset, a row start taken there
+       was lost at the next reset, so repeated resets during an alignment
+       moved the waiting streams a row at every second reset.
      - S
      - A port reads a word's markers before it takes it and leaves its row
        start with the sender. Tags are read against the reference stream's,
        which the slot rules keep within one row behind and two rows ahead
-       of the others, and only the streams furthest behind drop. RTL changed
-       after freeze. A row start taken in the first cycle after a reset is
-       still lost by the next reset, so an unbounded series of resets during
-       alignments stays uncovered (interface, "Reset of the block alone").
+       of the others, and only the streams furthest behind drop. Every input
+       ready is low out of reset, so no port takes a row-start word before
+       the alignment decides, in the first cycle after reset too, and a
+       reset during the alignment moves no stream. RTL changed after freeze,
+       twice.
      - Runs ``realign3``, ``realign4`` and ``narrow``, which fail on the
-       RTL of R16's rule
+       RTL of R16's rule, and ``narrow_resets``, ``reference_stops`` and
+       ``current_stops``, which fail where the ready flops reset high

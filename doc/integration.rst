@@ -248,14 +248,15 @@ Reset and test
 ``clk`` runs at 1.0 GHz in function and at 100 MHz in scan shift. ``rst_n``
 may be asserted at any time, with the clock running for at least three edges
 while it is low. The block synchronizes both of its edges with two flops, so
-its readies fall and rise two edges after ``rst_n`` and never change between
-clock edges. Words that a port accepted before its ready fell are lost.
+its readies fall two edges after ``rst_n`` falls and never change between
+clock edges. After the reset each ready rises only once its port has read the
+markers of the word offered. Words that a port accepted before its ready fell
+are lost.
 After a reset the block drops words on each stream until all three reach the
 start of one superblock row, which the row tags identify, so you need not
-stop or restart the senders when you reset the block alone. Send a
-configuration word before every row-start header if you do, and see "Reset
-of the block alone" in the interface for resets that come while the streams
-align.
+stop or restart the senders when you reset the block alone, however often
+the resets come. Send a configuration word before every row-start header if
+you do.
 
 Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 388 or 389
 flops. Shift with ``test_mode`` and ``scan_en`` high, and capture with

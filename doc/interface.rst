@@ -38,9 +38,12 @@ the synchronized reset asserts, are lost.
 
 The first cycle after reset ends is the cycle that follows the edge at which
 the synchronized reset is released. In that cycle all three input readies are
-high, and a word offered there is accepted. In test mode there is no
-synchronizer, so the readies and ``result_valid`` follow ``rst_n`` at once and
-the first edge after it rises is the first edge at which a word is accepted.
+still low, and each port reads the markers of the word offered there. A word
+without a row-start marker is accepted within three cycles, and a row-start
+word waits for the alignment (see "Reset of the block alone"). In test mode
+there is no synchronizer, so the readies and ``result_valid`` fall with
+``rst_n`` at once, and the first edge after it rises is the first edge at
+which a port reads the markers of a word.
 
 Ports
 -----
@@ -444,13 +447,12 @@ until its next row start:
   until a header with ``row_start``, and takes configuration words meanwhile
 
 While it aligns, a port reads the markers of each word before it takes it,
-so it takes at most one word in three cycles. A port that finds its row
-start leaves that word with the sender and keeps its ready low. The one
-exception is the first cycle after reset, in which every ready is high: a
-row-start word offered in that cycle is taken and held, and its port takes
-nothing more until the streams are aligned or the alignment drops that row. A stream that has reached its
-row start therefore holds at most that one word. Once all three streams stand at
-their row starts, the block compares the three row tags. It reads each tag
+so it takes at most one word in three cycles. This holds from the first
+cycle after reset on, in which every ready is low. A port that finds its row
+start leaves that word with the sender and keeps its ready low, so a stream
+that has reached its row start holds none of that row's words. Once all
+three streams stand at their row starts, the block compares the three row
+tags. It reads each tag
 as a distance from the reference stream's tag, modulo 4: 1 and 2 are that
 many rows ahead of the reference stream, and 3 is one row behind it.
 
@@ -489,22 +491,11 @@ starts, so the three next row starts lie within two rows, and the reference
 stream's lies at most one row past either other's. Two rows apart is reached
 only where each of superblocks s to s+2 starts a row, as in a frame one
 superblock wide. Because only the streams furthest behind drop, both bounds
-still hold after every drop. A reset during the alignment leaves every
-stream at the row start it had reached, so the bounds hold after it too, and
-each stream drops at most two rows before the tags are equal.
-
-A reset during the alignment moves a stream on only where that stream holds
-a row-start word that it took in the first cycle after the previous reset.
-That word is lost, and the stream goes on to its next row start, one row
-further. The alignment absorbs such a move while the streams stay within the
-bounds above. Resets that come again and again while one sender stops in
-the middle of a row, and the other two wait at their row starts, move those
-two a row further at every second reset. Past the bounds, the tags no longer
-tell the rows apart, and the block can wait for good or pair rows four
-apart (for example after seven such resets with the reference sender
-stopped). The row tags have two bits, the block keeps nothing through a
-reset, and every ready is high in the first cycle after reset, so this case
-is not covered.
+still hold after every drop. A reset during the alignment moves no stream,
+because every row-start word that a stream has reached is still with its
+sender. Each stream stands at the same row start after the reset, however
+many resets come while one sender stops, so the bounds hold after it too,
+and each stream drops at most two rows before the tags are equal.
 
 Because the superblock row above the first row searched after reset was not
 searched since reset, the top and top-right predictors of that row's block

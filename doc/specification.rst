@@ -311,6 +311,14 @@ test, and keeps this outline. These changes were made after freeze.
        streams furthest behind drop
      - Review case A1 and the failing runs ``realign3``, ``realign4`` and
        ``narrow``. Both grades were laid out again, with the same outline
+   * - The input readies are low out of reset, so no port takes a row-start
+       word before the alignment decides, and the held row start with its
+       logic is removed
+     - Review case A1: a row start taken in the first cycle after a reset
+       was lost at the next reset, so repeated resets during an alignment
+       moved the streams apart. Failing runs ``narrow_resets``,
+       ``reference_stops`` and ``current_stops``. Both grades were
+       laid out again, with the same outline
 
 
 Step limit ECO

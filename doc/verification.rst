@@ -200,8 +200,8 @@ checks when the outputs change.
    * - ``testmode``
      - ``test_mode`` held high, four frames of 128 by 64, and two resets
        (below)
-     - reset synchronizer bypass, every input ready high at the first edge
-       after ``rst_n`` rises, a stream one row behind
+     - reset synchronizer bypass, markers read at the first edge after
+       ``rst_n`` rises, a stream one row behind
    * - ``realign3``
      - a 256 by 256 frame with a configuration word before every row start,
        and three resets (below). The first comes in superblock (2,1), and
@@ -255,7 +255,8 @@ checks when the outputs change.
 Every run starts with the power-on reset. ``rst_n`` falls 0.25 ns before the
 first edge, stays low for four edges and rises 0.5 ns after the fourth. The
 runs ``reset``, ``testmode``, ``realign3``, ``realign4`` and ``narrow`` add
-these resets. Each one starts after the
+the resets below, and ``narrow_resets``, ``reference_stops`` and
+``current_stops`` those that the table above describes. Each one starts after the
 edge that takes the named word, words are counted from 0, and the times are
 after an edge of the 1 ns clock.
 
@@ -320,11 +321,11 @@ after an edge of the 1 ns clock.
      - 0.500 ns
      - 5
      - 0.500 ns
-     - row 3, tag 0. The reference stream drops row 2. In ``realign4`` the
-       next reset cuts this short.
+     - row 2, tag 3, no row dropped. In ``realign4`` the next reset cuts
+       this short.
    * - ``realign4``
-     - word 16 of row 2's first stripe, which the reference port takes only
-       while it drops row 2 for its tag
+     - word 16 of row 2's first stripe, which the reference port takes once
+       the streams have aligned at row 2
      - 0.352 ns
      - 3
      - 0.117 ns
@@ -355,17 +356,16 @@ stream at a known word when each reset ends. After the first reset the
 command and current-pixel streams drop 49 and 56 words to row 2 and wait
 there, with their row-start words still at the senders, while the
 reference stream drops at least 64 words of row 1's last stripe. The second
-reset finds the two senders at their row starts, and the block takes both
-words in the first cycle after it. The reference sender then waits 3,172
-cycles, long enough for a port to drop all 1,024 current words of row 2 at
-one word in three cycles, which a port that holds its row start must not do.
-The third reset loses the two held words, so those streams drop row 2 and
-wait at row 3, and the reference stream, a row behind, drops row 2. In
-``realign4`` the reference port is dropping row 2 when the fourth reset
-comes. The other two senders stand at row 3, the block takes their words in
-the first cycle after the reset, and the streams align at row 3 without a
-drop. Row 3's configuration word was taken before that reset, so
-``realign4`` searches row 3 at the reset values (scale 0).
+and third resets find the two senders at their row starts, and the ports
+leave both words with them, in the first cycle after each reset too. After
+the second reset the reference sender waits 3,172 cycles, long enough for a
+port to drop all 1,024 current words of row 2 at one word in three cycles,
+which a port that stands at its row start must not do. After each of the
+first three resets the streams align at row 2 without a drop. In
+``realign4`` the fourth reset comes at word 16 of row 2's first stripe,
+after that alignment, and every stream drops to row 3. The command port
+takes row 3's configuration word on the way, and the streams align at row 3
+without a drop.
 
 In the ``narrow`` run superblock 3 has been searched and its results taken
 when the reset comes. The block holds the current pixels of superblocks 4
@@ -404,10 +404,22 @@ Among the goals that the generator checks are these.
    * - ``testmode``
      - The reference stream drops the third frame after the second reset.
    * - ``realign3``, ``realign4``
-     - The streams align as in the table above. They would align at row 2
-       after the third reset if the ports kept the row-start words taken
-       after the second. All 64 results of row 3 change if its stripes
-       carried row 2's pixels.
+     - The streams align as in the table above. Had the third reset moved
+       the command and current streams one row on, they would align at
+       row 3 with the reference stream dropping row 2. At least half of the
+       results of the first row searched after the last reset change if its
+       stripes carried another row's pixels.
+   * - ``narrow_resets``
+     - The streams align at row 6 after both resets. Had the second reset
+       moved the command and current streams one row on, they would align at
+       rows 5, 5 and 9. At least 8 results change if row 6's stripes
+       carried row 5's pixels.
+   * - ``reference_stops``, ``current_stops``
+     - The streams align at the first row start after every reset, without
+       a drop after the last. Moving each waiting stream one row at every
+       second reset (three moves in ``reference_stops``, two in
+       ``current_stops``) would pair different rows. At least 32 results
+       change if the first row's stripes carried the next row's pixels.
    * - ``narrow``
      - The streams align as in the table above. At least 8 results change
        if row 6's stripes carried row 4's pixels. The generator reports 18.
@@ -416,43 +428,23 @@ For every reset the generator also checks that no configuration word lies
 among the words at which a sender may stand when the reset ends, and no row
 start except the last of them. The outcome therefore does not depend on how
 many words the block takes in the edges before its readies fall. A port
-takes a row-start word offered in the first cycle after a reset and loses it
-at the next reset, so where a reset follows, the plan puts a sender that
-waits at its row start at exactly that word.
+never takes a row-start word before the alignment decides, so a sender that
+waits at its row start still stands at exactly that word when the next reset
+ends.
 
-The runs ``realign3``, ``realign4`` and ``narrow`` follow the alignment rule
-of the interface specification (section "Reset of the block alone"), under
-which a port leaves its row-start word with the sender and only the streams
-furthest behind drop a row. On the RTL of the earlier rule, under which a
-port took its row-start word and the word after it and tags two apart were
-undefined, each of them ends with the line below. In the realign runs the
-bench shows the command and current-pixel senders two words past row 3's
-start when the third reset comes, so those ports had taken row 3's
-row-start words and lost them again. In ``narrow`` no word moves once the
-three streams stand at their row starts. On the RTL of the present rule each
-run passes in about 0.25 s of simulation (38,900, 39,400 and 29,100 cycles).
+The alignment runs follow the rule of the interface specification (section
+"Reset of the block alone"): a port leaves its row-start word with the
+sender, in the first cycle after reset too, and only the streams furthest
+behind drop a row.
 
 The sign-off command runs at most twelve runs of a bench, and the released
-cases fill them. These three runs therefore stand in each grade's sign-off
-configuration as a second bench of the same top (``[[extra_bench]]``, the
-locked bench with other plusargs). The ``coverage`` and ``mutants`` checks
-run them, and every run must pass there with no mutant on, but the ``bench``
-check, the gate-level simulations and a release run leave them out.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - Last line on the RTL of the earlier rule
-   * - ``realign3``
-     - ``BENCH FAIL: watchdog, no transfer for 4001 cycles with 112 of 176
-       results (test realign3, period 3, cycle 23352)``
-   * - ``realign4``
-     - ``BENCH FAIL: watchdog, no transfer for 4001 cycles with 112 of 176
-       results (test realign4, period 3, cycle 23698)``
-   * - ``narrow``
-     - ``BENCH FAIL: watchdog, no transfer for 4001 cycles with 64 of 128
-       results (test narrow, period 1, cycle 16076)``
+cases fill them. The six alignment runs (``realign3``, ``realign4``,
+``narrow``, ``narrow_resets``, ``reference_stops`` and ``current_stops``)
+therefore stand in each grade's sign-off configuration as a second bench of
+the same top (``[[extra_bench]]``, the locked bench with other plusargs). The
+``coverage`` and ``mutants`` checks run them, and every run must pass there
+with no mutant on, but the ``bench`` check, the gate-level simulations and a
+release run leave them out.
 
 What the bench checks
 ---------------------
@@ -487,10 +479,11 @@ that differs it prints the decoded expected and actual fields.
        ``rst_n`` is low (the second in test mode) up to the first cycle after
        reset.
    * - First cycle after reset
-     - An input ready is low in the cycle after the second edge at which
-       ``rst_n`` is high (the first in test mode). The bench offers a word on
-       every input from the reset's start up to this cycle, unless a hold
-       keeps it back.
+     - A word without a row-start marker, offered in the cycle after the
+       second edge at which ``rst_n`` is high (the first in test mode), is
+       not taken within three cycles. A row-start word offered there may
+       wait for the alignment. The bench offers a word on every input from
+       the reset's start up to this cycle, unless a hold keeps it back.
    * - Refill after alignment
      - ``ref_ready`` is low while the bench offers any of words 16 to 127 of
        the stripe at which the streams align in a period. The first read of
@@ -564,7 +557,7 @@ bench can check.
    * - R5
      - ``reset``, ``testmode``
      - Resets in the middle of a stripe and of a command packet, with a word
-       accepted in the first cycle after reset.
+       offered in the first cycle after reset.
    * - R6
      - ``backpressure``
      - Each result leaves exactly once under random ``result_ready``.
@@ -587,14 +580,16 @@ bench can check.
        stripe (101 words, as the bench prints) before the header frees a
        slot.
    * - R16
-     - ``reset``, ``testmode``, ``realign3``, ``realign4``, ``narrow``
+     - ``reset``, ``testmode`` and the six alignment runs
      - A reset in superblock (2,1), between the two words of block 5's
        temporal packet, after which all streams align at row 2. A reset with
        the reference stream a row ahead, so that the command and current
        streams drop a row and the command port takes the configuration word
        inside it, and one with it a row behind, so that it drops a row
-       itself. Three and four resets while the reference sender lags, and a
-       current-pixel stream two rows ahead of the others.
+       itself. Three and four resets while the reference sender lags, a
+       current-pixel stream two rows ahead of the others, once and through a
+       second reset, and five resets while the reference or the
+       current-pixel sender stops.
    * - R17
      - every run, ``rst_n`` timing in ``reset`` and ``testmode``
      - Outputs change only at a rising edge, with ``rst_n`` falling 0.969,
@@ -790,8 +785,8 @@ packets of blocks k-1 and k.
      - before block 6's packet in (2,3)
    * - B (0,0)
      - 2
-     - after the last packet of frame A, taken in the first cycle after the
-       second reset
+     - after the last packet of frame A, taken right after the second
+       reset
    * - B (1,0)
      - 4
      - before block 9's packet in (0,0)
@@ -826,9 +821,9 @@ resets are these, with times after an edge of the 1 ns clock.
      - frame B, tag 1, no row dropped
 
 No configuration word lies between the first reset and the header of row 2,
-so row 2 is searched at the reset values. The bench checks that every input
-ready is high in the first cycle after the second reset, while it offers frame
-B's configuration word, so the block takes that word in that cycle.
+so row 2 is searched at the reset values. The bench offers frame B's
+configuration word in the first cycle after the second reset and checks that
+the block takes it within three cycles.
 
 The generator checks these goals and stops if one is missed. The variants are
 computed with the model, and only the results that the bench sees whatever the
@@ -854,7 +849,7 @@ reset timing are compared (100 of the first period and 124 of the second).
        waiting limit of 2.
      - 14
    * - At least 4 results of B (0,0) change if the block ignored the word
-       taken in the first cycle after the second reset.
+       taken right after the second reset.
      - 13
 
 The case fails on the released RTL, where the first block of A (0,0) runs

@@ -353,7 +353,7 @@ index 2209597..3a93e9e 100644
  
  endmodule
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index c9886a1..bff1e7e 100755
+index f9ca879..0dbc35e 100755
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
 @@ -434,8 +434,8 @@ def hex_text(note, lines):
@@ -367,8 +367,8 @@ index c9886a1..bff1e7e 100755
  
  
  # Case summaries
-@@ -1553,6 +1553,244 @@ def narrow_goals(case):
-     return f"aligns at row 6 after the reference and command streams drop two rows, {changed} results change with row 4's stripes"
+@@ -1782,6 +1782,244 @@ def stopped_goals(case):
+             f"{changed} results change with row {sb_y + 1}'s stripes")
  
  
 +# Step limit
@@ -472,8 +472,8 @@ index c9886a1..bff1e7e 100755
 +    The first reset comes between the words of block 5's temporal packet in superblock 6, after
 +    a word that sets the limit to 2 for the next superblock. The streams align at frame A's row 2,
 +    which runs at the reset value. The second reset comes after the last command word of frame A,
-+    while the word that sets frame B's limit is held, so the block takes that word in the first
-+    cycle after the reset.
++    while the word that sets frame B's limit is held, so the block takes that word as soon as the
++    reset ends.
 +    """
 +    superblocks = step_superblocks()
 +    streams = build_streams(superblocks, 1)
@@ -599,7 +599,7 @@ index c9886a1..bff1e7e 100755
 +    cleared = changes(1, kept)
 +    require(case, cleared >= 4, f"{cleared} results of row 2 depend on the reset value")
 +
-+    # The word taken in the first cycle after the second reset must count
++    # The word taken right after the second reset must count
 +    start = case.resets[1].start
 +    ignored = changes(2, StepVariant({}, key(FRAME_B)), (start[0] + 1, start[1], start[2]))
 +    require(case, ignored >= 4, f"{ignored} results of frame B depend on the word after the second reset")
@@ -612,15 +612,15 @@ index c9886a1..bff1e7e 100755
  BUILDERS = {
      "workload": case_workload,
      "clamp": case_clamp,
-@@ -1569,6 +1807,7 @@ BUILDERS = {
-     "realign3": lambda: case_realign("realign3", 0xD00D, 3),
-     "realign4": lambda: case_realign("realign4", 0xD44D, 4),
-     "narrow": case_narrow,
+@@ -1801,6 +2039,7 @@ BUILDERS = {
+     "narrow_resets": case_narrow_resets,
+     "reference_stops": case_reference_stops,
+     "current_stops": case_current_stops,
 +    "step_limit": case_step_limit,
  }
  
  
-@@ -1581,7 +1820,7 @@ def explain(name, sb_x, sb_y, index):
+@@ -1813,7 +2052,7 @@ def explain(name, sb_x, sb_y, index):
              continue
          print(f"trace {number}: superblock ({header.sb_x},{header.sb_y}) block ({trace.row},{trace.column}), "
                f"row start {int(header.row_start)}, rows {header.rows}, columns {header.columns}, "

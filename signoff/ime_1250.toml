@@ -41,7 +41,8 @@ reason = "scan flops and chains are added by the flow after synthesis; functiona
 [[extra_bench]]
 top = "ime_tb"
 files = ["tb/ime_tb.sv"]
-plusargs = ["+test=realign3", "+test=realign4", "+test=narrow"]
+plusargs = ["+test=realign3", "+test=realign4", "+test=narrow", "+test=narrow_resets", "+test=reference_stops",
+            "+test=current_stops"]
 
 [power]
 mode = "func"
