@@ -444,7 +444,9 @@ therefore stand in each grade's sign-off configuration as a second bench of
 the same top (``[[extra_bench]]``, the locked bench with other plusargs). The
 ``coverage`` and ``mutants`` checks run them, and every run must pass there
 with no mutant on, but the ``bench`` check, the gate-level simulations and a
-release run leave them out.
+release run leave them out. The step limit ECO's bench takes a list of cases
+in one run, so there each alignment run follows a released run and every
+check runs it.
 
 What the bench checks
 ---------------------

@@ -1,5 +1,5 @@
 diff --git a/design.json b/design.json
-index 13a8d23..447a168 100644
+index 13a8d23..45a436f 100644
 --- a/design.json
 +++ b/design.json
 @@ -41,18 +41,18 @@
@@ -20,9 +20,9 @@ index 13a8d23..447a168 100644
 -      "+test=testmode"
 +      "+test=workload +cases=build/step_limit/src/tests/cases/",
 +      "+test=clamp +cases=build/step_limit/src/tests/cases/",
-+      "+test=ties +cases=build/step_limit/src/tests/cases/",
-+      "+test=threshold +cases=build/step_limit/src/tests/cases/",
-+      "+test=column16 +cases=build/step_limit/src/tests/cases/",
++      "+test=ties,current_stops +cases=build/step_limit/src/tests/cases/",
++      "+test=threshold,narrow_resets +cases=build/step_limit/src/tests/cases/",
++      "+test=column16,reference_stops +cases=build/step_limit/src/tests/cases/",
 +      "+test=stall +cases=build/step_limit/src/tests/cases/",
 +      "+test=rowstart +cases=build/step_limit/src/tests/cases/",
 +      "+test=backpressure +cases=build/step_limit/src/tests/cases/",
