@@ -299,7 +299,7 @@ ECO_MOVE_THRESHOLD ?=
 export ECO_MOVE_THRESHOLD
 
 $(STAMP_DIR)/eco: $(BUILD_DIR)/8_droute.odb FORCE
-	$(call stamp,flow/eco_plan.tcl flow/eco.tcl $(FLOW_COMMON) constraints/ime_func.sdc constraints/ime_interfaces.sdc $(BUILD_DIR)/8_droute.odb,ECO_MOVE_THRESHOLD=$(ECO_MOVE_THRESHOLD))
+	$(call stamp,flow/eco_plan.tcl flow/eco.tcl $(FLOW_COMMON) constraints/ime_func.sdc constraints/ime_flow.sdc constraints/ime_interfaces.sdc $(BUILD_DIR)/8_droute.odb,ECO_MOVE_THRESHOLD=$(ECO_MOVE_THRESHOLD))
 
 $(BUILD_DIR)/9_eco.odb: $(STAMP_DIR)/eco
 	$(call run_stage,Port register ECO plan,9_eco_plan,$(OPENROAD) flow/eco_plan.tcl)
