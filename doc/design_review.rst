@@ -269,9 +269,10 @@ the fix column.
        fail the check, and a spare flop placed inside a gated run adds links
        between clock gates.
      - minor
-     - The six flops go into six different chains of the shorter length
-       (387 in release 1.2, 388 in 1.5), at a link where a
-       chain enters or leaves a run of ungated flops, next to the ungated
+     - The six flops go into six different chains: every chain of the
+       shortest length, and the nearest chains one flop longer where those
+       are too few (four of 387 in release 1.6). Each goes beside an ungated
+       flop, or between two clock gates' flops in a chain with no ungated
        flop. The scan checks count a spare flop that drives a net as a scan
        flop.
      - ``scan_shift`` and ``check_floorplan`` on the ECO databases

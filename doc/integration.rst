@@ -381,8 +381,9 @@ own ``handoff/`` folder of the same views. For the chip it changes this:
 * Timing. The ports' budgets and arcs stay within the released ones, and the
   step loop gains one XOR2. Use the ECO build's Liberty views for the ECO's
   masks.
-* Scan. Six spare flops join six chains, so a chain that held 388 flops now
-  holds 389. Take the ECO build's ``ime_top_scan.txt`` for the test program.
+* Scan. Six spare flops join six chains: the four chains of 387 flops and
+  two of 388, so the chains hold 388 or 389. Take the ECO build's
+  ``ime_top_scan.txt`` for the test program.
   The chains' polarity follows their length, as before.
 * Spares. The ECO used spare cells of a few groups near the command decoder
   and the step control. The whole groups that remain are listed by

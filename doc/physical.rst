@@ -1070,8 +1070,8 @@ Global routing ends with no overflow on any layer. Detailed routing ends with
 no violation after five passes (9,335 markers after the first, 926 after the
 second) and takes 28 to 36 minutes on 8 threads, most of the run.
 
-Port register ECO
------------------
+Port register ECO and last repairs
+----------------------------------
 
 The specification holds every register on a port path within 50 ps of the
 registers' mean clock arrival, at every corner. The tree builder balances
@@ -1089,14 +1089,22 @@ slack from the paths into a register hung later and from the paths out of
 one hung earlier. The plan therefore reads the extracted hold slack of each
 register's paths, counts the shifts of the registers it has already planned,
 and moves a register only where every path keeps 5 ps. ``flow/eco.tcl`` opens
-the routed database afresh, moves the registers and routes again. The plan saves nothing, because a database saved
-after extraction keeps the extractor's resistor network, and one such
-database failed sign-off's routing and GDS checks. The detailed router in a
-fresh session does not keep the wires of a routed block, so the ECO removes
-them all and routes the block anew from the incremental global route's
-guides. A stage that moves a register therefore costs about as long as the
-detailed route, and one that moves nothing writes the routed database
-unchanged. ``make eco ECO_MOVE_THRESHOLD=20`` lowers the threshold for one
+the routed database afresh, reads the plan's extraction and moves the
+registers. The plan saves nothing, because a database saved after extraction
+keeps the extractor's resistor network, and one such database failed
+sign-off's routing and GDS checks.
+
+The same session then repairs the last slew and hold misses on the extracted
+parasitics: slew to 300 ps, 20 ps under the kit's limit, and hold to 3 ps at
+the fast corner, with the hold cells and without taking setup below its
+10 ps margin. The global-route estimate can read a long net well under the
+slew limit, and hold still moves by a few ps after global route, which the
+margins of the earlier stages mostly but not always cover. The detailed
+router in a fresh session does not keep the wires of a routed block, so when
+a register moved or a cell was added or resized the ECO removes every wire
+and routes the block anew from the incremental global route's guides. Such a
+stage costs about as long as the detailed route, and one that changes
+nothing writes the routed database unchanged. ``make eco ECO_MOVE_THRESHOLD=20`` lowers the threshold for one
 run, to take the branch that moves registers on a block that needs none; the
 default stays at 40 ps.
 
@@ -1397,7 +1405,9 @@ synthesized netlist on 256 random states of the registers and ports and
 compares every net with the signal's definition in the RTL (the decoder's
 configuration and header takes and their complements, three bits of the
 command word, the synchronized reset and the test of eight steps),
-preferring a gate to a buffer. Repair buffered most of them, and hold
+preferring a gate to a buffer. A command bit that no gate drives in the
+polarity sought is taken in the other, which synthesis may give instead,
+and the inverters at the tap then make up the polarity. Repair buffered most of them, and hold
 buffers too, so each signal has copies: the nets below its gate through
 buffers. A copy is taken only when its wiring lies below M6, and the script
 stops if any net that it touches is wired above M5 in the released
@@ -1425,11 +1435,15 @@ setup into the shadow register. The spare buffers stay for the scan links,
 which use most of them on the 1.25 GHz grade.
 
 Each new flop takes its clock from the nearest ungated leaf net whose
-wiring lies below M6, and joins a scan chain by metal. Eight chains hold
-388 flops and eight hold 389, so the six flops go into six different chains
-of 388. A flop goes in at a link between an ungated flop and a gated one,
-next to the ungated flop, so the count of links between clock gates stays
-as it was. The chains with such links lie far from the flops, so a link
+wiring lies below M6, and joins a scan chain by metal. Each chain takes at
+most one flop: every chain of the shortest length takes one, and where they
+are fewer than six, the nearest chains one flop longer take the rest, so the
+lengths still differ by one at most. In release 1.6 four chains hold 387
+flops and twelve hold 388, so four chains reach 388 and two reach 389. A
+flop goes in beside an ungated flop, or, in a chain with no ungated flop,
+between the flops of two different clock gates, so the count of links
+between clock gates stays at the number that the chain's gates need. The
+links chosen lie far from the flops, so a link
 that leaves the flop's group gets a spare BUFx4f at each end: one at the
 link, driven by the link's hold buffer, and one at the flop. No spare
 buffer drives more than 100 um: where a leg is longer, a repeater comes from

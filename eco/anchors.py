@@ -169,7 +169,10 @@ def references(registers, values):
         "take_header": take_header,
         "take_header_n": ~take_header & MASK,
         "data16": data[16],
+        "data16_n": ~data[16] & MASK,
+        "data17": data[17],
         "data17_n": ~data[17] & MASK,
+        "data18": data[18],
         "data18_n": ~data[18] & MASK,
         "eight_steps_n": ~steps_seven & MASK,
     }
@@ -187,12 +190,24 @@ def main(arguments):
     progress(f"{len(values)} nets simulated on {WIDTH} random states")
 
     # Find the driver of each signal, preferring a gate to a buffer
+    # A command data bit may be synthesized in either polarity, so its complement stands in where no gate drives it.
     lines = []
-    for signal, reference in references(registers, values).items():
-        found = sorted(drivers[net] for net, value in values.items() if value == reference and net in drivers)
-        gates = [name for name in found if not instances[name][0].startswith(("BUF", "HB"))]
-        if signal == "eight_steps_n":
-            gates = [name for name in gates if instances[name][0].startswith("OR4")]
+    table = references(registers, values)
+    for signal in ("take_config", "take_config_n", "reset_n", "take_header", "take_header_n", "data16", "data17_n",
+                   "data18_n", "eight_steps_n"):
+        def driving_gates(name):
+            found = sorted(drivers[net] for net, value in values.items() if value == table[name] and net in drivers)
+            gates = [gate for gate in found if not instances[gate][0].startswith(("BUF", "HB"))]
+            if name == "eight_steps_n":
+                gates = [gate for gate in gates if instances[gate][0].startswith("OR4")]
+            return found, gates
+
+        found, gates = driving_gates(signal)
+        if not gates and signal.startswith("data"):
+            complement = signal[:-2] if signal.endswith("_n") else signal + "_n"
+            progress(f"{signal}: no gate drives it ({len(found)} buffers do), trying {complement}")
+            signal = complement
+            found, gates = driving_gates(signal)
         if not gates:
             fail(f"no gate drives {signal} ({len(found)} buffers do)")
         chosen = gates[0]

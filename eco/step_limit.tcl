@@ -466,7 +466,11 @@ foreach bit {0 1 2} {
 }
 
 # The data bits' complements: one inverter from a true bit, two from a complemented one
-foreach bit {0 1 2} data {data16 data17_n data18_n} {
+foreach bit {0 1 2} {
+  set data data[expr {16 + $bit}]
+  if {![dict exists $anchors $data]} {
+    set data ${data}_n
+  }
   set gate $data_gate($bit)
   set polarity [expr {[string match *_n $data] ? "same" : "complement"}]
   eco_connect $gate A [inverted_tap $data [eco_point $gate] "shadow bit $bit data" data_tap_$bit "" $polarity]
@@ -654,21 +658,28 @@ set lengths [lmap flops $chains {llength $flops}]
 set shortest [tcl::mathfunc::min {*}$lengths]
 puts "eco: chain lengths $lengths"
 
-# Find each new flop's nearest link in each chain of the shortest length
-# A candidate link joins an ungated flop and a gated one. The new flop goes in next to the ungated flop, so that no
-# link between clock gates is added.
+# Take every chain of the shortest length, and chains one longer where they are too few
+# Each chain takes at most one new flop, so the lengths still differ by at most one.
+set short_chains [lsearch -all -exact $lengths $shortest]
+set next_chains [expr {[llength $short_chains] < [llength $new_flops] ? [lsearch -all -exact $lengths [expr {$shortest + 1}]] : {}}]
+if {[llength $short_chains] + [llength $next_chains] < [llength $new_flops]} {
+  error "eco: the chains of $shortest and [expr {$shortest + 1}] flops cannot take [llength $new_flops] new flops"
+}
+
+# Find each new flop's nearest link in each of those chains
+# The new flop is ungated, and it goes where it adds no link between clock gates beyond the one that its own clock
+# needs: beside an ungated flop, or, in a chain with no ungated flop, between the flops of two different gates.
 array set link_choice {}
 foreach flop $new_flops {
   set point [eco_point $flop]
-  for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  foreach chain [concat $short_chains $next_chains] {
     set flops [lindex $chains $chain]
-    if {[llength $flops] != $shortest} {
-      continue
-    }
+    set all_gated [expr {[lsearch -exact -index 1 $flops ungated] < 0}]
     for {set index 1} {$index < [llength $flops]} {incr index} {
       lassign [lindex $flops [expr {$index - 1}]] before before_gate
       lassign [lindex $flops $index] after after_gate
-      if {($before_gate eq "ungated") == ($after_gate eq "ungated")} {
+      set beside_ungated [expr {$before_gate eq "ungated" || $after_gate eq "ungated"}]
+      if {!$beside_ungated && !($all_gated && $before_gate ne $after_gate)} {
         continue
       }
       set distance [expr {[eco_distance $point [eco_point $before]] + [eco_distance $point [eco_point $after]]}]
@@ -679,7 +690,7 @@ foreach flop $new_flops {
       }
       set driver [[[[$after findITerm SI] getNet] getFirstOutput] getInst]
       set buffered [expr {![string match SDF* [[$driver getMaster] getName]]}]
-      set cost [expr {$distance + ($buffered ? 0 : 1000)}]
+      set cost [expr {$distance + ($buffered ? 0 : 1000) + ($chain in $next_chains ? 1e6 : 0)}]
       if {![info exists link_choice($flop,$chain)] || $cost < [lindex $link_choice($flop,$chain) 0]} {
         set link_choice($flop,$chain) [list $cost $before $after $distance]
       }
@@ -687,7 +698,7 @@ foreach flop $new_flops {
   }
 }
 
-# Give the flops different chains with the least link length in all
+# Give the flops different chains with the least link length in all, every chain of the shortest length among them
 proc best_assignment {flops chains_left} {
   global link_choice
   if {![llength $flops]} {
@@ -710,15 +721,23 @@ proc best_assignment {flops chains_left} {
   }
   return [expr {$best eq "" ? [list "" {}] : $best}]
 }
-set candidates {}
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
-  if {[llength [lindex $chains $chain]] == $shortest} {
-    lappend candidates $chain
-  }
+
+# The longer chains offered are those with the nearest links, twice as many as the flops that the short chains leave
+proc chain_cost {chain} {
+  global new_flops link_choice
+  set costs [lmap flop $new_flops {expr {[info exists link_choice($flop,$chain)] ? [lindex $link_choice($flop,$chain) 0] : 1e9}}]
+  return [tcl::mathfunc::min {*}$costs]
+}
+set extra [expr {[llength $new_flops] - [llength $short_chains]}]
+set candidates $short_chains
+if {$extra > 0} {
+  set ranked [lsort -real -index 1 [lmap chain $next_chains {list $chain [chain_cost $chain]}]]
+  lappend candidates {*}[lmap entry [lrange $ranked 0 [expr {2 * $extra - 1}]] {lindex $entry 0}]
 }
 lassign [best_assignment $new_flops $candidates] total assignment
-if {$total eq ""} {
-  error "eco: the chains of $shortest flops cannot take [llength $new_flops] new flops"
+set unused [lmap chain $short_chains {expr {$chain in $assignment ? [continue] : $chain}}]
+if {$total eq "" || ($extra > 0 && [llength $unused])} {
+  error "eco: the chains of $shortest and [expr {$shortest + 1}] flops cannot take [llength $new_flops] new flops"
 }
 
 # Find the scan enable's copies, the nets from the scan_en port through buffers

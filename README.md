@@ -570,7 +570,7 @@ database, first for the 1.0 GHz grade and then for the 1.25 GHz grade.
 |---|---|
 | `make synth` ... `make place` | one flow stage each, with a checkpoint under `build/ime/` |
 | `make synth_rows1` | cell count at one block row a cycle |
-| `make cts`, `make groute`, `make droute`, `make eco`, `make fill`, `make gds` | the back-end stages, with the port register ECO after routing |
+| `make cts`, `make groute`, `make droute`, `make eco`, `make fill`, `make gds` | the back-end stages, with the port register ECO and the last slew and hold repair after routing |
 | `make check_place`, `make check_floorplan` | the placed-design gate and the floorplan and scan targets |
 | `make eco_src` | the step limit ECO's patched RTL, model, cases and bench under `build/step_limit/src/` |
 | `make signoff_grade ECO=step_limit` | the ECO on the grade's released database, signed off with every check (add `GRADE=1250` for the faster grade) |
