@@ -1407,7 +1407,11 @@ configuration and header takes and their complements, three bits of the
 command word, the synchronized reset and the test of eight steps),
 preferring a gate to a buffer. A command bit that no gate drives in the
 polarity sought is taken in the other, which synthesis may give instead,
-and the inverters at the tap then make up the polarity. Repair buffered most of them, and hold
+and the inverters at the tap then make up the polarity. Where every copy of
+a command bit runs above M5, spares beside its AO32 at the command port
+repeat the gate's function in complement (a NAND2 and an inverter for A1
+and A2, an AOI22 for the rest), from inputs wired below M6, and the tap
+starts there. On the 1.0 GHz grade of release 1.6 this serves bit 18. Repair buffered most of them, and hold
 buffers too, so each signal has copies: the nets below its gate through
 buffers. A copy is taken only when its wiring lies below M6, and the script
 stops if any net that it touches is wired above M5 in the released

@@ -465,6 +465,51 @@ foreach bit {0 1 2} {
   }
 }
 
+# Rebuild a command bit whose copies all run above M5
+# Such a bit can be tapped nowhere without routing those layers again. Its gate, an AO32 beside the command port,
+# takes inputs wired below M6, so spares there repeat its function in complement: a NAND2 and an inverter give A1
+# and A2, and an AOI22 the rest. The bit's tap then starts from the AOI22.
+proc copy_below {signal} {
+  global anchors
+  lassign [dict get $anchors $signal] inst_name pin
+  set net [[[eco_find_inst $inst_name] findITerm $pin] getNet]
+  foreach {copy depth} [copy_depths $net] {
+    if {[wiring_below $copy $::eco_layers]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach bit {0 1 2} {
+  set data data[expr {16 + $bit}]
+  if {![dict exists $anchors $data]} {
+    set data ${data}_n
+  }
+  if {[copy_below $data]} {
+    continue
+  }
+  set gate [eco_find_inst [lindex [dict get $anchors $data] 0]]
+  if {[[$gate getMaster] getName] ne "AO32x1_ASAP7_75t_L"} {
+    error "eco: every copy of $data is wired above M5, and its gate [$gate getName] is no AO32"
+  }
+  set point [eco_point $gate]
+  set nand [take_spare NAND2x1_ASAP7_75t_L $point "bit $bit rebuilt, A1 and A2"]
+  eco_connect $nand A [[$gate findITerm A1] getNet]
+  eco_connect $nand B [[$gate findITerm A2] getNet]
+  set inverter [take_spare $inverter_masters $point "bit $bit rebuilt, A1 and A2 inverted"]
+  eco_inverter $inverter [eco_output $nand rebuilt_${bit}_pair_n]
+  set aoi [take_spare AOI22x1_ASAP7_75t_L $point "bit $bit rebuilt"]
+  eco_connect $aoi A1 [eco_output $inverter rebuilt_${bit}_pair]
+  foreach pin {A2 B1 B2} released {A3 B1 B2} {
+    eco_connect $aoi $pin [[$gate findITerm $released] getNet]
+  }
+  eco_output $aoi rebuilt_$bit
+  set complement [expr {[string match *_n $data] ? [string range $data 0 end-2] : "${data}_n"}]
+  dict unset anchors $data
+  dict set anchors $complement [list [$aoi getName] Y]
+  puts "eco: every copy of $data runs above M5, so $complement comes from [$aoi getName] beside [$gate getName]"
+}
+
 # The data bits' complements: one inverter from a true bit, two from a complemented one
 foreach bit {0 1 2} {
   set data data[expr {16 + $bit}]
