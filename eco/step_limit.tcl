@@ -270,7 +270,7 @@ proc group_inverter {group} {
 set leg_distance 50.0
 # Pair a pin of a copy of a signal with the nearest free inverter, preferring the pair nearest the loads
 # Returns the cost, the copy, the group, the stub's length and the inverter's master, or nothing.
-proc tap_pairing {signal point {most_buffers ""} {driver_weight 0.0}} {
+proc tap_pairing {signal point {most_buffers ""}} {
   global anchors group_centre
   lassign [dict get $anchors $signal] inst_name pin
   set net [[[eco_find_inst $inst_name] findITerm $pin] getNet]
@@ -279,16 +279,13 @@ proc tap_pairing {signal point {most_buffers ""} {driver_weight 0.0}} {
     if {($most_buffers ne "" && $depth > $most_buffers) || ![wiring_below $copy $::eco_layers]} {
       continue
     }
-    set output [$copy getFirstOutput]
-    set driver [expr {$output eq "NULL" ? "" : [eco_point $output]}]
     foreach iterm [$copy getITerms] {
       set at [eco_point $iterm]
       foreach group [lsort [array names group_centre]] {
         if {[set master [group_inverter $group]] eq ""} {
           continue
         }
-        set cost [expr {4.0 * [eco_distance $at $group_centre($group)] + [eco_distance $group_centre($group) $point]
-          + ($driver eq "" ? 0.0 : $driver_weight * [eco_distance $at $driver])}]
+        set cost [expr {4.0 * [eco_distance $at $group_centre($group)] + [eco_distance $group_centre($group) $point]}]
         if {$best eq "" || $cost < [lindex $best 0]} {
           set best [list $cost $copy $group [eco_distance $at $group_centre($group)] $master]
         }
@@ -298,9 +295,9 @@ proc tap_pairing {signal point {most_buffers ""} {driver_weight 0.0}} {
   return $best
 }
 
-proc inverted_tap {signal point role name {most_buffers ""} {polarity complement} {driver_weight 0.0}} {
+proc inverted_tap {signal point role name {most_buffers ""} {polarity complement}} {
   global spare_free group_centre drive_distance leg_distance inverter_masters
-  set best [tap_pairing $signal $point $most_buffers $driver_weight]
+  set best [tap_pairing $signal $point $most_buffers]
   if {$best eq ""} {
     error "eco: no spare inverter serves a copy of $signal"
   }
@@ -492,7 +489,7 @@ foreach bit {0 1 2} {
     continue
   }
   set gate [eco_find_inst [lindex [dict get $anchors $data] 0]]
-  if {![string match AO32x* [[$gate getMaster] getName]]} {
+  if {[[$gate getMaster] getName] ne "AO32x1_ASAP7_75t_L"} {
     error "eco: every copy of $data is wired above M5, and its gate [$gate getName] is no AO32"
   }
   set point [eco_point $gate]
@@ -514,9 +511,6 @@ foreach bit {0 1 2} {
 }
 
 # The data bits' complements: one inverter from a true bit, two from a complemented one
-# A data bit's copies run over 100 um from the command port to the decoder, and their far ends stand near the slew
-# limit (a tap there took one to 0.324 ns on the 1.0 GHz grade), so a tap pays for its distance from the copy's
-# driver as well.
 foreach bit {0 1 2} {
   set data data[expr {16 + $bit}]
   if {![dict exists $anchors $data]} {
@@ -524,7 +518,7 @@ foreach bit {0 1 2} {
   }
   set gate $data_gate($bit)
   set polarity [expr {[string match *_n $data] ? "same" : "complement"}]
-  eco_connect $gate A [inverted_tap $data [eco_point $gate] "shadow bit $bit data" data_tap_$bit "" $polarity 1.0]
+  eco_connect $gate A [inverted_tap $data [eco_point $gate] "shadow bit $bit data" data_tap_$bit "" $polarity]
 }
 
 # The synchronized reset, whose copies near the decoder drive long nets: an ECO wire on one of them took 17 of its
