@@ -68,7 +68,7 @@ a reset, which failed after release.
      - ``ref_first`` and ``cur_first`` mark stripes and superblocks, and every
        command word has a type. After reset each port drops words until its
        marker, and the search resumes at a header with ``row_start``.
-     - Bench run ``reset``, with an access in the first cycle after reset
+     - Bench run ``reset``, with a word offered in the first cycle after reset
    * - R6
      - ``result_ready`` captured in a flop sends a word twice when ready stays
        high for two cycles, and advancing on the delayed ready loses one when

@@ -616,3 +616,66 @@ RTL changed between them.
      - 0
      - 5,495
      - :doc:`release-1.5`
+   * - trial-acdb304-1000
+     - ``make signoff`` from a fresh clone of ``acdb304``: 25 passed; ``electrical`` (two clock-gate enables at 0.325 ns), ``record``, and ``coverage`` and ``mutants`` (realign runs not yet rewritten) fail; ``reset_x_netlist`` fails
+     - +26.2
+     - 0
+     - +1.2
+     - 0
+     - 0
+     - 5,458
+     - :doc:`release-1.6`
+   * - trial-acdb304-1250
+     - the same with ``GRADE=1250``: 25 passed; ``slack`` (hold -0.3 ps on a scan link), ``record``, ``coverage`` and ``mutants`` fail
+     - +14.3
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 5,466
+     - :doc:`release-1.6`
+   * - record-7116a72-1000
+     - ``make signoff`` with ``--record`` from the ECO stage on, on the first builds' routed stages: SIGNOFF PASS (28 passed); ``reset_x_netlist`` fails, every other own and hand-off check passes
+     - +28.6
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 5,460
+     - :doc:`release-1.6`
+   * - record-7116a72-1250
+     - the same with ``GRADE=1250``: SIGNOFF PASS (28 passed); ``reset_x_netlist`` fails
+     - +13.7
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 5,466
+     - :doc:`release-1.6`
+   * - record-741f0d4-1000
+     - step limit ECO on ``record-7116a72-1000``'s database, 6 routing rounds: 28 passed; ``electrical`` fails (0.324 ns at the tap of command bit 17)
+     - +28.6
+     - 0
+     - +2.8
+     - n/a
+     - 0
+     - 5,460
+     - :doc:`release-1.6`
+   * - eco-196ea75-1000
+     - the same with the tap at the copy's driver end: 28 passed; ``slack`` fails (-7.4 ps into a shadow flop); change taken back
+     - -7.4
+     - -7.4
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - :doc:`release-1.6`
+   * - record-741f0d4-1250
+     - step limit ECO on ``record-7116a72-1250``'s database, 7 routing rounds: SIGNOFF PASS (29 passed); hand-off checks pass
+     - +11.4
+     - 0
+     - +4.8
+     - n/a
+     - 0
+     - 5,466
+     - :doc:`release-1.6`

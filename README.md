@@ -8,17 +8,190 @@ taken from SystemVerilog RTL through our own Yosys and OpenROAD Tcl flow,
 aimed at 1.0 GHz at the slow corner, with a second grade at 1.25 GHz and a
 metal-only ECO of both grades that adds a step limit.
 
-![Routed block](runs/record-ad35608-1000.png)
+![Routed block](runs/record-7116a72-1000.png)
 
-The picture is the routed 1.0 GHz block of release 1.5 (cells grey, macros
+The picture is the routed 1.0 GHz block of release 1.6 (cells grey, macros
 blue, pins red): the four reference banks stand along the north edge as two
 facing pairs, the current buffer at the west end and the line buffer at the
 east end.
 
-Release 1.5 is the current design. It mends the alignment of the input
-streams after a reset of the block alone (an RTL change after freeze), times
-mode shift through the clock gates, and lays both grades out again on the
-frozen outline. Its record builds, `record-ad35608-1000` and
+Release 1.6 is the current design. Every input port's ready is now low out
+of reset, so no port takes a row-start word before the streams align, in
+the first cycle after reset too (an RTL change after freeze). Both grades
+are laid out again on the frozen outline, and the step limit ECO runs on
+the new databases. The record builds `record-7116a72-1000` and
+`record-7116a72-1250` are `make signoff SIGNOFF_ARGS=--record
+ECO_SIGNOFF_ARGS=--record` (with `GRADE=1250` for the second), on 8 threads,
+side by side, in clones of commit `7116a72` whose `build/` held the stages up
+to detailed route of the first builds of commit `acdb304` (same inputs). The
+sign-off command gave SIGNOFF PASS with 28 checks passed for both grades;
+`record` wrote the figures to `runs/signoff.csv` and so compared nothing.
+The step limit ECO on the 1.25 GHz record database, `record-741f0d4-1250`
+(the ECO half of the same `make signoff`, once the checkout had reached
+`741f0d4`), gave SIGNOFF PASS with 29 checks passed. On the 1.0 GHz database
+the ECO is not signed off (see the open items).
+The release runs `signoff run signoff/ime.toml --release` and
+`signoff/ime_1250.toml --release` on the record builds gave SIGNOFF PASS
+with 29 checks passed each, `record` among them with 16 of 16 items.
+The release run of the 1.25 GHz ECO, `signoff run
+signoff/ime_1250_step_limit.toml --release`, gave SIGNOFF PASS with 30 checks
+passed, `record` among them; the 1.0 GHz ECO has no release run. The SRAM
+power and timing come from the kit's typical-only fakeram views and the specification's
+power figures, so IR drop and power are estimates.
+
+| Target | Specification | 1.0 GHz (`record-7116a72-1000`) | 1.25 GHz (`record-7116a72-1250`) | Status |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, func | slack >= 0 at 1.0 ns (0.8 ns) | +28.6 ps (`ref_data[4]` to a port flop) | +13.7 ps (`ref_data[118]` to a port flop) | met |
+| Setup at SS, shift at 10 ns | slack >= 0 | +5,080 ps (`scan_en` to a clock gate) | +5,255 ps | met |
+| Hold at FF and every corner, both modes | slack >= 0 | +2.8 ps | +4.0 ps | met |
+| Port registers near the mean arrival | sign-off: 50 ps (40 ps) | 24.7 ps | 19.1 ps | met |
+| Register skew at SS (1.1; flow's clock report after detailed route) | <= 70 ps | 67.7 ps | 58.0 ps | met |
+| Clock-pin slew at TT | <= 60 ps | 39.8 ps | 34.5 ps | met |
+| Hold buffers (1.1) | <= 2,000 | 1,672 | 1,826 | met |
+| Standard-cell power at the workload (`scripts/cell_power.py`) | 1.0 GHz: 1.2's 12.70 mW plus the spares' leakage; 1.25 GHz: <= 16.5 mW, leakage apart | 12.9385 mW | 16.1645 mW, 16.12 leakage apart | 1.0 GHz missed by 0.24 mW (open); 1.25 GHz met |
+| Spare cells (1.2) | a whole group within 30 um of every cell; 1% to 3% of cell area | 31 groups, 20.8 um, 1.28% | 31 groups, 20.8 um, 1.28% | met |
+| Decap (1.2) | a decap within 5 um of every clock buffer and gate | 1,556 of 1,556, 30.0% of the whitespace | 1,581 of 1,581, 30.0% | met |
+| Routing | no violation, signals M1 to M7 | 0 violations, no wire above M7 | same | met |
+| DRC and LVS | clean | 0 violations, LVS pass | same | met |
+| Static IR drop | <= 2% a rail | 0.75% (5.3 mV), 58.9 mW | 0.92% (6.4 mV), 73.4 mW | met (estimate) |
+| SLVT share | <= 28% of cells | 0.0% | 0.4% | met |
+| Throughput on the sustained workload | <= 240 cycles a block | 135.50 | 135.50 | met |
+| Step loop | 9 cycles | 9 | 9 | met |
+| Loop stage balance | spread <= 150 ps | 92.1 ps | 124.8 ps | met |
+| Datapath register fan-out | <= 24 sinks after route | 22 | 22 | met |
+| Outline | die 198.342 x 133.650 um, frozen | 26,508 um2, 54.07% starting utilization | same | met |
+| Size | at most 80,000 placed cells | 36,539 functional, 558 spare, 16,113 decap, 4,155 tap cells; 32,910 standard cells at synthesis | 36,732 functional, 558 spare, 15,918 decap, 4,155 tap cells; same netlist | met |
+| Scan | full scan, 16 chains | 16 chains of 387 or 388, 6,204 scan flops, all shift (`scan_shift`) | same | met |
+| Bench, coverage, mutants, gate simulation, equivalence | pass | pass; 99.77% lines, 99.12% branches, 29 of 30 and 19 of 20 mutants | same | met |
+| Alignment after resets (`realign3`, `realign4`, `narrow`, `narrow_resets`, `reference_stops`, `current_stops`) | pass | pass, under `coverage` and `mutants` (see below) | same | met |
+| Four-state reset simulation (`reset_x`, `reset_x_netlist`) | no control output unknown after reset | RTL pass; final netlist fails (see open items) | same | missed on the netlist (open) |
+| Own checks and hand-off checks | pass | nine of the ten own checks, floorplan, views, hand-off SDC at slow and fast | same | one own check missed (above) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | met |
+
+Sign-off counts 45.9 mW of the 58.9 mW for the SRAMs: 19.9 mW from the kit's
+typical Liberty views at the workload's activity, plus the specification's
+4 mW for each 256 x 128 SRAM and 2 mW for the 256 x 64, which the sign-off
+command adds to each instance. The two cover the same memories, so the SRAM
+share is larger than either alone and stays an estimate. The standard cells
+take the other 12.9 mW. The decap cells have no Liberty view, and sign-off
+counts them with zero power.
+
+The RTL is frozen, and the specification lists the changes made after freeze
+with their reasons. Each lane takes two block rows a cycle
+(`ROWS_PER_CYCLE` 2); one row a cycle gives fewer cells but cannot meet the
+240-cycle average, as the design review shows.
+
+## Release 1.6
+
+Release 1.6 changes the RTL after freeze for one fault and keeps the outline,
+floorplan, limits and targets of releases 1.2 and 1.3. The record is
+`runs/release-1.6.rst`.
+
+- Row starts taken in the first cycle after reset. The ready flop of each
+  input port reset high, so every port took the word offered in the first
+  cycle after a reset without reading its markers. A row-start word taken
+  there was lost by a further reset during the alignment, so repeated resets
+  while one sender stopped moved the other streams a row at every second
+  reset, past the bounds on which the reading of the 2-bit tags rests, and
+  the block then paired rows wrongly. The ready flops now reset low, a port
+  reads the markers of the first word as of any other, and the held row
+  start with its logic is gone. The new runs `narrow_resets`,
+  `reference_stops` and `current_stops` fail on the RTL of release 1.5 and
+  pass on this one, as do `realign3` and `realign4`, rewritten for the
+  mended behaviour. The interface, section "Reset of the block alone", no
+  longer leaves a case uncovered. Synthesis fell from 33,111 to 32,910
+  standard cells.
+- The locked bench now requires that a word without a row-start marker,
+  offered in the first cycle after reset, be taken within three cycles,
+  where it required every ready to be high in that cycle.
+- The ECO stage after detailed route also repairs the last slew and hold
+  misses on the routed block's extraction and then routes the block again.
+  The first builds of the new RTL missed sign-off on two clock-gate enables
+  at 0.325 ns of slew (1.0 GHz) and on one scan link at -0.3 ps of hold
+  (1.25 GHz).
+- The step limit ECO takes a command bit in either polarity, rebuilds a bit
+  whose every copy runs above M5 from spares beside its gate (bit 18 at
+  1.0 GHz), and puts the six flops into chains of two lengths where the
+  shortest chains are too few.
+
+The six alignment runs stand as a second bench of the same top in each
+grade's sign-off configuration, which `coverage` and `mutants` run; in the
+step limit ECO's bench each follows a released run, so every check of the
+ECO runs them.
+
+The step limit ECO on the new databases:
+
+| Target of the ECO | Target | 1.0 GHz (`record-741f0d4-1000`) | 1.25 GHz (`record-741f0d4-1250`) | Status |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, func | slack >= 0 | +28.6 ps (the grade's path) | +11.4 ps (the grade's path, +13.7 before) | met |
+| Hold at FF, both modes | slack >= 0 | +2.8 ps | +4.8 ps | met |
+| Shift setup at SS | slack >= 0 | passed (`slack` check) | +5,253 ps | met |
+| Slew at SS | <= 0.32 ns | 0.324 ns at the two inputs of the tap of command bit 17 | 0.292 ns | 1.0 GHz missed (open); 1.25 GHz met |
+| Frozen base layers, pins, outline, clock tree, M6 to M9, V5 to V9 | no change but the six flops' clock pins | 0 changes | 0 changes | met |
+| Spare cells used | from the spare groups only | 57, 117 nets | 55, 109 nets | met |
+| Routing, DRC (sign-off's draw), LVS, equivalence, gate simulation | pass | pass, 6 routing rounds | pass, 7 routing rounds | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed, `electrical` failed | SIGNOFF PASS, 29 passed | 1.0 GHz open |
+
+The ECO script changed in three ways for the new netlist and layout: it
+takes a command bit in either polarity, rebuilds a bit whose every copy runs
+above M5 from spares beside its gate at the command port (bit 18 at
+1.0 GHz), and fits the six flops into chains of two lengths, because four
+chains of 387 flops now stand beside twelve of 388
+(`runs/release-1.6.rst`, "Step limit ECO on the new databases"). On the
+1.25 GHz ECO the hand-off checks passed, `eco/hold_moved.tcl` found 354 of
+the 4,290 endpoints within 20 ps of zero hold moved by 0.05 ps or more, and
+the ECO's worst hold slack in the project's session was 8.32 ps; the
+workload on the patched RTL took 135.50, 132.65 and 121.48 cycles a block at
+limits 0, 4 and 2. The picture of its wiring and spares is
+`runs/record-741f0d4-1250-eco.png`.
+
+Open, each with its figure and cause:
+
+- `reset_x_netlist`, the four-state reset simulation of the final netlist,
+  fails on both grades, which share the netlist: `ref_ready` and
+  `cur_ready` turn unknown at edge 392, and the RTL simulation passes.
+  Synthesis built the next state of `u_ref_cache.written[1][9]` during
+  reset as an AOI21 of the flop's output and a second AOI21 of it, constant
+  in two-valued logic and unknown in four-valued simulation, so that
+  register stays unknown through the reset. The counter's RTL did not
+  change; the structure is the mapper's choice for the new netlist. In the
+  record builds the simulation was stopped after the first failing edges,
+  since it would otherwise run to its 100,000-cycle limit.
+- Standard-cell power at 1.0 GHz is 12.9385 mW, 0.24 mW over release 1.2's
+  bar of 12.70 mW plus the spares' leakage. The tree's 1,000 BUFx12 draw
+  4.48 mW, where release 1.5 gave 4.32 mW for the tree's buffers; the
+  register skew meanwhile fell from 82.0 to 67.7 ps. No cause in the tree
+  builder's choices was traced.
+- The step limit ECO on the 1.0 GHz grade is not signed off. With the
+  committed script (`741f0d4`, again at `a1ec134`) its sign-off failed on
+  slew only: the tap of command bit 17 hangs a spare NAND2, used as an
+  inverter, 20 um off the far end of a BUFx3 copy that runs about 110 um
+  from the command port to the decoder, where the released loads already
+  stand at 0.315 to 0.318 ns, and its two inputs read 0.324 ns against
+  0.32. Taking the tap at the copy's driver end (`196ea75`) cured the slew
+  but missed setup by 7.4 ps into the shadow flop through a leg of four
+  spare inverters, and was taken back, since it also changed the 1.25 GHz
+  ECO, which had passed. A tap part way along that copy, or a spare
+  buffer at the far end, was not tried for lack of time.
+- The record builds are not runs from an empty `build/`: their stages up to
+  detailed route came from the first builds of commit `acdb304`, whose
+  inputs are the same, and the checkout moved from `7116a72` to `741f0d4`
+  while the grades' sign-off ran, which changed only the ECO's scripts, its
+  configurations and documents.
+- `reference_stops` starts from the state that a first reset leaves, since
+  the bench's plan holds six periods, and `current_stops` stops on the old
+  RTL at the bench's refill check before the wrong pairing, which only the
+  generator's model shows.
+- Hold is +2.8 ps at 1.0 GHz.
+- Mutant survivors 7 and 97 stand as before.
+
+## Release 1.5
+
+Release 1.5 changes the RTL after freeze for one fault and keeps the outline,
+floorplan, flow, limits and targets of releases 1.2 and 1.3. The record is
+`runs/release-1.5.rst`.
+
+Its record builds, `record-ad35608-1000` and
 `record-ad35608-1250`, are `make signoff SIGNOFF_ARGS=--record` (with
 `GRADE=1250` for the second) from fresh clones of commit `ad35608` with an
 empty `build/`, beside the locked limits, on 8 threads, side by side. The
@@ -64,24 +237,6 @@ so IR drop and power are estimates.
 | Own checks and hand-off checks | pass | the ten own checks, floorplan, hand-off SDC at slow and fast; views pass on the corrected check (`df24b50`) | the ten own checks, floorplan, views, hand-off SDC | met |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed; 29 with `record` compared (`signoff-6fd93e3-1000`, `signoff-a606272-1000`) | SIGNOFF PASS, 28 passed; 29 with `record` compared | met |
 
-Sign-off counts 45.9 mW of the 58.6 mW for the SRAMs: 19.9 mW from the kit's
-typical Liberty views at the workload's activity, plus the specification's
-4 mW for each 256 x 128 SRAM and 2 mW for the 256 x 64, which the sign-off
-command adds to each instance. The two cover the same memories, so the SRAM
-share is larger than either alone and stays an estimate. The standard cells
-take the other 12.7 mW. The decap cells have no Liberty view, and sign-off
-counts them with zero power.
-
-The RTL is frozen, and the specification lists the changes made after freeze
-with their reasons. Each lane takes two block rows a cycle
-(`ROWS_PER_CYCLE` 2); one row a cycle gives fewer cells but cannot meet the
-240-cycle average, as the design review shows.
-
-## Release 1.5
-
-Release 1.5 changes the RTL after freeze for one fault and keeps the outline,
-floorplan, flow, limits and targets of releases 1.2 and 1.3. The record is
-`runs/release-1.5.rst`.
 
 - Alignment after a reset of the block alone. A reset during an alignment,
   while one sender lagged, lost the other streams' row-start words and moved
@@ -92,8 +247,9 @@ floorplan, flow, limits and targets of releases 1.2 and 1.3. The record is
   against the reference stream's, and only the streams furthest behind drop.
   The runs `realign3`, `realign4` and `narrow` end on the bench's watchdog on
   the RTL of release 1.4 and pass on this one. The interface, section "Reset
-  of the block alone", gives the bounds on each stream and the one case left
-  uncovered. Synthesis grew from 32,992 to 33,111 standard cells.
+  of the block alone", gives the bounds on each stream. One case stayed
+  uncovered, a row start taken in the first cycle after a reset, which
+  release 1.6 closes. Synthesis grew from 32,992 to 33,111 standard cells.
 - Mode shift. Case analysis now holds the scan flops' enable pins and
   `test_mode`, not `scan_en`, which is also the clock gates' test enable, so
   every flop behind a gate is timed in the project's own timing sessions
@@ -140,8 +296,8 @@ Open, each with its figure and cause:
   a model 7 ps off.
 - Hold is +4.0 ps at 1.0 GHz and the stage spread 140.7 ps of 150.
 - Mutant survivors 7 and 97 stand as before.
-- The repeated-reset case that the mend leaves uncovered, and the three
-  alignment runs outside the `bench` check, both above.
+- The repeated-reset case that the mend left uncovered (closed in release
+  1.6), and the three alignment runs outside the `bench` check, both above.
 
 ## Release 1.4
 
@@ -149,8 +305,9 @@ Release 1.4 adds the configuration field `step_limit` (bits 18 to 16 of the
 configuration word) to both grades by a metal-only ECO through the spare
 cells. A faster encoder preset sends 1 to 7 to end each block's diamond
 refinement after at most that many steps; 0, the reset value, keeps eight.
-The ECO now runs on the databases of release 1.5: their RTL, bench, cases,
-flow scripts and limits stay as they are, and make rebuilds them. The ECO's
+The ECO now runs on the databases of release 1.6 (see above): their RTL,
+bench, cases, flow scripts and limits stay as they are, and make rebuilds
+them. The ECO's
 RTL, model, case generator, new case `step_limit` and bench are the patch
 `eco/step_limit.patch`, which `make eco_src` applies to a copy under
 `build/step_limit/src/`. One ECO script (`eco/`) runs on either grade's
@@ -158,15 +315,16 @@ RTL, model, case generator, new case `step_limit` and bench are the patch
 grade's synthesized netlist (`eco/anchors.py`), builds the shadow and header
 registers and the compare from spare cells chosen by query, reuses the
 released OR4 of the old eight-step test, joins the six new flops to six scan
-chains of 388, and routes the touched nets on M2 to M5 with every other net
+chains, and routes the touched nets on M2 to M5 with every other net
 held. Its sign-off configurations are `signoff/ime_step_limit.toml` and
 `signoff/ime_1250_step_limit.toml`, with the grades' limits and a
 `[frozen]` table on the grade's database that holds the base layers, pins,
 outline, clock tree and the M6 to M9 and V5 to V9 masks. The records are
 `runs/release-1.4.rst`, with the rounds that failed on release 1.2's
-databases, and `runs/release-1.5.rst` for the builds on the new ones.
+databases, `runs/release-1.5.rst` for the builds on release 1.5's, and
+`runs/release-1.6.rst` for those on release 1.6's.
 
-The ECO is signed off on the databases of release 1.5, on both grades. Its
+On the databases of release 1.5 the ECO was signed off as follows. Its
 record builds, `record-1b25682-1000` and `record-1b25682-1250`, are `make
 signoff_grade ECO=step_limit` (with `GRADE=1250` for the second) on commit
 `1b25682` in the folders of the grades' runs `signoff-6fd93e3-1000` and
