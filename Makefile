@@ -82,7 +82,7 @@ endef
 synth: $(BUILD_DIR)/1_synth.v
 
 $(STAMP_DIR)/synth: FORCE
-	$(call stamp,flow/synth.tcl flow/settings.tcl constraints/ime_grade.tcl $(DESIGN_JSON) $(RTL_FILES),)
+	$(call stamp,flow/synth.tcl flow/reset_gates.py flow/settings.tcl constraints/ime_grade.tcl $(DESIGN_JSON) $(RTL_FILES),)
 
 $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 	$(call run_stage,Synthesis,1_synth,RTL_FILES="$(RTL_FILES)" OUT_DIR=$(BUILD_DIR) $(YOSYS) -c flow/synth.tcl)
@@ -92,7 +92,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMP_DIR)/synth
 synth_rows1: $(BUILD_DIR)/synth_rows1/1_synth.v
 
 $(STAMP_DIR)/synth_rows1: FORCE
-	$(call stamp,flow/synth.tcl flow/settings.tcl constraints/ime_grade.tcl $(DESIGN_JSON) $(RTL_FILES),ROWS_PER_CYCLE=1)
+	$(call stamp,flow/synth.tcl flow/reset_gates.py flow/settings.tcl constraints/ime_grade.tcl $(DESIGN_JSON) $(RTL_FILES),ROWS_PER_CYCLE=1)
 
 $(BUILD_DIR)/synth_rows1/1_synth.v: $(STAMP_DIR)/synth_rows1
 	$(call run_stage,Synthesis at ROWS_PER_CYCLE=1,synth_rows1,ROWS_PER_CYCLE=1 RTL_FILES="$(RTL_FILES)" OUT_DIR=$(BUILD_DIR)/synth_rows1 $(YOSYS) -c flow/synth.tcl)

@@ -63,6 +63,10 @@ set abc_load_ff 3.898
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
 set tie_low_cell {TIELOx1_ASAP7_75t_L L}
 set buffer_cell {BUFx2_ASAP7_75t_L A Y}
+set reset_net reset_n
+set reset_and_cell AND2x2_ASAP7_75t_L
+set reset_or_cell OR2x2_ASAP7_75t_L
+set reset_inverter_cell INVx1_ASAP7_75t_L
 
 # Floorplan
 set core_utilization 0.54

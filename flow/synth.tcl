@@ -33,6 +33,18 @@ splitnets
 yosys rename -wire t:\$_*DFF*
 opt_clean -purge
 
+# Put the reset last in front of every register that it decides
+# ABC can fold a synchronous reset into a register's own feedback (an AOI21 of the output and of its complement),
+# which is constant only in two-valued logic, so four-state simulation keeps the register unknown through reset. A
+# kit AND2 (OR2 for a reset value of 1) beside the data pin is out of the mapper's reach.
+dfflegalize -cell {$_DFF_P_} 01
+write_json $out_dir/generic.json
+exec python3 flow/reset_gates.py $out_dir/generic.json $out_dir/reset_gated.json --top $design_top \
+  --reset $reset_net --and-cell $reset_and_cell --or-cell $reset_or_cell --inverter $reset_inverter_cell >@ stdout
+delete $design_top
+read_json $out_dir/reset_gated.json
+hierarchy -top $design_top
+
 # Map flops to cells that have a scan twin
 set dont_use_args {}
 foreach pattern $dont_use_cells {
