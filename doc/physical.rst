@@ -94,6 +94,18 @@ carries the stage name (``s4_diff`` and so on). DFFHQx4 and DFFLQx4 are not
 used, because they have no scan twin. ABC maps for delay with a target of
 1000 ps.
 
+Every register that the reset decides gets a kit AND2 with ``reset_n`` in
+front of its data pin (an OR2 with the inverted reset for a reset value of
+1), which synthesis places before ABC maps the logic. ABC can otherwise fold
+a synchronous reset into a register's own feedback, as it did for
+``u_ref_cache.written[1][9]`` in release 1.6 (an AOI21 of the output and of
+a second AOI21 of it). That logic is constant only in two-valued logic, so
+the register stayed unknown through reset in the four-state simulation of
+the netlist. ``flow/reset_gates.py`` finds these registers by evaluating
+the generic netlist with ``reset_n`` low and every register, input and SRAM
+output unknown: 241 reset to 0 and 13 to 1. The 103 other registers with a
+synchronous clear are cleared by data conditions and keep their logic.
+
 Synthesis uses LVT cells only. SLVT cells have the same footprint and are
 faster, so ABC would choose them nearly everywhere and pass the 28% limit.
 SLVT is therefore left to setup repair after the clock tree and after global

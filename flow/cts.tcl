@@ -25,12 +25,45 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -repair_clock_nets
 
+# Size the leaf buffers to their load
+set clock_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+set leaf_master $clock_buffer_master
+if {$clock_leaf_buffer ne ""} {
+  estimate_parasitics -placement
+  set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+  set sized_leaves 0
+  foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set registers 0
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        incr registers
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        incr others
+      }
+    }
+    set output [get_pins "[string map {\\ {}} [[$driver getInst] getName]]/Y"]
+    if {$registers && !$others && [[$output net] capacitance [sta::cmd_scene] max] * 1e15 <= $clock_leaf_load} {
+      [$driver getInst] swapMaster $leaf_master
+      incr sized_leaves
+    }
+  }
+  puts "Sized $sized_leaves leaf buffers to $clock_leaf_buffer"
+}
+
 # Buffer the far ends of leaf nets
 # The router keeps only trunk nets of the tree on M4 and above, and routes a leaf net like a signal. A tree tap that is
 # far from its registers, or across an SRAM from them, then gets a long leaf wire on M2 and M3 around the SRAM, which
 # breaks the clock slew limit. A buffer at the registers' centre turns that wire into a trunk net. It is fed from the
 # input net of the leaf's own buffer, so that its registers sit at the same depth of the tree as the leaf's others.
-set clock_buffer_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
 set reach [ord::microns_to_dbu $clock_leaf_reach]
 set sram_boxes {}
 foreach inst [$block getInsts] {
@@ -83,6 +116,29 @@ foreach net [$block getNets] {
   $repeater setPlacementStatus PLACED
   puts [format "Buffer %d registers of %s, %.1f um from its driver" [llength $sinks] [$net getName] [ord::dbu_to_microns $farthest]]
   incr repeaters
+
+  # Remove the leaf that is left with its dummy loads alone
+  if {$clock_leaf_buffer eq ""} {
+    continue
+  }
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {![string match clkload* [[$iterm getInst] getName]]} {
+      set dummies {}
+      break
+    }
+    lappend dummies [$iterm getInst]
+  }
+  if {[llength $dummies] || [llength [$net getITerms]] == 1} {
+    foreach dummy $dummies {
+      odb::dbInst_destroy $dummy
+    }
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
 }
 
 # Find the leaf buffers of the ungated tree
@@ -170,7 +226,7 @@ proc mean_arrival {names} {
 # Move each clock gate's registers toward the ungated registers' mean
 # The tree builder gives each gated clock a tree of its own, whose depth follows its register count, and balances it
 # against the ungated tree only coarsely. A late gate is fed from the input net of its driver, an early gate gets one
-# more buffer beside its clock pin, each a step of 25 to 30 ps at the slow corner. A step that leaves the gate farther
+# more buffer beside its clock pin, each a step of 15 to 30 ps at the slow corner. A step that leaves the gate farther
 # from the mean than before is taken back, and the gate is not changed again.
 set register_pins {}
 foreach pin [all_registers -clock $::clock_name -clock_pins] {
@@ -228,7 +284,7 @@ for {set pass 1} {$pass <= $clock_gate_passes} {incr pass} {
         incr changed
       }
     } elseif {$pass < $clock_gate_passes && $offset < -$clock_gate_tolerance} {
-      set buffer [odb::dbInst_create $block $clock_buffer_master clkbuf_gate_$gate_buffers]
+      set buffer [odb::dbInst_create $block $leaf_master clkbuf_gate_$gate_buffers]
       set net [odb::dbNet_create $block clknet_gate_$gate_buffers]
       $net setSigType CLOCK
       [$buffer findITerm A] connect $feed

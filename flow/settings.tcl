@@ -171,6 +171,12 @@ set spare_prefix spare_
 # The clock report holds the data ports' registers to the mean arrival.
 set clock_wire_layer M5
 set clock_buffers {BUFx12_ASAP7_75t_L}
+# At 1.0 GHz a leaf buffer whose net loads at most 12 fF, and a clock gate's own buffer, are BUFx4f, which drives nine
+# register clock pins as fast as a BUFx12 at a third of its internal power. A leaf left without registers by the reach
+# repeaters is removed with its dummy loads. The 1.25 GHz grade meets its power target with BUFx12 leaves and keeps
+# them, since the smaller leaves move each leaf's latency by a few ps and its setup margin is the thinner.
+set clock_leaf_buffer [expr {$grade_mhz == 1000 ? "BUFx4f_ASAP7_75t_L" : ""}]
+set clock_leaf_load 12
 set clock_slew_limit 60
 set clock_leaf_reach 40
 set sram_clock_tolerance 10
