@@ -258,9 +258,10 @@ stop or restart the senders when you reset the block alone, however often
 the resets come. Send a configuration word before every row-start header if
 you do.
 
-Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 388 or 389
-flops. Shift with ``test_mode`` and ``scan_en`` high, and capture with
-``scan_en`` low and ``test_mode`` high. In test mode the reset synchronizer
+Scan has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, four of 387
+flops and twelve of 388, which hold the 6,204 scan flops. Shift with
+``test_mode`` and ``scan_en`` high, and capture with ``scan_en`` low and
+``test_mode`` high. In test mode the reset synchronizer
 is bypassed and ``rst_n`` drives the internal reset directly. In function
 both controls must be low. ``ime_top_scan.txt`` lists each chain's flops in
 shift order and which of them hold an inverted copy of the scan data. Reset

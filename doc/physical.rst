@@ -351,11 +351,11 @@ alone and had 2,648 of its 6,185 links between clock gates.
    * - Quantity
      - Value
    * - Scan flops
-     - 6,216 (SDFHx1)
+     - 6,204 (SDFHx1)
    * - Flops without scan
      - 2 (reset synchronizer)
    * - Chains
-     - 16, of 388 or 389 flops
+     - 16, four of 387 flops and twelve of 388
 
 Constraints
 -----------
@@ -572,6 +572,17 @@ SRAM reached 90 ps of slew. The second buffer hangs on the input net of the
 leaf's own buffer, so its registers sit at the same depth as the leaf's
 others.
 
+The tree builder puts a BUFx12 at every level. At 1.0 GHz a leaf that drives
+registers alone, about nine clock pins, and loads at most 12 fF with its wire
+becomes a BUFx4f, which switches that load as fast at a third of the
+internal power. The clock gates' own buffers below are BUFx4f as well, and a
+leaf whose registers all moved to a far-leaf buffer is removed with its dummy
+loads. The far-leaf buffers and the SRAM buffers stay BUFx12. At the
+clock-tree stage this took the tree's power at the workload from 7.96 mW to
+6.59 mW (tree and register clock pins at the typical corner) with the same
+skew. The 1.25 GHz grade meets its power target with BUFx12 leaves and keeps
+them.
+
 The tree builder gives each of the 43 clock gates a tree of its own, whose
 depth follows its register count, and balances it against the ungated tree
 only coarsely: the gates' group means spread from 26 ps early to 16 ps late
@@ -579,8 +590,8 @@ at the typical corner. After the far-leaf buffers, each gate whose registers
 lie more than 10 ps from the ungated registers' mean at the slow corner is
 moved one buffer stage toward it, in up to four passes of measurement: a late
 gate is fed from the input net of its driver, an early one gets one more
-BUFx12 beside its clock pin. A step that leaves a gate farther from the mean
-is taken back, and that gate is not changed again. A step is 25 to 30 ps at
+buffer beside its clock pin. A step that leaves a gate farther from the mean
+is taken back, and that gate is not changed again. A step is 15 to 30 ps at
 the slow corner, so gates within about 14 ps stay where they are. The latest
 registers that remain are ungated ones at the west edge, behind two trunk
 nets whose wires add 20 to 31 ps.

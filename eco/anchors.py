@@ -178,6 +178,24 @@ def references(registers, values):
     }
 
 
+def inverted_compare(found, instances, functions, drivers):
+    """Return the AND4 whose only load is an inverter that drives the compare, as synthesis may build it."""
+    gates = []
+    for inverter in found:
+        master, pins = instances[inverter]
+        if not master.startswith("INV"):
+            continue
+        source = pins.get("A")
+        gate = drivers.get(source)
+        if gate is None or not instances[gate][0].startswith("AND4"):
+            continue
+        loads = [name for name, (cell, cell_pins) in instances.items() for pin, net in cell_pins.items()
+                 if net == source and pin != functions.get(cell, ("Y",))[0]]
+        if loads == [inverter]:
+            gates.append(gate)
+    return gates
+
+
 def main(arguments):
     if len(arguments) != 2:
         fail("usage: anchors.py NETLIST OUTPUT")
@@ -203,6 +221,8 @@ def main(arguments):
             return found, gates
 
         found, gates = driving_gates(signal)
+        if not gates and signal == "eight_steps_n":
+            gates = inverted_compare(found, instances, functions, drivers)
         if not gates and signal.startswith("data"):
             complement = signal[:-2] if signal.endswith("_n") else signal + "_n"
             progress(f"{signal}: no gate drives it ({len(found)} buffers do), trying {complement}")

@@ -20,7 +20,7 @@ set eco_layers {M1 M2 M3 M4 M5 V0 V1 V2 V3 V4}
 # Signals of the released logic that the patch reads
 # eco/anchors.py finds the synthesized cell that drives each by its function. A name ending in _n is the complement.
 # eight_steps_n is the released compare with eight steps, an OR4 that only the step control's search_go and
-# search_done read.
+# search_done read, or an AND4 of the count bits whose only load is the inverter that gives it.
 set anchors {}
 set old_compare_cell ""
 set channel [open $::env(ECO_ANCHORS)]
@@ -557,35 +557,47 @@ proc eco_gate {masters a b name point role} {
 }
 
 # Each difference is an XOR of the two complements, or an XNOR of the true count bit and the complement
-# A count bit whose true value no inverter gives takes an XOR alone.
+# A count bit whose true value no inverter gives takes an XOR alone. Where synthesis built the compare as an AND4
+# of the count bits under an inverter, the AND4 takes the bits' equalities instead, from the other gate of each pair.
+set compare [eco_find_inst $old_compare_cell]
+set compare_and [string match AND4* [[$compare getMaster] getName]]
+set term [expr {$compare_and ? "equals" : "differs"}]
 foreach bit {0 1 2} {
-  set masters [expr {[lindex $step_true $bit] eq "" ? "XOR2x1_ASAP7_75t_L" : "XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L"}]
-  set gate [take_spare $masters $step_point "bit $bit differs"]
-  set count [expr {[string match XOR* [[$gate getMaster] getName]] ? [lindex $step_n $bit] : [lindex $step_true $bit]}]
+  set on_complement [expr {$compare_and ? "XNOR2x1_ASAP7_75t_L" : "XOR2x1_ASAP7_75t_L"}]
+  set on_true [expr {$compare_and ? "XOR2x1_ASAP7_75t_L" : "XNOR2x1_ASAP7_75t_L"}]
+  set masters [expr {[lindex $step_true $bit] eq "" ? $on_complement : "$on_complement $on_true"}]
+  set gate [take_spare $masters $step_point "bit $bit $term"]
+  set count [expr {[[$gate getMaster] getName] eq $on_complement ? [lindex $step_n $bit] : [lindex $step_true $bit]}]
   eco_connect $gate A $count
   eco_connect $gate B $header_q($bit)
-  set differs($bit) [eco_output $gate step_differs_$bit]
+  set compare_term($bit) [eco_output $gate step_${term}_$bit]
 }
 
-# Rewire the OR4's inputs
-# The constant comes from the nearest group's first tie cell.
-set compare [eco_find_inst $old_compare_cell]
-set best ""
-foreach group [array names group_centre] {
-  set distance [eco_distance [eco_point $compare] $group_centre($group)]
-  if {$best eq "" || $distance < $best_distance} {
-    set best $group
-    set best_distance $distance
+# Rewire the compare's inputs
+# The AND4 takes bit 2 on two inputs. The OR4's constant comes from the nearest group's first tie cell.
+if {$compare_and} {
+  foreach pin {A B C D} input [list $compare_term(0) $compare_term(1) $compare_term(2) $compare_term(2)] {
+    eco_connect $compare $pin $input
   }
+  puts "eco: $old_compare_cell and its inverter now compare the step count with the limit"
+} else {
+  set best ""
+  foreach group [array names group_centre] {
+    set distance [eco_distance [eco_point $compare] $group_centre($group)]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $group
+      set best_distance $distance
+    }
+  }
+  set tie_net [$block findNet ${spare_prefix}${best}_lo0]
+  $tie_net setDoNotTouch 0
+  foreach pin {A B C D} input [list $tie_net $compare_term(0) $compare_term(1) $compare_term(2)] {
+    eco_connect $compare $pin $input
+  }
+  $tie_net setDoNotTouch 1
+  lappend spare_used [list ${spare_prefix}${best}_tie0 $best TIELOx1_ASAP7_75t_L "constant input of $old_compare_cell"]
+  puts "eco: $old_compare_cell now compares the step count with the limit, on [[[$compare findITerm Y] getNet] getName]"
 }
-set tie_net [$block findNet ${spare_prefix}${best}_lo0]
-$tie_net setDoNotTouch 0
-foreach pin {A B C D} input [list $tie_net $differs(0) $differs(1) $differs(2)] {
-  eco_connect $compare $pin $input
-}
-$tie_net setDoNotTouch 1
-lappend spare_used [list ${spare_prefix}${best}_tie0 $best TIELOx1_ASAP7_75t_L "constant input of $old_compare_cell"]
-puts "eco: $old_compare_cell now compares the step count with the limit, on [[[$compare findITerm Y] getNet] getName]"
 
 # Give a shadow bit in the polarity asked for, through an inverter when its QN has the other
 proc shadow_bit {bit polarity} {
