@@ -269,7 +269,11 @@ proc group_inverter {group} {
 # inverter is its INVx2, or else a NAND2 or NOR2 with its inputs joined.
 set leg_distance 50.0
 # Pair a pin of a copy of a signal with the nearest free inverter, preferring the pair nearest the loads
-# Returns the cost, the copy, the group, the stub's length and the inverter's master, or nothing.
+# Returns the cost, the copy, the group, the stub's length and the inverter's master, or nothing. The signals in
+# driver_taps are tapped beside a copy's driver: a tap is routed again with the whole copy, and a copy of a command
+# bit that runs 110 um from a BUFx3 came out of the reroute 35% longer, which took its loads from 0.155 to 0.347 ns
+# of slew on the 1.25 GHz grade.
+set driver_taps {}
 proc tap_pairing {signal point {most_buffers ""}} {
   global anchors group_centre
   lassign [dict get $anchors $signal] inst_name pin
@@ -279,7 +283,8 @@ proc tap_pairing {signal point {most_buffers ""}} {
     if {($most_buffers ne "" && $depth > $most_buffers) || ![wiring_below $copy $::eco_layers]} {
       continue
     }
-    foreach iterm [$copy getITerms] {
+    set pins [expr {$signal in $::driver_taps ? [list [$copy getFirstOutput]] : [$copy getITerms]}]
+    foreach iterm $pins {
       set at [eco_point $iterm]
       foreach group [lsort [array names group_centre]] {
         if {[set master [group_inverter $group]] eq ""} {
@@ -293,6 +298,96 @@ proc tap_pairing {signal point {most_buffers ""}} {
     }
   }
   return $best
+}
+
+# Plan the groups whose inverters repeat a leg
+# Each repeater comes from the group within leg_distance that lies nearest the loads and at least 10 um nearer than
+# the last driver. Where that walk stops in a channel whose next group lies out of reach, the leg takes the shortest
+# chain of groups within leg_distance of each other instead.
+proc leg_groups {from point role} {
+  global spare_free group_centre drive_distance leg_distance
+  set start $from
+  set steps {}
+  while {[set left [eco_distance $from $point]] > $drive_distance} {
+    set next ""
+    foreach group [lsort [array names group_centre]] {
+      if {[group_inverter $group] eq ""} {
+        continue
+      }
+      set reach [eco_distance $from $group_centre($group)]
+      set rest [eco_distance $group_centre($group) $point]
+      if {$reach <= $leg_distance && $rest < $left - 10.0 && ($next eq "" || $rest < $next_rest)} {
+        set next $group
+        set next_rest $rest
+        set next_reach $reach
+      }
+    }
+    if {$next eq ""} {
+      return [shortest_leg $start $point $role]
+    }
+    lappend steps [list $next $next_reach $next_rest]
+    set from [eco_point [lindex $spare_free($next,[group_inverter $next]) 0]]
+  }
+  return $steps
+}
+
+proc shortest_leg {from point role} {
+  global spare_free group_centre drive_distance leg_distance
+  set places {}
+  foreach group [lsort [array names group_centre]] {
+    if {[group_inverter $group] ne ""} {
+      dict set places $group [eco_point [lindex $spare_free($group,[group_inverter $group]) 0]]
+    }
+  }
+  set cost [dict create start 0.0]
+  set place [dict create start $from]
+  set previous [dict create]
+  set open [list start]
+  set done {}
+  set last ""
+  while {[llength $open]} {
+    set node [lindex [lsort -command [list apply {{cost a b} {
+      expr {[dict get $cost $a] < [dict get $cost $b] ? -1 : [dict get $cost $a] > [dict get $cost $b] ? 1 : 0}
+    }} $cost] $open] 0]
+    set open [lsearch -all -inline -exact -not $open $node]
+    lappend done $node
+    set at [dict get $place $node]
+    if {$node ne "start" && [eco_distance $at $point] <= $drive_distance} {
+      set last $node
+      break
+    }
+    dict for {group there} $places {
+      set reach [eco_distance $at $there]
+      if {$group in $done || $reach > $leg_distance} {
+        continue
+      }
+      set total [expr {[dict get $cost $node] + $reach}]
+      if {![dict exists $cost $group] || $total < [dict get $cost $group]} {
+        dict set cost $group $total
+        dict set place $group $there
+        dict set previous $group $node
+        if {$group ni $open} {
+          lappend open $group
+        }
+      }
+    }
+  }
+  if {$last eq ""} {
+    error [format "eco: no spare inverter repeats %s between %.1f %.1f and %.1f %.1f um" $role {*}$from {*}$point]
+  }
+  set chain {}
+  for {set node $last} {$node ne "start"} {set node [dict get $previous $node]} {
+    set chain [linsert $chain 0 $node]
+  }
+  set steps {}
+  set at $from
+  foreach group $chain {
+    set there [dict get $places $group]
+    lappend steps [list $group [eco_distance $at $there] [eco_distance $there $point]]
+    set at $there
+  }
+  puts [format "eco: %s takes the shortest chain of %d groups" $role [llength $chain]]
+  return $steps
 }
 
 proc inverted_tap {signal point role name {most_buffers ""} {polarity complement}} {
@@ -311,23 +406,8 @@ proc inverted_tap {signal point role name {most_buffers ""} {polarity complement
 
   # Repeat the leg toward the loads
   set index 0
-  while {[set left [eco_distance $from $point]] > $drive_distance} {
-    set next ""
-    foreach group [lsort [array names group_centre]] {
-      if {[group_inverter $group] eq ""} {
-        continue
-      }
-      set reach [eco_distance $from $group_centre($group)]
-      set rest [eco_distance $group_centre($group) $point]
-      if {$reach <= $leg_distance && $rest < $left - 10.0 && ($next eq "" || $rest < $next_rest)} {
-        set next $group
-        set next_rest $rest
-        set next_reach $reach
-      }
-    }
-    if {$next eq ""} {
-      error [format "eco: no spare inverter repeats %s between %.1f %.1f and %.1f %.1f um" $role {*}$from {*}$point]
-    }
+  foreach step [leg_groups $from $point $role] {
+    lassign $step next next_reach next_rest
     set repeater [use_spare $next [group_inverter $next] "$role, repeater [incr index]" \
       [format "%.1f um on from the last driver, %.1f um left" $next_reach $next_rest]]
     eco_inverter $repeater $out
@@ -511,6 +591,10 @@ foreach bit {0 1 2} {
 }
 
 # The data bits' complements: one inverter from a true bit, two from a complemented one
+# The command bits reach the decoder with over 150 ps of slack at 1.25 GHz, which covers the leg of repeaters.
+foreach bit {0 1 2} {
+  lappend driver_taps data[expr {16 + $bit}] data[expr {16 + $bit}]_n
+}
 foreach bit {0 1 2} {
   set data data[expr {16 + $bit}]
   if {![dict exists $anchors $data]} {
@@ -826,7 +910,8 @@ proc nearest_scan_enable {point} {
 # Insert each flop into its link
 # A link that reaches far from the flop's group starts with a spare buffer at the link and ends with one at the
 # flop, with more between them where the way is longer than repeat_distance, so that neither the hold buffer nor
-# the flop drives the long wire. Buffers alone keep each chain's polarity, which the scan test expects from the
+# the flop drives the long wire. A short link out of the flop gets the buffer at the flop as well: the flop's QN
+# on the next scan input alone missed hold by 1.9 ps at FF over a 10 um link on the 1.25 GHz grade. Buffers alone keep each chain's polarity, which the scan test expects from the
 # chain's length.
 foreach flop $new_flops chain $assignment {
   lassign $link_choice($flop,$chain) cost before after distance
@@ -843,12 +928,12 @@ foreach flop $new_flops chain $assignment {
   eco_connect $flop SI $scan_in
   eco_connect $flop SE [nearest_scan_enable [eco_point $flop]]
   set scan_out [[$flop findITerm QN] getNet]
+  set role "scan link out of [$flop getName]"
+  set driver [take_spare BUFx4f_ASAP7_75t_L [eco_point $flop] $role]
+  eco_connect $driver A $scan_out
+  set scan_out [eco_output $driver scan_out_$chain]
   if {$far} {
-    set role "scan link out of [$flop getName]"
-    set driver [take_spare BUFx4f_ASAP7_75t_L [eco_point $flop] $role]
-    eco_connect $driver A $scan_out
-    set scan_out [repeat_toward [eco_output $driver scan_out_$chain] [eco_point $driver] [eco_point $after] \
-      $role scan_out_$chain]
+    set scan_out [repeat_toward $scan_out [eco_point $driver] [eco_point $after] $role scan_out_$chain]
   }
   [$after findITerm SI] disconnect
   [$after findITerm SI] connect $scan_out

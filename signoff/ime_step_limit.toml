@@ -12,7 +12,7 @@ gds = "build/ime_step_limit/final.gds"
 start = "build/ime/final.odb"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8", "V9"]
-except = ["spare_13_2_1", "spare_26_2_1", "spare_29_2_1", "spare_29_2_2", "spare_30_2_1", "spare_30_2_2"]
+except = ["spare_11_2_1", "spare_13_2_2", "spare_26_2_1", "spare_26_2_2", "spare_29_2_1", "spare_29_2_2"]
 reason = "the ECO clocks these six spare scan flops, which hold the step limit's shadow and header registers, from leaf nets of the tree, so the tree gains them as sinks"
 
 [[mode]]
