@@ -303,7 +303,9 @@ proc tap_pairing {signal point {most_buffers ""}} {
 # Plan the groups whose inverters repeat a leg
 # Each repeater comes from the group within leg_distance that lies nearest the loads and at least 10 um nearer than
 # the last driver. Where that walk stops in a channel whose next group lies out of reach, the leg takes the shortest
-# chain of groups within leg_distance of each other instead.
+# chain of groups within leg_distance of each other instead, in which a step to a group whose INVx2 cells are all
+# taken counts 2.5 times its length: a NAND2 repeater took 57 to 85 ps a step at the slow corner where an INVx2
+# took 32 ps, and a leg of five of them missed setup by 45.5 ps on the 1.0 GHz grade.
 proc leg_groups {from point role} {
   global spare_free group_centre drive_distance leg_distance
   set start $from
@@ -361,7 +363,8 @@ proc shortest_leg {from point role} {
       if {$group in $done || $reach > $leg_distance} {
         continue
       }
-      set total [expr {[dict get $cost $node] + $reach}]
+      set weight [expr {[string match INV* [group_inverter $group]] ? 1.0 : 2.5}]
+      set total [expr {[dict get $cost $node] + $weight * $reach}]
       if {![dict exists $cost $group] || $total < [dict get $cost $group]} {
         dict set cost $group $total
         dict set place $group $there
