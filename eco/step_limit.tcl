@@ -301,13 +301,14 @@ proc tap_pairing {signal point {most_buffers ""}} {
 }
 
 # Plan the groups whose inverters repeat a leg
-# Each repeater comes from the group within leg_distance that lies nearest the loads and at least 10 um nearer than
-# the last driver. Where that walk stops in a channel whose next group lies out of reach, the leg takes the shortest
-# chain of groups within leg_distance of each other instead, in which a step to a group whose INVx2 cells are all
-# taken counts 2.5 times its length: a NAND2 repeater took 57 to 85 ps a step at the slow corner where an INVx2
-# took 32 ps, and a leg of five of them missed setup by 45.5 ps on the 1.0 GHz grade.
-proc leg_groups {from point role} {
-  global spare_free group_centre drive_distance leg_distance
+# Each repeater comes from the group within the leg's reach (leg_distance, or the signal's leg_reach) that lies
+# nearest the loads and at least 10 um nearer than the last driver. Where that walk stops in a channel whose next
+# group lies out of reach, the leg takes the shortest chain of groups within reach of each other instead, in which a
+# step to a group whose INVx2 cells are all taken counts 2.5 times its length: a NAND2 repeater took 57 to 85 ps a
+# step at the slow corner where an INVx2 took 32 ps, and a leg of five of them missed setup by 45.5 ps on the
+# 1.0 GHz grade.
+proc leg_groups {from point role limit} {
+  global spare_free group_centre drive_distance
   set start $from
   set steps {}
   while {[set left [eco_distance $from $point]] > $drive_distance} {
@@ -318,14 +319,14 @@ proc leg_groups {from point role} {
       }
       set reach [eco_distance $from $group_centre($group)]
       set rest [eco_distance $group_centre($group) $point]
-      if {$reach <= $leg_distance && $rest < $left - 10.0 && ($next eq "" || $rest < $next_rest)} {
+      if {$reach <= $limit && $rest < $left - 10.0 && ($next eq "" || $rest < $next_rest)} {
         set next $group
         set next_rest $rest
         set next_reach $reach
       }
     }
     if {$next eq ""} {
-      return [shortest_leg $start $point $role]
+      return [shortest_leg $start $point $role $limit]
     }
     lappend steps [list $next $next_reach $next_rest]
     set from [eco_point [lindex $spare_free($next,[group_inverter $next]) 0]]
@@ -333,8 +334,8 @@ proc leg_groups {from point role} {
   return $steps
 }
 
-proc shortest_leg {from point role} {
-  global spare_free group_centre drive_distance leg_distance
+proc shortest_leg {from point role limit} {
+  global spare_free group_centre drive_distance
   set places {}
   foreach group [lsort [array names group_centre]] {
     if {[group_inverter $group] ne ""} {
@@ -360,7 +361,7 @@ proc shortest_leg {from point role} {
     }
     dict for {group there} $places {
       set reach [eco_distance $at $there]
-      if {$group in $done || $reach > $leg_distance} {
+      if {$group in $done || $reach > $limit} {
         continue
       }
       set weight [expr {[string match INV* [group_inverter $group]] ? 1.0 : 2.5}]
@@ -409,7 +410,8 @@ proc inverted_tap {signal point role name {most_buffers ""} {polarity complement
 
   # Repeat the leg toward the loads
   set index 0
-  foreach step [leg_groups $from $point $role] {
+  set limit [expr {[info exists ::leg_reach($signal)] ? $::leg_reach($signal) : $leg_distance}]
+  foreach step [leg_groups $from $point $role $limit] {
     lassign $step next next_reach next_rest
     set repeater [use_spare $next [group_inverter $next] "$role, repeater [incr index]" \
       [format "%.1f um on from the last driver, %.1f um left" $next_reach $next_rest]]
@@ -595,8 +597,15 @@ foreach bit {0 1 2} {
 
 # The data bits' complements: one inverter from a true bit, two from a complemented one
 # The command bits reach the decoder with over 150 ps of slack at 1.25 GHz, which covers the leg of repeaters.
+# At 1.25 GHz their repeaters reach 60 um, about two groups, because a leg of 27 um steps missed setup into a
+# shadow flop by 22.5 ps there. An INVx2 drives 27 um in about 40 ps at the slow corner and twice that in about 55.
 foreach bit {0 1 2} {
-  lappend driver_taps data[expr {16 + $bit}] data[expr {16 + $bit}]_n
+  foreach data [list data[expr {16 + $bit}] data[expr {16 + $bit}]_n] {
+    lappend driver_taps $data
+    if {$grade_mhz == 1250} {
+      set leg_reach($data) 60.0
+    }
+  }
 }
 foreach bit {0 1 2} {
   set data data[expr {16 + $bit}]
