@@ -50,6 +50,9 @@ foreach net [$block getNets] {
   if {$wire eq "NULL" || [info exists routed([$net getName])]} {
     continue
   }
+  if {![wiring_below $net $eco_layers]} {
+    set above([$net getName]) 1
+  }
   set special [odb::dbSWire_create $net ROUTED]
   set paths [odb::new_dbWirePathItr]
   $paths begin $wire
@@ -105,7 +108,8 @@ detailed_route \
   -verbose 1
 
 # Name the held nets that still short or crowd a routed one, for the next round
-# Other violations, such as those against a guard, are left to the check of the spliced block.
+# Other violations, such as those against a guard, are left to the check of the spliced block. A held net wired
+# above M5 cannot be routed again and stays held: the 1.25 GHz ECO of a21ade8 stopped in round 6 on net3135.
 set blockers {}
 set violations 0
 set channel [open $report_dir/11_eco_route_drc.rpt]
@@ -118,7 +122,8 @@ while {[gets $channel line] >= 0} {
   }
   foreach source [regexp -all -inline {net:\S+} $sources] {
     set name [string range $source 4 end]
-    if {![info exists routed($name)] && [$block findNet $name] ne "NULL" && $name ni {VDD VSS}} {
+    if {![info exists routed($name)] && ![info exists above($name)] && [$block findNet $name] ne "NULL" &&
+        $name ni {VDD VSS}} {
       lappend blockers $name
     }
   }
