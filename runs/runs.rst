@@ -679,3 +679,84 @@ RTL changed between them.
      - 0
      - 5,466
      - :doc:`release-1.6`
+   * - record-5b1051d-1250
+     - ``make signoff GRADE=1250`` from an empty ``build/``: SIGNOFF PASS (29 passed, ``record`` 16 of 16); every own and hand-off check passes; then ``--record``; its ECO half stops in ``eco/anchors.py``
+     - +1.8
+     - 0
+     - +4.1
+     - 0
+     - 0
+     - 5,504
+     - :doc:`release-1.7`
+   * - record-c5df4c6-1000
+     - ``make signoff`` from an empty ``build/``: 28 passed, ``record`` fails on power and wire length; ``--record`` on the same build: SIGNOFF PASS (28 passed); every own and hand-off check passes
+     - +40.2
+     - 0
+     - +4.0
+     - 0
+     - 0
+     - 5,361
+     - :doc:`release-1.7`
+   * - eco-3425d9f-1000
+     - step limit ECO on ``record-c5df4c6-1000``'s database: the ECO netlist stops, no spare inverter repeats a leg
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release-1.7`
+   * - eco-3425d9f-1250
+     - step limit ECO on ``record-5b1051d-1250``'s database: ``electrical`` (0.354 ns) and ``slack`` (hold -1.9 ps) fail
+     - n/a
+     - n/a
+     - -1.9
+     - n/a
+     - 0
+     - n/a
+     - :doc:`release-1.7`
+   * - record-2c48669-1000
+     - the same on ``record-c5df4c6-1000``'s database: 27 passed; ``slack`` fails (-45.5 ps into a shadow flop)
+     - -45.5
+     - -45.5
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - :doc:`release-1.7`
+   * - record-2c48669-1250
+     - the same on ``record-5b1051d-1250``'s database: 28 passed; ``slack`` fails (-22.5 ps into a shadow flop)
+     - -22.5
+     - -22.5
+     - +4.0
+     - n/a
+     - 0
+     - 5,504
+     - :doc:`release-1.7`
+   * - record-276c3c6-1000
+     - step limit ECO on ``record-c5df4c6-1000``'s database, 6 routing rounds: 29 passed and ``record`` failed for want of a row; ``--record``: SIGNOFF PASS (29 passed); every own and hand-off check passes
+     - +42.1
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - 5,361
+     - :doc:`release-1.7`
+   * - eco-a21ade8-1250
+     - step limit ECO on ``record-5b1051d-1250``'s database: stopped in routing round 6 on a blocker wired above M5
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`release-1.7`
+   * - record-b5a9da8-1250
+     - the same, 7 routing rounds: SIGNOFF PASS (30 passed); every own check passes
+     - +2.0
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - 5,504
+     - :doc:`release-1.7`

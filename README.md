@@ -8,78 +8,155 @@ taken from SystemVerilog RTL through our own Yosys and OpenROAD Tcl flow,
 aimed at 1.0 GHz at the slow corner, with a second grade at 1.25 GHz and a
 metal-only ECO of both grades that adds a step limit.
 
-![Routed block](runs/record-7116a72-1000.png)
+![Routed block](runs/record-c5df4c6-1000.png)
 
-The picture is the routed 1.0 GHz block of release 1.6 (cells grey, macros
+The picture is the routed 1.0 GHz block of release 1.7 (cells grey, macros
 blue, pins red): the four reference banks stand along the north edge as two
 facing pairs, the current buffer at the west end and the line buffer at the
 east end.
 
-Release 1.6 is the current design. Every input port's ready is now low out
-of reset, so no port takes a row-start word before the streams align, in
-the first cycle after reset too (an RTL change after freeze). Both grades
-are laid out again on the frozen outline, and the step limit ECO runs on
-the new databases. The record builds `record-7116a72-1000` and
-`record-7116a72-1250` are `make signoff SIGNOFF_ARGS=--record
-ECO_SIGNOFF_ARGS=--record` (with `GRADE=1250` for the second), on 8 threads,
-side by side, in clones of commit `7116a72` whose `build/` held the stages up
-to detailed route of the first builds of commit `acdb304` (same inputs). The
-sign-off command gave SIGNOFF PASS with 28 checks passed for both grades;
-`record` wrote the figures to `runs/signoff.csv` and so compared nothing.
-The step limit ECO on the 1.25 GHz record database, `record-741f0d4-1250`
-(the ECO half of the same `make signoff`, once the checkout had reached
-`741f0d4`), gave SIGNOFF PASS with 29 checks passed. On the 1.0 GHz database
-the ECO is not signed off (see the open items).
-The release runs `signoff run signoff/ime.toml --release` and
-`signoff/ime_1250.toml --release` on the record builds gave SIGNOFF PASS
-with 29 checks passed each, `record` among them with 16 of 16 items.
-The release run of the 1.25 GHz ECO, `signoff run
-signoff/ime_1250_step_limit.toml --release`, gave SIGNOFF PASS with 30 checks
-passed, `record` among them; the 1.0 GHz ECO has no release run. The SRAM
-power and timing come from the kit's typical-only fakeram views and the specification's
-power figures, so IR drop and power are estimates.
+Release 1.7 is the current design. It keeps release 1.6's RTL and changes
+synthesis, which now puts the reset last in front of every register that it
+decides, and the 1.0 GHz clock tree, whose leaves are now BUFx4f. Both
+grades are laid out again on the frozen outline, and the step limit ECO runs
+on the new databases.
 
-| Target | Specification | 1.0 GHz (`record-7116a72-1000`) | 1.25 GHz (`record-7116a72-1250`) | Status |
+All four configurations are signed off, each with SIGNOFF PASS: the 1.0 GHz
+grade (`record-c5df4c6-1000`), the 1.25 GHz grade (`record-5b1051d-1250`),
+and the step limit ECO of each (`record-276c3c6-1000`,
+`record-b5a9da8-1250`), with every own check passing on all four and the
+hand-off checks on the grades and the 1.0 GHz ECO. The release runs of the
+two grades and of the 1.0 GHz ECO (`signoff run ... --release`) gave SIGNOFF
+PASS with 29, 29 and 30 checks passed.
+
+The record build `record-c5df4c6-1000` is `make signoff` in a fresh clone of
+commit `c5df4c6` with an empty `build/`, on 8 threads; the checkout moved to
+`3425d9f` during its sign-off, which changed only the ECO's scripts and
+documents. Its verdict was SIGNOFF FAIL with 28 checks passed, `record`
+failing because power and wire length moved past the recorded figures, and
+`signoff run signoff/ime.toml --record` on the same build then gave SIGNOFF
+PASS with 28 checks passed and wrote the new figures. The record build
+`record-5b1051d-1250` is `make signoff GRADE=1250` in a fresh clone of
+commit `5b1051d` with an empty `build/`, on 8 threads, beside the first; it
+gave SIGNOFF PASS with 29 checks passed, `record` among them with 16 of 16
+items, and `signoff run signoff/ime_1250.toml --record` wrote its figures.
+The grades' inputs at the current commit are those of these builds, apart
+from the 1.0 GHz leaf setting, which the 1.25 GHz grade does not use.
+The step limit ECO on the 1.0 GHz record database, `record-276c3c6-1000`,
+is `make signoff_grade ECO=step_limit` in the same clone with the ECO script
+of commit `276c3c6`, which later commits leave unchanged for this grade; it
+gave 29 checks passed with `record` failing for want of a recorded row, and
+`signoff run signoff/ime_step_limit.toml --record` then gave SIGNOFF PASS
+with 29 checks passed. The 1.25 GHz ECO, `record-b5a9da8-1250`, is the same
+target in its clone with the scripts of commit `b5a9da8`, and gave SIGNOFF
+PASS with 30 checks passed, `record` among them. The SRAM power and timing come from the kit's typical-only
+fakeram views and the specification's power figures, so IR drop and power
+are estimates.
+
+| Target | Specification | 1.0 GHz (`record-c5df4c6-1000`) | 1.25 GHz (`record-5b1051d-1250`) | Status |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, func | slack >= 0 at 1.0 ns (0.8 ns) | +28.6 ps (`ref_data[4]` to a port flop) | +13.7 ps (`ref_data[118]` to a port flop) | met |
-| Setup at SS, shift at 10 ns | slack >= 0 | +5,080 ps (`scan_en` to a clock gate) | +5,255 ps | met |
-| Hold at FF and every corner, both modes | slack >= 0 | +2.8 ps | +4.0 ps | met |
-| Port registers near the mean arrival | sign-off: 50 ps (40 ps) | 24.7 ps | 19.1 ps | met |
-| Register skew at SS (1.1; flow's clock report after detailed route) | <= 70 ps | 67.7 ps | 58.0 ps | met |
-| Clock-pin slew at TT | <= 60 ps | 39.8 ps | 34.5 ps | met |
-| Hold buffers (1.1) | <= 2,000 | 1,672 | 1,826 | met |
-| Standard-cell power at the workload (`scripts/cell_power.py`) | 1.0 GHz: 1.2's 12.70 mW plus the spares' leakage; 1.25 GHz: <= 16.5 mW, leakage apart | 12.9385 mW | 16.1645 mW, 16.12 leakage apart | 1.0 GHz missed by 0.24 mW (open); 1.25 GHz met |
-| Spare cells (1.2) | a whole group within 30 um of every cell; 1% to 3% of cell area | 31 groups, 20.8 um, 1.28% | 31 groups, 20.8 um, 1.28% | met |
-| Decap (1.2) | a decap within 5 um of every clock buffer and gate | 1,556 of 1,556, 30.0% of the whitespace | 1,581 of 1,581, 30.0% | met |
+| Setup at SS with 5% OCV, func | slack >= 0 at 1.0 ns (0.8 ns) | +40.2 ps (`ref_data[92]` to a port flop) | +1.8 ps (reset synchronizer to `cur_ready`) | met |
+| Setup at SS, shift at 10 ns | slack >= 0 | +5,249 ps (`scan_en` to a clock gate) | +5,291 ps | met |
+| Hold at FF and every corner, both modes | slack >= 0 | +4.0 ps | +4.1 ps | met |
+| Port registers near the mean arrival | sign-off: 50 ps (40 ps) | 24.6 ps | 36.0 ps | met |
+| Register skew at SS (1.1; flow's clock report after detailed route) | <= 70 ps | 47.7 ps | 60.3 ps | met |
+| Clock-pin slew at TT | <= 60 ps | 38.3 ps | 39.8 ps | met |
+| Hold buffers (1.1) | <= 2,000 | 1,406 | 1,998 | met |
+| Standard-cell power at the workload (`scripts/cell_power.py`) | 1.0 GHz: 1.2's 12.70 mW plus the spares' leakage; 1.25 GHz: <= 16.5 mW, leakage apart | 11.4974 mW | 15.9902 mW, 15.94 leakage apart | met |
+| Spare cells (1.2) | a whole group within 30 um of every cell; 1% to 3% of cell area | 31 groups, 20.8 um, 1.31% | 31 groups, 20.8 um, 1.27% | met |
+| Decap (1.2) | a decap within 5 um of every clock buffer and gate | 1,439 of 1,439, 30.0% of the whitespace | 1,545 of 1,545, 30.0% | met |
 | Routing | no violation, signals M1 to M7 | 0 violations, no wire above M7 | same | met |
 | DRC and LVS | clean | 0 violations, LVS pass | same | met |
-| Static IR drop | <= 2% a rail | 0.75% (5.3 mV), 58.9 mW | 0.92% (6.4 mV), 73.4 mW | met (estimate) |
-| SLVT share | <= 28% of cells | 0.0% | 0.4% | met |
+| Static IR drop | <= 2% a rail | 0.74% (5.2 mV), 57.4 mW | 0.92% (6.5 mV), 73.2 mW | met (estimate) |
+| SLVT share | <= 28% of cells | 0.0% | 0.2% | met |
 | Throughput on the sustained workload | <= 240 cycles a block | 135.50 | 135.50 | met |
 | Step loop | 9 cycles | 9 | 9 | met |
-| Loop stage balance | spread <= 150 ps | 92.1 ps | 124.8 ps | met |
-| Datapath register fan-out | <= 24 sinks after route | 22 | 22 | met |
-| Outline | die 198.342 x 133.650 um, frozen | 26,508 um2, 54.07% starting utilization | same | met |
-| Size | at most 80,000 placed cells | 36,539 functional, 558 spare, 16,113 decap, 4,155 tap cells; 32,910 standard cells at synthesis | 36,732 functional, 558 spare, 15,918 decap, 4,155 tap cells; same netlist | met |
-| Scan | full scan, 16 chains | 16 chains of 387 or 388, 6,204 scan flops, all shift (`scan_shift`) | same | met |
+| Loop stage balance | spread <= 150 ps | 55.8 ps | 74.5 ps | met |
+| Datapath register fan-out | <= 24 sinks after route | 23 | 23 | met |
+| Outline | die 198.342 x 133.650 um, frozen | 26,508 um2, 54.14% starting utilization | same | met |
+| Size | at most 80,000 placed cells | 36,057 functional, 558 spare, 15,913 decap, 4,155 tap cells; 32,826 standard cells at synthesis | 36,877 functional, 558 spare, 15,933 decap, 4,155 tap cells; same netlist | met |
+| Scan | full scan, 16 chains | 16 chains, four of 387 and twelve of 388, 6,204 scan flops, all shift (`scan_shift`) | same | met |
 | Bench, coverage, mutants, gate simulation, equivalence | pass | pass; 99.77% lines, 99.12% branches, 29 of 30 and 19 of 20 mutants | same | met |
-| Alignment after resets (`realign3`, `realign4`, `narrow`, `narrow_resets`, `reference_stops`, `current_stops`) | pass | pass, under `coverage` and `mutants` (see below) | same | met |
-| Four-state reset simulation (`reset_x`, `reset_x_netlist`) | no control output unknown after reset | RTL pass; final netlist fails (see open items) | same | missed on the netlist (open) |
-| Own checks and hand-off checks | pass | nine of the ten own checks, floorplan, views, hand-off SDC at slow and fast | same | one own check missed (above) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | met |
+| Alignment after resets (`realign3`, `realign4`, `narrow`, `narrow_resets`, `reference_stops`, `current_stops`) | pass | pass, under `coverage` and `mutants` | same | met |
+| Four-state reset simulation (`reset_x`, `reset_x_netlist`) | no control output unknown after reset | pass on the RTL and the final netlist | same | met |
+| Own checks and hand-off checks | pass | the ten own checks, floorplan, views, hand-off SDC at slow and fast | same | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 29 passed | met |
 
-Sign-off counts 45.9 mW of the 58.9 mW for the SRAMs: 19.9 mW from the kit's
+Sign-off counts 45.9 mW of the 57.4 mW for the SRAMs: 19.9 mW from the kit's
 typical Liberty views at the workload's activity, plus the specification's
 4 mW for each 256 x 128 SRAM and 2 mW for the 256 x 64, which the sign-off
 command adds to each instance. The two cover the same memories, so the SRAM
 share is larger than either alone and stays an estimate. The standard cells
-take the other 12.9 mW. The decap cells have no Liberty view, and sign-off
+take the other 11.5 mW. The decap cells have no Liberty view, and sign-off
 counts them with zero power.
 
 The RTL is frozen, and the specification lists the changes made after freeze
 with their reasons. Each lane takes two block rows a cycle
 (`ROWS_PER_CYCLE` 2); one row a cycle gives fewer cells but cannot meet the
 240-cycle average, as the design review shows.
+
+## Release 1.7
+
+Release 1.7 keeps release 1.6's RTL, outline, floorplan, limits and targets,
+and changes synthesis and the 1.0 GHz clock tree for the two misses that
+release 1.6 left. The record is `runs/release-1.7.rst`.
+
+- Reset gates. ABC had folded the synchronous reset of
+  `u_ref_cache.written[1][9]` into the register's own feedback, constant
+  only in two-valued logic, so `reset_x_netlist` found `ref_ready` and
+  `cur_ready` unknown from edge 392. Synthesis now finds every register
+  whose next state the reset decides (`flow/reset_gates.py`, 254 of 6,206)
+  and puts a kit AND2 with `reset_n`, or an OR2 for a reset value of 1, at
+  its data pin, out of the mapper's reach. `reset_x_netlist` passes on
+  both grades. Synthesis gives 32,826 standard cells, the gates included.
+- Clock tree at 1.0 GHz. The tree builder put a BUFx12 at every level,
+  and 1,015 of them drew 4.61 mW. Leaves that drive registers alone and
+  load at most 12 fF, and the clock gates' own buffers, are now BUFx4f, and
+  a leaf left with its dummy loads alone is removed. Standard-cell power
+  fell from 12.9385 to 11.4974 mW, and register skew from 67.7 to 47.7 ps.
+  The 1.25 GHz grade keeps BUFx12 leaves.
+- Step limit ECO. The new netlist builds the compare with eight steps as an
+  AND4 under an inverter, which the ECO now rewires with the bits'
+  equalities. A leg of repeaters that the nearest-first walk cannot finish
+  takes the shortest chain of spare groups. The command bits are tapped
+  beside a copy's driver, because a tap at the far end of a long copy had
+  the router lay the whole copy again, longer, and took its loads over the
+  slew limit. Each new flop's link out starts with a spare buffer, for hold.
+
+The step limit ECO on the new databases:
+
+| Target of the ECO | Target | 1.0 GHz (`record-276c3c6-1000`) | 1.25 GHz (`record-b5a9da8-1250`) | Status |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, func | slack >= 0 | +42.1 ps (the grade's path) | +2.0 ps (a command port flop into the shadow flop `spare_26_2_1`) | met |
+| Hold at FF, both modes | slack >= 0 | +4.0 ps | +4.0 ps | met |
+| Shift setup at SS | slack >= 0 | +5,251 ps | +5,289 ps | met |
+| Slew at SS | <= 0.32 ns | 0.258 ns | 0.285 ns | met |
+| Frozen base layers, pins, outline, clock tree, M6 to M9, V5 to V9 | no change but the six flops' clock pins | 0 changes | 0 changes | met |
+| Spare cells used | from the spare groups only | 62, 125 nets | 56, 116 nets | met |
+| Routing, DRC (sign-off's draw), LVS, equivalence, gate simulation | pass | pass, 6 routing rounds | pass, 7 routing rounds | met |
+| Four-state reset simulation of the ECO netlist (`reset_x_netlist`) | no control output unknown after reset | pass | pass | met |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | met |
+
+On the 1.0 GHz ECO every own check and the hand-off checks passed,
+`eco/hold_moved.tcl` found 538 of the 4,712 endpoints within 20 ps of zero
+hold moved by 0.05 ps or more, the ECO's worst hold slack in the project's
+session was 4.01 ps, and the workload on the patched RTL took 135.50, 132.65
+and 121.48 cycles a block at limits 0, 4 and 2. The picture of its wiring and
+spares is `runs/record-276c3c6-1000-eco.png`. The ECO script changed in five
+ways for the new netlist and layouts (`runs/release-1.7.rst`, "Step limit
+ECO on the new databases"); no ECO script or patch became obsolete.
+
+Open, each with its figure and cause:
+
+- The 1.25 GHz ECO keeps 2.0 ps of setup slack, and its grade 1.8 ps, on
+  the reset synchronizer's path to `cur_ready`.
+- The hand-off checks of the 1.25 GHz ECO and the release run of that ECO
+  had not finished when this was written, and its figures are not in
+  `runs/signoff.csv`, which holds release 1.6's rows for it.
+- Hold buffers at 1.25 GHz stand at 1,998 against the 1.1 target of 2,000.
+- Mutant survivors 7 and 97 stand as before.
+
+
 
 ## Release 1.6
 
@@ -145,7 +222,8 @@ workload on the patched RTL took 135.50, 132.65 and 121.48 cycles a block at
 limits 0, 4 and 2. The picture of its wiring and spares is
 `runs/record-741f0d4-1250-eco.png`.
 
-Open, each with its figure and cause:
+Left open by release 1.6, each with its figure and cause; release 1.7 closes
+the first four:
 
 - `reset_x_netlist`, the four-state reset simulation of the final netlist,
   fails on both grades, which share the netlist: `ref_ready` and
